@@ -1,0 +1,580 @@
+.. ----------------------------------------------------------------
+.. spec.rst : duplicate_removal block specification
+.. ----------------------------------------------------------------
+
+==========================================================
+duplicate_removal: Kalman-fitted candidate arbiter
+==========================================================
+
+1. Design
+=========
+
+``duplicate_removal`` removes duplicate track candidates in one phi sector of
+the track trigger. Four Kalman fit workers deliver fitted candidates as 256-bit
+records. Candidates of one seed are compared in pairs by a chi-square distance
+on their helix parameters and by the number of stub indices that they share. A
+new candidate that matches a stored one is merged into it by an
+information-weighted refit, and the merged record is compared again against the
+rest of its seed. When an event ends, the survivors are sent to the track
+output formatter.
+
+The block is one flat hardened level in ASAP7. The core clock runs at 850 MHz.
+The candidate store uses eight ``fakeram_256x128`` macros. No 256x256 macro is
+used anywhere.
+
+The block contains the following units.
+
+======================  ========================================================
+Unit                    Function
+======================  ========================================================
+``input_port`` x4       one-entry buffer for each fit-worker port
+``input_arbiter``       round-robin grant among buffers that hold a candidate
+``slot_table``          valid bits, reservations, in-flight records, replay queue
+``store_bank`` x4       two ``sram_256x128`` wrappers read in parallel
+``compare_lane`` x2     residual, quadratic form and shared-stub count
+``dedup_control``       passes, decisions, merge cascade, squash, event closing
+``merge_unit``          weighted combination, reciprocal, refit, stub union
+``output_drain``        survivors of a closed event to ``out_*``
+``csr_bridge``          register port crossing between ``reg_clk`` and ``clk``
+``csr_file``            configuration, counters and latency monitors
+======================  ========================================================
+
+The number of compare lanes is ``NUM_LANES`` = 2. One lane cannot keep the
+four-cycle admission rate, and the first synthesis put two lanes nearer the
+planned size than three (see the run records).
+
+1.1 Status
+----------
+
+The RTL is not frozen yet. The outline is fixed at RTL freeze from the
+starting utilization.
+
+2. Ports
+========
+
+All data ports are synchronous to ``clk`` except the register port, which is
+synchronous to ``reg_clk``. A transfer on a valid/ready port takes place on a
+rising edge at which both are high. The ports are listed in the following
+table. Budgets count from the mean clock arrival at the registers.
+
+=====================  ===  =====  =========  ========  ===============================
+Port                   Dir  Width  Clock      Budget    Notes
+=====================  ===  =====  =========  ========  ===============================
+``clk``                in   1                           core clock
+``rst_n``              in   1      async                core reset, active low
+``reg_clk``            in   1                           register clock
+``reg_rst_n``          in   1      async                register reset, active low
+``fwN_valid``          in   1      clk        470 ps    N = 0 to 3, west edge
+``fwN_data``           in   256    clk        470 ps    candidate or marker record
+``fwN_ready``          out  1      clk        470 ps    registered
+``out_valid``          out  1      clk        590 ps    east edge, registered
+``out_data``           out  256    clk        590 ps    registered
+``out_ready``          in   1      clk        590 ps
+``csr_req``            in   1      reg_clk    4 ns      north edge
+``csr_we``             in   1      reg_clk    4 ns
+``csr_addr``           in   16     reg_clk    4 ns      byte address
+``csr_wdata``          in   32     reg_clk    4 ns
+``csr_ack``            out  1      reg_clk    4 ns      registered
+``csr_rdata``          out  32     reg_clk    4 ns      registered
+``scan_en``            in   1      static               0 in functional mode
+``test_mode``          in   1      static               0 in functional mode
+``scan_in``            in   16     shift clk  4 ns      shift mode only
+``scan_out``           out  16     shift clk  4 ns      low in the RTL, chain outputs
+=====================  ===  =====  =========  ========  ===============================
+
+Every port is driven by a ``BUFx2_ASAP7_75t_L`` at its source. Outputs see
+4 fF, or 10 fF on ``out_*`` because the formatter is across the sector.
+
+3. Record format
+================
+
+A record is 256 bits wide. Its fields are listed in the following table.
+Parameters and the off-diagonal weights are two's complement. Diagonal weights,
+stub indices and the fit chi-square are unsigned.
+
+=============  ==============================  =====  ======================
+Bits           Field                           Width  Name in this document
+=============  ==============================  =====  ======================
+17:0           q/pT                            18     x0
+35:18          phi0                            18     x1
+53:36          cot theta                       18     x2
+71:54          z0                              18     x3
+87:72          r-phi weight w11                16     a11
+103:88         r-phi weight w12 (signed)       16     a12
+119:104        r-phi weight w22                16     a22
+135:120        r-z weight w11                  16     b11
+151:136        r-z weight w12 (signed)         16     b12
+167:152        r-z weight w22                  16     b22
+227:168        stub index, layer l at 168+10l  6x10   stub[l]
+243:228        fit chi-square                  16     chi2
+249:244        seed number                     6      seed
+250            end-of-event marker             1      marker
+253:251        merge count                     3      count
+255:254        reserved                        2
+=============  ==============================  =====  ======================
+
+The r-phi block pairs (x0, x1) with weights (a11, a12, a22). The r-z block
+pairs (x2, x3) with weights (b11, b12, b22). A stub index of all ones (1023)
+means that the layer has no stub.
+
+A record whose marker bit is set is a marker record. It carries no candidate
+and closes the current event on its port. Its other bits are ignored on input.
+The block sends a marker record with bit 250 set and every other bit zero.
+
+The merge count and the reserved bits of an incoming candidate are ignored and
+set to zero at admission. Stored and sent records carry the merge count that
+section 5.3 defines and zero in the reserved bits.
+
+4. Operation
+============
+
+4.1 Events and halves
+---------------------
+
+The store holds two events at once, in two halves. Event number E uses half
+E mod 2. Each port keeps its own event number, which starts at 0 after reset
+and rises by one each time that the port passes a marker record. A candidate
+belongs to the event of its port at the time that it is admitted.
+
+A port holds a marker in its buffer until the half of its next event (E + 1)
+is free, meaning that event E - 1 has been drained. While the marker waits,
+``fwN_ready`` stays low. A marker leaves the buffer without a grant from the
+arbiter and is never compared or stored.
+
+4.2 Admission
+-------------
+
+Each port has a one-entry buffer. ``fwN_ready`` is high when the buffer is
+empty and the port is out of reset. The arbiter grants the buffers that hold a
+candidate in round-robin order, starting after the port that was granted last
+(port 0 first after reset). A grant is given only when a compare pass can
+start (section 6.1). The granted buffer is released at the grant edge, so
+``fwN_ready`` is high again in the next cycle.
+
+Admission is the release of a buffer by a grant. Admission order is the order
+in which candidates are admitted, and the ports show it as ``fwN_ready``
+returning high after a candidate was taken. At admission the block samples the
+chi-square cut, the shared-stub threshold and the merge limit, and the
+candidate keeps these values through squash and replay (section 6.4). A
+register write therefore applies from the next admitted candidate on.
+
+4.3 Outcome
+-----------
+
+The outcome of the block is defined by the sequential process below, applied
+to each admitted candidate P in admission order, with the configuration that P
+sampled. The block may overlap candidates in its pipeline, but the records
+that it sends, their order and its counters always equal those of this
+process. The reference model in ``model/`` implements it bit-exactly.
+
+A seed of a half has eight slots, 0 to 7. A slot is valid or free.
+
+#. Compare P with every valid slot of its seed in its half, using the distance
+   and the shared-stub count of section 5.1. A slot S matches P when
+   distance(P, S) < cut and shared(P, S) >= threshold.
+#. If no slot matches, P is stored in the lowest free slot of its seed. If the
+   seed has no free slot, P is dropped and counted as an overflow drop.
+#. Otherwise take the best match S: the smallest distance, and the lowest slot
+   on a tie. If count(P) + count(S) + 1 > merge limit, P is dropped and counted
+   as a duplicate drop. Otherwise P and S are merged (section 5.3), the merged
+   record R replaces S in its slot, the merge is counted, and a cascade starts
+   from R.
+#. Cascade. Compare R, in slot b, with every valid slot of its seed other than
+   b. If none matches, the cascade ends. Otherwise take the best match T in
+   slot c. If count(R) + count(T) + 1 > merge limit, slot b is freed, the
+   removal is counted as a duplicate drop, and the cascade ends. Otherwise R
+   and T are merged with R as the probe and T as the stored record, the result
+   replaces T in slot c, slot b is freed, the merge is counted, and the
+   cascade goes on from the result in slot c.
+
+With a merge limit of 0 every match drops the probe, so merging is off. The
+limit applies to the merge count of the result, which counts the candidates
+absorbed into a record. A cascade ends because each merge frees one slot.
+
+4.4 Event closing and drain
+---------------------------
+
+Event E is closed when all four ports have passed the marker of E and every
+candidate of E has reached its final state: stored with its last write in the
+SRAM, dropped, or absorbed by a merge whose last write is in the SRAM. Events
+are drained in order. The drain sends the valid slots of the half of E on
+``out_*``, by seed from 0 to 63 and by slot from 0 to 7 within a seed, then
+sends one marker record, and then frees every slot of the half. The event is
+counted as closed when its marker record is sent.
+
+``out_valid`` stays high with stable ``out_data`` until ``out_ready`` takes
+the record. The drain may pause between records.
+
+5. Arithmetic
+=============
+
+All arithmetic is on integers. A right shift ``>>>`` of a signed value is
+arithmetic, so it rounds toward minus infinity. sat(v, lo, hi) clamps v to
+the range [lo, hi].
+
+5.1 Distance and shared stubs
+-----------------------------
+
+For a probe P and a stored record S, the residual of parameter i is
+
+    d_i = x_i(P) - x_i(S)                       (19-bit signed)
+
+    r_i = sat(d_i >>> k_i, -2047, 2047)         (12-bit signed)
+
+with the fixed scales k = (2, 2, 3, 3) for q/pT, phi0, cot theta and z0. The
+range is symmetric, so that a positive and a negative residual of the same
+size weigh the same. It follows the rule of section 6.1 of "A Study on the
+Effects of Decoder Quantization of Digital Video Broadcasting - Return
+Channel over Satellite (DVB-RCS) Turbo Codes": the largest magnitude that the
+reference model produces between duplicate candidates sets the range, and
+values beyond it are saturated. In the reference model's duplicate
+generator the parameter spread of a duplicate is at most 8,188 counts of q/pT
+or phi0 and 16,376 counts of cot theta or z0, which the scales map to 2,047.
+
+The products and the quadratic form of each block use the stored record's
+weights:
+
+    q_rphi = a11(S) r0 r0 + 2 a12(S) r0 r1 + a22(S) r1 r1
+
+    q_rz   = b11(S) r2 r2 + 2 b12(S) r2 r3 + b22(S) r3 r3
+
+    Q      = q_rphi + q_rz                      (42-bit signed)
+
+    distance = 2^32 - 1                         if Q < 0
+             = min(Q >> 8, 2^32 - 1)            otherwise
+
+A negative form, which only a weight block that is not positive semidefinite
+gives, is clamped to the largest distance, so it never matches.
+
+The shared-stub count is the number of layers l for which stub[l](P) =
+stub[l](S) and stub[l](P) is not 1023.
+
+5.2 Weight sum
+--------------
+
+A merge first adds the weight blocks of the probe P and the stored record S
+element by element:
+
+    A11 = a11(P) + a11(S),  A12 = a12(P) + a12(S),  A22 = a22(P) + a22(S)
+
+The block overflows when A11 > 65535, A22 > 65535, A12 > 32767 or
+A12 < -32768. An overflowing block is halved as a whole, with both diagonal
+elements rounded up and the off-diagonal element rounded toward zero:
+
+    W11 = (A11 + 1) >> 1,  W22 = (A22 + 1) >> 1,  W12 = A12 / 2 truncated
+
+and s = 1. Otherwise W = A and s = 0. The rounding keeps a positive
+semidefinite sum positive semidefinite, because the determinant of the halved
+block is at least a quarter of the determinant of the sum. The r-z block is
+treated the same way with its own s.
+
+5.3 Merge
+---------
+
+For each block, with parameters (u, v) = (x0, x1) or (x2, x3), probe weights
+(p11, p12, p22) and the summed weights W of section 5.2:
+
+#. Difference: e_u = u(P) - u(S), e_v = v(P) - v(S) (19-bit signed).
+#. Weighted difference: g_u = (p11 e_u + p12 e_v) >>> s and
+   g_v = (p12 e_u + p22 e_v) >>> s (36-bit signed).
+#. Determinant: det = W11 W22 - W12 W12 (33-bit signed).
+#. If det <= 0, the block is not refitted. It keeps the parameters of S, and
+   the block is counted as singular. Otherwise go on.
+#. Adjugate product: h_u = W22 g_u - W12 g_v and h_v = W11 g_v - W12 g_u
+   (53-bit signed).
+#. Normalization: n is the number of leading zeros of det as a 32-bit value
+   (0 to 31), m = (det << n) mod 2^32, and mh = m >> 16, so that
+   32768 <= mh <= 65535.
+#. Reciprocal table: j = (mh >> 7) - 256 (0 to 255) and
+   y0 = TABLE[j] = floor((2^31 + c / 2) / c) with c = 32768 + 128 j + 64,
+   which is 2^31 / c rounded to nearest. Every entry fits 16 bits.
+#. Newton step: t = 2^32 - mh y0, then y1 = (y0 t) >> 31 (17 bits).
+#. Scaling: z_u = (h_u y1) >>> (47 - n) and z_v = (h_v y1) >>> (47 - n).
+#. Result: u(R) = sat(u(S) + z_u, -131072, 131071) and
+   v(R) = sat(v(S) + z_v, -131072, 131071).
+
+y1 approximates 2^47 / (det 2^-n), so z approximates W^-1 g, and the
+result is x_S + W^-1 W_P (x_P - x_S) for the block.
+
+The other fields of the merged record R are:
+
+==============  ========================================================
+Field           Value
+==============  ========================================================
+weights         W of each block (section 5.2)
+stub[l]         stub[l](S) if stub[l](P) is 1023 or equals stub[l](S),
+                stub[l](P) if stub[l](S) is 1023, otherwise the stub of the
+                record with the smaller chi2 (S on a tie)
+chi2            min(chi2(P), chi2(S))
+seed            seed(S)
+marker          0
+count           min(count(P) + count(S) + 1, 7)
+reserved        0
+==============  ========================================================
+
+The probe of a merge is P for a new candidate and the cascade's record R in a
+cascade. The stored record is the best match.
+
+6. Pipeline
+===========
+
+Cycle n is the clock period that follows rising edge n. A value that is "at
+the SRAM pins in cycle n" is loaded into the macro's input registers at edge n
+and read or written by the macro at edge n + 1.
+
+6.1 Compare pass
+----------------
+
+A pass compares one probe (a new candidate, a replayed candidate or a cascade
+record) with the eight slots of its seed. It lasts four cycles. In cycle k
+(k = 0 to 3) of a pass, lane j has slot c = 2k + j at the SRAM pins of bank
+c mod 4, at address {half, seed, c div 4}. No bank is read twice in one cycle,
+and each bank is free in two cycles of each pass. Free bank cycles carry
+insertion writes, merge reads and writes, and the drain's reads, in that
+order of priority.
+
+A new pass may start every four cycles, so two passes overlap. A candidate is
+admitted at the edge at which its pass's first address is loaded. Passes do
+not start while a merge or cascade is pending, and replayed candidates start
+before any new candidate.
+
+6.2 Lane stages
+---------------
+
+Each lane takes one pair a cycle through these stages, counted from the cycle
+k in which the pair's address is at the SRAM pins.
+
+=====  =========================================================================
+Cycle  Work
+=====  =========================================================================
+k      address at the SRAM pins
+k+1    read data or forwarded record selected, residuals, saturation, stub compare
+k+2    products r_i r_j
+k+3    weighted products and block sums
+k+4    distance, cut, threshold and fold into the pass's best match
+=====  =========================================================================
+
+The fold of cycle k+4 is registered at edge k+5. The pass decision, which is
+keep, merge with slot S, drop, or end of cascade, is registered at edge 8 of
+a pass whose first address was loaded at edge 0.
+
+6.3 Decision latency
+--------------------
+
+The decision latency of a pass is the number of edges from the edge that loads
+its first address to the edge that loads its decision. It is exactly 8 for
+every pass. The monitor MAX_DECISION_LATENCY (section 7) keeps the largest
+value measured.
+
+6.4 Same-seed hazard, forwarding, squash and replay
+---------------------------------------------------
+
+A pass decides eight cycles after it starts, but the next pass starts four
+cycles later, so the older candidate is still undecided while the younger one
+reads its seed. The rules below make the pipeline give the outcome of section
+4.3.
+
+#. A kept candidate's slot becomes valid at its decision edge, and its record
+   is written into the SRAM in the next free cycle of its bank (one or two
+   cycles after the decision).
+#. At admission each candidate reserves the lowest slot of its seed that is
+   neither valid nor reserved by an older candidate in flight. A younger pass
+   that reads a reserved slot takes the older candidate's record from
+   ``slot_table`` in place of the SRAM data. A candidate that finds no free
+   slot shares the reservation of the older candidate in flight, and takes
+   that slot over if the older one is dropped.
+#. A younger pass also takes from ``slot_table`` the record of every older
+   candidate whose decision is keep and whose write has not yet reached the
+   SRAM.
+#. A pass never reads its own reservation. A cascade pass masks the slot of
+   its own record.
+#. In the fold stage a pair whose record came from an older candidate that
+   has since been dropped is ignored, and a pair from an older candidate that
+   has since been kept is ranked by the slot that the older candidate finally
+   took. The fold stage of a pass comes after the decision of every older
+   candidate, so this is always known.
+#. At its decision a kept candidate takes the lowest free slot of its seed as
+   the slots stand after every older decision, and a candidate with no match
+   and no free slot is dropped as an overflow.
+#. When a pass decides to merge, admission stops and every younger candidate
+   in flight is squashed. A squash releases the candidate's reservation and
+   its record in ``slot_table``, and the record waits in the replay queue with
+   its sampled configuration. After the cascade ends, the queue is replayed in
+   admission order ahead of new candidates, and each replay reserves a slot
+   and is compared as if it were new.
+
+6.5 Merge timing and merge latency
+----------------------------------
+
+The merge start is the decision edge m of the pass that decides to merge. The
+schedule, in cycles after m, is given in the following table.
+
+=====  ===================================================================
+Cycle  Work
+=====  ===================================================================
+1      address of S at the SRAM pins of its bank
+2      S read data, difference, weight sum, stub union
+3      weighted difference and determinant products
+4      sums, determinant sign
+5      normalization
+6      table read and adjugate products
+7      Newton step
+8      Newton step, final product
+9      scaling by the reciprocal
+10     denormalization and saturation into the result register
+11     result into the bank's write register
+12     write at the SRAM pins
+=====  ===================================================================
+
+The merged record is in the SRAM at edge m + 13, and a cascade pass whose
+first address is loaded at edge m + 13 reads it. The merge latency is the
+number of edges from m to the edge at which the merged record is written into
+the SRAM. It is exactly 13, against the specification's bound of 14. The
+monitor MAX_MERGE_LATENCY keeps the largest value measured.
+
+6.6 Admission interval
+----------------------
+
+The admission interval is the number of cycles between two successive
+admissions. While at least one buffer holds a candidate, no merge or cascade
+is pending, the replay queue is empty and no port waits for a half, the
+interval is exactly 4.
+
+7. Registers
+============
+
+The register file is in the ``clk`` domain and is reached through the
+register port (section 8.3). Addresses are byte addresses. Every address that
+is not in the following table is unmapped: it reads zero and ignores writes.
+
+=======  ======================  ====  ===========  ========================================
+Address  Name                    Type  Reset        Description
+=======  ======================  ====  ===========  ========================================
+0x0000   CHI2_CUT                RW    0x0001_0000  chi-square cut, 32 bits
+0x0004   STUB_THRESHOLD          RW    0x0000_0003  bits 2:0, shared-stub threshold
+0x0008   MERGE_LIMIT             RW    0x0000_0003  bits 2:0, merge limit, 0 turns merging off
+0x0010   ADMITTED                RC    0            candidates admitted (replays not counted)
+0x0014   MERGES                  RC    0            merges done, cascade merges included
+0x0018   OVERFLOW_DROPS          RC    0            candidates dropped for a full seed
+0x001C   DUPLICATE_DROPS         RC    0            probes dropped by the merge limit
+0x0020   SURVIVORS_SENT          RC    0            records sent, markers not counted
+0x0024   EVENTS_CLOSED           RC    0            marker records sent
+0x0028   STALL_CYCLES            RC    0            cycles with some fwN_valid high and fwN_ready low
+0x002C   SINGULAR_BLOCKS         RC    0            merged blocks with det <= 0
+0x0030   MAX_DECISION_LATENCY    RC    0            largest decision latency, in cycles
+0x0034   MAX_MERGE_LATENCY       RC    0            largest merge latency, in cycles
+=======  ======================  ====  ===========  ========================================
+
+RW registers take the written value in the bits listed and read zero in the
+others. RC registers are read-only counters of 32 bits that wrap. A write of
+any value to an RC register clears it. When a clear and an increment fall in
+the same cycle, the clear wins and the register reads zero. A read returns
+the value of the register at one ``clk`` edge during the transfer.
+
+8. Clocks, resets and modes
+===========================
+
+8.1 Clocks
+----------
+
+The clocks are listed in the following table. They are asynchronous to each
+other.
+
+===========  ==========  ================  ============  ===============================
+Clock        Port        Functional        Shift         Domain
+===========  ==========  ================  ============  ===============================
+``clk``      ``clk``     1.176 ns          10 ns         everything but the bridge front end
+``reg_clk``  ``reg_clk`` 10 ns             10 ns         ``csr_bridge`` front end
+===========  ==========  ================  ============  ===============================
+
+8.2 Resets
+----------
+
+Each reset is taken into its domain through a chain of three flip-flops
+without an asynchronous clear, so that every output of the block changes only
+after a clock edge of its own domain. Counted in edges of the domain's clock
+after the reset input falls:
+
+* at the second edge the ports of the domain are closed: ``fwN_ready`` and
+  ``out_valid`` fall for ``rst_n``, ``csr_ack`` for either reset;
+* at the third edge the logic of the domain is in reset.
+
+A transfer can therefore complete at the first or second edge after the reset
+falls, while the logic behind the port still runs. Its record or request is
+then cleared by the reset. No port completes a transfer from the third edge
+on, which is the first edge at which the logic is in reset.
+
+When the reset input rises, the logic leaves reset at the third edge and the
+ports open at the fourth edge or later. The synchronizer flip-flops are kept
+out of the scan chains. In test mode the chain is bypassed and the reset input
+drives the logic directly.
+
+``rst_n`` alone clears the ``clk`` domain: slots, pipelines, buffers,
+counters, monitors and configuration. ``rst_n`` is also taken into the
+``reg_clk`` domain by its own three-flop chain. While that copy is active,
+``csr_ack`` is held low and the acknowledge synchronizer is cleared, but the
+rest of the bridge keeps its state. A register transfer that overlaps a core
+reset completes after the reset, against the reset state of the register
+file.
+
+``reg_rst_n`` alone clears only the bridge front end in the ``reg_clk``
+domain. The request level that it drops makes the core side drop its
+acknowledge, so no stale acknowledge is left behind.
+
+Each reset must be held low for at least 64 ns. This covers three ``reg_clk``
+edges (the ``reg_clk`` copy of ``rst_n``), the four-phase handshake that a
+``reg_rst_n`` must clear, and the three-edge chain of ``clk``.
+
+8.3 Register port
+-----------------
+
+The register port uses a four-phase handshake. The host raises ``csr_req``
+with ``csr_addr``, ``csr_we`` and ``csr_wdata`` stable. The block raises
+``csr_ack``, with ``csr_rdata`` valid for a read. The host then drops
+``csr_req``, and the block drops ``csr_ack``. The host must hold address,
+direction and data until ``csr_ack`` rises, and must not raise ``csr_req``
+again before ``csr_ack`` has fallen.
+
+The bridge takes the request into the ``clk`` domain as a level through a
+two-flop synchronizer, holds address and write data stable while the core
+samples them, and takes the core's acknowledge level back through a two-flop
+synchronizer. Read data is captured into a ``reg_clk`` register when the
+synchronized acknowledge rises. A write takes effect at one ``clk`` edge
+during the transfer. ``csr_rdata`` reads zero after a write.
+
+8.4 Modes
+---------
+
+The modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and ``shift``
+(``test_mode`` = 1, ``scan_en`` = 1, both clocks at 100 MHz). Every flip-flop
+but the reset and crossing synchronizers is a scan flip-flop. Sixteen chains
+are stitched by placement, one of them for the ``reg_clk`` domain. Clock gates
+take their test enable from ``scan_en``.
+
+9. Memories
+===========
+
+The candidate store has four banks. A slot (half h, seed s, candidate c)
+lies in bank c mod 4 at address {h, s, c div 4} (8 bits). Each bank is a pair
+of ``fakeram_256x128`` macros behind ``sram_256x128`` wrappers, bits 127:0 in
+the low macro and 255:128 in the high one, with address and enables shared.
+The macro is single-ported with a one-cycle read, and its Liberty is typical
+only, so it is derated by 10% at every corner and all SRAM timing is an
+estimate.
+
+10. Performance figures
+=======================
+
+The testbench's workload run prints the figures in the following table.
+
+==================================  ======  =========================================
+Figure                              Value   Counted as
+==================================  ======  =========================================
+``admission_interval_cycles``       4       section 6.6, longest interval measured
+``decision_latency_cycles``         8       MAX_DECISION_LATENCY after the run
+``merge_latency_cycles``            13      MAX_MERGE_LATENCY after the run
+==================================  ======  =========================================
+
+The specification's bounds are an admission interval of at most 4 cycles, a
+decision latency of at most 8 cycles and a merge latency of at most 14
+cycles.
