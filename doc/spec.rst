@@ -578,3 +578,66 @@ Figure                              Value   Counted as
 The specification's bounds are an admission interval of at most 4 cycles, a
 decision latency of at most 8 cycles and a merge latency of at most 14
 cycles.
+
+11. Floorplan
+=============
+
+11.1 Outline
+------------
+
+The outline is a rectangle about 1.3 times as tall as it is wide. It is
+sized for a starting utilization of 52%, counted as standard cells plus
+macros over the core area at the first floorplan of the netlist with scan
+flip-flops, and it is fixed at RTL freeze. The eight macros cover
+8 x 16.72 um x 84 um = 11,236 um2. The run records give the cell area from
+which the outline was computed.
+
+11.2 Macro placement
+--------------------
+
+Each bank's low and high macros face each other across a 12 um pin channel,
+so a bank pair is 45.4 um wide and 84 um tall. The macro pins are all on one
+edge, on M4, so the low macro of each pair is mirrored about the y axis. The
+four pairs stand in the corners of the core against the north and south
+edges: bank 0 north-west, bank 1 north-east, bank 2 south-west and bank 3
+south-east. The south pairs are also flipped about the x axis, so that the
+read-data pins, which occupy the 37 um of the pin edge nearest the macro
+origin, face the band between the rows in every pair.
+
+Lane 0 reads banks 0 and 2 and lane 1 reads banks 1 and 3, so each lane's
+read stage sits in the band between its own two pairs. The centre column
+between the pairs holds the arbiter, ``dedup_control``, ``slot_table``, the
+merge unit and the drain. A west strip holds the input buffers beside the
+fit-worker pins, and an east strip holds the output register.
+
+11.3 Pins and routing layers
+----------------------------
+
+The fit-worker pins (1,032) run down the west edge in port order, the output
+pins down the east edge, and the register-port pins across the north edge.
+Clocks, resets and scan pins are on the south edge over the centre column.
+Signals route on M1 to M7, and power uses M8 and M9 with lower straps. Every
+third M7 track over the block is reserved for the sector-to-sector links of
+the top level, and the block places no wire or via on it.
+
+12. Clock tree, scan and power
+==============================
+
+``clk`` has one tree rooted near the core centre. The SRAM clock pins are
+taken off the tree about 60 ps ahead of the registers around them at SS,
+which meets the macros' 50 ps hold without a buffer chain on each macro
+input. At FF the same advance is smaller, so hold into the macros is checked
+at FF as well. ``reg_clk`` has a small tree over the bridge front end.
+
+Clock gates, built on the kit's integrated clock gate, gate the lane and
+merge pipelines, the input buffers and the drain register by their enables,
+with ``scan_en`` as the test enable. Sixteen scan chains are stitched by
+location after global placement. One of them holds the ``reg_clk`` domain,
+so no chain crosses clocks, and no chain ends on a synchronizer's first
+stage.
+
+The power grid has M1 and M2 followpins, M5 and M6 straps over the core and
+the macros (whose supply pins are on M4), and M8 and M9 straps that carry the
+block's supply pins. M7 carries only via stacks, off the reserved tracks.
+Static IR drop must stay within 3% on each rail with each SRAM taken at
+3.5 mW, an estimate.
