@@ -41,8 +41,12 @@ package dr_pkg;
   // ----------------------------------------------------------------
   // Arithmetic constants
   // ----------------------------------------------------------------
+  localparam int RESIDUAL_WIDTH = 12;
   localparam int RESIDUAL_LIMIT = 2047;
+  localparam int FORM_WIDTH     = 42;
+  localparam int DISTANCE_WIDTH = 32;
   localparam int DISTANCE_SHIFT = 8;
+  localparam int COUNT_LIMIT    = 7;
 
   function automatic int residual_shift(input int parameter_index);
     return (parameter_index < 2) ? 2 : 3;
