@@ -76,7 +76,6 @@ module output_drain
         SCAN   : if (current_bits == '0 && !seeds_left) state <= MARKER;
         MARKER : if (marker_push) state <= CLOSE;
         CLOSE  : if (take && out_data[MARKER_BIT]) state <= IDLE;
-        default: state <= IDLE;
       endcase
     end
   end
