@@ -1,0 +1,355 @@
+// ----------------------------------------------------------------
+// merge_unit_tb.sv : merge_unit against the reference arithmetic
+// ----------------------------------------------------------------
+
+module merge_unit_tb;
+
+  import dr_arith_pkg::*;
+
+  localparam int RANDOM_MERGES = 6000;
+  localparam int LATENCY       = 9;
+
+  logic       clk = 1'b0;
+  logic       rst;
+  logic       start;
+  record_t    probe_record;
+  record_t    stored_record;
+  logic       result_valid;
+  record_t    result_record;
+  logic [1:0] singular;
+
+  merge_unit dut (
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (1'b0),
+    .start         (start),
+    .probe_record  (probe_record),
+    .stored_record (stored_record),
+    .result_valid  (result_valid),
+    .result_record (result_record),
+    .singular      (singular)
+  );
+
+  always #5 clk = ~clk;
+
+  // ----------------------------------------------------------------
+  // Expected result
+  // ----------------------------------------------------------------
+  longint     cycle;
+  longint     due;
+  logic       pending;
+  logic       holding;
+  record_t    expected_record;
+  logic [1:0] expected_singular;
+  int         passed;
+  int         failed;
+
+  int         singular_blocks;
+  int         negative_dets;
+  int         halved_blocks;
+  int         saturated_params;
+  int         refitted_blocks;
+  int         saturated_counts;
+
+  always @(posedge clk)
+    cycle <= rst ? 0 : cycle + 1;
+
+  // ----------------------------------------------------------------
+  // Record generation
+  // ----------------------------------------------------------------
+  function automatic record_t random_record();
+    record_t record;
+    for (int i = 0; i < 8; i++)
+      record[32 * i +: 32] = $urandom();
+    return record;
+  endfunction
+
+  function automatic logic [17:0] near_param(logic [17:0] base, int spread);
+    int offset;
+    offset = $signed($urandom_range(2 * spread, 0)) - spread;
+    return base + 18'(offset);
+  endfunction
+
+  // A positive definite block with diagonals up to limit
+  function automatic void set_block(inout record_t record, input int block, input int limit);
+    int     lsb;
+    longint w11;
+    longint w22;
+    longint bound;
+    longint w12;
+    lsb   = (block == 0) ? RPHI_LSB : RZ_LSB;
+    w11   = $urandom_range(limit, 1);
+    w22   = $urandom_range(limit, 1);
+    bound = 0;
+    while ((bound + 1) * (bound + 1) < w11 * w22 && bound < 32767)
+      bound = bound + 1 + bound / 2;
+    while (bound * bound >= w11 * w22)
+      bound = bound - 1;
+    w12   = longint'($urandom_range(2 * bound, 0)) - bound;
+    record[lsb      +: 16] = 16'(w11);
+    record[lsb + 16 +: 16] = 16'(w12);
+    record[lsb + 32 +: 16] = 16'(w22);
+  endfunction
+
+  function automatic void make_merge(output record_t probe, output record_t stored);
+    int mode;
+    probe  = random_record();
+    stored = random_record();
+    mode   = $urandom_range(7, 0);
+    if (mode <= 4) begin
+      for (int block = 0; block < 2; block++) begin
+        set_block(probe, block, (mode == 4) ? 65535 : (1 << $urandom_range(16, 1)) - 1);
+        set_block(stored, block, (mode == 4) ? 65535 : (1 << $urandom_range(16, 1)) - 1);
+      end
+      for (int i = 0; i < 4; i++)
+        probe[18 * i +: 18] = near_param(stored[18 * i +: 18], (mode < 2) ? 300 : 20000);
+    end
+    for (int layer = 0; layer < 6; layer++) begin
+      case ($urandom_range(4, 0))
+        0: probe[STUB_LSB + 10 * layer +: 10]  = 10'h3FF;
+        1: stored[STUB_LSB + 10 * layer +: 10] = 10'h3FF;
+        2: probe[STUB_LSB + 10 * layer +: 10]  = stored[STUB_LSB + 10 * layer +: 10];
+        default: ;
+      endcase
+    end
+    if ($urandom_range(3, 0) == 0)
+      probe[CHI2_LSB +: 16] = stored[CHI2_LSB +: 16];
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Driver
+  // ----------------------------------------------------------------
+  task automatic merge_once(record_t probe, record_t stored);
+    block_merge_t blocks [2];
+
+    // Inputs change just after the falling edge, once the checker has
+    // run. A start may share the result cycle of the previous merge.
+    #1;
+    while (pending) begin
+      @(negedge clk);
+      #1;
+    end
+
+    start             = 1'b1;
+    probe_record      = probe;
+    stored_record     = stored;
+    expected_record   = merge(probe, stored, expected_singular);
+    due               = cycle + LATENCY;
+    pending           = 1'b1;
+
+    for (int block = 0; block < 2; block++) begin
+      blocks[block] = merge_block(probe, stored, block);
+      if (blocks[block].singular) begin
+        singular_blocks++;
+        if (blocks[block].det < 0)
+          negative_dets++;
+      end else begin
+        refitted_blocks++;
+        for (int i = 0; i < 2; i++)
+          if (param(expected_record, 2 * block + i) == PARAM_MAX
+              || param(expected_record, 2 * block + i) == PARAM_MIN)
+            saturated_params++;
+      end
+      if (blocks[block].weights.shift != 0)
+        halved_blocks++;
+    end
+    if (merge_count(probe) + merge_count(stored) + 1 > 7)
+      saturated_counts++;
+
+    @(negedge clk);
+    #1;
+    start         = 1'b0;
+    probe_record  = random_record();
+    stored_record = random_record();
+  endtask
+
+  task automatic weights(inout record_t record, input int block,
+                         input int w11, input int w12, input int w22);
+    int lsb;
+    lsb = (block == 0) ? RPHI_LSB : RZ_LSB;
+    record[lsb      +: 16] = 16'(w11);
+    record[lsb + 16 +: 16] = 16'(w12);
+    record[lsb + 32 +: 16] = 16'(w22);
+  endtask
+
+  task automatic directed();
+    record_t probe;
+    record_t stored;
+
+    // r-z weights (4, 2, 1) on both records sum to a zero determinant
+    make_merge(probe, stored);
+    weights(probe, 1, 4, 2, 1);
+    weights(stored, 1, 4, 2, 1);
+    merge_once(probe, stored);
+    check_block(1, 1'b1, 8, 4, 2);
+
+    // r-phi weights (65535, 16000, 7500) twice overflow and are halved
+    make_merge(probe, stored);
+    weights(probe, 0, 65535, 16000, 7500);
+    weights(stored, 0, 65535, 16000, 7500);
+    merge_once(probe, stored);
+    check_block(0, 1'b0, 65535, 16000, 7500);
+
+    // (40000, 190, 1) and (40000, 280, 2) stay positive after halving
+    make_merge(probe, stored);
+    weights(probe, 0, 40000, 190, 1);
+    weights(stored, 0, 40000, 280, 2);
+    merge_once(probe, stored);
+    check_block(0, 1'b0, 40000, 235, 2);
+
+    // Negative determinant, and odd negative off-diagonal sums
+    make_merge(probe, stored);
+    weights(probe, 0, 1, 100, 1);
+    weights(stored, 0, 1, 100, 1);
+    weights(probe, 1, 65535, -32768, 65535);
+    weights(stored, 1, 1, -1, 1);
+    merge_once(probe, stored);
+    check_block(0, 1'b1, 2, 200, 2);
+    check_block(1, 1'b0, 32768, -16384, 32768);
+
+    make_merge(probe, stored);
+    weights(probe, 1, 30000, -32767, 60000);
+    weights(stored, 1, 30000, -2, 10000);
+    merge_once(probe, stored);
+    check_block(1, 1'b0, 30000, -16384, 35000);
+
+    // Largest weights, determinant with no leading zero
+    make_merge(probe, stored);
+    weights(probe, 0, 32768, 0, 32768);
+    weights(stored, 0, 32767, 0, 32767);
+    weights(probe, 1, 1, 0, 1);
+    weights(stored, 1, 0, 0, 1);
+    merge_once(probe, stored);
+    check_block(0, 1'b0, 65535, 0, 65535);
+    check_block(1, 1'b0, 1, 0, 2);
+
+    // Largest parameter distance, both directions
+    make_merge(probe, stored);
+    weights(probe, 0, 65535, 0, 65535);
+    weights(stored, 0, 1, 0, 1);
+    for (int i = 0; i < 4; i++) begin
+      probe[18 * i +: 18]  = 18'h1FFFF;
+      stored[18 * i +: 18] = 18'h20000;
+    end
+    merge_once(probe, stored);
+    merge_once(stored, probe);
+
+    // Marker, count and reserved bits of the inputs
+    make_merge(probe, stored);
+    probe[MARKER_BIT]        = 1'b1;
+    stored[MARKER_BIT]       = 1'b1;
+    probe[COUNT_LSB +: 3]    = 3'd6;
+    stored[COUNT_LSB +: 3]   = 3'd7;
+    probe[RESERVED_LSB +: 2] = 2'b11;
+    merge_once(probe, stored);
+  endtask
+
+  // Weights and singular flag of one block of the expected record
+  task automatic check_block(int block, logic is_singular, int w11, int w12, int w22);
+    if (expected_singular[block] !== is_singular || weight(expected_record, block, 0) != w11
+        || weight(expected_record, block, 1) != w12 || weight(expected_record, block, 2) != w22) begin
+      $display("FAIL directed block %0d: singular %0d weights %0d %0d %0d", block,
+               expected_singular[block], weight(expected_record, block, 0),
+               weight(expected_record, block, 1), weight(expected_record, block, 2));
+      failed++;
+    end
+  endtask
+
+  // ----------------------------------------------------------------
+  // Checker
+  // ----------------------------------------------------------------
+  always @(negedge clk) begin
+    if (!rst) begin
+      if (start)
+        holding = 1'b0;
+      if (pending && cycle == due) begin
+        if (!result_valid || result_record !== expected_record || singular !== expected_singular) begin
+          $display("FAIL cycle %0d: valid %0d singular %b/%b\n  got      %h\n  expected %h",
+                   cycle, result_valid, singular, expected_singular, result_record, expected_record);
+          failed++;
+        end else begin
+          passed++;
+        end
+        pending = 1'b0;
+        holding = 1'b1;
+      end else if (result_valid) begin
+        $display("FAIL cycle %0d: result_valid outside its cycle", cycle);
+        failed++;
+      end else if (holding && result_record !== expected_record) begin
+        $display("FAIL cycle %0d: result not held", cycle);
+        failed++;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Sequence
+  // ----------------------------------------------------------------
+  initial begin
+    record_t probe;
+    record_t stored;
+
+    passed           = 0;
+    failed           = 0;
+    singular_blocks  = 0;
+    negative_dets    = 0;
+    halved_blocks    = 0;
+    saturated_params = 0;
+    refitted_blocks  = 0;
+    saturated_counts = 0;
+    pending          = 1'b0;
+    holding          = 1'b0;
+    rst              = 1'b1;
+    start            = 1'b0;
+    probe_record     = '0;
+    stored_record    = '0;
+    repeat (4) @(negedge clk);
+    rst = 1'b0;
+
+    directed();
+
+    for (int n = 0; n < RANDOM_MERGES; n++) begin
+      make_merge(probe, stored);
+      merge_once(probe, stored);
+      if ($urandom_range(1, 0) == 0)
+        repeat ($urandom_range(12, 1)) @(negedge clk);
+    end
+
+    // A reset in the middle of a merge leaves no result
+    make_merge(probe, stored);
+    merge_once(probe, stored);
+    repeat (3) @(negedge clk);
+    rst     = 1'b1;
+    pending = 1'b0;
+    holding = 1'b0;
+    @(negedge clk);
+    rst = 1'b0;
+    repeat (LATENCY + 2) @(negedge clk);
+
+    make_merge(probe, stored);
+    merge_once(probe, stored);
+    while (pending)
+      @(negedge clk);
+    repeat (2) @(negedge clk);
+
+    $display("merge_unit: %0d refitted blocks, %0d singular (%0d negative), %0d halved, %0d saturated parameters, %0d saturated counts",
+             refitted_blocks, singular_blocks, negative_dets, halved_blocks, saturated_params, saturated_counts);
+    if (singular_blocks == 0 || negative_dets == 0 || halved_blocks == 0 || saturated_params == 0
+        || saturated_counts == 0) begin
+      $display("FAIL corner cases not reached");
+      failed++;
+    end
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0)
+      $error("merge_unit checks failed");
+    $finish;
+  end
+
+  initial begin
+    #2000000;
+    $display("FAIL watchdog");
+    $error("merge_unit watchdog");
+    $finish;
+  end
+
+endmodule
