@@ -112,7 +112,7 @@ module compare_lane
   // ----------------------------------------------------------------
   logic                          stage2_clk;
   logic                          stage2_valid;
-  logic [SQUARE_WIDTH-1:0]       stage2_square [NUM_PARAMS];
+  logic [SQUARE_WIDTH-2:0]       stage2_square [NUM_PARAMS];
   logic signed [CROSS_WIDTH-1:0] stage2_cross  [NUM_BLOCKS];
   logic [WEIGHTS_WIDTH-1:0]      stage2_weights;
   logic [2:0]                    stage2_shared;
@@ -126,10 +126,11 @@ module compare_lane
     .gated_clk   (stage2_clk)
   );
 
-  // Squares of residuals within +-2047 fit 22 bits, so the upper two bits are dropped.
+  // Squares of residuals within +-2047 fit 22 bits. Bit 1 of a square is
+  // always zero, so bits 21:2 and 0 are kept.
   always_ff @(posedge stage2_clk) begin
     for (int i = 0; i < NUM_PARAMS; i++)
-      stage2_square[i] <= square_full[i][SQUARE_WIDTH-1:0];
+      stage2_square[i] <= {square_full[i][SQUARE_WIDTH-1:2], square_full[i][0]};
     stage2_cross   <= cross_product;
     stage2_weights <= stage1_weights;
     stage2_shared  <= shared_count;
@@ -144,16 +145,20 @@ module compare_lane
   logic signed [WEIGHT_WIDTH-1:0] w12        [NUM_BLOCKS];
   logic [WEIGHT_WIDTH-1:0]        w22        [NUM_BLOCKS];
   logic signed [BLOCK_WIDTH-1:0]  block_form [NUM_BLOCKS];
+  logic [SQUARE_WIDTH-1:0]        square     [NUM_PARAMS];
 
   always_comb begin
+    for (int i = 0; i < NUM_PARAMS; i++)
+      square[i] = {stage2_square[i][SQUARE_WIDTH-2:1], 1'b0, stage2_square[i][0]};
+
     for (int b = 0; b < NUM_BLOCKS; b++) begin
       w11[b] = stage2_weights[3 * WEIGHT_WIDTH * b                    +: WEIGHT_WIDTH];
       w12[b] = stage2_weights[3 * WEIGHT_WIDTH * b + WEIGHT_WIDTH     +: WEIGHT_WIDTH];
       w22[b] = stage2_weights[3 * WEIGHT_WIDTH * b + 2 * WEIGHT_WIDTH +: WEIGHT_WIDTH];
 
-      block_form[b] = $signed({1'b0, w11[b]}) * $signed({1'b0, stage2_square[2 * b]})
+      block_form[b] = $signed({1'b0, w11[b]}) * $signed({1'b0, square[2 * b]})
                     + BLOCK_WIDTH'(2) * w12[b] * stage2_cross[b]
-                    + $signed({1'b0, w22[b]}) * $signed({1'b0, stage2_square[2 * b + 1]});
+                    + $signed({1'b0, w22[b]}) * $signed({1'b0, square[2 * b + 1]});
     end
   end
 

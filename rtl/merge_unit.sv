@@ -217,7 +217,7 @@ module merge_unit
   logic signed [HIGH_WIDTH-1:0]     adjugate_v_high [NUM_BLOCKS];
   logic [MANTISSA_WIDTH-1:0]        mantissa        [NUM_BLOCKS];
   logic [4:0]                       zeros           [NUM_BLOCKS];
-  logic [RECIPROCAL_WIDTH-1:0]      reciprocal_seed [NUM_BLOCKS];
+  logic [RECIPROCAL_WIDTH-2:0]      reciprocal_seed [NUM_BLOCKS];
   logic [RECIPROCAL_WIDTH-1:0]      reciprocal      [NUM_BLOCKS];
 
   operand_x_t x0   [NUM_BLOCKS];
@@ -239,11 +239,11 @@ module merge_unit
       x0[b] = ({X_WIDTH{step[1]}}             & X_WIDTH'(w11[b]))
             | ({X_WIDTH{step[3]}}             & X_WIDTH'(w22[b]))
             | ({X_WIDTH{step[4]}}             & X_WIDTH'(mantissa[b]))
-            | ({X_WIDTH{step[5]}}             & X_WIDTH'(reciprocal_seed[b]))
+            | ({X_WIDTH{step[5]}}             & X_WIDTH'({1'b1, reciprocal_seed[b]}))
             | ({X_WIDTH{step[6] | step[7]}}   & X_WIDTH'(reciprocal[b]));
       y0[b] = ({Y_WIDTH{step[1]}}             & Y_WIDTH'(w22[b]))
             | ({Y_WIDTH{step[3]}}             & Y_WIDTH'(weighted_u[b]))
-            | ({Y_WIDTH{step[4]}}             & Y_WIDTH'($signed({1'b1, ~reciprocal_seed[b]})))
+            | ({Y_WIDTH{step[4]}}             & Y_WIDTH'($signed({2'b10, ~reciprocal_seed[b]})))
             | ({Y_WIDTH{step[5]}}             & Y_WIDTH'(dot0_result[b][31:0]))
             | ({Y_WIDTH{step[6]}}             & Y_WIDTH'(adjugate_u[b][SPLIT-1:0]))
             | ({Y_WIDTH{step[7]}}             & Y_WIDTH'($signed(adjugate_u[b][ADJUGATE_WIDTH-1:SPLIT])));
@@ -422,8 +422,11 @@ module merge_unit
     );
   end
 
+  // Every seed lies between 32800 and 65408, so bit 15 is always set
+  // and is not stored.
   always_ff @(posedge step3_clk) begin
-    reciprocal_seed <= table_seed;
+    for (int b = 0; b < NUM_BLOCKS; b++)
+      reciprocal_seed[b] <= table_seed[b][RECIPROCAL_WIDTH-2:0];
   end
 
   // ----------------------------------------------------------------
