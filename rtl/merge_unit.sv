@@ -361,6 +361,8 @@ module merge_unit
       adjugate_u[b] <= dot0[b][ADJUGATE_WIDTH-1:0];
   end
 
+  // y1 = (y0 t) >> 31 lies between 32768 and 65535 for every mantissa,
+  // so 16 bits hold it.
   always_ff @(posedge step5_clk) begin
     for (int b = 0; b < NUM_BLOCKS; b++)
       reciprocal[b] <= dot0[b][31 +: RECIPROCAL_WIDTH];

@@ -234,6 +234,14 @@ module merge_unit_tb;
     merge_once(probe, stored);
     merge_once(stored, probe);
 
+    // Every table entry, with det = mantissa << k
+    for (int entry = 0; entry < 256; entry++) begin
+      make_merge(probe, stored);
+      weights(probe, 0, 32768 + 128 * entry + $urandom_range(127, 0), 0, 1 << $urandom_range(15, 0));
+      weights(stored, 0, 0, 0, 0);
+      merge_once(probe, stored);
+    end
+
     // Marker, count and reserved bits of the inputs
     make_merge(probe, stored);
     probe[MARKER_BIT]        = 1'b1;
