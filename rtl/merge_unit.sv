@@ -450,6 +450,7 @@ module merge_unit
       else
         shifted[i] = dot1_result[i / 2] >>> ~zeros[i / 2];
 
+      // A correction beyond 19 bits saturates the parameter either way.
       if (shifted[i][DOT_WIDTH-1:CLAMP_WIDTH-1] == '0 || shifted[i][DOT_WIDTH-1:CLAMP_WIDTH-1] == '1)
         correction[i] = shifted[i][CLAMP_WIDTH-1:0];
       else if (shifted[i][DOT_WIDTH-1])
