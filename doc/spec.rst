@@ -288,7 +288,8 @@ For each block, with parameters (u, v) = (x0, x1) or (x2, x3), probe weights
 #. Reciprocal table: j = (mh >> 7) - 256 (0 to 255) and
    y0 = TABLE[j] = floor((2^31 + c / 2) / c) with c = 32768 + 128 j + 64,
    which is 2^31 / c rounded to nearest. Every entry fits 16 bits.
-#. Newton step: t = 2^32 - mh y0, then y1 = (y0 t) >> 31 (17 bits).
+#. Newton step: t = 2^32 - mh y0, then y1 = (y0 t) >> 31. Over every
+   mantissa y1 lies between 32768 and 65535, so it fits 16 bits.
 #. Scaling: z_u = (h_u y1) >>> (47 - n) and z_v = (h_v y1) >>> (47 - n).
 #. Result: u(R) = sat(u(S) + z_u, -131072, 131071) and
    v(R) = sat(v(S) + z_v, -131072, 131071).
@@ -414,13 +415,13 @@ Cycle  Work
 =====  ===================================================================
 1      address of S at the SRAM pins of its bank
 2      S read data, difference, weight sum, stub union
-3      weighted difference and determinant products
-4      sums, determinant sign
-5      normalization
-6      table read and adjugate products
-7      Newton step
-8      Newton step, final product
-9      scaling by the reciprocal
+3      determinant and first weighted difference
+4      second weighted difference, determinant sign, normalization
+5      table read and adjugate products
+6      Newton step, t = 2^32 - mh y0
+7      Newton step, y1
+8      scaling product, low half
+9      scaling product, high half
 10     denormalization and saturation into the result register
 11     result into the bank's write register
 12     write at the SRAM pins
