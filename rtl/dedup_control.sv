@@ -5,10 +5,13 @@
 module dedup_control
   import dr_pkg::*;
 #(
-  parameter int TAG_WIDTH = 4
+  parameter int TAG_WIDTH   = 4,
+  parameter int NUM_ENTRIES = 4,
+  parameter int SOURCES     = NUM_ENTRIES + 2
 ) (
   input  logic                                   clk,
   input  logic                                   rst,
+  input  logic                                   scan_en,
 
   // Ports and arbiter
   input  logic [NUM_PORTS-1:0]                   fw_valid,
@@ -30,9 +33,7 @@ module dedup_control
   output logic [1:0]                             load_index,
   output logic                                   probe_from_merge,
   output logic [1:0]                             probe_entry,
-  output logic [NUM_LANES-1:0]                   lane_forward,
-  output logic [NUM_LANES-1:0][1:0]              lane_forward_entry,
-  output logic [NUM_LANES-1:0]                   lane_high_bank,
+  output logic [NUM_LANES-1:0][SOURCES-1:0]     lane_source,
   output logic [1:0]                             side_bank,
   output logic [1:0]                             insertion_entry,
   output logic                                   update_valid,
@@ -87,7 +88,6 @@ module dedup_control
   output logic [4:0]                             merge_latency
 );
 
-  localparam int NUM_ENTRIES = 4;
   localparam int SLOT_BITS   = 3;
   localparam int FROM_OLDER  = SLOT_BITS;
 
@@ -112,14 +112,11 @@ module dedup_control
   logic [31:0]                  entry_cut      [NUM_ENTRIES];
   logic [2:0]                   entry_threshold[NUM_ENTRIES];
   logic [2:0]                   entry_limit    [NUM_ENTRIES];
-  logic [3:0]                   entry_sequence [NUM_ENTRIES];
-  logic [3:0]                   next_sequence;
+  logic [NUM_ENTRIES-1:0]       admitted_before [NUM_ENTRIES];
   logic [NUM_ENTRIES-1:0]       entry_free;
   logic [NUM_ENTRIES-1:0]       entry_waiting;
   logic [1:0]                   free_index;
   logic [1:0]                   replay_index;
-  logic [3:0]                   replay_age;
-  logic [3:0]                   waiting_age;
 
   // Pass start
   logic                         merge_busy;
@@ -170,6 +167,7 @@ module dedup_control
   logic                         update_hits_fold;
   logic [NUM_SLOTS-1:0]         update_mask;
   logic                         last_drop;
+  logic                         older_dropped;
 
   logic [NUM_LANES-1:0]         pair_usable;
   logic [NUM_LANES-1:0]         pair_match;
@@ -177,22 +175,23 @@ module dedup_control
   logic                         lane1_below_lane0;
   logic                         lane0_below_best;
   logic                         lane1_below_best;
-  logic                         pick_lane1;
-  logic                         candidate_valid;
-  logic                         candidate_below_best;
-  logic                         take_candidate;
+  logic                         take_lane0;
+  logic                         take_lane1;
   logic                         best_valid;
   logic [31:0]                  best_distance;
   logic [2:0]                   best_slot;
   logic                         best_over;
+  logic                         update_best;
   logic                         final_valid;
-  logic [31:0]                  final_distance;
-  logic [2:0]                   final_slot;
-  logic                         final_over;
+  logic                         best_clk;
   logic                         deciding;
 
   // Decision register
   logic                         decision_valid;
+  logic                         decision_found;
+  logic [2:0]                   decision_free_slot;
+  logic                         decision_has_free;
+  logic [4:0]                   decision_edges;
   logic                         decision_keep;
   logic                         decision_merge;
   logic                         decision_duplicate;
@@ -242,7 +241,6 @@ module dedup_control
   logic                         draining;
   logic [2:0]                   uncommitted [2];
   logic                         event_closed;
-  logic                         stall_seen;
 
   // ----------------------------------------------------------------
   // Edge counter
@@ -272,17 +270,13 @@ module dedup_control
     end
   end
 
-  // Replays go in admission order, so the waiting entry admitted first
-  // (the largest distance behind the sequence counter) goes next.
+  // Replays go in admission order: the next one is the waiting entry that
+  // no other waiting entry was admitted before.
   always_comb begin
     replay_index = '0;
-    replay_age   = '0;
-    for (int entry = 0; entry < NUM_ENTRIES; entry++) begin
-      waiting_age = next_sequence - entry_sequence[entry];
-      if (entry_waiting[entry] && waiting_age > replay_age) begin
+    for (int entry = NUM_ENTRIES - 1; entry >= 0; entry--) begin
+      if (entry_waiting[entry] && (entry_waiting & admitted_before[entry]) == '0)
         replay_index = 2'(entry);
-        replay_age   = waiting_age;
-      end
     end
   end
 
@@ -325,13 +319,6 @@ module dedup_control
   // ----------------------------------------------------------------
   // Entries
   // ----------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (rst)
-      next_sequence <= '0;
-    else if (new_start)
-      next_sequence <= next_sequence + 4'd1;
-  end
-
   for (genvar entry = 0; entry < NUM_ENTRIES; entry++) begin : gen_entry
     logic this_start;
     logic this_squash;
@@ -361,6 +348,17 @@ module dedup_control
         entry_state[entry] <= ENTRY_FREE;
     end
 
+    // Row of the age order: the entries admitted before this one. A new
+    // entry is younger than every other.
+    always_ff @(posedge clk) begin
+      if (new_start) begin
+        if (free_index == 2'(entry))
+          admitted_before[entry] <= ~(NUM_ENTRIES'(1) << entry);
+        else
+          admitted_before[entry][free_index] <= 1'b0;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (new_start && free_index == 2'(entry)) begin
         entry_half[entry]      <= start_half;
@@ -368,7 +366,6 @@ module dedup_control
         entry_cut[entry]       <= chi2_cut;
         entry_threshold[entry] <= stub_threshold;
         entry_limit[entry]     <= merge_limit;
-        entry_sequence[entry]  <= next_sequence;
       end
     end
   end
@@ -422,6 +419,7 @@ module dedup_control
     logic       stored;
     logic       older;
     logic       pending;
+    logic [SOURCES-1:0] source;
 
     assign slot    = {read_age, 1'(lane)};
     assign own     = read_cascade && slot == read_own_slot;
@@ -436,11 +434,20 @@ module dedup_control
         pair_valid[lane] <= read_valid && !merge_decided && (stored || older);
     end
 
+    // One-hot source: the low or high bank of the lane, or an entry.
+    always_comb begin
+      source = '0;
+      if (older)
+        source[2 + int'(fold_entry)] = 1'b1;
+      else if (pending)
+        source[2 + int'(insertion_entry)] = 1'b1;
+      else
+        source[int'(read_age[0])] = 1'b1;
+    end
+
     always_ff @(posedge clk) begin
-      pair_tag[lane]           <= TAG_WIDTH'({older, slot});
-      lane_forward[lane]       <= older || (stored && pending);
-      lane_forward_entry[lane] <= older ? fold_entry : insertion_entry;
-      lane_high_bank[lane]     <= read_age[0];
+      pair_tag[lane]    <= TAG_WIDTH'({older, slot});
+      lane_source[lane] <= source;
     end
   end
 
@@ -515,7 +522,7 @@ module dedup_control
 
   // Pair results
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : gen_fold
-    assign pair_usable[lane] = result_valid[lane] && !(result_tag[lane][FROM_OLDER] && last_drop);
+    assign pair_usable[lane] = result_valid[lane] && !(result_tag[lane][FROM_OLDER] && older_dropped);
     assign pair_match[lane]  = pair_usable[lane] && distance[lane] < fold_cut &&
                                shared_stubs[lane] >= fold_threshold;
     assign pair_over[lane]   = $signed({2'b00, stored_count[lane]}) > fold_count_bound;
@@ -528,23 +535,13 @@ module dedup_control
   assign lane0_below_best  = distance[0] < best_distance;
   assign lane1_below_best  = distance[1] < best_distance;
 
-  assign pick_lane1           = pair_match[1] && (!pair_match[0] || lane1_below_lane0);
-  assign candidate_valid      = pair_match[0] || pair_match[1];
-  assign candidate_below_best = pick_lane1 ? lane1_below_best : lane0_below_best;
-  assign take_candidate       = fold_valid && candidate_valid && (!best_valid || candidate_below_best);
+  assign take_lane0 = fold_valid && pair_match[0] && !(pair_match[1] && lane1_below_lane0) &&
+                      (!best_valid || lane0_below_best);
+  assign take_lane1 = fold_valid && pair_match[1] && !(pair_match[0] && !lane1_below_lane0) &&
+                      (!best_valid || lane1_below_best);
 
-  always_comb begin
-    final_valid    = best_valid;
-    final_distance = best_distance;
-    final_slot     = best_slot;
-    final_over     = best_over;
-    if (take_candidate) begin
-      final_valid    = 1'b1;
-      final_distance = pick_lane1 ? distance[1] : distance[0];
-      final_slot     = pick_lane1 ? result_tag[1][SLOT_BITS-1:0] : result_tag[0][SLOT_BITS-1:0];
-      final_over     = pick_lane1 ? pair_over[1] : pair_over[0];
-    end
-  end
+  assign update_best = take_lane0 || take_lane1;
+  assign final_valid = best_valid || update_best;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -555,10 +552,21 @@ module dedup_control
       best_valid <= final_valid;
   end
 
-  always_ff @(posedge clk) begin
-    best_distance <= final_distance;
-    best_slot     <= final_slot;
-    best_over     <= final_over;
+  // The best-match record loads through a clock gate, so the late take
+  // signals drive one gate enable rather than the select of every bit. It
+  // holds the last fold of a pass through the decision cycle, because the
+  // next pass folds for the first time at the edge after its decision.
+  clock_gate u_best_gate (
+    .clk         (clk),
+    .enable      (update_best),
+    .test_enable (scan_en),
+    .gated_clk   (best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
+    best_distance <= take_lane1 ? distance[1] : distance[0];
+    best_slot     <= take_lane1 ? result_tag[1][SLOT_BITS-1:0] : result_tag[0][SLOT_BITS-1:0];
+    best_over     <= take_lane1 ? pair_over[1] : pair_over[0];
   end
 
   // ----------------------------------------------------------------
@@ -571,22 +579,30 @@ module dedup_control
       decision_valid <= deciding && !merge_decided;
   end
 
+  // Only whether a match was found is registered here. The match itself is
+  // read from the best-match record in the decision cycle, which keeps the
+  // decode off the path from the lanes.
   always_ff @(posedge clk) begin
-    decision_keep      <= !fold_cascade && !final_valid && fold_has_free;
-    decision_overflow  <= !fold_cascade && !final_valid && !fold_has_free;
-    decision_merge     <= final_valid && !final_over;
-    decision_duplicate <= final_valid && final_over;
-    decision_cascade   <= fold_cascade;
-    decision_entry     <= fold_entry;
-    decision_half      <= fold_half;
-    decision_seed      <= fold_seed;
-    decision_slot      <= final_valid ? final_slot : fold_free_slot;
-    decision_own_slot  <= fold_own_slot;
-    decision_latency   <= edge_count + 5'd1 - fold_stamp;
+    decision_found      <= final_valid;
+    decision_free_slot  <= fold_free_slot;
+    decision_has_free   <= fold_has_free;
+    decision_cascade    <= fold_cascade;
+    decision_entry      <= fold_entry;
+    decision_half       <= fold_half;
+    decision_seed       <= fold_seed;
+    decision_own_slot   <= fold_own_slot;
+    decision_edges      <= edge_count + 5'd1 - fold_stamp;
   end
 
-  // The last decision is the older candidate of the pass now folding, so
-  // its pairs from that candidate are dropped with it.
+  assign decision_merge     = decision_found && !best_over;
+  assign decision_duplicate = decision_found && best_over;
+  assign decision_keep      = !decision_cascade && !decision_found && decision_has_free;
+  assign decision_overflow  = !decision_cascade && !decision_found && !decision_has_free;
+  assign decision_slot      = decision_found ? best_slot : decision_free_slot;
+
+  // The latest decision is that of the older candidate whose record the
+  // folding pass took, so a drop there removes the pair as well. The
+  // decision register is read directly in its own cycle.
   always_ff @(posedge clk) begin
     if (rst)
       last_drop <= 1'b0;
@@ -594,12 +610,9 @@ module dedup_control
       last_drop <= decision_duplicate || decision_overflow;
   end
 
-  assign decision_finish = decision_valid && !decision_keep && !decision_merge;
+  assign older_dropped = decision_valid ? decision_duplicate || decision_overflow : last_drop;
 
-  assign decision_latency_valid = decision_valid;
-  assign count_merge            = decision_valid && decision_merge;
-  assign count_duplicate        = decision_valid && decision_duplicate;
-  assign count_overflow         = decision_valid && decision_overflow;
+  assign decision_finish = decision_valid && !decision_keep && !decision_merge;
 
   // ----------------------------------------------------------------
   // Valid bit updates
@@ -674,16 +687,6 @@ module dedup_control
       merge_slot    <= decision_slot;
       merge_stamp   <= edge_count;
     end
-  end
-
-  // The record is written into the SRAM at the edge after its write cycle.
-  assign merge_latency_valid = merge_written;
-  assign merge_latency       = edge_count + 5'd1 - merge_stamp;
-
-  always_comb begin
-    count_singular = 2'd0;
-    if (merge_done)
-      count_singular = 2'(merge_singular[0]) + 2'(merge_singular[1]);
   end
 
   // ----------------------------------------------------------------
@@ -789,19 +792,38 @@ module dedup_control
   end
 
   // ----------------------------------------------------------------
-  // Counters
+  // Counters and monitors
   // ----------------------------------------------------------------
-  // Stalls are registered first, because the ports arrive late in the cycle.
+  // Every count leaves from a register, so the counter adders in the
+  // register file get a whole cycle and the late port inputs see only a
+  // gate before their register.
   always_ff @(posedge clk) begin
     if (rst) begin
-      stall_seen     <= 1'b0;
-      count_admitted <= 1'b0;
+      count_stall            <= 1'b0;
+      count_admitted         <= 1'b0;
+      count_merge            <= 1'b0;
+      count_duplicate        <= 1'b0;
+      count_overflow         <= 1'b0;
+      count_singular         <= '0;
+      decision_latency_valid <= 1'b0;
+      merge_latency_valid    <= 1'b0;
     end else begin
-      stall_seen     <= (fw_valid & ~fw_ready) != '0;
-      count_admitted <= new_start;
+      count_stall            <= (fw_valid & ~fw_ready) != '0;
+      count_admitted         <= new_start;
+      count_merge            <= decision_valid && decision_merge;
+      count_duplicate        <= decision_valid && decision_duplicate;
+      count_overflow         <= decision_valid && decision_overflow;
+      count_singular         <= merge_done ? 2'(merge_singular[0]) + 2'(merge_singular[1]) : 2'd0;
+      decision_latency_valid <= decision_valid;
+      merge_latency_valid    <= merge_written;
     end
   end
 
-  assign count_stall = stall_seen;
+  // The merged record is written into the SRAM at the edge after its write
+  // cycle, hence the extra edge.
+  always_ff @(posedge clk) begin
+    decision_latency <= decision_edges;
+    merge_latency    <= edge_count + 5'd1 - merge_stamp;
+  end
 
 endmodule

@@ -40,7 +40,9 @@ module duplicate_removal
   output logic [15:0]             scan_out
 );
 
-  localparam int TAG_WIDTH = 4;
+  localparam int TAG_WIDTH   = 4;
+  localparam int NUM_ENTRIES = 4;
+  localparam int SOURCES     = NUM_ENTRIES + 2;
 
   // ----------------------------------------------------------------
   // Declarations
@@ -73,9 +75,7 @@ module duplicate_removal
   logic                                   probe_from_merge;
   logic [1:0]                             probe_entry;
   logic [RECORD_WIDTH-1:0]                probe_record;
-  logic [NUM_LANES-1:0]                   lane_forward;
-  logic [NUM_LANES-1:0][1:0]              lane_forward_entry;
-  logic [NUM_LANES-1:0]                   lane_high_bank;
+  logic [NUM_LANES-1:0][SOURCES-1:0]     lane_source;
   logic [NUM_LANES-1:0][RECORD_WIDTH-1:0] lane_record;
   logic [1:0]                             side_bank;
   logic [RECORD_WIDTH-1:0]                side_record;
@@ -259,7 +259,9 @@ module duplicate_removal
   // ----------------------------------------------------------------
   // Slot table and pass engine
   // ----------------------------------------------------------------
-  slot_table u_slot_table (
+  slot_table #(
+    .NUM_ENTRIES (NUM_ENTRIES)
+  ) u_slot_table (
     .clk                (clk),
     .rst                (rst),
     .scan_en            (scan_en),
@@ -273,9 +275,7 @@ module duplicate_removal
     .merge_record       (merge_record),
     .probe_record       (probe_record),
     .bank_read_data     (bank_read_data),
-    .lane_forward       (lane_forward),
-    .lane_forward_entry (lane_forward_entry),
-    .lane_high_bank     (lane_high_bank),
+    .lane_source        (lane_source),
     .lane_record        (lane_record),
     .side_bank          (side_bank),
     .side_record        (side_record),
@@ -297,10 +297,12 @@ module duplicate_removal
   );
 
   dedup_control #(
-    .TAG_WIDTH (TAG_WIDTH)
+    .TAG_WIDTH   (TAG_WIDTH),
+    .NUM_ENTRIES (NUM_ENTRIES)
   ) u_dedup_control (
     .clk                    (clk),
     .rst                    (rst),
+    .scan_en                (scan_en),
     .fw_valid               (fw_valid),
     .fw_ready               (fw_ready),
     .port_request           (holds_candidate),
@@ -316,9 +318,7 @@ module duplicate_removal
     .load_index             (load_index),
     .probe_from_merge       (probe_from_merge),
     .probe_entry            (probe_entry),
-    .lane_forward           (lane_forward),
-    .lane_forward_entry     (lane_forward_entry),
-    .lane_high_bank         (lane_high_bank),
+    .lane_source            (lane_source),
     .side_bank              (side_bank),
     .insertion_entry        (insertion_entry),
     .update_valid           (update_valid),

@@ -4,7 +4,10 @@
 
 module slot_table
   import dr_pkg::*;
-(
+#(
+  parameter int NUM_ENTRIES = 4,
+  parameter int SOURCES     = NUM_ENTRIES + 2
+) (
   input  logic                                     clk,
   input  logic                                     rst,
   input  logic                                     scan_en,
@@ -22,9 +25,7 @@ module slot_table
   input  logic [RECORD_WIDTH-1:0]                  merge_record,
   output logic [RECORD_WIDTH-1:0]                  probe_record,
   input  logic [NUM_BANKS-1:0][RECORD_WIDTH-1:0]   bank_read_data,
-  input  logic [NUM_LANES-1:0]                     lane_forward,
-  input  logic [NUM_LANES-1:0][1:0]                lane_forward_entry,
-  input  logic [NUM_LANES-1:0]                     lane_high_bank,
+  input  logic [NUM_LANES-1:0][SOURCES-1:0]       lane_source,
   output logic [NUM_LANES-1:0][RECORD_WIDTH-1:0]   lane_record,
   input  logic [1:0]                               side_bank,
   output logic [RECORD_WIDTH-1:0]                  side_record,
@@ -46,8 +47,6 @@ module slot_table
   input  logic [SEED_WIDTH-1:0]                    drain_seed,
   output logic [NUM_SLOTS-1:0]                     drain_slots
 );
-
-  localparam int NUM_ENTRIES = 4;
 
   logic [1:0][NUM_SEEDS-1:0][NUM_SLOTS-1:0] slot_valid;
   logic [NUM_ENTRIES-1:0][RECORD_WIDTH-1:0] entry_record;
@@ -122,14 +121,14 @@ module slot_table
   assign insertion_record = entry_record[insertion_entry];
   assign side_record      = bank_read_data[side_bank];
 
+  // The sources are one-hot, so the select is an AND-OR and the SRAM data
+  // passes two gates on its way into the lane.
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : gen_lane_select
     always_comb begin
-      if (lane_forward[lane])
-        lane_record[lane] = entry_record[lane_forward_entry[lane]];
-      else if (lane_high_bank[lane])
-        lane_record[lane] = bank_read_data[lane + 2];
-      else
-        lane_record[lane] = bank_read_data[lane];
+      lane_record[lane] = ({RECORD_WIDTH{lane_source[lane][0]}} & bank_read_data[lane]) |
+                          ({RECORD_WIDTH{lane_source[lane][1]}} & bank_read_data[lane + 2]);
+      for (int entry = 0; entry < NUM_ENTRIES; entry++)
+        lane_record[lane] = lane_record[lane] | ({RECORD_WIDTH{lane_source[lane][entry + 2]}} & entry_record[entry]);
     end
   end
 
