@@ -6,7 +6,7 @@ module dedup_control
   import dr_pkg::*;
 #(
   parameter int TAG_WIDTH   = 4,
-  parameter int NUM_ENTRIES = 4,
+  parameter int NUM_ENTRIES = 3,
   parameter int SOURCES     = NUM_ENTRIES + 2
 ) (
   input  logic                                   clk,
@@ -117,6 +117,8 @@ module dedup_control
   logic [NUM_ENTRIES-1:0]       entry_waiting;
   logic [1:0]                   free_index;
   logic [1:0]                   replay_index;
+  logic                         replay_half;
+  logic [SEED_WIDTH-1:0]        replay_seed;
 
   // Pass start
   logic                         merge_busy;
@@ -144,6 +146,9 @@ module dedup_control
   logic [SEED_WIDTH-1:0]        read_seed;
   logic [2:0]                   read_own_slot;
   logic [4:0]                   read_stamp;
+  logic [31:0]                  read_cut;
+  logic [2:0]                   read_threshold;
+  logic [2:0]                   read_limit;
   logic [2:0]                   lowest_free;
   logic                         older_in_seed;
   logic                         insertion_in_seed;
@@ -280,6 +285,26 @@ module dedup_control
     end
   end
 
+  // Fields of the entry that replays and of the entry that reads
+  always_comb begin
+    replay_half    = 1'b0;
+    replay_seed    = '0;
+    read_cut       = '0;
+    read_threshold = '0;
+    read_limit     = '0;
+    for (int entry = 0; entry < NUM_ENTRIES; entry++) begin
+      if (replay_index == 2'(entry)) begin
+        replay_half = entry_half[entry];
+        replay_seed = entry_seed[entry];
+      end
+      if (read_entry == 2'(entry)) begin
+        read_cut       = entry_cut[entry];
+        read_threshold = entry_threshold[entry];
+        read_limit     = entry_limit[entry];
+      end
+    end
+  end
+
   // ----------------------------------------------------------------
   // Pass start
   // ----------------------------------------------------------------
@@ -297,8 +322,8 @@ module dedup_control
       start_seed  = merge_seed;
       start_entry = merge_entry;
     end else if (replay_start) begin
-      start_half  = entry_half[replay_index];
-      start_seed  = entry_seed[replay_index];
+      start_half  = replay_half;
+      start_seed  = replay_seed;
       start_entry = replay_index;
     end else begin
       start_half  = oldest_half ^ port_passed[granted_port];
@@ -355,7 +380,7 @@ module dedup_control
         if (free_index == 2'(entry))
           admitted_before[entry] <= ~(NUM_ENTRIES'(1) << entry);
         else
-          admitted_before[entry][free_index] <= 1'b0;
+          admitted_before[entry] <= admitted_before[entry] & ~(NUM_ENTRIES'(1) << free_index);
       end
     end
 
@@ -500,9 +525,9 @@ module dedup_control
       fold_own_slot    <= read_own_slot;
       fold_stamp       <= read_stamp;
       fold_slots       <= pass_slots;
-      fold_cut         <= entry_cut[read_entry];
-      fold_threshold   <= entry_threshold[read_entry];
-      fold_count_bound <= $signed({2'b00, entry_limit[read_entry]}) - 5'sd1 -
+      fold_cut         <= read_cut;
+      fold_threshold   <= read_threshold;
+      fold_count_bound <= $signed({2'b00, read_limit}) - 5'sd1 -
                           $signed({2'b00, read_cascade ? merge_count : 3'd0});
     end else begin
       fold_age   <= fold_age + 2'd1;
@@ -781,6 +806,9 @@ module dedup_control
     assign down = (commit_valid && commit_half == 1'(half)) ||
                   (decision_finish && decision_half == 1'(half));
 
+    assert property (@(posedge clk) disable iff (rst)
+      down && !up |-> uncommitted[half] != '0);
+
     always_ff @(posedge clk) begin
       if (rst)
         uncommitted[half] <= '0;
@@ -825,5 +853,40 @@ module dedup_control
     decision_latency <= decision_edges;
     merge_latency    <= edge_count + 5'd1 - merge_stamp;
   end
+
+  // ----------------------------------------------------------------
+  // Invariants
+  // ----------------------------------------------------------------
+  // Passes start at least four cycles apart, and an entry is always free
+  // for a new candidate when a pass may start.
+  assert property (@(posedge clk) disable iff (rst)
+    start_allowed && entry_waiting == '0 |-> entry_free != '0);
+
+  assert property (@(posedge clk) disable iff (rst)
+    any_start |-> !read_valid || read_age == 2'd3);
+
+  // The merge never meets a pass read or an insertion write in its bank.
+  assert property (@(posedge clk) disable iff (rst)
+    merge_read_now |-> !pass_read[decision_slot[1:0]] &&
+                       !(insertion_request && insertion_slot[1:0] == decision_slot[1:0]));
+
+  assert property (@(posedge clk) disable iff (rst)
+    merge_write_now |-> !pass_read[merge_slot[1:0]] && !insertion_request);
+
+  // An insertion write waits at most one cycle, and never meets the next keep.
+  assert property (@(posedge clk) disable iff (rst)
+    insertion_pending |-> insertion_issue);
+
+  assert property (@(posedge clk) disable iff (rst)
+    decision_valid && decision_keep |-> !insertion_pending);
+
+  // No decision lands while a pass decides, so its free slot is current.
+  assert property (@(posedge clk) disable iff (rst)
+    deciding |-> !decision_valid);
+
+  // The older candidate is read at the slot that it would be kept in: its
+  // own view of the seed is the one that the reading pass has.
+  assert property (@(posedge clk) disable iff (rst)
+    read_valid && older_in_seed |-> fold_slots_now == pass_slots);
 
 endmodule

@@ -41,7 +41,7 @@ module duplicate_removal
 );
 
   localparam int TAG_WIDTH   = 4;
-  localparam int NUM_ENTRIES = 4;
+  localparam int NUM_ENTRIES = 3;
   localparam int SOURCES     = NUM_ENTRIES + 2;
 
   // ----------------------------------------------------------------

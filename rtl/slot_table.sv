@@ -5,7 +5,7 @@
 module slot_table
   import dr_pkg::*;
 #(
-  parameter int NUM_ENTRIES = 4,
+  parameter int NUM_ENTRIES = 3,
   parameter int SOURCES     = NUM_ENTRIES + 2
 ) (
   input  logic                                     clk,
@@ -117,9 +117,18 @@ module slot_table
   // ----------------------------------------------------------------
   // Record selects
   // ----------------------------------------------------------------
-  assign probe_record     = probe_from_merge ? merge_record : entry_record[probe_entry];
-  assign insertion_record = entry_record[insertion_entry];
-  assign side_record      = bank_read_data[side_bank];
+  always_comb begin
+    probe_record     = merge_record;
+    insertion_record = '0;
+    for (int entry = 0; entry < NUM_ENTRIES; entry++) begin
+      if (!probe_from_merge && probe_entry == 2'(entry))
+        probe_record = entry_record[entry];
+      if (insertion_entry == 2'(entry))
+        insertion_record = entry_record[entry];
+    end
+  end
+
+  assign side_record = bank_read_data[side_bank];
 
   // The sources are one-hot, so the select is an AND-OR and the SRAM data
   // passes two gates on its way into the lane.
