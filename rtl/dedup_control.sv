@@ -106,12 +106,12 @@ module dedup_control
   logic [4:0]                   edge_count;
 
   // In-flight entries
-  entry_state_t                 entry_state    [NUM_ENTRIES];
+  entry_state_t                 entry_state     [NUM_ENTRIES];
   logic [NUM_ENTRIES-1:0]       entry_half;
-  logic [SEED_WIDTH-1:0]        entry_seed     [NUM_ENTRIES];
-  logic [31:0]                  entry_cut      [NUM_ENTRIES];
-  logic [2:0]                   entry_threshold[NUM_ENTRIES];
-  logic [2:0]                   entry_limit    [NUM_ENTRIES];
+  logic [SEED_WIDTH-1:0]        entry_seed      [NUM_ENTRIES];
+  logic [31:0]                  entry_cut       [NUM_ENTRIES];
+  logic [2:0]                   entry_threshold [NUM_ENTRIES];
+  logic [2:0]                   entry_limit     [NUM_ENTRIES];
   logic [NUM_ENTRIES-1:0]       admitted_before [NUM_ENTRIES];
   logic [NUM_ENTRIES-1:0]       entry_free;
   logic [NUM_ENTRIES-1:0]       entry_waiting;
@@ -352,7 +352,7 @@ module dedup_control
 
     assign this_start    = (new_start || replay_start) && start_entry == 2'(entry);
     assign this_squash   = merge_decided && ((read_valid && read_entry == 2'(entry)) ||
-                                      (fold_valid && fold_entry == 2'(entry)));
+                                             (fold_valid && fold_entry == 2'(entry)));
     assign this_decision = decision_valid && decision_entry == 2'(entry);
     assign this_written  = insertion_issue && insertion_entry == 2'(entry);
 
@@ -399,11 +399,10 @@ module dedup_control
   // Read stage
   // ----------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       read_valid <= 1'b0;
-    end else begin
+    else
       read_valid <= next_read_active;
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -439,11 +438,11 @@ module dedup_control
   // No decision falls between this read and the older candidate's own,
   // so that slot is where the record ends up if it is kept.
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : gen_read
-    logic [2:0] slot;
-    logic       own;
-    logic       stored;
-    logic       older;
-    logic       pending;
+    logic [2:0]         slot;
+    logic               own;
+    logic               stored;
+    logic               older;
+    logic               pending;
     logic [SOURCES-1:0] source;
 
     assign slot    = {read_age, 1'(lane)};
@@ -608,15 +607,15 @@ module dedup_control
   // read from the best-match record in the decision cycle, which keeps the
   // decode off the path from the lanes.
   always_ff @(posedge clk) begin
-    decision_found      <= final_valid;
-    decision_free_slot  <= fold_free_slot;
-    decision_has_free   <= fold_has_free;
-    decision_cascade    <= fold_cascade;
-    decision_entry      <= fold_entry;
-    decision_half       <= fold_half;
-    decision_seed       <= fold_seed;
-    decision_own_slot   <= fold_own_slot;
-    decision_edges      <= edge_count + 5'd1 - fold_stamp;
+    decision_found     <= final_valid;
+    decision_free_slot <= fold_free_slot;
+    decision_has_free  <= fold_has_free;
+    decision_cascade   <= fold_cascade;
+    decision_entry     <= fold_entry;
+    decision_half      <= fold_half;
+    decision_seed      <= fold_seed;
+    decision_own_slot  <= fold_own_slot;
+    decision_edges     <= edge_count + 5'd1 - fold_stamp;
   end
 
   assign decision_merge     = decision_found && !best_over;
@@ -644,7 +643,8 @@ module dedup_control
   // ----------------------------------------------------------------
   // A keep sets its slot, and a cascade that merges on or drops its
   // record frees the slot that the record held.
-  assign update_valid = decision_valid && (decision_keep || (decision_cascade && (decision_merge || decision_duplicate)));
+  assign update_valid = decision_valid &&
+                        (decision_keep || (decision_cascade && (decision_merge || decision_duplicate)));
   assign update_set   = decision_keep;
   assign update_half  = decision_half;
   assign update_seed  = decision_seed;
@@ -746,20 +746,20 @@ module dedup_control
         bank_taken[bank]   = 1'b1;
         bank_address[bank] = {decision_half, decision_seed, decision_slot[2]};
       end else if (merge_write_now && merge_slot[1:0] == 2'(bank)) begin
-        bank_access[bank]       = 1'b1;
-        bank_write[bank]        = 1'b1;
-        bank_write_merge[bank]  = 1'b1;
-        bank_taken[bank]        = 1'b1;
-        bank_address[bank]      = {merge_half, merge_seed, merge_slot[2]};
+        bank_access[bank]      = 1'b1;
+        bank_write[bank]       = 1'b1;
+        bank_write_merge[bank] = 1'b1;
+        bank_taken[bank]       = 1'b1;
+        bank_address[bank]     = {merge_half, merge_seed, merge_slot[2]};
       end
     end
 
     // The drain shares the read data select with the merge, so it waits
     // while the merge reads.
     if (drain_request && !bank_taken[drain_bank] && !merge_read_now) begin
-      drain_granted                 = 1'b1;
-      bank_access[drain_bank]       = 1'b1;
-      bank_address[drain_bank]      = drain_address;
+      drain_granted            = 1'b1;
+      bank_access[drain_bank]  = 1'b1;
+      bank_address[drain_bank] = drain_address;
     end
   end
 
