@@ -704,9 +704,15 @@ module dedup_control
   end
 
   always_ff @(posedge clk) begin
+    if (rst)
+      merge_cascade <= 1'b0;
+    else if (merge_decided)
+      merge_cascade <= decision_cascade;
+  end
+
+  always_ff @(posedge clk) begin
     if (merge_decided) begin
       merge_entry   <= decision_entry;
-      merge_cascade <= decision_cascade;
       merge_half    <= decision_half;
       merge_seed    <= decision_seed;
       merge_slot    <= decision_slot;
