@@ -30,7 +30,7 @@
   ],
   "bench": {
     "top": "duplicate_removal_tb",
-    "files": ["model/dr_arith_pkg.sv", "model/dr_model_pkg.sv", "tb/duplicate_removal_tb.sv"],
+    "files": ["model/dr_arith_pkg.sv", "model/dr_model_pkg.sv", "tb/dr_stimulus_pkg.sv", "tb/duplicate_removal_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": null,
@@ -39,10 +39,12 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=directed",
+      "+test=random +seed=3",
       "+test=registers",
-      "+test=resets",
-      "+test=reset_transfer"
+      "+test=directed",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=reset_transfer +seed=1"
     ]
   },
   "spec": "doc/spec.rst",
