@@ -210,6 +210,8 @@ module duplicate_removal_tb;
   int        reg_high_edges = 0;
   longint    reg_edge_at_core_fall = 0;
   int        core_resets = 0;
+  bit        awaiting_open [4];
+  int        first_cycle_transfers = 0;
   int        reg_resets = 0;
 
   // register host
@@ -436,6 +438,10 @@ module duplicate_removal_tb;
 
     // transfers into the buffers
     for (int port = 0; port < 4; port++) begin
+      if (awaiting_open[port] && ready_now[port]) begin
+        awaiting_open[port] = 1'b0;
+        first_cycle_transfers += valid_now[port];
+      end
       just_taken[port] = 1'b0;
       if (valid_now[port] && ready_now[port]) begin
         if (!offering[port] || junk_cycle[port])
@@ -472,8 +478,10 @@ module duplicate_removal_tb;
     if (core_low_edges == 3) begin
       core_logic_reset = 1'b1;
       restart_bench_state();
-      for (int port = 0; port < 4; port++)
-        just_taken[port] = 1'b0;
+      for (int port = 0; port < 4; port++) begin
+        just_taken[port]    = 1'b0;
+        awaiting_open[port] = 1'b1;
+      end
     end
     if (core_high_edges == 3)
       core_logic_reset = 1'b0;
@@ -1699,7 +1707,7 @@ module duplicate_removal_tb;
     logic [31:0] merge_value;
     ready_percent = 100;
     gap_percent   = 0;
-    for (int event_index = 0; event_index < 40; event_index++)
+    for (int event_index = 0; event_index < 60; event_index++)
       queue_workload_event(int'(stimulus::random_range(18, 26)), event_index % 3, event_index % 4 == 1);
 
     // configuration writes between events, with admissions held
@@ -1747,7 +1755,7 @@ module duplicate_removal_tb;
     gap_percent    = int'(stimulus::random_range(10, 60));
     gap_longest    = int'(stimulus::random_range(2, 12));
     junk_while_low = 1'b1;
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 10; round++) begin
       longint cut;
       int     roll;
       roll = int'(stimulus::random_range(0, 9));
@@ -1774,15 +1782,16 @@ module duplicate_removal_tb;
     gap_percent    = 5;
     gap_longest    = 3;
     junk_while_low = 1'b0;
-    for (int round = 0; round < 8; round++) begin
+    for (int round = 0; round < 12; round++) begin
       int    kind;
       real   length;
       kind   = round % 4;
       length = (stimulus::random_range(0, 1) == 0) ? RESET_MINIMUM : RESET_MINIMUM + real'(stimulus::random_range(0, 200));
+      configure(stimulus::random_range(256, 32'h0004_0000), int'(stimulus::random_range(1, 5)),
+                int'(stimulus::random_range(0, 7)));
       for (int event_index = 0; event_index < 2; event_index++)
         queue_random_event(int'(stimulus::random_range(20, 40)), 0, 15);
       wait_cycles(int'(stimulus::random_range(40, 400)));
-      wait_cycles(int'(stimulus::random_range(0, 3)));
       fork
         begin
           logic [31:0] ignored;
@@ -1790,7 +1799,18 @@ module duplicate_removal_tb;
             csr_read(16'(4 * stimulus::random_range(0, 13)), ignored);
         end
         begin
-          #(real'(stimulus::random_range(0, 30000)) / 1000.0);
+          // random phase, or just after an edge of either clock
+          case (stimulus::random_range(0, 2))
+            0: #(real'(stimulus::random_range(0, 30000)) / 1000.0);
+            1: begin
+              repeat (int'(stimulus::random_range(1, 20))) @(posedge clk);
+              #0.001;
+            end
+            default: begin
+              repeat (int'(stimulus::random_range(1, 3))) @(posedge reg_clk);
+              #0.001;
+            end
+          endcase
           case (kind)
             0, 1: core_reset_pulse(length);
             2:    reg_reset_pulse(length);
@@ -1807,6 +1827,9 @@ module duplicate_removal_tb;
       close_all_events();
       check_all_counters();
     end
+    if (first_cycle_transfers == 0)
+      fail("no record was offered in the first cycle after a core reset");
+    $display("resets: %0d transfers in the first cycle after a core reset", first_cycle_transfers);
   endtask
 
   // A core reset in each cycle of a register read and of a register write:
@@ -1838,21 +1861,33 @@ module duplicate_removal_tb;
       end
     end
 
-    // a register reset in each cycle of a transfer abandons it
-    for (int offset = 0; offset < 13; offset++) begin
-      logic [31:0] value;
-      csr_write(MERGE_LIMIT, 32'd5);
-      fork
-        csr_access(1'b1, MERGE_LIMIT, 32'd2, value);
-        begin
-          @(posedge csr_req);
-          #(real'(offset) * REG_PERIOD + real'(stimulus::random_range(100, 9900)) / 1000.0);
-          reg_reset_pulse(RESET_MINIMUM);
+    // a register reset in each cycle of a transfer abandons it, and both
+    // resets together leave the reset state
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int write = 0; write < 2; write++) begin
+        for (int offset = 0; offset < 13; offset++) begin
+          logic [31:0] value;
+          csr_write(MERGE_LIMIT, 32'd5);
+          fork
+            csr_access(write[0], MERGE_LIMIT, 32'd2, value);
+            begin
+              @(posedge csr_req);
+              #(real'(offset) * REG_PERIOD + real'(stimulus::random_range(100, 9900)) / 1000.0);
+              if (kind == 0)
+                reg_reset_pulse(RESET_MINIMUM);
+              else
+                both_resets_pulse(RESET_MINIMUM);
+            end
+          join
+          if (kind == 1)
+            wait_core_ports_open();
+          csr_read(MERGE_LIMIT, value);
+          if (kind == 0 && !(value == 32'd5 || (write == 1 && value == 32'd2)))
+            fail($sformatf("MERGE_LIMIT reads %0d after a register reset during a %s", value, write ? "write" : "read"));
+          if (kind == 1 && value != 32'd3)
+            fail($sformatf("MERGE_LIMIT reads %0d after both resets during a %s", value, write ? "write" : "read"));
         end
-      join
-      csr_read(MERGE_LIMIT, value);
-      if (value != 32'd5 && value != 32'd2)
-        fail($sformatf("MERGE_LIMIT reads %0d after a register reset during a write", value));
+      end
     end
 
     // access in the first cycle after each reset ends
