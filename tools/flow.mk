@@ -1,0 +1,27 @@
+# ----------------------------------------------------------------
+# flow.mk : the tools behind each build step
+# ----------------------------------------------------------------
+
+# Synthesis
+SYNTH         := gatesyn
+SYNTH_SCRIPT  := tools/synth.tcl
+SYNTH_RUN      = $(SYNTH) $(SYNTH_SCRIPT)
+REFERENCE_RUN  = $(SYNTH) ref --threads 8
+
+# Place and route, under the OpenROAD flow scripts
+OPENROAD_EXE  := $(shell command -v laypnr)
+PNR_RUN        = $(OPENROAD_EXE) -exit -threads 8
+FLOW_RUN       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                 DESIGN_CONFIG=$(abspath flow/config.mk) \
+                 WORK_HOME=$(abspath $(FLOW_WORK)) \
+                 OPENROAD_EXE=$(OPENROAD_EXE)
+
+# Pictures, from the open OpenROAD build
+PICTURE_RUN    = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
+
+# Equivalence
+EQCHECK       := eqcheck
+EQCHECK_JOB   := tools/eqcheck/job.yaml
+
+# Sign-off
+SIGNOFF       := signoff
