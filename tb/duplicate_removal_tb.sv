@@ -60,39 +60,39 @@ module duplicate_removal_tb;
   // ----------------------------------------------------------------
   // Run options
   // ----------------------------------------------------------------
-  string   test_name;
-  int      seed_value = 0;
-  real     clk_period = 0;
-  real     reg_phase = 0;
-  bit      run_started = 0;
-  bit      verbose = 0;
+  string test_name;
+  int    seed_value  = 0;
+  real   clk_period  = 0;
+  real   reg_phase   = 0;
+  bit    run_started = 0;
+  bit    verbose     = 0;
 
   // ----------------------------------------------------------------
   // Clocks, resets and ports
   // ----------------------------------------------------------------
-  logic          clk = 0;
-  logic          reg_clk = 0;
-  logic          rst_n = 0;
-  logic          reg_rst_n = 0;
-  realtime       clk_edge_time = 0;
-  realtime       reg_edge_time = 0;
+  logic    clk           = 0;
+  logic    reg_clk       = 0;
+  logic    rst_n         = 0;
+  logic    reg_rst_n     = 0;
+  realtime clk_edge_time = 0;
+  realtime reg_edge_time = 0;
 
-  logic [3:0]    fw_valid = 0;
-  logic [255:0]  fw_data [4];
-  wire  [3:0]    fw_ready;
-  wire           out_valid;
-  logic          out_ready = 0;
-  wire  [255:0]  out_data;
-  logic          csr_req = 0;
-  logic          csr_we = 0;
-  logic [15:0]   csr_addr = 0;
-  logic [31:0]   csr_wdata = 0;
-  wire           csr_ack;
-  wire  [31:0]   csr_rdata;
-  logic          scan_en = 0;
-  logic          test_mode = 0;
-  logic [15:0]   scan_in = 0;
-  wire  [15:0]   scan_out;
+  logic [3:0]   fw_valid    = 0;
+  logic [255:0] fw_data [4];
+  wire [3:0]    fw_ready;
+  wire          out_valid;
+  logic         out_ready   = 0;
+  wire [255:0]  out_data;
+  logic         csr_req     = 0;
+  logic         csr_we      = 0;
+  logic [15:0]  csr_addr    = 0;
+  logic [31:0]  csr_wdata   = 0;
+  wire          csr_ack;
+  wire [31:0]   csr_rdata;
+  logic         scan_en     = 0;
+  logic         test_mode   = 0;
+  logic [15:0]  scan_in     = 0;
+  wire [15:0]   scan_out;
 
   duplicate_removal dut (
     .clk       (clk),
@@ -129,8 +129,8 @@ module duplicate_removal_tb;
   // ----------------------------------------------------------------
   // Failure report
   // ----------------------------------------------------------------
-  longint  cycle = 0;
-  longint  reg_cycle = 0;
+  longint cycle     = 0;
+  longint reg_cycle = 0;
 
   function automatic void fail(string reason);
     $display("BENCH FAIL %s (run %s, seed %0d, clk cycle %0d, time %0.3f ns)",
@@ -152,75 +152,71 @@ module duplicate_removal_tb;
     int      gap;
   } item_t;
 
-  dr_model   model;
-  config_t   active_config;
+  dr_model model;
+  config_t active_config;
 
-  item_t     port_queue      [4][$];
-  bit        offering        [4];
-  bit        junk_cycle      [4];
-  content_t  buffer_content  [4];
-  record_t   buffer_record   [4];
-  bit        just_taken      [4];
-  bit        eligible_before [4];
-  int        last_granted = 0;
+  item_t    port_queue [4][$];
+  bit       offering [4];
+  bit       junk_cycle [4];
+  content_t buffer_content [4];
+  record_t  buffer_record [4];
+  bit       just_taken [4];
+  bit       eligible_before [4];
+  int       last_granted           = 0;
 
-  bit        hold_offers = 0;
-  int        ready_percent = 0;
-  int        gap_percent = 0;
-  int        gap_longest = 0;
-  bit        junk_while_low = 0;
+  bit hold_offers    = 0;
+  int ready_percent  = 0;
+  int gap_percent    = 0;
+  int gap_longest    = 0;
+  bit junk_while_low = 0;
 
   // totals since the last core reset
-  longint    admissions = 0;
-  longint    markers_passed = 0;
-  longint    survivors_sent = 0;
-  longint    markers_sent = 0;
-  longint    stall_count = 0;
-  longint    admitted_since_clear [2];
+  longint admissions     = 0;
+  longint survivors_sent = 0;
+  longint markers_sent   = 0;
+  longint stall_count    = 0;
 
   // counter bases after clearing writes: value = total - base
-  longint    base_low  [NUM_COUNTERS];
-  longint    base_high [NUM_COUNTERS];
-  bit        latency_seen [2];
+  longint base_low [NUM_COUNTERS];
+  longint base_high [NUM_COUNTERS];
+  bit     latency_seen [2];
 
-  record_t   pending_out [$];
-  outcome_t  outcome_log [$];
-  record_t   outcome_record [$];
-  longint    outcome_edge [$];
+  record_t  pending_out [$];
+  outcome_t outcome_log [$];
+  record_t  outcome_record [$];
+  longint   outcome_edge [$];
 
-  longint    last_admission = 0;
-  longint    busy_until = 0;
-  longint    last_merging = 0;
-  bit        gap_counts = 0;
-  int        longest_interval = 0;
-  int        measured_intervals = 0;
-  longint    last_progress = 0;
+  longint last_admission     = 0;
+  longint busy_until         = 0;
+  longint last_merging       = 0;
+  bit     gap_counts         = 0;
+  int     longest_interval   = 0;
+  int     measured_intervals = 0;
+  longint last_progress      = 0;
 
-  bit        out_valid_before = 0;
-  bit        out_ready_before = 0;
-  logic [255:0] out_data_before = 0;
+  bit           out_valid_before = 0;
+  bit           out_ready_before = 0;
+  logic [255:0] out_data_before  = 0;
 
   // reset phases in edges of each clock
-  int        core_low_edges = 0;
-  int        core_high_edges = 0;
-  bit        core_logic_reset = 0;
-  int        core_low_reg_edges = 0;
-  int        core_high_reg_edges = 0;
-  int        reg_low_edges = 0;
-  int        reg_high_edges = 0;
-  longint    reg_edge_at_core_fall = 0;
-  int        core_resets = 0;
-  bit        awaiting_open [4];
-  int        first_cycle_transfers = 0;
-  int        reg_resets = 0;
+  int     core_low_edges        = 0;
+  int     core_high_edges       = 0;
+  bit     core_logic_reset      = 0;
+  int     core_low_reg_edges    = 0;
+  int     core_high_reg_edges   = 0;
+  int     reg_low_edges         = 0;
+  int     reg_high_edges        = 0;
+  longint reg_edge_at_core_fall = 0;
+  int     core_resets           = 0;
+  bit     awaiting_open [4];
+  int     first_cycle_transfers = 0;
+  int     reg_resets            = 0;
 
   // register host
-  bit        csr_busy = 0;
-  bit        csr_write_in_flight = 0;
-  bit        csr_aborted = 0;
-  int        csr_hold_extra = 0;
-  longint    csr_ack_edge = 0;
-  logic [31:0] csr_last_rdata = 0;
+  bit     csr_write_in_flight = 0;
+  bit     csr_aborted         = 0;
+  int     csr_hold_extra      = 0;
+  longint csr_ack_edge        = 0;
 
   function automatic longint counter_total(int index);
     case (index)
@@ -246,7 +242,6 @@ module duplicate_removal_tb;
     end
     last_granted   = 3;
     admissions     = 0;
-    markers_passed = 0;
     survivors_sent = 0;
     markers_sent   = 0;
     stall_count    = 0;
@@ -415,7 +410,6 @@ module duplicate_removal_tb;
             fail($sformatf("ports %0d and %0d admitted at one edge", admitted_port, port));
           admitted_port = port;
         end else begin
-          markers_passed++;
           void'(model.pass_marker(port));
         end
         buffer_content[port] = EMPTY;
@@ -627,9 +621,9 @@ module duplicate_removal_tb;
   } csr_request_t;
 
   csr_request_t csr_requests [$];
-  longint       csr_issued = 0;
-  longint       csr_served = 0;
-  logic [31:0]  csr_result = 0;
+  longint       csr_issued       = 0;
+  longint       csr_served       = 0;
+  logic [31:0]  csr_result       = 0;
 
   task automatic csr_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                             output logic [31:0] read_data);
@@ -664,7 +658,6 @@ module duplicate_removal_tb;
     @(negedge reg_clk);
     while (csr_ack !== 1'b0 || !reg_rst_n)
       @(negedge reg_clk);
-    csr_busy     = 1'b1;
     csr_aborted  = 1'b0;
     csr_ack_edge = -1;
     csr_req      = 1'b1;
@@ -708,9 +701,7 @@ module duplicate_removal_tb;
       if (waited > 600)
         fail($sformatf("csr_ack stuck high after the access to 0x%04h", address));
     end
-    csr_last_rdata      = read_data;
     csr_write_in_flight = 1'b0;
-    csr_busy            = 1'b0;
   endtask
 
   task automatic csr_write(input logic [15:0] address, input logic [31:0] data);
@@ -1030,12 +1021,10 @@ module duplicate_removal_tb;
   // ----------------------------------------------------------------
   // Directed cases
   // ----------------------------------------------------------------
-  int      case_count = 0;
-  string   case_name;
+  string case_name;
 
   task automatic begin_case(string name);
     case_name = name;
-    case_count++;
   endtask
 
   task automatic end_case();
@@ -1948,7 +1937,7 @@ module duplicate_removal_tb;
   // Test selection
   // ----------------------------------------------------------------
   bit bench_ready = 0;
-  bit test_done = 0;
+  bit test_done   = 0;
 
   // One process per test keeps each one a separate function when built.
   initial begin
