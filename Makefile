@@ -1,0 +1,111 @@
+# ----------------------------------------------------------------
+# Makefile : build, check and sign-off targets
+# ----------------------------------------------------------------
+include tools/flow.mk
+
+DESIGN     := duplicate_removal
+BUILD      := build
+STAMPS     := $(BUILD)/stamps
+PLATFORM   := $(BUILD)/platform
+SYNTH_DIR  := $(BUILD)/synth
+NETLIST    := $(SYNTH_DIR)/$(DESIGN).v
+SDC        := constraints/$(DESIGN).sdc
+FLOW_WORK  := $(BUILD)/flow
+RESULTS    := $(FLOW_WORK)/results/asap7/$(DESIGN)/base
+REPORTS    := $(FLOW_WORK)/reports/asap7/$(DESIGN)/base
+
+RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+FLOORPLAN_HOOKS := flow/config.mk flow/outline.tcl flow/scan_rules.tcl flow/scan_swap.tcl \
+                   flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/reserve_tracks.tcl
+PLACE_HOOKS     := flow/config.mk flow/scan_stitch.tcl
+
+# Run-time files of the flow's synthesis step, which the netlist replaces
+FLOW_SYNTH := -o $(abspath $(RESULTS)/1_2_yosys.v) -o $(abspath $(RESULTS)/1_2_yosys.sdc)
+
+export PLATFORM_DIR := $(abspath $(PLATFORM))
+
+.PHONY: platform synth floorplan place eqcheck early check-floorplan clean FORCE
+
+# ----------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------
+# A stamp holds the hashes of a stage's inputs and is rewritten only when
+# they change, so stages follow content rather than dates.
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
+
+INPUTS_platform  = flow/platform.sh
+INPUTS_synth     = $(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) flow/platform.sh
+INPUTS_floorplan = $(NETLIST) $(SDC) $(FLOORPLAN_HOOKS)
+INPUTS_place     = $(RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
+
+$(STAMPS)/floorplan.sum: | $(NETLIST)
+$(STAMPS)/place.sum: | $(RESULTS)/2_floorplan.odb
+
+# ----------------------------------------------------------------
+# Platform
+# ----------------------------------------------------------------
+platform: $(PLATFORM)/.done
+
+$(PLATFORM)/.done: $(STAMPS)/platform.sum
+	flow/platform.sh $(PLATFORM)
+	scripts/check_no_256x256.sh $(PLATFORM)
+	touch $@
+
+# ----------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------
+synth: $(NETLIST)
+
+$(NETLIST): $(STAMPS)/synth.sum | $(PLATFORM)/.done
+	@test -n "$(RTL_FILES)" || { echo "synth: design.json names no RTL files"; exit 1; }
+	$(SYNTH_RUN) $(SYNTH_DIR) $(PLATFORM) $(SDC) $(RTL_FILES) > $(SYNTH_DIR).log 2>&1 || { tail -20 $(SYNTH_DIR).log; exit 1; }
+	scripts/check_no_256x256.sh $@
+	cat $(SYNTH_DIR)/unit_cells.txt
+
+# ----------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	rm -rf $(FLOW_WORK)
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	$(FLOW_RUN) $(FLOW_SYNTH) floorplan
+	STAGE_DB=$@ STAGE_DEF=$(@:.odb=.def) $(PNR_RUN) flow/write_def.tcl
+	scripts/check_no_256x256.sh $(@:.odb=.def)
+
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sum
+	$(FLOW_RUN) $(FLOW_SYNTH) clean_place
+	$(FLOW_RUN) $(FLOW_SYNTH) place
+	STAGE_DB=$@ STAGE_DEF=$(@:.odb=.def) $(PNR_RUN) flow/write_def.tcl
+	STAGE_DB=$@ STAGE_SDC=$(RESULTS)/3_place.sdc $(PNR_RUN) flow/report_timing.tcl > $(REPORTS)/3_place_timing.txt
+	STAGE_DEF=$(@:.odb=.def) STAGE_PICTURE=$(REPORTS)/3_place.png $(PICTURE_RUN) flow/picture.tcl
+	scripts/check_no_256x256.sh $(@:.odb=.def)
+	head -8 $(REPORTS)/3_place_timing.txt
+
+# ----------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(PLATFORM)/lef/fakeram_256x128.lef
+
+check-floorplan: $(RESULTS)/3_place.odb
+	python3 scripts/check_floorplan.py --config flow/config.mk --lef $(CELL_LEFS) \
+	    --floorplan $(RESULTS)/2_floorplan.def --placed $(RESULTS)/3_place.def
+
+eqcheck: $(RESULTS)/3_place.odb
+	$(MAKE) -f tools/eqcheck/eqcheck.mk DESIGN=$(DESIGN) RESULTS=$(RESULTS) RTL_FILES="$(RTL_FILES)"
+
+early: $(RESULTS)/3_place.odb
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def
+
+clean:
+	rm -rf $(STAMPS) $(SYNTH_DIR) $(SYNTH_DIR).log $(FLOW_WORK)

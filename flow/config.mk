@@ -1,0 +1,95 @@
+# ----------------------------------------------------------------
+# config.mk : layout flow settings for duplicate_removal
+# ----------------------------------------------------------------
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)..)
+
+# ----------------------------------------------------------------
+# Design and platform
+# ----------------------------------------------------------------
+export DESIGN_NAME         = duplicate_removal
+export DESIGN_NICKNAME     = duplicate_removal
+export PLATFORM            = asap7
+export PLATFORM_DIR        = $(PROJECT_DIR)/build/platform
+
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/duplicate_removal.v
+export SDC_FILE            = $(PROJECT_DIR)/constraints/duplicate_removal.sdc
+export BLOCK_SDC_FILE      = $(SDC_FILE)
+
+export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# ----------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------
+# LVT leads, so flip-flops, clock buffers and tie cells are LVT.
+export ASAP7_USE_VT        = LVT RVT SLVT
+export CORNER              = WC
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform's bars, plus DFFHQx4, which has no scan twin. The platform
+# assigns this list after this file is read, hence the override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+
+export NUM_CORES           = 8
+
+# ----------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------
+# Outline from the netlist's area at 52% and an aspect of 1.3, worked out
+# by outline.tcl until DIE_AREA and CORE_AREA freeze it.
+export FLOORPLAN_UTILIZATION = 0.52
+export FLOORPLAN_ASPECT      = 1.3
+export FLOORPLAN_MARGIN      = 2.16
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)outline.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)scan_swap.tcl
+export IO_CONSTRAINTS      = $(FLOW_DIR)pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)floorplan.tcl
+export PDN_TCL             = $(FLOW_DIR)pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)reserve_tracks.tcl
+
+# Bank pairs: a 12 um pin channel, a west strip for the input buffers and
+# an east strip for the output register.
+export BANK_CHANNEL_WIDTH  = 12.0
+export WEST_STRIP_WIDTH    = 12.0
+export EAST_STRIP_WIDTH    = 6.0
+export MACRO_HALO          = 1.0
+export CHANNEL_MAX_DENSITY = 40
+
+export MACRO_ROWS_HALO_X   = $(MACRO_HALO)
+export MACRO_ROWS_HALO_Y   = $(MACRO_HALO)
+
+# ----------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------
+# Signals stay on M7 and below (M1 for pin access only), supplies take
+# M8 and M9, and every third M7 track is left to the sector links.
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export RESERVED_LAYER        = M7
+export RESERVED_TRACK_STRIDE = 3
+
+export IO_PLACER_H         = M4 M6
+export IO_PLACER_V         = M5
+
+# ----------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+export SCAN_CHAINS            = 16
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)scan_stitch.tcl
+
+# ----------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------
+# Port budgets follow the tree, so the constraints are read again after
+# it and timing is repaired there.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)post_cts.tcl

@@ -1,0 +1,113 @@
+# ----------------------------------------------------------------
+# floorplan.tcl : bank pairs and their pin channels
+# ----------------------------------------------------------------
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+set core    [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+
+set master       [[ord::get_db] findMaster fakeram_256x128]
+set macro_width  [expr {double([$master getWidth]) / $dbu}]
+set macro_height [expr {double([$master getHeight]) / $dbu}]
+set channel      $::env(BANK_CHANNEL_WIDTH)
+set pair_width   [expr {2 * $macro_width + $channel}]
+
+# ----------------------------------------------------------------
+# Bank pairs
+# ----------------------------------------------------------------
+# The macro's pins lie on its west edge, read data in the 37 um nearest
+# its origin. The low macro is mirrored about y so that the pins of both
+# face the channel, and the south pairs are flipped about x so that the
+# read data of every pair faces the band between the rows.
+set west_x [expr {$core_x0 + $::env(WEST_STRIP_WIDTH)}]
+set east_x [expr {$core_x1 - $::env(EAST_STRIP_WIDTH) - $pair_width}]
+set north_y [expr {$core_y1 - $macro_height}]
+set south_y $core_y0
+
+set pairs {
+    0 {west north}
+    1 {east north}
+    2 {west south}
+    3 {east south}
+}
+set orientations {
+    north,low MY   north,high R0
+    south,low R180 south,high MX
+}
+
+# Macro origins go on the M4 tracks that the pins use: down for the north
+# row and up for the south row, so that no macro leaves the core.
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set m4_origin [lindex $m4_tracks 0]
+set m4_pitch  [expr {[lindex $m4_tracks 1] - $m4_origin}]
+set pin_box   [[lindex [[$master findMTerm {rd_out[0]}] getMPins] 0] getBBox]
+set pin_y     [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+set placed 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    set name [$inst getName]
+    if {![regexp {u_bank([0-3])[./]u_sram_(low|high)[./]u_macro$} $name -> bank half]} {
+        error "floorplan: $name is no bank macro"
+    }
+    lassign [dict get $pairs $bank] side row
+    set x [expr {$side eq "west" ? $west_x : $east_x}]
+    if {$half eq "high"} {
+        set x [expr {$x + $macro_width + $channel}]
+    }
+    set orientation [dict get $orientations $row,$half]
+    set y [expr {round(($row eq "north" ? $north_y : $south_y) * $dbu)}]
+    if {$orientation in {R0 MY}} {
+        set pin [expr {$y + $pin_y}]
+    } else {
+        set pin [expr {$y + [$master getHeight] - $pin_y}]
+    }
+    set off [expr {($pin - $m4_origin) % $m4_pitch}]
+    if {$row eq "north"} {
+        set y [expr {$y - $off}]
+    } elseif {$off} {
+        set y [expr {$y + $m4_pitch - $off}]
+    }
+    place_macro -macro_name $name -location [list [format %.3f $x] [expr {double($y) / $dbu}]] \
+        -orientation $orientation -exact
+    incr placed
+}
+if {$placed != 8} {
+    error "floorplan: placed $placed bank macros, expected 8"
+}
+
+# ----------------------------------------------------------------
+# Pin channels
+# ----------------------------------------------------------------
+# The tap step cuts the rows back by the halo around every macro, which
+# keeps cells off its edges. The channel between the two macros of a pair
+# gets a partial blockage, which admits the bank's address and write
+# registers and hold buffers but keeps general logic out of the pin mouths.
+# The blockage covers the channel's rows but their end caps. The rows
+# are cut by the tap step, which runs later, so the cut is worked out
+# here from the halo and the site grid in the same way.
+set end_cap    [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
+set site_width [[$end_cap getSite] getWidth]
+set row_height [$end_cap getHeight]
+set halo       [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set channels {}
+foreach inst [$block getInsts] {
+    if {![string match *u_sram_low* [$inst getName]]} continue
+    set low  [$inst getBBox]
+    set high [[$block findInst [string map {u_sram_low u_sram_high} [$inst getName]]] getBBox]
+    set row_x0 [expr {[$core xMin] + int(ceil(double([$low xMax] + $halo - [$core xMin]) / $site_width)) * $site_width}]
+    set row_x1 [expr {[$core xMin] + int(floor(double([$high xMin] - $halo - [$core xMin]) / $site_width)) * $site_width}]
+    set row_y0 [expr {[$core yMin] + int(ceil(double([$low yMin] - [$core yMin]) / $row_height)) * $row_height}]
+    set row_y1 [expr {[$core yMin] + int(floor(double([$low yMax] - [$core yMin]) / $row_height)) * $row_height}]
+    lappend channels [list [expr {$row_x0 + [$end_cap getWidth]}] $row_y0 [expr {$row_x1 - [$end_cap getWidth]}] $row_y1]
+}
+foreach channel_box $channels {
+    set blockage [odb::dbBlockage_create $block {*}$channel_box]
+    $blockage setMaxDensity $::env(CHANNEL_MAX_DENSITY)
+}
+
+puts [format "floorplan: 8 macros, %d pin channels at %d%% density" [llength $channels] $::env(CHANNEL_MAX_DENSITY)]

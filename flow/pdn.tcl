@@ -1,0 +1,66 @@
+# ----------------------------------------------------------------
+# pdn.tcl : supply grid from M1 rails to M9 pins
+# ----------------------------------------------------------------
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDefUnits]
+
+# ----------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------
+# M5 strap phase
+# ----------------------------------------------------------------
+# M7 carries no straps, only the via stacks from M5 up to M8, and these
+# must miss the reserved tracks. Each M5 strap is therefore centred on
+# the first free M7 track after a reserved one, and the strap pitch and
+# the VDD to VSS step are whole multiples of the reserved stride.
+set m7          [$tech findLayer $::env(RESERVED_LAYER)]
+set m7_tracks   [[$block findTrackGrid $m7] getGridX]
+set m7_pitch    [expr {[lindex $m7_tracks 1] - [lindex $m7_tracks 0]}]
+set stride      [expr {$m7_pitch * $::env(RESERVED_TRACK_STRIDE)}]
+set m5_width    0.120
+set m5_step     [expr {double($stride) / $dbu}]
+set m5_pitch    [expr {28 * $m5_step}]
+set core_x0     [[$block getCoreArea] xMin]
+set first_free  [expr {[lindex $m7_tracks 0] + $m7_pitch}]
+set periods     [expr {int(ceil(double($core_x0 + 2 * $stride - $first_free) / $stride))}]
+set m5_centre   [expr {$first_free + $periods * $stride}]
+set m5_offset   [expr {double($m5_centre - $core_x0) / $dbu}]
+set m5_spacing  [expr {$m5_step - $m5_width}]
+
+# ----------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.0 -pitch 11.2 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.0 -pitch 11.2 -offset 2.0 -extend_to_boundary
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Single-column stacks on the M7 tracks keep each landing off its
+# neighbours, and the cut pitches meet the V6 and V8 spacing rules.
+add_pdn_connect -grid core -layers {M5 M8} -max_columns 1 -ongrid {M7} -min_width_layers {M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------
+# SRAM grid
+# ----------------------------------------------------------------
+# The SRAM supply pins are M4 rails across the macro, met by the M5 straps
+# that pass over it.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128} -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+puts [format "pdn: M5 straps at %.3f um pitch from offset %.3f, centred on free %s tracks" \
+    $m5_pitch $m5_offset $::env(RESERVED_LAYER)]
