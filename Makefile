@@ -18,12 +18,15 @@ RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 
 FLOORPLAN_HOOKS := flow/config.mk flow/outline.tcl flow/scan_rules.tcl flow/scan_swap.tcl \
                    flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/reserve_tracks.tcl
-PLACE_HOOKS     := flow/config.mk flow/scan_stitch.tcl
+PLACE_HOOKS     := flow/config.mk flow/scan_stitch.tcl flow/post_place.tcl
 
 # Run-time files of the flow's synthesis step, which the netlist replaces
 FLOW_SYNTH := -o $(abspath $(RESULTS)/1_2_yosys.v) -o $(abspath $(RESULTS)/1_2_yosys.sdc)
 
 export PLATFORM_DIR := $(abspath $(PLATFORM))
+
+# A setting of the flow, as the flow scripts resolve it
+flow_setting = $(shell $(FLOW_RUN) print-$(1) | sed -n 's/^$(1): //p')
 
 .PHONY: platform synth floorplan place eqcheck early check-floorplan clean FORCE
 
@@ -86,10 +89,16 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sum
 	$(FLOW_RUN) $(FLOW_SYNTH) clean_place
 	$(FLOW_RUN) $(FLOW_SYNTH) place
 	STAGE_DB=$@ STAGE_DEF=$(@:.odb=.def) $(PNR_RUN) flow/write_def.tcl
-	STAGE_DB=$@ STAGE_SDC=$(RESULTS)/3_place.sdc $(PNR_RUN) flow/report_timing.tcl > $(REPORTS)/3_place_timing.txt
+	STAGE_DB=$@ STAGE_SDC=$(SDC) $(PNR_RUN) flow/report_timing.tcl > $(REPORTS)/3_place_timing.txt
+	STAGE_DB=$@ STAGE_CONGESTION=$(REPORTS)/3_place_congestion.rpt \
+	    MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) \
+	    MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
+	    MIN_CLK_ROUTING_LAYER=$(call flow_setting,MIN_CLK_ROUTING_LAYER) \
+	    $(PNR_RUN) flow/route_check.tcl > $(REPORTS)/3_place_route_check.log
 	STAGE_DEF=$(@:.odb=.def) STAGE_PICTURE=$(REPORTS)/3_place.png $(PICTURE_RUN) flow/picture.tcl
 	scripts/check_no_256x256.sh $(@:.odb=.def)
-	head -8 $(REPORTS)/3_place_timing.txt
+	grep -E '^(wns|tns|flavour)' $(REPORTS)/3_place_timing.txt
+	grep -E 'GRT-9010|GRT-9011|^Total ' $(REPORTS)/3_place_route_check.log
 
 # ----------------------------------------------------------------
 # Checks

@@ -79,12 +79,13 @@ export IO_PLACER_V         = M5
 # ----------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------
-export PLACE_DENSITY          = 0.60
+export PLACE_DENSITY          = 0.45
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 export SCAN_CHAINS            = 16
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)post_place.tcl
 
 # ----------------------------------------------------------------
 # Clock tree

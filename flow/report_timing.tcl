@@ -26,3 +26,15 @@ report_tns -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -format full -fields {fanout capacitance slew} -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
+
+# Threshold flavours of the standard cells
+set flavours {L 0 R 0 SL 0}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} {
+        dict incr flavours $flavour
+    }
+}
+set total [tcl::mathop::+ {*}[dict values $flavours]]
+dict for {flavour count} $flavours {
+    puts [format "flavour %-3s %7d cells %5.1f%%" $flavour $count [expr {100.0 * $count / $total}]]
+}

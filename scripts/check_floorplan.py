@@ -404,8 +404,8 @@ def check_scan(placed):
         for current, inverted in reached:
             for owner, pin in loads[current]:
                 master = placed.components[owner][0]
-                if pin == "A" and (master.startswith("BUF") or master.startswith("INV")):
-                    flip = inverted ^ master.startswith("INV")
+                if pin == "A" and re.match(r"(BUF|HB|INV|CKINV)", master):
+                    flip = inverted ^ bool(re.match(r"(INV|CKINV)", master))
                     reached += [(n, flip) for n, p in pin_nets(placed, owner) if p == "Y"]
         return [n for n, inverted in reached if not inverted]
 

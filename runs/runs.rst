@@ -1,0 +1,15 @@
+Runs
+====
+
+Each run that decided something has a record of its own beside this
+table. Timing is at the SS corner with placement parasitics and ideal
+clocks, overflow is that of a trial global route of the placed design in
+tracks over the adjusted capacity, and area is the design area with
+macros after detailed placement.
+
+========  =========  ==========  ========  =========  ========  ========  =====  =========
+Run       Netlist    Stage       WNS (ps)  TNS (ps)   Hold      Overflow  DRC    Area (um2)
+========  =========  ==========  ========  =========  ========  ========  =====  =========
+place-1   47,666     placement   -74.5     -11,102    ideal     194       n/a    19,247
+place-2   47,666     placement   0.0       0.0        ideal     114       n/a    19,230
+========  =========  ==========  ========  =========  ========  ========  =====  =========
