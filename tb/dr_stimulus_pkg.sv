@@ -109,7 +109,7 @@ package dr_stimulus_pkg;
     endfunction
 
     static function void positive_block(longint precision, output longint w11, output longint w12,
-                                           output longint w22);
+                                        output longint w22);
       real correlation;
       w11 = clamp(precision * random_range(80, 120) / 100, 1, 65535);
       w22 = clamp(precision * random_range(80, 120) / 100, 1, 65535);
