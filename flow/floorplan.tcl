@@ -87,9 +87,10 @@ if {$placed != 8} {
 # keeps cells off its edges. The channel between the two macros of a pair
 # gets a partial blockage, which admits the bank's address and write
 # registers and hold buffers but keeps general logic out of the pin mouths.
-# The blockage covers the channel's rows but their end caps. The rows
-# are cut by the tap step, which runs later, so the cut is worked out
-# here from the halo and the site grid in the same way.
+#
+# The blockage covers the channel's rows but not their end caps, which a
+# blockage may not hold. The tap step cuts the rows later, so the cut is
+# worked out here from the halo and the site grid in the same way.
 set end_cap    [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
 set site_width [[$end_cap getSite] getWidth]
 set row_height [$end_cap getHeight]

@@ -2,7 +2,6 @@
 # scan_stitch.tcl : scan chains stitched by placement
 # ----------------------------------------------------------------
 set block [ord::get_db_block]
-set dbu   [$block getDefUnits]
 
 # A first global placement, without timing, gives the flip-flops their
 # places. The flow's timing-driven placement then starts over with the
