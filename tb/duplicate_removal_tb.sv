@@ -65,6 +65,7 @@ module duplicate_removal_tb;
   real   clk_period  = 0;
   real   reg_phase   = 0;
   bit    run_started = 0;
+  bit    bypassed    = 0;
   bit    verbose     = 0;
 
   // ----------------------------------------------------------------
@@ -298,16 +299,21 @@ module duplicate_removal_tb;
   // ----------------------------------------------------------------
   // Outputs change only at edges of their clock
   // ----------------------------------------------------------------
+  // The checks of the reset chains' timing rest from the first use of test
+  // mode until a functional reset has ended, because test mode bypasses the
+  // chains.
+  wire timing_checks = run_started && !bypassed;
+
   always @(fw_ready)
-    if (run_started && $realtime != clk_edge_time)
+    if (timing_checks && $realtime != clk_edge_time)
       fail($sformatf("fwN_ready changed to %b between clk edges", fw_ready));
 
   always @(out_valid)
-    if (run_started && $realtime != clk_edge_time)
+    if (timing_checks && $realtime != clk_edge_time)
       fail("out_valid changed between clk edges");
 
   always @(csr_ack)
-    if (run_started && $realtime != reg_edge_time)
+    if (timing_checks && $realtime != reg_edge_time)
       fail("csr_ack changed between reg_clk edges");
 
   // ----------------------------------------------------------------
@@ -336,7 +342,7 @@ module duplicate_removal_tb;
       reg_high_edges++;
     end
 
-    if (run_started) begin
+    if (timing_checks) begin
       bit closed;
       closed = core_low_reg_edges >= 3 || (core_high_reg_edges >= 1 && core_high_reg_edges <= 4)
             || reg_low_edges >= 3 || (reg_high_edges >= 1 && reg_high_edges <= 4);
@@ -383,7 +389,7 @@ module duplicate_removal_tb;
     end
     ports_closed = core_low_edges >= 3 || (core_high_edges >= 1 && core_high_edges <= 4);
 
-    if (run_started && ports_closed) begin
+    if (timing_checks && ports_closed) begin
       if (ready_now !== 4'b0000)
         fail($sformatf("fwN_ready is %b while the ports must be closed (reset edges %0d/%0d)",
                        ready_now, core_low_edges, core_high_edges));
@@ -1925,6 +1931,40 @@ module duplicate_removal_tb;
       wait_core_ports_open();
       csr_expect(CHI2_CUT, 32'h0001_0000, "after a core reset with csr_ack high");
       $display("CASE review_b_core_reset_with_ack_high trial %0d PASS", trial);
+    end
+
+    // test mode bypasses both reset chains
+    begin
+      logic [31:0] value;
+      csr_write(STUB_THRESHOLD, 32'd5);
+      @(negedge clk);
+      bypassed  = 1'b1;
+      test_mode = 1'b1;
+      #(real'(stimulus::random_range(100, 900)) / 1000.0);
+      rst_n = 1'b0;
+      #0.01;
+      if (fw_ready !== 4'b0000 || out_valid !== 1'b0)
+        fail("test mode: the ports stay open while rst_n is low");
+      #(RESET_MINIMUM);
+      rst_n = 1'b1;
+      #0.01;
+      if (fw_ready !== 4'b1111)
+        fail("test mode: the ports do not open when rst_n rises");
+      csr_read(STUB_THRESHOLD, value);
+      if (value !== 32'd3)
+        fail($sformatf("test mode: STUB_THRESHOLD reads %0d after a bypassed reset", value));
+      csr_write(STUB_THRESHOLD, 32'd6);
+      @(negedge reg_clk);
+      reg_rst_n = 1'b0;
+      #0.01;
+      reg_rst_n = 1'b1;
+      @(negedge clk);
+      test_mode = 1'b0;
+      core_reset_pulse(RESET_MINIMUM);
+      wait_core_ports_open();
+      bypassed = 1'b0;
+      csr_expect(STUB_THRESHOLD, 32'd3, "after test mode");
+      $display("CASE test_mode_reset_bypass PASS");
     end
 
     // traffic after all of it
