@@ -1547,6 +1547,47 @@ module duplicate_removal_tb;
     end_case();
   endtask
 
+  // A nearly singular sum with the probe's weight across its weak direction
+  // moves the refit far outside the parameter range, in both directions and
+  // by corrections of many sizes, so every saturation path is taken.
+  task automatic case_correction_saturates();
+    longint differences [$];
+    int     seed_index;
+    begin_case("merge_correction_saturates");
+    configure(64'hFFFF_FFFF, 3, 3);
+    differences = '{500, -500, 2000, -2000, 8000, -8000, 40000, -40000, 80000, -80000, 120000, -120000};
+    seed_index  = 0;
+    for (int block = 0; block < 2; block++) begin
+      for (int side = 0; side < 2; side++) begin
+        foreach (differences[index]) begin
+          fields_t s_fields;
+          fields_t p_fields;
+          int      parameter_index;
+          s_fields                    = stimulus::plain_fields(seed_index, 9600 + seed_index);
+          s_fields.w[3 * block]       = 59000;
+          s_fields.w[3 * block + 1]   = 30000;
+          s_fields.w[3 * block + 2]   = 14001;
+          p_fields                    = s_fields;
+          p_fields.chi2               = 9700 + seed_index;
+          p_fields.w[3 * block]       = 1000;
+          p_fields.w[3 * block + 1]   = 0;
+          p_fields.w[3 * block + 2]   = 1000;
+          parameter_index             = 2 * block + side;
+          p_fields.x[parameter_index] = stimulus::clamp(s_fields.x[parameter_index] + differences[index],
+                                                        -131072, 131071);
+          offer_on(seed_index % 4, stimulus::pack(s_fields));
+          offer_on(seed_index % 4, stimulus::pack(p_fields));
+          seed_index = (seed_index + 1) % 64;
+        end
+        wait_idle();
+      end
+    end
+    for (int tag = 9700; tag < 9700 + 48; tag++)
+      expect_outcome(tag, MERGED, 0, 1);
+    close_event();
+    end_case();
+  endtask
+
   task automatic run_directed();
     case_lone_candidate();
     case_distinct_run();
@@ -1563,6 +1604,7 @@ module duplicate_removal_tb;
     case_merge_limits();
     case_limit_zero_full_seed();
     case_tie_and_stub_union();
+    case_correction_saturates();
   endtask
 
   // ----------------------------------------------------------------
