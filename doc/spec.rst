@@ -29,7 +29,7 @@ Unit                    Function
 ======================  ========================================================
 ``input_port`` x4       one-entry buffer for each fit-worker port
 ``input_arbiter``       round-robin grant among buffers that hold a candidate
-``slot_table``          valid bits, reservations, in-flight records, replay queue
+``slot_table``          valid bits, in-flight records, replay queue
 ``store_bank`` x4       two ``sram_256x128`` wrappers read in parallel
 ``compare_lane`` x2     residual, quadratic form and shared-stub count
 ``dedup_control``       passes, decisions, merge cascade, squash, event closing
@@ -378,17 +378,16 @@ reads its seed. The rules below make the pipeline give the outcome of section
 #. A kept candidate's slot becomes valid at its decision edge, and its record
    is written into the SRAM in the next free cycle of its bank (one or two
    cycles after the decision).
-#. At admission each candidate reserves the lowest slot of its seed that is
-   neither valid nor reserved by an older candidate in flight. A younger pass
-   that reads a reserved slot takes the older candidate's record from
-   ``slot_table`` in place of the SRAM data. A candidate that finds no free
-   slot shares the reservation of the older candidate in flight, and takes
-   that slot over if the older one is dropped.
+#. A younger pass that reads the lowest free slot of its seed takes, in
+   place of the SRAM data, the record of the older candidate that is still
+   undecided. No other decision can fall between that read and the older
+   candidate's decision, so this is the slot that the older candidate takes
+   if it is kept.
 #. A younger pass also takes from ``slot_table`` the record of every older
    candidate whose decision is keep and whose write has not yet reached the
    SRAM.
-#. A pass never reads its own reservation. A cascade pass masks the slot of
-   its own record.
+#. A pass never sees its own record. A cascade pass masks the slot of its
+   own record.
 #. In the fold stage a pair whose record came from an older candidate that
    has since been dropped is ignored, and a pair from an older candidate that
    has since been kept is ranked by the slot that the older candidate finally
@@ -398,11 +397,11 @@ reads its seed. The rules below make the pipeline give the outcome of section
    the slots stand after every older decision, and a candidate with no match
    and no free slot is dropped as an overflow.
 #. When a pass decides to merge, admission stops and every younger candidate
-   in flight is squashed. A squash releases the candidate's reservation and
-   its record in ``slot_table``, and the record waits in the replay queue with
+   in flight is squashed. A squash releases the candidate's record in
+   ``slot_table``, and the record waits in the replay queue with
    its sampled configuration. After the cascade ends, the queue is replayed in
-   admission order ahead of new candidates, and each replay reserves a slot
-   and is compared as if it were new.
+   admission order ahead of new candidates, and each replay is compared as if it
+   were new.
 
 6.5 Merge timing and merge latency
 ----------------------------------
