@@ -1,0 +1,183 @@
+.. ----------------------------------------------------------------
+.. design_review.rst : review findings of the plan and their cover
+.. ----------------------------------------------------------------
+
+=============================================
+duplicate_removal: design review findings
+=============================================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before design work, and again
+later by a second reading. Each finding below is a failing case worked
+through the plan. The table gives the fix that the specification now holds
+and the testbench case or run that covers it. Testbench cases run under
+``+test=directed`` unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The first candidate of an empty seed reads its own reserved slot,
+       matches itself at distance 0 and merges, so every admission costs a
+       merge.
+     - serious
+     - A pass never sees its own record, and a cascade pass masks its own
+       slot (specification 6.4).
+     - ``r1_lone_candidate``, ``r1_r10_distinct_run_during_drain``
+   * - R2
+     - A squashed candidate keeps its forwarded record, so the cascade merges
+       it from stale data, and a full-seed replay is dropped although the
+       sequential process stores it.
+     - serious
+     - A squash releases the record, which waits in the replay queue and is
+       compared again as if new (specification 6.4).
+     - ``r2_three_way_refit``, ``r2_full_seed_refit``,
+       ``r2_full_seed_distinct``
+   * - R3
+     - An event is drained before its last write, merge or replay has
+       reached the store.
+     - serious
+     - An event closes only when every candidate has reached its final state
+       and all markers have passed, and events drain in order
+       (specification 4.4).
+     - ``r3_last_kept``, ``r3_last_merged``, ``r3_last_squashed``
+   * - R4
+     - The decision latency counted from the first read address was 10
+       cycles.
+     - serious
+     - Residuals move into the read cycle and the sum, cut and fold share one
+       stage, so the decision loads at edge 8 (specification 6.2, 6.3).
+     - ``+test=workload`` prints the monitors and requires exactly 8 and 13
+   * - R5
+     - ``fwN_ready``, ``out_valid`` and ``csr_ack`` stay live into reset, so
+       a transfer completes whose record the reset then clears.
+     - serious
+     - Each port closes at the second edge of its clock after the reset falls
+       and the logic is reset from the third. The plan's asynchronous clear
+       was replaced by a synchronous chain (see S2), so no transfer completes
+       from the first edge at which the logic is in reset
+       (specification 8.2).
+     - ``+test=resets``, ``+test=reset_transfer``
+   * - R6
+     - ``csr_ack`` rises inside a core reset with read data that has just
+       changed.
+     - serious
+     - ``rst_n`` is taken into ``reg_clk``, holds ``csr_ack`` low and clears
+       the acknowledge synchronizer, and a transfer that overlaps a core
+       reset completes after it (specification 8.2).
+     - ``+test=reset_transfer``
+   * - R7
+     - A merged weight block can be singular (r-z (4, 2, 1) twice) or, with
+       element-wise saturation, indefinite (r-phi (65535, 16000, 7500)
+       twice), which gives a negative form.
+     - serious
+     - An overflowing block is halved as a whole, a block with det <= 0
+       keeps the parameters of S and is counted, and a negative form is
+       clamped to the largest distance (specification 5.1 to 5.3).
+     - ``r7_singular_rz``, ``r7_overflow_halved``,
+       ``r7_negative_form_clamped``
+   * - R8
+     - The band between the macro rows cannot hold the lanes and the merge
+       unit (132% of its area).
+     - serious
+     - Bank pairs in the corners and a full-height centre column
+       (specification 11.2).
+     - Unit areas in run synth-1, density and congestion in runs place-1
+       and place-2
+   * - R9
+     - The merge unit was sized at a third of its multiplier count.
+     - serious
+     - x = x_S + W^-1 W_P (x_P - x_S) and one shared array per block.
+     - Unit cell counts in run synth-1
+   * - R10
+     - The forwarding depth misses an insertion write that waits a cycle for
+       its bank.
+     - minor
+     - Kept candidates forward until their write is at the SRAM pins
+       (specification 6.4).
+     - ``r1_r10_distinct_run_during_drain``
+   * - R11
+     - A register write during a pass mixes two cuts in one decision.
+     - minor
+     - Cut, threshold and merge limit are sampled at admission and travel
+       with the candidate (specification 4.2).
+     - ``+test=registers``
+   * - R12
+     - Merge limit 0 in a full seed has no outcome, and a merge count wraps.
+     - minor
+     - A match over the limit drops the probe, the count saturates at 7, and
+       input counts are zeroed at admission (specification 4.3, 5.3).
+     - ``r12_limit0_full_seed``, ``r12_input_count_ignored``
+   * - R13
+     - The 60 ps clock advance of the SRAMs leaves about 13 ps of hold slack
+       at FF.
+     - minor
+     - The advance is built and checked at FF too, and the pin channels keep
+       room for hold buffers.
+     - Hold at FF after the clock tree, in the runs from cts-1 on
+   * - R14
+     - The pin-channel mouths are near full (about 525 nets on 690 tracks).
+     - minor
+     - Judge the mouths at global placement and widen the channels if they
+       overflow.
+     - Trial global route overflow in runs place-1 and place-2
+   * - R15
+     - The plan overstated the output budget.
+     - minor
+     - Corrected in the budgets.
+     - No test needed
+   * - S1
+     - With merge limit 0, A matches S and is dropped as a duplicate, while
+       B, one pass younger, matched only A's forwarded record and is dropped
+       too. Processed one at a time, B is kept. The same holds when A took
+       the last free slot.
+     - serious
+     - The fold ignores a pair from an older candidate that has since been
+       dropped, and a kept candidate takes its slot at its decision
+       (specification 6.4).
+     - ``review_a_limit0_dropped_probe``, ``review_a_limit0_last_slot``
+   * - S2
+     - An asynchronous reset makes ``csr_ack``, ``fwN_ready`` and
+       ``out_valid`` fall at any time, inside the set-up window of a
+       neighbour that keeps running.
+     - serious
+     - The reset chains have no asynchronous clear, so every port output
+       changes only at an edge of its own clock, and the reset is held long
+       enough (64 ns) for the chains (specification 8.2).
+     - ``review_b_core_reset_with_ack_high`` in ``+test=reset_transfer``,
+       and the edge checks of every run
+   * - S3
+     - Halving (80000, 470, 3) with plain shifts gives (40000, 235, 1), which
+       is indefinite, so a distant candidate can match.
+     - serious
+     - Diagonals are rounded up and the off-diagonal toward zero, which keeps
+       the block semidefinite (specification 5.2).
+     - ``review_c_halving_semidefinite``
+   * - S4
+     - The effect of a merge limit from 1 to 7 is not defined, for new
+       candidates or in cascades.
+     - serious
+     - The limit applies to count(P) + count(S) + 1. A new candidate over
+       the limit is dropped as a duplicate, and a cascade record over the
+       limit is freed (specification 4.3).
+     - ``review_d_merge_limit_1`` to ``review_d_merge_limit_7``
+
+2. Resolution of S2 against R5
+==============================
+
+R5 asked that no transfer complete after a reset is asserted, and its first
+fix used an asynchronous clear. S2 shows that an asynchronous fall of a port
+output can upset a neighbour that is not in reset. The specification now
+closes every port at the second edge of its own clock and resets the logic
+from the third. A transfer at the first or second edge still completes while
+the logic behind the port runs, and its record is lost to the reset, as any
+record inside the block is. No port completes a transfer while the logic
+behind it is in reset.
