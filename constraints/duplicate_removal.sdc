@@ -135,6 +135,14 @@ if {$mode eq "shift"} {
     set_input_delay  {*}$register -min 0            $scan_register_input
     set_output_delay {*}$register -max $scan_budget $scan_register_output
     set_output_delay {*}$register -min 0            $scan_register_output
+
+    # Resets and free test controls count from the clock edge, so that
+    # their endpoints are timed. The bounds below replace the cycle.
+    set_input_delay {*}$core     0 [get_ports rst_n]
+    set_input_delay {*}$register 0 [get_ports reg_rst_n]
+    if {$mode eq "flow"} {
+        set_input_delay {*}$core 0 $test_inputs
+    }
 }
 
 if {$mode eq "func"} {
@@ -165,13 +173,15 @@ if {$mode ne "shift"} {
 
 if {$mode eq "flow"} {
     # The flow leaves scan_en free, so it gets a buffer tree and the shift paths get repaired. It is static in every signed-off mode.
-    set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports scan_en]
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports scan_en] -to [all_registers]
     # A static input has no hold check.
     set_false_path -hold -from [get_ports scan_en]
     # The flow leaves test_mode free. It is static in every signed-off mode and selects the resets in both clock domains.
     set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports test_mode] -to [all_registers]
     # A static input has no hold check.
     set_false_path -hold -from [get_ports test_mode]
+    # Resets and test controls reach the ports only through the test-mode bypass, which shift mode times at 10 ns.
+    set_false_path -from [get_ports {rst_n reg_rst_n scan_en test_mode}] -to [all_outputs]
 }
 
 # ----------------------------------------------------------------
