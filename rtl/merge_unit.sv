@@ -233,7 +233,9 @@ module merge_unit
   dot_t       dot0 [NUM_BLOCKS];
   dot_t       dot1 [NUM_BLOCKS];
 
-  // One-hot operand selects, since only one step is active at a time
+  // One-hot operand selects, since only one step is active at a time.
+  // A widened part-select of a dot_t goes through $unsigned, since one
+  // synthesis reader extends a part-select of a signed typedef by its sign.
   always_comb begin
     for (int b = 0; b < NUM_BLOCKS; b++) begin
       x0[b] = ({X_WIDTH{step[1]}}             & X_WIDTH'(w11[b]))
@@ -244,7 +246,7 @@ module merge_unit
       y0[b] = ({Y_WIDTH{step[1]}}             & Y_WIDTH'(w22[b]))
             | ({Y_WIDTH{step[3]}}             & Y_WIDTH'(weighted_u[b]))
             | ({Y_WIDTH{step[4]}}             & Y_WIDTH'($signed({2'b10, ~reciprocal_seed[b]})))
-            | ({Y_WIDTH{step[5]}}             & Y_WIDTH'(dot0_result[b][31:0]))
+            | ({Y_WIDTH{step[5]}}             & Y_WIDTH'($unsigned(dot0_result[b][31:0])))
             | ({Y_WIDTH{step[6]}}             & Y_WIDTH'(adjugate_u[b][SPLIT-1:0]))
             | ({Y_WIDTH{step[7]}}             & Y_WIDTH'($signed(adjugate_u[b][ADJUGATE_WIDTH-1:SPLIT])));
       x1[b] = ({X_WIDTH{step[1]}}             & X_WIDTH'(w12[b]))
@@ -253,7 +255,7 @@ module merge_unit
             | ({Y_WIDTH{step[3]}}             & dot1_result[b][Y_WIDTH-1:0]);
       a0[b] = ({Y_WIDTH{step[1]}}             & Y_WIDTH'(w12[b]))
             | ({Y_WIDTH{step[4]}}             & Y_WIDTH'(mantissa[b]))
-            | ({Y_WIDTH{step[7]}}             & Y_WIDTH'(dot0_result[b][50:SPLIT]));
+            | ({Y_WIDTH{step[7]}}             & Y_WIDTH'($unsigned(dot0_result[b][50:SPLIT])));
 
       x2[b] = ({X_WIDTH{step[1]}}             & X_WIDTH'(probe_w11[b]))
             | ({X_WIDTH{step[2]}}             & X_WIDTH'(probe_w12[b]))
@@ -261,14 +263,14 @@ module merge_unit
             | ({X_WIDTH{step[6] | step[7]}}   & X_WIDTH'(reciprocal[b]));
       y2[b] = ({Y_WIDTH{step[1] | step[2]}}   & Y_WIDTH'(captured_difference[2 * b]))
             | ({Y_WIDTH{step[3]}}             & dot1_result[b][Y_WIDTH-1:0])
-            | ({Y_WIDTH{step[6]}}             & Y_WIDTH'(dot1_result[b][SPLIT-1:0]))
+            | ({Y_WIDTH{step[6]}}             & Y_WIDTH'($unsigned(dot1_result[b][SPLIT-1:0])))
             | ({Y_WIDTH{step[7]}}             & Y_WIDTH'(adjugate_v_high[b]));
       x3[b] = ({X_WIDTH{step[1]}}             & X_WIDTH'(probe_w12[b]))
             | ({X_WIDTH{step[2]}}             & X_WIDTH'(probe_w22[b]))
             | ({X_WIDTH{step[3]}}             & negated_w12[b]);
       y3[b] = ({Y_WIDTH{step[1] | step[2]}}   & Y_WIDTH'(captured_difference[2 * b + 1]))
             | ({Y_WIDTH{step[3]}}             & Y_WIDTH'(weighted_u[b]));
-      a1[b] = ({Y_WIDTH{step[7]}}             & Y_WIDTH'(dot1_result[b][50:SPLIT]));
+      a1[b] = ({Y_WIDTH{step[7]}}             & Y_WIDTH'($unsigned(dot1_result[b][50:SPLIT])));
 
       dot0[b] = x0[b] * y0[b] + x1[b] * y1[b] + DOT_WIDTH'(a0[b]);
       dot1[b] = x2[b] * y2[b] + x3[b] * y3[b] + DOT_WIDTH'(a1[b]);
