@@ -16,7 +16,7 @@ REPORTS    := $(FLOW_WORK)/reports/asap7/$(DESIGN)/base
 
 RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-FLOORPLAN_HOOKS := flow/config.mk flow/outline.tcl flow/scan_rules.tcl flow/scan_swap.tcl \
+FLOORPLAN_HOOKS := flow/config.mk flow/check_stage.tcl flow/outline.tcl flow/scan_rules.tcl flow/scan_swap.tcl \
                    flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/reserve_tracks.tcl
 PLACE_HOOKS     := flow/config.mk flow/scan_stitch.tcl flow/post_place.tcl
 
@@ -28,6 +28,15 @@ export PLATFORM_DIR := $(abspath $(PLATFORM))
 # A setting of the flow, as the flow scripts resolve it
 flow_setting = $(shell $(FLOW_RUN) print-$(1) | sed -n 's/^$(1): //p')
 
+# Fails on a constraint gap or a constraint that matches nothing, an
+# illegal macro or an unconnected supply of the stage's database
+define check_stage
+	STAGE_DB=$(1) STAGE_SDC=$(SDC) $(PNR_RUN) flow/check_stage.tcl > $(1:.odb=_check.log) 2>&1 \
+	    || { grep FAIL $(1:.odb=_check.log); exit 1; }
+	! grep -E 'not found|does nothing|^Warning: There (is|are)' $(1:.odb=_check.log)
+	grep check_stage: $(1:.odb=_check.log)
+endef
+
 .PHONY: platform synth floorplan place eqcheck early check-floorplan clean FORCE
 
 # ----------------------------------------------------------------
@@ -37,8 +46,8 @@ flow_setting = $(shell $(FLOW_RUN) print-$(1) | sed -n 's/^$(1): //p')
 # they change, so stages follow content rather than dates.
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
+	@sha256sum $(INPUTS_$*) > $@.$$$$ && \
+	    if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "inputs of $* changed"; fi
 
 INPUTS_platform  = flow/platform.sh
 INPUTS_synth     = $(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) flow/platform.sh
@@ -80,6 +89,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
 	$(FLOW_RUN) $(FLOW_SYNTH) floorplan
+	$(call check_stage,$@)
 	STAGE_DB=$@ STAGE_DEF=$(@:.odb=.def) $(PNR_RUN) flow/write_def.tcl
 	scripts/check_no_256x256.sh $(@:.odb=.def)
 
@@ -88,6 +98,7 @@ place: $(RESULTS)/3_place.odb
 $(RESULTS)/3_place.odb: $(STAMPS)/place.sum
 	$(FLOW_RUN) $(FLOW_SYNTH) clean_place
 	$(FLOW_RUN) $(FLOW_SYNTH) place
+	$(call check_stage,$@)
 	STAGE_DB=$@ STAGE_DEF=$(@:.odb=.def) $(PNR_RUN) flow/write_def.tcl
 	STAGE_DB=$@ STAGE_SDC=$(SDC) $(PNR_RUN) flow/report_timing.tcl > $(REPORTS)/3_place_timing.txt
 	STAGE_DB=$@ STAGE_CONGESTION=$(REPORTS)/3_place_congestion.rpt \

@@ -115,6 +115,7 @@ set index 0
 foreach chain $chains {
     set previous [port_net $block "scan_in\[$index\]"]
     foreach flop $chain {
+        [$flop findITerm SI] disconnect
         [$flop findITerm SI] connect $previous
         set previous [output_net $block $flop]
     }

@@ -13,7 +13,8 @@ if {$scan_enable eq "NULL"} {
 }
 
 # The SDFH masters differ in pins, so each register is rebuilt under its
-# own name with its nets, and its scan input is left for stitching.
+# own name with its nets. Until the chains are stitched its scan input
+# takes its own output, so that no pin floats or goes untimed.
 set swapped 0
 set kept    0
 foreach inst [$block getInsts] {
@@ -34,6 +35,12 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL"} { [$scan_flop findITerm $pin] connect $net }
     }
     [$scan_flop findITerm SE] connect $scan_enable
+    set output [dict get $nets QN]
+    if {$output eq "NULL"} {
+        set output [odb::dbNet_create $block "${name}_scan_out"]
+        [$scan_flop findITerm QN] connect $output
+    }
+    [$scan_flop findITerm SI] connect $output
     incr swapped
 }
 

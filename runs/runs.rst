@@ -13,4 +13,5 @@ Run       Netlist    Stage       WNS (ps)  TNS (ps)   Hold      Overflow  DRC   
 place-1   47,666     placement   -74.5     -11,102    ideal     194       n/a    19,247
 place-2   47,666     placement   0.0       0.0        ideal     114       n/a    19,230
 place-3   47,666     floorplan   n/a       n/a        n/a       n/a       n/a    n/a
+place-4   47,055     placement   0.0       0.0        ideal     206       n/a    19,210
 ========  =========  ==========  ========  =========  ========  ========  =====  =========
