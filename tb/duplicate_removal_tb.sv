@@ -1548,43 +1548,51 @@ module duplicate_removal_tb;
   endtask
 
   // A nearly singular sum with the probe's weight across its weak direction
-  // moves the refit far outside the parameter range, in both directions and
-  // by corrections of many sizes, so every saturation path is taken.
+  // moves the refit far outside the parameter range. W = (60000, 30000,
+  // 15001) has determinant 60000, so a probe difference d along one
+  // parameter gives corrections of 250 d and -500 d, or -500 d and 1000 d.
+  // The differences put each correction just above a power of two from
+  // 2^18 to 2^26, both ways, so every bit of the saturation test is used.
   task automatic case_correction_saturates();
     longint differences [$];
-    int     seed_index;
+    int     tag;
     begin_case("merge_correction_saturates");
     configure(64'hFFFF_FFFF, 3, 3);
-    differences = '{500, -500, 2000, -2000, 8000, -8000, 40000, -40000, 80000, -80000, 120000, -120000};
-    seed_index  = 0;
+    for (int power = 18; power <= 26; power++)
+      for (int gain = 250; gain <= 1000; gain *= 2)
+        if ((longint'(1) << power) / gain + 1 <= 120000) begin
+          differences.push_back((longint'(1) << power) / gain + 1);
+          differences.push_back(-((longint'(1) << power) / gain + 1));
+        end
+    tag = 9600;
     for (int block = 0; block < 2; block++) begin
       for (int side = 0; side < 2; side++) begin
         foreach (differences[index]) begin
           fields_t s_fields;
           fields_t p_fields;
           int      parameter_index;
-          s_fields                    = stimulus::plain_fields(seed_index, 9600 + seed_index);
+          s_fields                    = stimulus::plain_fields(index, tag);
           s_fields.w[3 * block]       = 59000;
           s_fields.w[3 * block + 1]   = 30000;
           s_fields.w[3 * block + 2]   = 14001;
           p_fields                    = s_fields;
-          p_fields.chi2               = 9700 + seed_index;
+          p_fields.chi2               = tag + 1;
           p_fields.w[3 * block]       = 1000;
           p_fields.w[3 * block + 1]   = 0;
           p_fields.w[3 * block + 2]   = 1000;
           parameter_index             = 2 * block + side;
           p_fields.x[parameter_index] = stimulus::clamp(s_fields.x[parameter_index] + differences[index],
                                                         -131072, 131071);
-          offer_on(seed_index % 4, stimulus::pack(s_fields));
-          offer_on(seed_index % 4, stimulus::pack(p_fields));
-          seed_index = (seed_index + 1) % 64;
+          offer_on(index % 4, stimulus::pack(s_fields));
+          offer_on(index % 4, stimulus::pack(p_fields));
+          tag += 2;
         end
         wait_idle();
+        for (int pair = tag - 2 * differences.size(); pair < tag; pair += 2)
+          expect_outcome(pair + 1, MERGED, 0, 1);
+        close_event();
       end
     end
-    for (int tag = 9700; tag < 9700 + 48; tag++)
-      expect_outcome(tag, MERGED, 0, 1);
-    close_event();
     end_case();
   endtask
 
