@@ -50,6 +50,7 @@ module merge_unit_tb;
   int         saturated_params;
   int         refitted_blocks;
   int         saturated_counts;
+  int         clamp_bits;
 
   always @(posedge clk)
     cycle <= rst ? 0 : cycle + 1;
@@ -172,6 +173,117 @@ module merge_unit_tb;
     record[lsb + 32 +: 16] = 16'(w22);
   endtask
 
+  // ----------------------------------------------------------------
+  // Clamp test bits
+  // ----------------------------------------------------------------
+  // The sum W = (65029, 32642, 16385) has det = 1, so the correction of v
+  // is h_v = A e_u + B e_v with A = W11 p12 - W12 p11 and B = W11 p22 -
+  // W12 p12: e_u places it coarsely and e_v within 2^17. Corrections of
+  // 2^49 and more are out of this reach, and those of 2^51 and more are
+  // out of any merge's.
+  localparam longint SUM_W11     = 65029;
+  localparam longint SUM_W12     = 32642;
+  localparam longint SUM_W22     = 16385;
+  localparam longint COARSE_STEP = 250000;
+  localparam int     CLAMP_LSB   = 18;
+  localparam int     CLAMP_MSB   = 48;
+
+  // Correction of one parameter, as the reference arithmetic forms it
+  function automatic wide_t correction_of(record_t probe, record_t stored, int index);
+    weight_sum_t sum;
+    reciprocal_t inverse;
+    int          block;
+    wide_t       e_u;
+    wide_t       e_v;
+    wide_t       g_u;
+    wide_t       g_v;
+    wide_t       h;
+    block   = index / 2;
+    sum     = weight_sum(weight(probe, block, 0), weight(probe, block, 1), weight(probe, block, 2),
+                         weight(stored, block, 0), weight(stored, block, 1), weight(stored, block, 2));
+    e_u     = wide_t'(param(probe, 2 * block)) - wide_t'(param(stored, 2 * block));
+    e_v     = wide_t'(param(probe, 2 * block + 1)) - wide_t'(param(stored, 2 * block + 1));
+    g_u     = (wide_t'(weight(probe, block, 0)) * e_u + wide_t'(weight(probe, block, 1)) * e_v) >>> sum.shift;
+    g_v     = (wide_t'(weight(probe, block, 1)) * e_u + wide_t'(weight(probe, block, 2)) * e_v) >>> sum.shift;
+    if (index % 2 == 0)
+      h = wide_t'(sum.w22) * g_u - wide_t'(sum.w12) * g_v;
+    else
+      h = wide_t'(sum.w11) * g_v - wide_t'(sum.w12) * g_u;
+    inverse = reciprocal(sum.w11 * sum.w22 - sum.w12 * sum.w12);
+    return (h * wide_t'(inverse.refined)) >>> (47 - inverse.zeros);
+  endfunction
+
+  // A correction whose bits 53:18 have only bit_index set, or only it
+  // clear, from a parameter of S at the opposite limit
+  task automatic clamp_bit(int index, int bit_index, bit negative);
+    record_t     probe;
+    record_t     stored;
+    reciprocal_t inverse;
+    wide_t       target;
+    wide_t       h;
+    longint      p11;
+    longint      p12;
+    longint      p22;
+    longint      e_u;
+    longint      e_v;
+    longint      a_coef;
+    longint      b_coef;
+    longint      base;
+    longint      sign;
+    int          block;
+    int          other;
+    wide_t       correction;
+
+    // h for a correction of 2^bit_index + 2^17
+    inverse = reciprocal(1);
+    target  = (wide_t'(1) << bit_index) + (wide_t'(1) << 17);
+    h       = ((target << (47 - inverse.zeros)) + wide_t'(inverse.refined) - 1) / wide_t'(inverse.refined);
+
+    // Probe weights and differences
+    if (h < (wide_t'(1) << 33)) begin
+      p11 = 0;
+      p12 = 0;
+      p22 = 1;
+      e_u = 0;
+    end else begin
+      e_u = COARSE_STEP;
+      p12 = (longint'(h / wide_t'(COARSE_STEP)) + SUM_W11 - 1) / SUM_W11;
+      p11 = (SUM_W11 * p12 - longint'(h / wide_t'(COARSE_STEP)) + SUM_W12 - 1) / SUM_W12;
+      p22 = (SUM_W12 * p12 + SUM_W12 + SUM_W11 - 1) / SUM_W11;
+    end
+    a_coef = SUM_W11 * p12 - SUM_W12 * p11;
+    b_coef = SUM_W11 * p22 - SUM_W12 * p12;
+    e_v    = (longint'(h) - a_coef * e_u + b_coef / 2) / b_coef;
+
+    // Records, with u and v swapped for a target u
+    make_merge(probe, stored);
+    block = index / 2;
+    other = index ^ 1;
+    base  = negative ? PARAM_MAX : PARAM_MIN;
+    sign  = negative ? -1 : 1;
+    if (index % 2 == 1) begin
+      weights(probe, block, int'(p11), int'(p12), int'(p22));
+      weights(stored, block, int'(SUM_W11 - p11), int'(SUM_W12 - p12), int'(SUM_W22 - p22));
+    end else begin
+      weights(probe, block, int'(p22), int'(p12), int'(p11));
+      weights(stored, block, int'(SUM_W22 - p22), int'(SUM_W12 - p12), int'(SUM_W11 - p11));
+    end
+    stored[18 * index +: 18] = 18'(base);
+    probe[18 * index +: 18]  = 18'(base + sign * e_v);
+    stored[18 * other +: 18] = 18'(base);
+    probe[18 * other +: 18]  = 18'(base + sign * e_u);
+
+    // Aim check
+    correction = correction_of(probe, stored, index);
+    if (correction[53:18] == (negative ? ~(36'(1) << (bit_index - 18)) : (36'(1) << (bit_index - 18))))
+      clamp_bits++;
+    else
+      $display("FAIL clamp bit %0d of parameter %0d (negative %0d) not reached: correction %0d",
+               bit_index, index, negative, correction);
+
+    merge_once(probe, stored);
+  endtask
+
   task automatic directed();
     record_t probe;
     record_t stored;
@@ -242,6 +354,12 @@ module merge_unit_tb;
       merge_once(probe, stored);
     end
 
+    // Every clamp test bit, both signs
+    for (int index = 0; index < 4; index++)
+      for (int bit_index = CLAMP_LSB; bit_index <= CLAMP_MSB; bit_index++)
+        for (int negative = 0; negative < 2; negative++)
+          clamp_bit(index, bit_index, negative[0]);
+
     // Marker, count and reserved bits of the inputs
     make_merge(probe, stored);
     probe[MARKER_BIT]        = 1'b1;
@@ -305,6 +423,7 @@ module merge_unit_tb;
     saturated_params = 0;
     refitted_blocks  = 0;
     saturated_counts = 0;
+    clamp_bits       = 0;
     pending          = 1'b0;
     holding          = 1'b0;
     rst              = 1'b1;
@@ -340,10 +459,10 @@ module merge_unit_tb;
       @(negedge clk);
     repeat (2) @(negedge clk);
 
-    $display("merge_unit: %0d refitted blocks, %0d singular (%0d negative), %0d halved, %0d saturated parameters, %0d saturated counts",
-             refitted_blocks, singular_blocks, negative_dets, halved_blocks, saturated_params, saturated_counts);
+    $display("merge_unit: %0d refitted blocks, %0d singular (%0d negative), %0d halved, %0d saturated parameters, %0d saturated counts, %0d clamp bits",
+             refitted_blocks, singular_blocks, negative_dets, halved_blocks, saturated_params, saturated_counts, clamp_bits);
     if (singular_blocks == 0 || negative_dets == 0 || halved_blocks == 0 || saturated_params == 0
-        || saturated_counts == 0) begin
+        || saturated_counts == 0 || clamp_bits != 4 * 2 * (CLAMP_MSB - CLAMP_LSB + 1)) begin
       $display("FAIL corner cases not reached");
       failed++;
     end
