@@ -18,7 +18,8 @@ RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 
 FLOORPLAN_HOOKS := flow/config.mk flow/check_stage.tcl flow/outline.tcl flow/scan_rules.tcl flow/scan_swap.tcl \
                    flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/reserve_tracks.tcl
-PLACE_HOOKS     := flow/config.mk flow/scan_stitch.tcl flow/post_place.tcl
+PLACE_HOOKS     := flow/config.mk flow/scan_stitch.tcl flow/post_place.tcl flow/check_stage.tcl \
+                   flow/write_def.tcl flow/report_timing.tcl flow/route_check.tcl flow/picture.tcl
 
 # Run-time files of the flow's synthesis step, which the netlist replaces
 FLOW_SYNTH := -o $(abspath $(RESULTS)/1_2_yosys.v) -o $(abspath $(RESULTS)/1_2_yosys.sdc)
@@ -120,6 +121,45 @@ CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a
 check-floorplan: $(RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py --config flow/config.mk --lef $(CELL_LEFS) \
 	    --floorplan $(RESULTS)/2_floorplan.def --placed $(RESULTS)/3_place.def
+
+# ----------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------
+# They read the final layout once the router has written it, else the
+# placed one.
+FINAL_DEF  := $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/$(DESIGN).toml", "rb"))["files"]["def"])' 2>/dev/null)
+CHECK_DEF  := $(firstword $(wildcard $(RESULTS)/6_final.def $(FINAL_DEF)) $(RESULTS)/3_place.def)
+CHECK_DIR  := $(BUILD)/checks
+KIT_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+GATE_FILES := $(CHECK_DIR)/netlist.v $(CHECK_DIR)/cells.v tb/models/fakeram_256x128.v
+
+.PHONY: own-checks
+own-checks:
+	@test -s $(CHECK_DEF) || { echo "own-checks: no layout at $(CHECK_DEF)"; exit 1; }
+	@test -n "$(KIT_MODELS)" || { echo "own-checks: no cell models under $(FLOW_HOME)"; exit 1; }
+	@echo "own-checks: $(CHECK_DEF)"
+	rm -rf $(CHECK_DIR)
+	mkdir -p $(CHECK_DIR)
+	CHECK_DEF=$(CHECK_DEF) CHECK_DIR=$(CHECK_DIR) SCAN_CHAINS=$(call flow_setting,SCAN_CHAINS) \
+	    $(PNR_CHECK_RUN) scripts/scan_chains.tcl > $(CHECK_DIR)/scan_chains.log 2>&1 \
+	    || { grep '^FAIL' $(CHECK_DIR)/scan_chains.log || tail -5 $(CHECK_DIR)/scan_chains.log; exit 1; }
+	grep -E '^ok|^scan_chains:' $(CHECK_DIR)/scan_chains.log
+# The kit models RVT cells only, and the other flavours share their function
+	for vt in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(KIT_MODELS); done > $(CHECK_DIR)/cells.v
+	$(SIM_RUN) --top scan_shift_tb -f $(CHECK_DIR)/chains.f tb/gate/scan_shift_tb.sv $(GATE_FILES) \
+	    > $(CHECK_DIR)/scan_shift.log 2>&1 || { tail -20 $(CHECK_DIR)/scan_shift.log; exit 1; }
+	grep 'scan_shift: PASS' $(CHECK_DIR)/scan_shift.log
+	$(SIM_RUN) --top reset_x_tb tb/gate/reset_x_tb.sv $(GATE_FILES) \
+	    > $(CHECK_DIR)/reset_x.log 2>&1 || { tail -20 $(CHECK_DIR)/reset_x.log; exit 1; }
+	grep 'reset_x: PASS' $(CHECK_DIR)/reset_x.log
+	python3 scripts/check_vt_share.py $(CHECK_DEF)
+	python3 scripts/check_floorplan.py --config flow/config.mk --lef $(CELL_LEFS) \
+	    --floorplan $(RESULTS)/2_floorplan.def --placed $(CHECK_DEF) > $(CHECK_DIR)/floorplan.log \
+	    || { grep FAIL $(CHECK_DIR)/floorplan.log; exit 1; }
+	tail -1 $(CHECK_DIR)/floorplan.log
+	python3 scripts/check_reserved_tracks.py --tech-lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(CHECK_DEF)
+	scripts/check_no_256x256.sh $(sort $(CHECK_DEF) $(CHECK_DIR)/netlist.v $(NETLIST) \
+	    $(wildcard $(RESULTS)/*.def $(RESULTS)/*.v $(dir $(CHECK_DEF))*.v))
 
 eqcheck: $(RESULTS)/3_place.odb
 	$(MAKE) -f tools/eqcheck/eqcheck.mk DESIGN=$(DESIGN) RESULTS=$(RESULTS) RTL_FILES="$(RTL_FILES)"

@@ -14,4 +14,5 @@ place-1   47,666     placement   -74.5     -11,102    ideal     194       n/a   
 place-2   47,666     placement   0.0       0.0        ideal     114       n/a    19,230
 place-3   47,666     floorplan   n/a       n/a        n/a       n/a       n/a    n/a
 place-4   47,055     placement   0.0       0.0        ideal     206       n/a    19,210
+cts-1     47,055     clock tree  0.0       0.0        0.0 (SS)  n/a       n/a    n/a
 ========  =========  ==========  ========  =========  ========  ========  =====  =========
