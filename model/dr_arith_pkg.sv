@@ -180,7 +180,7 @@ package dr_arith_pkg;
     longint refined;
   } reciprocal_t;
 
-  // Valid for det > 0 only; refined approximates 2^47 / (det << zeros).
+  // Valid for det > 0 only. refined approximates 2^47 / (det << zeros).
   function automatic reciprocal_t reciprocal(longint det);
     reciprocal_t result;
     longint      shifted;

@@ -236,7 +236,7 @@ package dr_model_pkg;
       return result;
     endfunction
 
-    // A marker leaves its buffer; returns the number of events closed.
+    // A marker leaves its buffer. Returns the number of events it closes.
     function int pass_marker(int port);
       int closed;
       markers_seen[port_event[port]] = markers_seen.exists(port_event[port])
