@@ -294,7 +294,7 @@ For each block, with parameters (u, v) = (x0, x1) or (x2, x3), probe weights
 #. Result: u(R) = sat(u(S) + z_u, -131072, 131071) and
    v(R) = sat(v(S) + z_v, -131072, 131071).
 
-y1 approximates 2^47 / (det 2^-n), so z approximates W^-1 g, and the
+y1 approximates 2^47 / (det 2^n), so z approximates W^-1 g, and the
 result is x_S + W^-1 W_P (x_P - x_S) for the block.
 
 The other fields of the merged record R are:
@@ -515,7 +515,9 @@ counters, monitors and configuration. ``rst_n`` is also taken into the
 ``csr_ack`` is held low and the acknowledge synchronizer is cleared, but the
 rest of the bridge keeps its state. A register transfer that overlaps a core
 reset completes after the reset, against the reset state of the register
-file.
+file. A transfer whose ``csr_ack`` is already high at the second ``reg_clk``
+edge after ``rst_n`` falls completed before the reset: a read returns the
+value before the reset, and a write is then cleared by the reset.
 
 ``reg_rst_n`` alone clears only the bridge front end in the ``reg_clk``
 domain. The request level that it drops makes the core side drop its
