@@ -16,8 +16,14 @@ FLOW_RUN       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  WORK_HOME=$(abspath $(FLOW_WORK)) \
                  OPENROAD_EXE=$(OPENROAD_EXE)
 
+# Own checks of a finished layout, beside a layout run of the flow
+PNR_CHECK_RUN  = $(OPENROAD_EXE) -exit -threads 4
+
 # Pictures, from the open OpenROAD build
 PICTURE_RUN    = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
+
+# Gate-level simulation in four states, without timing
+SIM_RUN        = poppy sim --timescale 1ns/1ps -nospecify --threads 4
 
 # Equivalence
 EQCHECK       := eqcheck
