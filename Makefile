@@ -129,6 +129,7 @@ check-floorplan: $(RESULTS)/3_place.odb
 # placed one.
 FINAL_DEF  := $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/$(DESIGN).toml", "rb"))["files"]["def"])' 2>/dev/null)
 CHECK_DEF  := $(firstword $(wildcard $(RESULTS)/6_final.def $(FINAL_DEF)) $(RESULTS)/3_place.def)
+PLACED_DEF := $(firstword $(wildcard $(dir $(CHECK_DEF))3_place.def) $(RESULTS)/3_place.def)
 CHECK_DIR  := $(BUILD)/checks
 KIT_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 GATE_FILES := $(CHECK_DIR)/netlist.v $(CHECK_DIR)/cells.v tb/models/fakeram_256x128.v
@@ -153,13 +154,16 @@ own-checks:
 	    > $(CHECK_DIR)/reset_x.log 2>&1 || { tail -20 $(CHECK_DIR)/reset_x.log; exit 1; }
 	grep 'reset_x: PASS' $(CHECK_DIR)/reset_x.log
 	python3 scripts/check_vt_share.py $(CHECK_DEF)
+# The floorplan check reads the placed layout, because the flow's last
+# step deletes the track obstructions from the final one.
 	python3 scripts/check_floorplan.py --config flow/config.mk --lef $(CELL_LEFS) \
-	    --floorplan $(RESULTS)/2_floorplan.def --placed $(CHECK_DEF) > $(CHECK_DIR)/floorplan.log \
+	    --floorplan $(RESULTS)/2_floorplan.def --placed $(PLACED_DEF) > $(CHECK_DIR)/floorplan.log \
 	    || { grep FAIL $(CHECK_DIR)/floorplan.log; exit 1; }
 	tail -1 $(CHECK_DIR)/floorplan.log
 	python3 scripts/check_reserved_tracks.py --tech-lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(CHECK_DEF)
 	scripts/check_no_256x256.sh $(sort $(CHECK_DEF) $(CHECK_DIR)/netlist.v $(NETLIST) \
-	    $(wildcard $(RESULTS)/*.def $(RESULTS)/*.v $(dir $(CHECK_DEF))*.v))
+	    $(wildcard $(RESULTS)/*.def $(RESULTS)/*.v $(dir $(CHECK_DEF))*.def $(dir $(CHECK_DEF))*.v))
+	@echo "own-checks: all passed on $(CHECK_DEF)"
 
 eqcheck: $(RESULTS)/3_place.odb
 	$(MAKE) -f tools/eqcheck/eqcheck.mk DESIGN=$(DESIGN) RESULTS=$(RESULTS) RTL_FILES="$(RTL_FILES)"
