@@ -91,6 +91,19 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)post_place.tcl
 # Clock tree
 # ----------------------------------------------------------------
 # Port budgets follow the tree, so the constraints are read again after
-# it and timing is repaired there.
+# it and timing is repaired there, at both corners.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)clock_tree.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)post_cts.tcl
+
+# SRAM clock pins lead the registers around them by the advance at SS
+# (ps), through one buffer a bank of one of these sizes, fed from a tree
+# net within reach (um).
+export SRAM_CLOCK_ADVANCE     = 60
+export SRAM_CLOCK_BUFFERS     = BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+export SRAM_CLOCK_TAP_REACH   = 150
+export SRAM_CLOCK_TAP_TRIES   = 8
+
+# Hold is repaired to 10 ps, as the extracted fast corner reads a few ps
+# worse than the estimates of the tree and global route stages.
+export HOLD_SLACK_MARGIN      = 10
