@@ -113,6 +113,69 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sum
 	grep -E 'GRT-9010|GRT-9011|^Total ' $(REPORTS)/3_place_route_check.log
 
 # ----------------------------------------------------------------
+# Clock tree, routing and GDS
+# ----------------------------------------------------------------
+# These stages run in a folder of their own from a copy of the placed
+# design, its netlist and constraints, so placement can be rerun beside
+# them. Each stage restarts from the last database whose inputs changed.
+ROUTE_WORK    := $(BUILD)/flow_route
+ROUTE_RESULTS := $(ROUTE_WORK)/results/asap7/$(DESIGN)/base
+ROUTE_REPORTS := $(ROUTE_WORK)/reports/asap7/$(DESIGN)/base
+ROUTE_LOGS    := $(ROUTE_WORK)/logs/asap7/$(DESIGN)/base
+ROUTE_RUN      = $(FLOW_RUN) WORK_HOME=$(abspath $(ROUTE_WORK))
+
+CTS_HOOKS     := flow/config.mk flow/clock_tree.tcl flow/post_cts.tcl flow/sram_clock.tcl $(SDC)
+FINAL_HOOKS   := flow/final_rc.tcl flow/final_timing.tcl flow/sram_clock.tcl flow/check_reserved.tcl
+
+.PHONY: cts grt route signoff
+
+$(ROUTE_RESULTS)/3_place.odb: $(RESULTS)/3_place.odb
+	mkdir -p $(@D)
+	cp -p $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(@D)/
+
+cts: $(ROUTE_RESULTS)/4_cts.odb
+
+$(ROUTE_RESULTS)/4_cts.odb: $(ROUTE_RESULTS)/3_place.odb $(CTS_HOOKS)
+	$(ROUTE_RUN) do-cts
+	grep -E 'CTS-0901|^(post_cts|sram_clock):' $(ROUTE_LOGS)/4_1_cts.log
+
+grt: $(ROUTE_RESULTS)/5_1_grt.odb
+
+$(ROUTE_RESULTS)/5_1_grt.odb: $(ROUTE_RESULTS)/4_cts.odb
+	$(ROUTE_RUN) do-5_1_grt
+	grep -E 'GRT-9010|GRT-9011|RSZ-0032' $(ROUTE_LOGS)/5_1_grt.log
+	grep -A2 'report_worst_slack' $(ROUTE_REPORTS)/5_global_route.rpt
+
+$(ROUTE_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/5_1_grt.odb
+	$(ROUTE_RUN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	grep -E 'Number of violations|ANT-0002' $(ROUTE_LOGS)/5_2_route.log | tail -2
+
+$(ROUTE_RESULTS)/6_final.def: $(ROUTE_RESULTS)/5_route.odb $(FINAL_HOOKS)
+	rm -f $(ROUTE_REPORTS)/6_final_timing.rpt
+	$(ROUTE_RUN) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	STAGE_DB=$(ROUTE_RESULTS)/6_final.odb \
+	    RESERVED_LAYER=$(call flow_setting,RESERVED_LAYER) \
+	    RESERVED_TRACK_STRIDE=$(call flow_setting,RESERVED_TRACK_STRIDE) \
+	    $(PNR_RUN) flow/check_reserved.tcl | grep check_reserved:
+	grep -E '^sram_clock:' $(ROUTE_LOGS)/6_report.log
+	head -24 $(ROUTE_REPORTS)/6_final_timing.rpt
+
+$(ROUTE_RESULTS)/6_final.gds: $(ROUTE_RESULTS)/6_final.def
+	$(ROUTE_RUN) do-gds
+	STAGE_DEF=$(ROUTE_RESULTS)/6_final.def STAGE_PICTURE=$(ROUTE_REPORTS)/6_final.png \
+	    $(PICTURE_RUN) flow/final_picture.tcl
+	scripts/check_no_256x256.sh $(ROUTE_RESULTS)/6_final.def
+
+route: $(ROUTE_RESULTS)/6_final.gds
+
+# The project's own checks come after the sign-off command, where they
+# exist.
+signoff: route
+	$(SIGNOFF) run signoff/$(DESIGN).toml; verdict=$$?; \
+	if $(MAKE) -q own-checks 2>/dev/null; test $$? -ne 2; then $(MAKE) own-checks || verdict=1; fi; \
+	exit $$verdict
+
+# ----------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------
 CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

@@ -107,3 +107,9 @@ export SRAM_CLOCK_TAP_TRIES   = 8
 # Hold is repaired to 10 ps, as the extracted fast corner reads a few ps
 # worse than the estimates of the tree and global route stages.
 export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)final_rc.tcl
+export POST_FINAL_REPORT_TCL  = $(FLOW_DIR)final_timing.tcl
