@@ -178,7 +178,8 @@ signoff: route
 # ----------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------
-CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
              $(PLATFORM)/lef/fakeram_256x128.lef
 
 check-floorplan: $(RESULTS)/3_place.odb

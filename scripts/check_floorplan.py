@@ -67,12 +67,22 @@ def read_config(path):
 
 
 def read_lef_sizes(paths):
-    """Cell sizes, and the centre height of each macro's first read-data pin."""
+    """Cell sizes, the centre height of each macro's first read-data pin,
+    and the shapes of the technology's vias."""
     sizes = {}
     for path in paths:
-        macro = pin = None
+        macro = pin = via = layer = None
         for line in open(path):
             words = line.split()
+            if words[:1] == ["VIA"] and len(words) > 1:
+                via, macro = words[1], None
+                sizes[f"via:{via}"] = []
+            elif via and words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif via and words[:1] == ["RECT"]:
+                sizes[f"via:{via}"].append((layer, [round(float(v) * 1000) for v in words[1:5]]))
+            elif words[:1] == ["END"] and via and words[1:2] == [via]:
+                via = None
             if words[:1] == ["MACRO"]:
                 macro = words[1]
             elif macro and words[:1] == ["SIZE"]:
@@ -107,6 +117,7 @@ class Def:
         self.blockages = []
         self.special = []
         self.nets = {}
+        self.routes = []
         section = None
         lines = []
         for line in open(path):
@@ -231,6 +242,8 @@ class Def:
                        for owner, pin in re.findall(r"\( (\S+) (\S+) \)", text.split("+")[0])]
         layers = set(re.findall(r"(?:ROUTED|NEW) (\S+)", text))
         self.nets[name] = {"connections": connections, "layers": layers}
+        if "+ ROUTED" in text:
+            self.routes.append((name, text[text.index("+ ROUTED"):]))
 
     def microns(self, value):
         return value / self.units
@@ -437,7 +450,7 @@ def check_scan(placed):
     check(chains == CHAINS, f"{chains} of {CHAINS} chains stitched")
 
 
-def check_layers(floorplan, placed, settings):
+def check_layers(floorplan, placed, settings, sizes):
     check(settings.get("MIN_ROUTING_LAYER") in SIGNAL_LAYERS and settings.get("MAX_ROUTING_LAYER") == "M7",
           f"signal layers {settings.get('MIN_ROUTING_LAYER')} to {settings.get('MAX_ROUTING_LAYER')}, "
           f"allowed M1 to M7")
@@ -464,10 +477,37 @@ def check_layers(floorplan, placed, settings):
         last = (box[2] + width // 2 - origin) // step
         on_track += sum(1 for track in range(first, last + 1) if track % RESERVED_STRIDE == 0)
     check(on_track == 0, f"no supply shape or via on a reserved {RESERVED_LAYER} track ({on_track} found)")
-    signal_m7 = [n for n, data in placed.nets.items() if RESERVED_LAYER in data["layers"]]
-    if signal_m7:
-        print(f"note  {len(signal_m7)} signal nets route on {RESERVED_LAYER}; their wires are held off the "
-              f"reserved tracks by the obstructions")
+    on_track = 0
+    routed = 0
+    for _net, route in placed.routes:
+        for part in re.split(r"\+ ROUTED|\bNEW\b", route)[1:]:
+            part = re.sub(r"\+ (USE|SHAPE|SOURCE|WEIGHT)\b.*", "", part).strip().rstrip(";")
+            words = part.replace("(", " ( ").replace(")", " ) ").split()
+            layer = words[0]
+            points = []
+            last = None
+            for x, y in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", " ".join(words)):
+                last = (last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)) if last else (int(x), int(y))
+                points.append(last)
+            shapes = []
+            if layer == RESERVED_LAYER and len(points) == 2:
+                shapes.append([min(points[0][0], points[1][0]) - width // 2, 0,
+                               max(points[0][0], points[1][0]) + width // 2, 0])
+            via = words[-1] if words and words[-1] not in (")",) else None
+            if via and points:
+                drawn = placed.vias.get(via) or sizes.get(f"via:{via}")
+                if drawn is None:
+                    check(False, f"via {via} of a signal net is unknown")
+                    continue
+                x, y = points[-1]
+                shapes += [[x + b[0], 0, x + b[2], 0] for l, b in drawn if l == RESERVED_LAYER]
+            for box in shapes:
+                routed += 1
+                first = -(-(box[0] - width // 2 - origin) // step)
+                last_track = (box[2] + width // 2 - origin) // step
+                on_track += sum(1 for track in range(first, last_track + 1) if track % RESERVED_STRIDE == 0)
+    check(on_track == 0, f"no signal wire or via on a reserved {RESERVED_LAYER} track "
+          f"({routed} signal shapes on {RESERVED_LAYER}, {on_track} on reserved tracks)")
 
 
 def main():
@@ -494,7 +534,7 @@ def main():
         check_keepouts(floorplan, macros, settings)
     check_pins(placed)
     check_scan(placed)
-    check_layers(floorplan, placed, settings)
+    check_layers(floorplan, placed, settings, sizes)
 
     if failures:
         print(f"check_floorplan: FAIL, {len(failures)} of the targets missed")
