@@ -15,4 +15,5 @@ place-2   47,666     placement   0.0       0.0        ideal     114       n/a   
 place-3   47,666     floorplan   n/a       n/a        n/a       n/a       n/a    n/a
 place-4   47,055     placement   0.0       0.0        ideal     206       n/a    19,210
 cts-1     47,055     clock tree  0.0       0.0        0.0 (SS)  n/a       n/a    n/a
+route-1   47,055     route       n/a       n/a        n/a       228       0      19,911
 ========  =========  ==========  ========  =========  ========  ========  =====  =========
