@@ -61,13 +61,15 @@ dict for {bank macros} $banks {
         set outward   [expr {[$pin_box yMin] > ([$macro_box yMin] + [$macro_box yMax]) / 2 ? -1 : 1}]
     }
 
-    # Buffer in the channel between the two pins, one row inwards
-    set tap_name ${bank}_sram_clock
-    make_net      $tap_name
+    # Buffer in the channel between the two pins, one row inwards. Net
+    # and buffer take different names, as a netlist can't hold both.
+    set tap_net  ${bank}_sram_clock
+    set tap_name ${bank}_sram_clock_buffer
+    make_net      $tap_net
     make_instance $tap_name [get_lib_cells */[lindex $sizes 0]]
-    connect_pin   $tap_name $tap_name/Y
+    connect_pin   $tap_net $tap_name/Y
     foreach name $macros {
-        connect_pin $tap_name $name/clk
+        connect_pin $tap_net $name/clk
     }
     set tap_inst [$block findInst $tap_name]
     $tap_inst setLocation [expr {round($pin_x)}] [expr {round($pin_y + $outward * $dbu)}]
