@@ -25,6 +25,10 @@ PICTURE_RUN    = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 # Gate-level simulation in four states, without timing
 SIM_RUN        = poppy sim --timescale 1ns/1ps -nospecify --threads 4
 
+# Testbench, in Verilator as sign-off builds it and in poppy
+BENCH_RUN        = tools/bench.sh
+BENCH_SIMULATORS := verilator poppy
+
 # Equivalence
 EQCHECK       := eqcheck
 EQCHECK_JOB   := tools/eqcheck/job.yaml
