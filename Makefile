@@ -237,3 +237,17 @@ early: $(RESULTS)/3_place.odb
 
 clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(SYNTH_DIR).log $(FLOW_WORK)
+
+# ----------------------------------------------------------------
+# Testbench and mutants
+# ----------------------------------------------------------------
+# BENCH_START=random:N starts the design's registers from random values.
+.PHONY: bench mutants
+
+bench:
+	@verdict=0; for simulator in $(BENCH_SIMULATORS); do \
+	    BENCH_START=$(BENCH_START) $(BENCH_RUN) $$simulator || verdict=1; \
+	done; exit $$verdict
+
+mutants:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/mutants
