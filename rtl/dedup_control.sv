@@ -247,6 +247,10 @@ module dedup_control
   logic [2:0]                   uncommitted [2];
   logic                         event_closed;
 
+  // Invariants
+  bit                           reset_seen = 1'b0;
+  bit                           checks_on  = 1'b0;
+
   // ----------------------------------------------------------------
   // Edge counter
   // ----------------------------------------------------------------
@@ -812,7 +816,7 @@ module dedup_control
     assign down = (commit_valid && commit_half == 1'(half)) ||
                   (decision_finish && decision_half == 1'(half));
 
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst || !checks_on)
       down && !up |-> uncommitted[half] != '0);
 
     always_ff @(posedge clk) begin
@@ -863,36 +867,45 @@ module dedup_control
   // ----------------------------------------------------------------
   // Invariants
   // ----------------------------------------------------------------
+  // Registers may start at any value, the reset chain's too, so the checks
+  // wait for the first logic reset. They start an edge later, because the
+  // values sampled at the reset's own edge predate it.
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+    checks_on <= reset_seen;
+  end
+
   // Passes start at least four cycles apart, and an entry is always free
   // for a new candidate when a pass may start.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
     start_allowed && entry_waiting == '0 |-> entry_free != '0);
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
     any_start |-> !read_valid || read_age == 2'd3);
 
   // The merge never meets a pass read or an insertion write in its bank.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
     merge_read_now |-> !pass_read[decision_slot[1:0]] &&
                        !(insertion_request && insertion_slot[1:0] == decision_slot[1:0]));
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
     merge_write_now |-> !pass_read[merge_slot[1:0]] && !insertion_request);
 
   // An insertion write waits at most one cycle, and never meets the next keep.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
     insertion_pending |-> insertion_issue);
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
     decision_valid && decision_keep |-> !insertion_pending);
 
   // No decision lands while a pass decides, so its free slot is current.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
     deciding |-> !decision_valid);
 
   // The older candidate is read at the slot that it would be kept in: its
   // own view of the seed is the one that the reading pass has.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
     read_valid && older_in_seed |-> fold_slots_now == pass_slots);
 
 endmodule
