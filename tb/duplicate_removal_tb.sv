@@ -630,6 +630,7 @@ module duplicate_removal_tb;
   longint       csr_issued       = 0;
   longint       csr_served       = 0;
   logic [31:0]  csr_result       = 0;
+  longint       totals_at_ack [NUM_COUNTERS];
 
   task automatic csr_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                             output logic [31:0] read_data);
@@ -687,6 +688,8 @@ module duplicate_removal_tb;
     end while (csr_ack !== 1'b1);
 
     read_data = csr_rdata;
+    for (int index = 0; index < NUM_COUNTERS; index++)
+      totals_at_ack[index] = counter_total(index);
     if (!csr_aborted) begin
       if (write && read_data !== 32'd0)
         fail($sformatf("csr_rdata is 0x%08h after a write", read_data));
@@ -793,14 +796,18 @@ module duplicate_removal_tb;
   // ----------------------------------------------------------------
   // Counters
   // ----------------------------------------------------------------
-  // Clears one counter. The clear lands at some clk edge of the transfer,
-  // so the base is known to lie between the totals at its two ends.
-  task automatic clear_counter(int index);
+  // Clears one counter. The clear lands at one clk edge before csr_ack
+  // rises, because the acknowledge reports the access, so the base lies
+  // between the totals at the request and at the acknowledge. A host that
+  // keeps its request after csr_ack must not see later updates cleared.
+  task automatic clear_counter(int index, int hold = 0);
     longint total_at_request;
     total_at_request = counter_total(index);
+    csr_hold_extra   = hold;
     csr_write(counter_address(index), $urandom);
+    csr_hold_extra   = 0;
     base_low[index]  = total_at_request;
-    base_high[index] = counter_total(index);
+    base_high[index] = totals_at_ack[index];
     if (index == 8)
       latency_seen[0] = 1'b0;
     if (index == 9)
@@ -1596,6 +1603,65 @@ module duplicate_removal_tb;
     end_case();
   endtask
 
+  // S is stored, then come one to three kept candidates, A, which merges
+  // with S, and C, offered a cycle later in each trial. A's merge squashes
+  // C while C's pass reads, and must leave alone the entry that the last
+  // kept candidate has just left. With one, two and three kept candidates
+  // that entry is the first, second and third of the three in flight.
+  task automatic case_squash_beside_free_entry();
+    fields_t s_fields;
+    fields_t a_fields;
+    fields_t c_fields;
+    int      seed_index;
+    int      tag;
+    int      first;
+    bit      reached [4][int];
+    begin_case("merge_squash_beside_free_entry");
+    configure(CUT_RESET, 3, 3);
+    seed_index = 0;
+    tag        = 9700;
+    for (int lead = 1; lead <= 3; lead++) begin
+      for (int gap = 4 * lead + 3; gap <= 4 * lead + 9; gap++) begin
+        if (seed_index + lead + 2 > 64) begin
+          close_event();
+          seed_index = 0;
+        end
+
+        s_fields = stimulus::plain_fields(seed_index, tag);
+        offer_on(0, stimulus::pack(s_fields));
+        wait_idle();
+
+        // no stray replay merged
+        check_counter(1, 1'b1);
+
+        first = (last_granted + 1) % 4;
+        @(negedge clk);
+        for (int kept = 0; kept < lead; kept++)
+          push_item((first + kept) % 4, stimulus::pack(stimulus::plain_fields(seed_index + 1 + kept, tag + 1 + kept)), 0);
+        a_fields      = s_fields;
+        a_fields.chi2 = tag + 5;
+        a_fields.x[0] += 12;
+        push_item((first + lead) % 4, stimulus::pack(a_fields), 0);
+        c_fields = stimulus::plain_fields(seed_index + lead + 1, tag + 6);
+        push_item((first + lead + 1) % 4, stimulus::pack(c_fields), gap);
+        wait_idle();
+
+        for (int kept = 0; kept < lead; kept++)
+          expect_outcome(tag + 1 + kept, KEPT, 0, 0);
+        expect_outcome(tag + 5, MERGED, 0, 1);
+        expect_outcome(tag + 6, KEPT, 0, 0);
+        reached[lead][int'(outcome_edge[find_outcome(tag + 6)] - outcome_edge[find_outcome(tag + 5)])] = 1'b1;
+        seed_index += lead + 2;
+        tag        += 10;
+      end
+      for (int interval = 4; interval <= 8; interval++)
+        if (!reached[lead].exists(interval))
+          case_fail($sformatf("with %0d kept candidates no C was admitted %0d cycles after A", lead, interval));
+    end
+    close_event();
+    end_case();
+  endtask
+
   task automatic run_directed();
     case_lone_candidate();
     case_distinct_run();
@@ -1613,6 +1679,7 @@ module duplicate_removal_tb;
     case_limit_zero_full_seed();
     case_tie_and_stub_union();
     case_correction_saturates();
+    case_squash_beside_free_entry();
   endtask
 
   // ----------------------------------------------------------------
@@ -1621,6 +1688,7 @@ module duplicate_removal_tb;
   task automatic run_registers();
     logic [31:0] value;
     logic [15:0] unmapped [$];
+    int          held_clears [4] = '{6, 0, 6, 0};   // stall cycles, admissions
 
     // reset values
     check_reset_values();
@@ -1687,6 +1755,17 @@ module duplicate_removal_tb;
       else
         check_counter(index, 1'b0);
       wait_cycles(int'(stimulus::random_range(5, 60)));
+    end
+    wait_idle();
+    check_all_counters();
+
+    // clears in traffic with the request held long after csr_ack
+    for (int event_index = 0; event_index < 4; event_index++)
+      queue_random_event(40, 0, 7);
+    foreach (held_clears[trial]) begin
+      clear_counter(held_clears[trial], 2 + 4 * (trial % 2));
+      wait_cycles(20);
+      check_counter(held_clears[trial], 1'b0);
     end
     wait_idle();
     check_all_counters();
