@@ -251,3 +251,18 @@ bench:
 
 mutants:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/mutants
+
+# ----------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------
+# The bench with coverage and mutants, then the flow through placement
+# with its stage checks, equivalence and the early sign-off run.
+.PHONY: ci
+
+ci:
+	$(MAKE) mutants
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) eqcheck
+	$(MAKE) early
+	@echo "ci: 5 passed, 0 failed"
