@@ -5,9 +5,9 @@ include = "signoff/duplicate_removal.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/synth/duplicate_removal.v"
-def   = "build/flow/results/asap7/duplicate_removal/base/6_final.def"
-gds   = "build/flow/results/asap7/duplicate_removal/base/6_final.gds"
+synth = "build/flow_route/results/asap7/duplicate_removal/base/1_2_yosys.v"
+def   = "build/flow_route/results/asap7/duplicate_removal/base/6_final.def"
+gds   = "build/flow_route/results/asap7/duplicate_removal/base/6_final.gds"
 
 # ----------------------------------------------------------------
 # Modes
@@ -44,3 +44,28 @@ scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
 modes  = ["func"]
 reason = "each reset enters its domains only through a three-flop chain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_csr_bridge.request_level", "u_csr_bridge.ack_level"]
+reason = "the register request and its acknowledge cross as levels into two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr_bridge.address_hold", "u_csr_bridge.write_data_hold", "u_csr_bridge.write_hold"]
+to     = ["u_csr_bridge.core_addr", "u_csr_bridge.core_wdata", "u_csr_bridge.core_we"]
+reason = "held in reg_clk from the request until the acknowledge, and loaded into clk when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr_bridge.read_data_hold"]
+to     = ["u_csr_bridge.csr_rdata"]
+reason = "held in clk while the acknowledge level is high, and loaded into reg_clk when the synchronized acknowledge rises"
+
+# ----------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["fw*_data[251]", "fw*_data[252]", "fw*_data[253]", "fw*_data[254]", "fw*_data[255]"]
+reason = "the merge count and reserved bits of an incoming record are ignored and set to zero at admission"
