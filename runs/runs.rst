@@ -5,7 +5,9 @@ Each run that decided something has a record of its own beside this
 table. Timing is at the SS corner with placement parasitics and ideal
 clocks, overflow is that of a trial global route of the placed design in
 tracks over the adjusted capacity, and area is the design area with
-macros after detailed placement.
+macros after detailed placement. From the clock tree on, timing is that
+of the stage's own report with propagated clocks, hold is read at FF, and
+DRC counts the router's markers.
 
 ========  =========  ==========  ========  =========  ========  ========  =====  =========
 Run       Netlist    Stage       WNS (ps)  TNS (ps)   Hold      Overflow  DRC    Area (um2)
@@ -16,4 +18,6 @@ place-3   47,666     floorplan   n/a       n/a        n/a       n/a       n/a   
 place-4   47,055     placement   0.0       0.0        ideal     206       n/a    19,210
 cts-1     47,055     clock tree  0.0       0.0        0.0 (SS)  n/a       n/a    n/a
 route-1   47,055     route       n/a       n/a        n/a       228       0      19,911
+cts-2     47,055     clock tree  0.0       0.0        0.0 (FF)  n/a       n/a    19,286
+route-2   47,055     GDS         0.0       0.0        0.0 (FF)  228       0      19,911
 ========  =========  ==========  ========  =========  ========  ========  =====  =========
