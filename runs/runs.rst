@@ -7,7 +7,7 @@ clocks, overflow is that of a trial global route of the placed design in
 tracks over the adjusted capacity, and area is the design area with
 macros after detailed placement. From the clock tree on, timing is that
 of the stage's own report with propagated clocks, hold is read at FF, and
-DRC counts the router's markers.
+DRC counts the router's markers, or the deck's at sign-off.
 
 ========  =========  ==========  ========  =========  ========  ========  =====  =========
 Run       Netlist    Stage       WNS (ps)  TNS (ps)   Hold      Overflow  DRC    Area (um2)
@@ -20,4 +20,5 @@ cts-1     47,055     clock tree  0.0       0.0        0.0 (SS)  n/a       n/a   
 route-1   47,055     route       n/a       n/a        n/a       228       0      19,911
 cts-2     47,055     clock tree  0.0       0.0        0.0 (FF)  n/a       n/a    19,286
 route-2   47,055     GDS         0.0       0.0        0.0 (FF)  228       0      19,911
+signoff-1 47,055     sign-off    0.0       0.0        0.0 (FF)  228       185    19,911
 ========  =========  ==========  ========  =========  ========  ========  =====  =========
