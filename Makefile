@@ -168,10 +168,10 @@ $(ROUTE_RESULTS)/6_final.gds: $(ROUTE_RESULTS)/6_final.def
 
 route: $(ROUTE_RESULTS)/6_final.gds
 
-# The project's own checks come after the sign-off command, where they
-# exist.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv. The project's own checks
+# come after the sign-off command, where they exist.
 signoff: route
-	$(SIGNOFF) run signoff/$(DESIGN).toml; verdict=$$?; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); verdict=$$?; \
 	if $(MAKE) -q own-checks 2>/dev/null; test $$? -ne 2; then $(MAKE) own-checks || verdict=1; fi; \
 	exit $$verdict
 
