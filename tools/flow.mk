@@ -35,3 +35,6 @@ EQCHECK_JOB   := tools/eqcheck/job.yaml
 
 # Sign-off
 SIGNOFF       := signoff
+
+# Hand-off views of the routed block, beside a layout run
+VIEW_RUN       = $(OPENROAD_EXE) -exit -threads 4
