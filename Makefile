@@ -266,3 +266,29 @@ ci:
 	$(MAKE) eqcheck
 	$(MAKE) early
 	@echo "ci: 5 passed, 0 failed"
+
+# ----------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------
+# GDS, abstract, netlist, constraints, and parasitics and timing model
+# of each corner, each corner in a session of its own.
+HANDOFF     := $(BUILD)/handoff
+HANDOFF_ENV := HANDOFF_DESIGN=$(DESIGN) HANDOFF_DIR=$(abspath $(HANDOFF)) \
+               HANDOFF_DB=$(ROUTE_RESULTS)/6_final.odb HANDOFF_SDC=$(SDC)
+
+.PHONY: handoff
+
+handoff: $(ROUTE_RESULTS)/6_final.gds flow/handoff.tcl $(SDC)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/work
+	cp $(ROUTE_RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN).gds
+	for step in SS FF TT views check; do \
+	    HANDOFF_STEP=$$step $(HANDOFF_ENV) $(VIEW_RUN) flow/handoff.tcl > $(HANDOFF)/work/$$step.log 2>&1 \
+	        || { tail -20 $(HANDOFF)/work/$$step.log; exit 1; }; \
+	done
+	for view in gds lef v sdc $(foreach corner,SS FF TT,$(corner).spef $(corner).lib); do \
+	    file=$(HANDOFF)/$(DESIGN)$$(case $$view in *.*) echo _$$view;; *) echo .$$view;; esac); \
+	    test -s $$file || { echo "handoff: $$file missing or empty"; exit 1; }; \
+	done
+	grep -h '^handoff:' $(HANDOFF)/work/views.log $(HANDOFF)/work/check.log
+	ls -l $(HANDOFF)
