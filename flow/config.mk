@@ -38,11 +38,14 @@ export NUM_CORES           = 8
 # ----------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------
-# Outline from the netlist's area at 52% and an aspect of 1.3, worked out
-# by outline.tcl until DIE_AREA and CORE_AREA freeze it.
+# The outline is fixed at RTL freeze, as outline.tcl worked it out from
+# the netlist's area at the 52% starting utilization and an aspect of
+# 1.3; outline.tcl still prints the computed one beside it.
 export FLOORPLAN_UTILIZATION = 0.52
 export FLOORPLAN_ASPECT      = 1.3
 export FLOORPLAN_MARGIN      = 2.16
+export DIE_AREA              = 0.000 0.000 170.100 219.780
+export CORE_AREA             = 2.160 2.160 167.940 217.620
 
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)outline.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)scan_swap.tcl
