@@ -51,7 +51,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # Single-column stacks on the M7 tracks keep each landing off its
 # neighbours, and the cut pitches meet the V6 and V8 spacing rules.
-add_pdn_connect -grid core -layers {M5 M8} -max_columns 1 -ongrid {M7} -min_width_layers {M7} -cut_pitch 0.078
+# Eight rows at most keep the upright M6 landing of each stack at
+# 0.600 um, within the deck's 0.64 um across M6, and put the V6 and V7
+# rows on one pitch, so that M7 encloses every V7 at both ends.
+add_pdn_connect -grid core -layers {M5 M8} -max_columns 1 -max_rows 8 -ongrid {M7} -min_width_layers {M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------

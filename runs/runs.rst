@@ -21,4 +21,6 @@ route-1   47,055     route       n/a       n/a        n/a       228       0     
 cts-2     47,055     clock tree  0.0       0.0        0.0 (FF)  n/a       n/a    19,286
 route-2   47,055     GDS         0.0       0.0        0.0 (FF)  228       0      19,911
 signoff-1 47,055     sign-off    0.0       0.0        0.0 (FF)  228       185    19,911
+route-3   47,055     GDS         0.0       0.0        0.0 (FF)  126       0      20,138
+signoff-2 47,055     sign-off    n/a       n/a        n/a       126       0      20,138
 ========  =========  ==========  ========  =========  ========  ========  =====  =========
