@@ -46,8 +46,14 @@ planned size than three (see the run records).
 1.1 Status
 ----------
 
-The RTL is not frozen yet. The outline is fixed at RTL freeze from the
-starting utilization.
+The RTL is frozen as of commit f34acb6. From then on an RTL change needs a
+reason from a report, a review or a failing test, given in its commit.
+
+The outline was fixed at RTL freeze from the 52% starting utilization of the
+first floorplan of the frozen netlist with scan flip-flops, at an aspect of
+about 1.3. The die is 170.100 um wide and 219.780 um tall (37,384 um2), and
+the core is 165.780 um by 215.460 um (35,719 um2), 2.16 um inside the die
+on every side.
 
 2. Ports
 ========
