@@ -163,10 +163,15 @@ set crossing_bound 1176
 if {$mode ne "shift"} {
     # rst_n is asynchronous and, out of test mode, enters only the first stages of its two reset synchronizers.
     set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n] -to [all_registers]
-    # The synchronizers take rst_n at any phase, so no hold check applies to it.
-    set_false_path -hold -from [get_ports rst_n]
     # reg_rst_n is asynchronous and, out of test mode, enters only the first stage of its reset synchronizer.
     set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports reg_rst_n] -to [all_registers]
+}
+
+# The flow keeps the resets' hold checks, which shift mode times, so that
+# hold repair covers the synchronizer inputs as well.
+if {$mode eq "func"} {
+    # The synchronizers take rst_n at any phase, so no hold check applies to it.
+    set_false_path -hold -from [get_ports rst_n]
     # The synchronizer takes reg_rst_n at any phase, so no hold check applies to it.
     set_false_path -hold -from [get_ports reg_rst_n]
 }
