@@ -46,8 +46,11 @@ planned size than three (see the run records).
 1.1 Status
 ----------
 
-The RTL is frozen as of commit f34acb6. From then on an RTL change needs a
-reason from a report, a review or a failing test, given in its commit.
+The RTL was frozen at commit f34acb6. From then on an RTL change needs a
+reason from a report, a review or a failing test, given in its commit. One
+change has followed: commit cd7223c builds the test-mode selects of the
+reset chains from kit cells, after the sign-off run signoff-3 found the
+bypassed reset input folded into the core logic by synthesis.
 
 The outline was fixed at RTL freeze from the 52% starting utilization of the
 first floorplan of the frozen netlist with scan flip-flops, at an aspect of
