@@ -23,4 +23,6 @@ route-2   47,055     GDS         0.0       0.0        0.0 (FF)  228       0     
 signoff-1 47,055     sign-off    0.0       0.0        0.0 (FF)  228       185    19,911
 route-3   47,055     GDS         0.0       0.0        0.0 (FF)  126       0      20,138
 signoff-2 47,055     sign-off    n/a       n/a        n/a       126       0      20,138
+signoff-3 47,047     sign-off    0.0       0.0        -2.3 (FF) 126       0      20,138
+signoff-4 48,212     sign-off    0.0       0.0        0.0 (FF)  18        0      19,725
 ========  =========  ==========  ========  =========  ========  ========  =====  =========
