@@ -10,11 +10,11 @@ candidates as 256-bit records from four fit workers, compares the
 candidates of each seed by a chi-square distance and by shared stubs,
 merges duplicates by an information-weighted refit, and sends the survivors
 of each event to the track output formatter. The block is one flat hardened
-level in ASAP7 at 850 MHz, with about 47,000 standard cells, two compare
+level in ASAP7 at 850 MHz, with about 48,000 standard cells, two compare
 lanes and a candidate store of eight `fakeram_256x128` macros. No 256x256
 macro is used.
 
-![Routed layout](runs/route-2.png)
+![Routed layout](runs/signoff-4.png)
 
 The bank pairs stand in the corners with their pin channels hatched, and
 the centre column holds the pass engine and the merge unit.
@@ -22,33 +22,38 @@ the centre column holds the pass engine and the merge unit.
 ## Targets and results
 
 The following table gives each target of the specification against the
-figure measured. Figures come from the full sign-off run signoff-1 on the
-layout of run route-2 (commit a0170ad, netlist of commit c5c3669) and from
-the testbench at commit c89eaed.
+figure measured. Figures come from run signoff-4, `make signoff` in a clean
+checkout of commit cd7223c, which gave SIGNOFF PASS with the project's own
+checks passing.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS (func) | 1.176 ns, slack >= 0 | +41.1 ps | signoff-1 |
-| Hold at FF (func, shift) | slack >= 0 | +3.5 ps, +1.9 ps | signoff-1 |
-| Setup and hold uncertainty | 35 ps, 8 ps | as limited | signoff-1 |
-| Port budgets (fw, out, csr) | 470 ps, 590 ps, 4 ns | met | signoff-1 |
-| Starting utilization | 52% | 52.0% | place-4 |
-| SLVT share of cells | at most 32% | 22.2% | own checks on route-2 |
-| Static IR drop per rail | within 3% | 1.43% | signoff-1 |
-| Signal layers, power layers | M1 to M7, M8 and M9 | met | signoff-1 |
-| Every third M7 track free | no block wire | 0 shapes on 886 tracks | route-2 |
-| 256x256 instances | none | none | own checks |
-| Decision latency | at most 8 cycles | 8 | bench, workload |
-| Merge latency | at most 14 cycles | 13 | bench, workload |
-| Admission interval, no merge pending | at most 4 cycles | 4 | bench, workload |
-| Router violations | 0 | 0 | signoff-1 |
-| DRC (kit deck) | no marker | 185 markers in the grid | signoff-1 |
+| Core clock, setup at SS (func) | 1.176 ns, slack >= 0 | +38.3 ps | signoff-4 |
+| Hold at FF (func and shift) | slack >= 0 | +8.4 ps | signoff-4 |
+| Setup and hold uncertainty, derates | 35 ps, 8 ps, 5% (10% on SRAM) | as limited | signoff-4 |
+| Port budgets (fw, out, csr) | 470 ps, 590 ps, 4 ns | met | signoff-4 |
+| Starting utilization | 52% | 52.2% | signoff-4, own checks |
+| SLVT share of cells | at most 32% | 22.5% | signoff-4, own checks |
+| Static IR drop per rail | within 3% | 1.59% | signoff-4 |
+| Signal layers, power layers | M1 to M7, M8 and M9 | met | signoff-4 |
+| Every third M7 track free | no block wire or via | 0 on 886 tracks | signoff-4, own checks |
+| 256x256 instances | none | none | signoff-4, own checks |
+| Decision latency | at most 8 cycles | 8 | signoff-4, bench workload |
+| Merge latency | at most 14 cycles | 13 | signoff-4, bench workload |
+| Admission interval, no merge pending | at most 4 cycles | 4 | signoff-4, bench workload |
+| Router and DRC markers | 0 | 0 | signoff-4 |
+| Scan chains | 16, one on reg_clk | 16, shift simulation passes | signoff-4, own checks |
+
+The die is 170.100 um by 219.780 um and the core 165.780 um by
+215.460 um. Power on the testbench workload is 54.0 mW at TT, 47.8 mW of it
+in the SRAMs at the specification's 3.5 mW estimate each.
 
 ## Status
 
-The design is **not signed off**. The last full run of the sign-off
-command gave SIGNOFF OPEN: every check passes but drc, whose two failing
-rules lie in the via stacks of the power grid (signoff/pending).
+The design is **signed off**: the installed sign-off command gave SIGNOFF
+PASS on the layout of commit cd7223c, built from a clean checkout, and the
+project's own checks passed on it. The RTL is frozen (doc/spec.rst,
+section 1.1). `signoff/pending` is empty.
 
 Closed:
 
@@ -56,21 +61,26 @@ Closed:
   with 100% of lines and branches and 29 of 30 mutants (20 of 20 in control
   logic).
 * Layout to GDS with timing met in both modes at every corner, router and
-  antenna checks clean, grid, power and drop within limits.
+  deck checks clean, grid, power and drop within limits.
 * The project's own checks: scan shift through all 16 chains, reset from an
   unknown state, SLVT share, floorplan, pins, reserved tracks and the
   absence of the 256x256 macro.
+* Hand-off views (`make handoff`, doc/integration.rst).
 
-Open:
+Open and weak points:
 
-* The power grid's M6 width and V7 enclosure markers (signoff/pending).
-* The hold margin at FF is thin, and the SRAM clock advance at FF is 15 to
-  37 ps, below the planned 36 ps (run cts-2).
 * One mutant survives: a stuck `released` flop of the register reset chain,
   which no input that the specification allows can show (tb/README.rst).
+* The SRAM clock advance at FF is 15 to 37 ps, below the planned 36 ps, and
+  hold at FF has 8.4 ps of slack (run cts-2).
+* RVT, not LVT, is the largest flavour after hold repair (57.5% of cells).
+  The specification limits only SLVT.
 * SRAM timing and power rest on the typical-only macro model and are
   estimates. The drop analysis feeds each rail at all of its M9 pins,
-  because no bump positions are given.
+  because no bump positions are given, and the DRC deck runs on a sample of
+  80 of the 396 windows.
+* The LEF abstract obstructs all of M7, reserved tracks included
+  (doc/integration.rst).
 
 ## Using the repository
 
