@@ -164,8 +164,8 @@ the block from the FF model.
 ----------
 
 Sign-off reads a static drop of 1.59% (11.1 mV) in the block (run
-signoff-4), with each
-SRAM taken at 3.5 mW and each rail fed at all of its M9 pin shapes. The
+signoff-4), with each SRAM taken at 3.5 mW and each rail fed at all of its
+M9 pin shapes. The
 drop of the top's grid up to those shapes adds to it, and the sum must stay
 within the 3% per rail that the block specification, section 12 (Clock
 tree, scan and power), allows.
