@@ -32,6 +32,7 @@ BENCH_SIMULATORS := verilator poppy
 # Equivalence
 EQCHECK       := eqcheck
 EQCHECK_JOB   := tools/eqcheck/job.yaml
+EQUIV_RUN      = $(MAKE) -f tools/eqcheck/eqcheck.mk
 
 # Sign-off
 SIGNOFF       := signoff
