@@ -38,7 +38,7 @@ define check_stage
 	grep check_stage: $(1:.odb=_check.log)
 endef
 
-.PHONY: platform synth floorplan place eqcheck early check-floorplan clean FORCE
+.PHONY: platform synth floorplan place equivalence early check-floorplan clean FORCE
 
 # ----------------------------------------------------------------
 # Content stamps
@@ -229,8 +229,8 @@ own-checks:
 	    $(wildcard $(RESULTS)/*.def $(RESULTS)/*.v $(dir $(CHECK_DEF))*.def $(dir $(CHECK_DEF))*.v))
 	@echo "own-checks: all passed on $(CHECK_DEF)"
 
-eqcheck: $(RESULTS)/3_place.odb
-	$(MAKE) -f tools/eqcheck/eqcheck.mk DESIGN=$(DESIGN) RESULTS=$(RESULTS) RTL_FILES="$(RTL_FILES)"
+equivalence: $(RESULTS)/3_place.odb
+	$(EQUIV_RUN) DESIGN=$(DESIGN) RESULTS=$(RESULTS) RTL_FILES="$(RTL_FILES)"
 
 early: $(RESULTS)/3_place.odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def
@@ -263,7 +263,7 @@ ci:
 	$(MAKE) mutants
 	$(MAKE) place
 	$(MAKE) check-floorplan
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) early
 	@echo "ci: 5 passed, 0 failed"
 

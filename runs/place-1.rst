@@ -6,7 +6,7 @@ What was run
 
 ``make synth floorplan place`` on the first complete RTL, then a trial
 global route of the placed design (``flow/route_check.tcl``), ``make
-check-floorplan``, ``make eqcheck`` and ``make early``. Placement density
+check-floorplan``, ``make equivalence`` and ``make early``. Placement density
 0.60, no timing repair before the clock tree.
 
 Synthesis gave 47,666 cells (7,282 registers) and 17,852 um2 with the
