@@ -59,13 +59,13 @@ mkdir -p "$work" "$logs"
 # The simulators' closing lines and the figures follow the verdict.
 failed=0
 report() {
-  local name=$1 log=$2 last
+  local name=$1 log=$2 status=$3 last
   last=$(grep -v -e '^- ' -e '^FIGURE ' -e '^poppy: note:' -e '^[[:space:]]*$' "$log" | tail -n 1 | tr -d '\r')
-  if [ "$last" = "BENCH PASS" ] \
+  if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] \
      && ! grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' -e '^ERROR' -e 'Assertion failed' "$log"; then
     echo "PASS  $simulator $name"
   else
-    echo "FAIL  $simulator $name  ($log)"
+    echo "FAIL  $simulator $name  ($log, exit status $status)"
     grep -m 1 -e 'BENCH FAIL' -e '%Error' -e '^ERROR' "$log" || tail -n 3 "$log"
     failed=1
   fi
@@ -95,10 +95,11 @@ if [ "$simulator" = verilator ]; then
     log=$logs/verilator_${name//[^A-Za-z0-9_=,]/_}.log
     begin=$(date +%s%N)
     # shellcheck disable=SC2086
-    "$work/bench" +verilator+seed+"$seed" "${random_start[@]}" $run +period_ns="$period_ns" > "$log" 2>&1 || true
+    status=0
+    "$work/bench" +verilator+seed+"$seed" "${random_start[@]}" $run +period_ns="$period_ns" > "$log" 2>&1 || status=$?
     milliseconds=$(( ($(date +%s%N) - begin) / 1000000 ))
     printf '%6d ms  ' "$milliseconds"
-    report "$name" "$log"
+    report "$name" "$log" "$status"
   done
   exit $failed
 fi
@@ -117,13 +118,14 @@ if [ "$simulator" = poppy ]; then
     log=$logs/poppy_${name//[^A-Za-z0-9_=,]/_}.log
     run_seed=$(echo "$run" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p')
     begin=$(date +%s%N)
+    status=0
     # shellcheck disable=SC2086
     poppy sim -f "$work/files.f" --top "$bench_top" --timescale "$timescale" \
       --seed "${run_seed:-1}" --threads 1 "${random_start[@]}" \
-      $run +period_ns="$period_ns" > "$log" 2>&1 || true
+      $run +period_ns="$period_ns" > "$log" 2>&1 || status=$?
     milliseconds=$(( ($(date +%s%N) - begin) / 1000000 ))
     printf '%6d ms  ' "$milliseconds"
-    report "$name" "$log"
+    report "$name" "$log" "$status"
   done
   exit $failed
 fi

@@ -16,6 +16,12 @@ FLOW_RUN       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  WORK_HOME=$(abspath $(FLOW_WORK)) \
                  OPENROAD_EXE=$(OPENROAD_EXE)
 
+# Messages of the router that the build reads: a constraint that matches
+# nothing, gcell edges over capacity, and the clock tree's summary
+PNR_GAP_MESSAGES        := does nothing
+PNR_CONGESTION_MESSAGES := GRT-9010|GRT-9011
+PNR_TREE_MESSAGE        := CTS-0901
+
 # Own checks of a finished layout, beside a layout run of the flow
 PNR_CHECK_RUN  = $(OPENROAD_EXE) -exit -threads 4
 
