@@ -79,3 +79,8 @@ max = 8
 [[goal]]
 figure = "bench_merge_latency_cycles"
 max = 14
+
+# Outline fixed at RTL freeze: 170.100 x 219.780 um, from the 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 37385
