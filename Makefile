@@ -26,16 +26,20 @@ FLOW_SYNTH := -o $(abspath $(RESULTS)/1_2_yosys.v) -o $(abspath $(RESULTS)/1_2_y
 
 export PLATFORM_DIR := $(abspath $(PLATFORM))
 
-# A setting of the flow, as the flow scripts resolve it
+# A setting of the flow, as the flow scripts resolve it; an empty one
+# stops the build
 flow_setting = $(shell $(FLOW_RUN) print-$(1) | sed -n 's/^$(1): //p')
+flow_value   = $(or $(call flow_setting,$(1)),$(error flow setting $(1) is empty))
 
 # Fails on a constraint gap or a constraint that matches nothing, an
 # illegal macro or an unconnected supply of the stage's database
+STAGE_GAP_MESSAGES := not found|^Warning: There (is|are)|$(PNR_GAP_MESSAGES)
+
 define check_stage
 	STAGE_DB=$(1) STAGE_SDC=$(SDC) $(PNR_RUN) flow/check_stage.tcl > $(1:.odb=_check.log) 2>&1 \
 	    || { grep FAIL $(1:.odb=_check.log); exit 1; }
-	! grep -E 'not found|does nothing|^Warning: There (is|are)' $(1:.odb=_check.log)
 	grep check_stage: $(1:.odb=_check.log)
+	! grep -E '$(STAGE_GAP_MESSAGES)' $(1:.odb=_check.log)
 endef
 
 .PHONY: platform synth floorplan place equivalence early check-floorplan clean FORCE
@@ -103,14 +107,14 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sum
 	STAGE_DB=$@ STAGE_DEF=$(@:.odb=.def) $(PNR_RUN) flow/write_def.tcl
 	STAGE_DB=$@ STAGE_SDC=$(SDC) $(PNR_RUN) flow/report_timing.tcl > $(REPORTS)/3_place_timing.txt
 	STAGE_DB=$@ STAGE_CONGESTION=$(REPORTS)/3_place_congestion.rpt \
-	    MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) \
-	    MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
-	    MIN_CLK_ROUTING_LAYER=$(call flow_setting,MIN_CLK_ROUTING_LAYER) \
+	    MIN_ROUTING_LAYER=$(call flow_value,MIN_ROUTING_LAYER) \
+	    MAX_ROUTING_LAYER=$(call flow_value,MAX_ROUTING_LAYER) \
+	    MIN_CLK_ROUTING_LAYER=$(call flow_value,MIN_CLK_ROUTING_LAYER) \
 	    $(PNR_RUN) flow/route_check.tcl > $(REPORTS)/3_place_route_check.log
 	STAGE_DEF=$(@:.odb=.def) STAGE_PICTURE=$(REPORTS)/3_place.png $(PICTURE_RUN) flow/picture.tcl
 	scripts/check_no_256x256.sh $(@:.odb=.def)
 	grep -E '^(wns|tns|flavour)' $(REPORTS)/3_place_timing.txt
-	grep -E 'GRT-9010|GRT-9011|^Total ' $(REPORTS)/3_place_route_check.log
+	grep -E '$(PNR_CONGESTION_MESSAGES)|^Total ' $(REPORTS)/3_place_route_check.log
 
 # ----------------------------------------------------------------
 # Clock tree, routing and GDS
@@ -137,26 +141,29 @@ cts: $(ROUTE_RESULTS)/4_cts.odb
 
 $(ROUTE_RESULTS)/4_cts.odb: $(ROUTE_RESULTS)/3_place.odb $(CTS_HOOKS)
 	$(ROUTE_RUN) do-cts
-	grep -E 'CTS-0901|^(post_cts|sram_clock):' $(ROUTE_LOGS)/4_1_cts.log
+	grep -E '$(PNR_TREE_MESSAGE)|^(post_cts|sram_clock):' $(ROUTE_LOGS)/4_1_cts.log
 
 grt: $(ROUTE_RESULTS)/5_1_grt.odb
 
 $(ROUTE_RESULTS)/5_1_grt.odb: $(ROUTE_RESULTS)/4_cts.odb
 	$(ROUTE_RUN) do-5_1_grt
-	grep -E 'GRT-9010|GRT-9011|RSZ-0032' $(ROUTE_LOGS)/5_1_grt.log
+	grep -E '$(PNR_CONGESTION_MESSAGES)|RSZ-0032' $(ROUTE_LOGS)/5_1_grt.log
 	grep -A2 'report_worst_slack' $(ROUTE_REPORTS)/5_global_route.rpt
 
 $(ROUTE_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/5_1_grt.odb
 	$(ROUTE_RUN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	grep -E 'Number of violations|ANT-0002' $(ROUTE_LOGS)/5_2_route.log | tail -2
+	grep -E 'Number of violations|ANT-0002' $(ROUTE_LOGS)/5_2_route.log > $(ROUTE_REPORTS)/5_2_route_counts.txt
+	tail -2 $(ROUTE_REPORTS)/5_2_route_counts.txt
 
 $(ROUTE_RESULTS)/6_final.def: $(ROUTE_RESULTS)/5_route.odb $(FINAL_HOOKS)
 	rm -f $(ROUTE_REPORTS)/6_final_timing.rpt
 	$(ROUTE_RUN) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	STAGE_DB=$(ROUTE_RESULTS)/6_final.odb \
-	    RESERVED_LAYER=$(call flow_setting,RESERVED_LAYER) \
-	    RESERVED_TRACK_STRIDE=$(call flow_setting,RESERVED_TRACK_STRIDE) \
-	    $(PNR_RUN) flow/check_reserved.tcl | grep check_reserved:
+	    RESERVED_LAYER=$(call flow_value,RESERVED_LAYER) \
+	    RESERVED_TRACK_STRIDE=$(call flow_value,RESERVED_TRACK_STRIDE) \
+	    $(PNR_RUN) flow/check_reserved.tcl > $(ROUTE_REPORTS)/6_check_reserved.log 2>&1 \
+	    || { tail -5 $(ROUTE_REPORTS)/6_check_reserved.log; exit 1; }
+	grep check_reserved: $(ROUTE_REPORTS)/6_check_reserved.log
 	grep -E '^sram_clock:' $(ROUTE_LOGS)/6_report.log
 	head -24 $(ROUTE_REPORTS)/6_final_timing.rpt
 
@@ -172,7 +179,7 @@ route: $(ROUTE_RESULTS)/6_final.gds
 # come after the sign-off command, where they exist.
 signoff: route
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); verdict=$$?; \
-	if $(MAKE) -q own-checks 2>/dev/null; test $$? -ne 2; then $(MAKE) own-checks || verdict=1; fi; \
+	$(MAKE) own-checks || verdict=1; \
 	exit $$verdict
 
 # ----------------------------------------------------------------
@@ -189,45 +196,68 @@ check-floorplan: $(RESULTS)/3_place.odb
 # ----------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------
-# They read the final layout once the router has written it, else the
-# placed one.
+# They read the final layout that the sign-off configuration names, and
+# fail without it or with a layout that has no routed nets.
 FINAL_DEF  := $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/$(DESIGN).toml", "rb"))["files"]["def"])' 2>/dev/null)
-CHECK_DEF  := $(firstword $(wildcard $(RESULTS)/6_final.def $(FINAL_DEF)) $(RESULTS)/3_place.def)
-PLACED_DEF := $(firstword $(wildcard $(dir $(CHECK_DEF))3_place.def) $(RESULTS)/3_place.def)
+CHECK_DEF  := $(or $(FINAL_DEF),$(ROUTE_RESULTS)/6_final.def)
+PLACED_DEF := $(RESULTS)/3_place.def
 CHECK_DIR  := $(BUILD)/checks
 KIT_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 GATE_FILES := $(CHECK_DIR)/netlist.v $(CHECK_DIR)/cells.v tb/models/fakeram_256x128.v
 
-.PHONY: own-checks
-own-checks:
-	@test -s $(CHECK_DEF) || { echo "own-checks: no layout at $(CHECK_DEF)"; exit 1; }
-	@test -n "$(KIT_MODELS)" || { echo "own-checks: no cell models under $(FLOW_HOME)"; exit 1; }
+OWN_CHECKS := check-scan check-reset check-vt check-layout check-reserved check-macros
+
+.PHONY: own-checks check-input check-netlist $(OWN_CHECKS)
+own-checks: $(OWN_CHECKS)
+	@echo "own-checks: $(words $(OWN_CHECKS)) checks passed on $(CHECK_DEF)"
+
+check-input:
+	@test -s $(CHECK_DEF) || { echo "own-checks: FAIL, no final layout at $(CHECK_DEF)"; exit 1; }
+	@test -n "$(KIT_MODELS)" || { echo "own-checks: FAIL, no cell models under $(FLOW_HOME)"; exit 1; }
 	@echo "own-checks: $(CHECK_DEF)"
 	rm -rf $(CHECK_DIR)
 	mkdir -p $(CHECK_DIR)
-	CHECK_DEF=$(CHECK_DEF) CHECK_DIR=$(CHECK_DIR) SCAN_CHAINS=$(call flow_setting,SCAN_CHAINS) \
+
+# The kit models RVT cells only, and the other flavours share their function
+check-netlist: check-input
+	CHECK_DEF=$(CHECK_DEF) CHECK_DIR=$(CHECK_DIR) NETLIST_ONLY=1 \
+	    $(PNR_CHECK_RUN) scripts/scan_chains.tcl > $(CHECK_DIR)/netlist.log 2>&1 \
+	    || { tail -5 $(CHECK_DIR)/netlist.log; exit 1; }
+	test -s $(CHECK_DIR)/netlist.v
+	for vt in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(KIT_MODELS) || exit 1; done > $(CHECK_DIR)/cells.v
+
+check-scan: check-netlist
+	CHECK_DEF=$(CHECK_DEF) CHECK_DIR=$(CHECK_DIR) SCAN_CHAINS=$(call flow_value,SCAN_CHAINS) \
 	    $(PNR_CHECK_RUN) scripts/scan_chains.tcl > $(CHECK_DIR)/scan_chains.log 2>&1 \
 	    || { grep '^FAIL' $(CHECK_DIR)/scan_chains.log || tail -5 $(CHECK_DIR)/scan_chains.log; exit 1; }
 	grep -E '^ok|^scan_chains:' $(CHECK_DIR)/scan_chains.log
-# The kit models RVT cells only, and the other flavours share their function
-	for vt in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(KIT_MODELS); done > $(CHECK_DIR)/cells.v
 	$(SIM_RUN) --top scan_shift_tb -f $(CHECK_DIR)/chains.f tb/gate/scan_shift_tb.sv $(GATE_FILES) \
 	    > $(CHECK_DIR)/scan_shift.log 2>&1 || { tail -20 $(CHECK_DIR)/scan_shift.log; exit 1; }
 	grep 'scan_shift: PASS' $(CHECK_DIR)/scan_shift.log
+
+check-reset: check-netlist
 	$(SIM_RUN) --top reset_x_tb tb/gate/reset_x_tb.sv $(GATE_FILES) \
 	    > $(CHECK_DIR)/reset_x.log 2>&1 || { tail -20 $(CHECK_DIR)/reset_x.log; exit 1; }
 	grep 'reset_x: PASS' $(CHECK_DIR)/reset_x.log
+
+check-vt: check-input
 	python3 scripts/check_vt_share.py $(CHECK_DEF)
+
 # The floorplan check reads the placed layout, because the flow's last
 # step deletes the track obstructions from the final one.
+check-layout: check-input
+	test -s $(PLACED_DEF) || { echo "check-layout: FAIL, no placed layout at $(PLACED_DEF)"; exit 1; }
 	python3 scripts/check_floorplan.py --config flow/config.mk --lef $(CELL_LEFS) \
 	    --floorplan $(RESULTS)/2_floorplan.def --placed $(PLACED_DEF) > $(CHECK_DIR)/floorplan.log \
 	    || { grep FAIL $(CHECK_DIR)/floorplan.log; exit 1; }
 	tail -1 $(CHECK_DIR)/floorplan.log
+
+check-reserved: check-input
 	python3 scripts/check_reserved_tracks.py --tech-lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(CHECK_DEF)
-	scripts/check_no_256x256.sh $(sort $(CHECK_DEF) $(CHECK_DIR)/netlist.v $(NETLIST) \
-	    $(wildcard $(RESULTS)/*.def $(RESULTS)/*.v $(dir $(CHECK_DEF))*.def $(dir $(CHECK_DEF))*.v))
-	@echo "own-checks: all passed on $(CHECK_DEF)"
+
+check-macros: check-input
+	scripts/check_no_256x256.sh $(PLATFORM) $(sort $(CHECK_DEF) $(NETLIST) \
+	    $(wildcard $(CHECK_DIR)/netlist.v $(RESULTS)/*.def $(RESULTS)/*.v $(dir $(CHECK_DEF))*.def $(dir $(CHECK_DEF))*.v))
 
 equivalence: $(RESULTS)/3_place.odb
 	$(EQUIV_RUN) DESIGN=$(DESIGN) RESULTS=$(RESULTS) RTL_FILES="$(RTL_FILES)"

@@ -30,11 +30,13 @@ proc reserved_hits {x0 x1} {
 
 set signal_hits 0
 set supply_hits 0
+set routed      0
 set shape [odb::dbShape]
 set wires [odb::dbWireShapeItr]
 foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
+        incr routed
         $wires begin $wire
         while {[$wires next $shape]} {
             if {[$shape isVia]} {
@@ -66,7 +68,7 @@ foreach net [$block getNets] {
 
 set reserved [expr {([llength $tracks] + $stride - 1) / $stride}]
 puts "check_reserved: $reserved of [llength $tracks] $::env(RESERVED_LAYER) tracks reserved,\
-    $signal_hits signal and $supply_hits supply shapes on them"
-if {$signal_hits || $supply_hits} {
+    $signal_hits signal and $supply_hits supply shapes on them, $routed routed nets"
+if {$signal_hits || $supply_hits || !$routed} {
     exit 1
 }

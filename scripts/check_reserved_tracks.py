@@ -129,7 +129,7 @@ class RoutedDef(Def):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tech-lef", required=True)
-    parser.add_argument("layout", help="DEF of the final or the placed design")
+    parser.add_argument("layout", help="DEF of the routed design")
     arguments = parser.parse_args()
 
     try:
@@ -140,8 +140,10 @@ def main():
         print(f"check_reserved_tracks: FAIL, cannot read the inputs: {error}")
         return 1
 
+    # A layout without wires would pass unseen
     if layout.routed_nets == 0:
-        print(f"note  {arguments.layout} holds no routed signal net, so only supply shapes are checked")
+        print(f"check_reserved_tracks: FAIL, {arguments.layout} holds no routed signal net")
+        return 1
 
     # Supply shapes are checked too. The flow's last step deletes the track
     # obstructions, so only the shapes of the final layout show the grid

@@ -26,6 +26,10 @@ foreach inst [$block getInsts] {
     }
 }
 write_verilog -remove_cells $physical $check_dir/netlist.v
+if {[info exists ::env(NETLIST_ONLY)]} {
+    puts "scan_chains: netlist in $check_dir/netlist.v"
+    exit
+}
 
 # ----------------------------------------------------------------
 # Chain tracing
