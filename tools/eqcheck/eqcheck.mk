@@ -23,10 +23,10 @@ space      := $(empty) $(empty)
 run:
 	rm -rf $(WORK)
 	mkdir -p $(WORK)/in
-	$(SYNTH) ref --top $(DESIGN) --threads 8 --remove-port scan_out \
+	$(SYNTH) ref --top $(DESIGN) --threads 4 --remove-port scan_out \
 	    $(foreach lib,$(LIBERTY),--lib $(lib)) -o $(WORK)/in/reference.v $(RTL_FILES)
 	STAGE_DB=$(realpath $(RESULTS))/3_place.odb STAGE_NETLIST=$(WORK)/in/netlist.v \
-	    $(PNR_RUN) tools/eqcheck/netlist.tcl
+	    $(PNR_CHECK_RUN) tools/eqcheck/netlist.tcl
 	cp -r build/synth/stages $(WORK)/in/stages
 	sed 's|@LIBERTY_FILES@|$(subst $(space),$(comma)$(space),$(foreach lib,$(LIBERTY),'$(lib)'))|' \
 	    tools/eqcheck/job.yaml > $(WORK)/job.yaml
