@@ -16,8 +16,6 @@ Key report lines
 
 ::
 
-    [INFO CTS-0901]  Latency 298.8 - 326.5 ps, skew 27.7 ps, largest slew at a register 37.8 ps, wire 18734 um
-    [INFO CTS-0901]  Latency 104.4 - 105.7 ps, skew 1.2 ps, largest slew at a register 23.7 ps, wire 197 um
     [INFO RSZ-0094] Found 16 endpoints with setup violations.
     [INFO RSZ-0046] Found 1630 endpoints with hold violations.
     [INFO RSZ-0032] Inserted 6672 hold buffers.
@@ -27,6 +25,12 @@ Key report lines
     flavour L     24140 cells  35.3%
     flavour R     30149 cells  44.0%
     flavour SL    14183 cells  20.7%
+
+The tree of ``clk`` reached its registers between 298.8 and 326.5 ps,
+with 27.7 ps of skew, and that of ``reg_clk`` between 104.4 and 105.7 ps
+(tools/logs/cts-1.txt). The report lines clip positive slack to zero.
+cts-2 gives this stock tree +24.8 ps of setup slack at SS and +3.3 ps of
+hold slack at FF.
 
 Diagnosis
 ---------

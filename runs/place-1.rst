@@ -25,12 +25,14 @@ Key report lines
     wns max -74.5
     tns max -11102.5
     Design area 19247 um^2 54% utilization.
-    [INFO GRT-9010] 186 gcell edges exceed the adjusted capacity by 194 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (4.6, 84.4) (6.8, 86.6) um: 103% of what detailed routing can fill
 
-The floorplan check met every target, the equivalence check ended
-EQUIVALENT, and the early sign-off run passed lock, placement, sdc,
-constrained and exceptions.
+The trial global route left 194 tracks of overflow on 186 gcell edges,
+every edge with free tracks, and its tightest gcell at 103% of what
+detailed routing can fill (tools/logs/place-1.txt).
+
+The floorplan check met every target, the equivalence check passed, and
+the early sign-off run passed lock, placement, sdc, constrained and
+exceptions.
 
 Diagnosis
 ---------

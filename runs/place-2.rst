@@ -15,8 +15,6 @@ Key report lines
 ::
 
     [INFO RSZ-0094] Found 63 endpoints with setup violations.
-    0 |  ... |  -53.679 |    -1113.7 |     63 | u_merge_unit.dot1_result\[0\]\[48\]$_DFF_P_/D
-    final | 1643 | 13582 | 2279 | ... |   23.932 |        0.0 |      0 |
     timing: slow corner, placement parasitics, ideal clocks
     wns max 0.0
     tns max 0.0
@@ -24,8 +22,10 @@ Key report lines
     flavour R     15187 cells  24.5%
     flavour SL    17595 cells  28.4%
     Design area 19230 um^2 54% utilization.
-    [INFO GRT-9010] 111 gcell edges exceed the adjusted capacity by 114 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (37.6, 87.8) (39.9, 90.1) um: 100% of what detailed routing can fill
+
+The repair's own table, which starts at -53.7 ps, and the trial global
+route, which left 114 tracks of overflow on 111 gcell edges with its
+tightest gcell at 100%, are in tools/logs/place-2.txt.
 
 Before repair the lower density alone had taken the worst slack from
 -74.5 to -53.7 ps and the failing endpoints from hundreds to 63. Repair
@@ -33,7 +33,7 @@ closed them at SS with ideal clocks, leaving 6.8 ps on the worst path to
 a lane's second stage. It swapped 10,110 cells between flavours, so RVT
 now appears, while SLVT stays under the 32% limit. The floorplan check met
 every target with 16 chains of 478 to 479 flip-flops for ``clk`` and 83
-for ``reg_clk``, and the equivalence check ended EQUIVALENT.
+for ``reg_clk``, and the equivalence check passed.
 
 The following table compares the two runs.
 

@@ -18,7 +18,9 @@ Key report lines
 
     floorplan: lane 0 region holds 6109 cells
     floorplan: lane 1 region holds 6116 cells
-    [ERROR GPL-0301] Utilization 140.474 % exceeds 100% in region top-level.
+
+Global placement then stopped with an error, as the cells outside the
+regions came to 140.5% of the area left to them (tools/logs/place-3.txt).
 
 Diagnosis
 ---------
@@ -35,6 +37,7 @@ Fix
 ---
 
 Reverted. The remaining overflow over the inner macros stays within the
-raw track capacity (GRT-9010: all edges have free tracks), and it is to
-be judged again after detailed routing. A lasting fix belongs to the
-RTL: a read select next to each lane rather than in the slot table.
+raw track capacity, since every edge keeps free tracks
+(tools/logs/place-2.txt), and it is to be judged again after detailed
+routing. A lasting fix belongs to the RTL: a read select next to each
+lane rather than in the slot table.

@@ -15,16 +15,18 @@ Key report lines
 
 ::
 
-    Note: [FLOW-040] 47055 cells, 7282 of them registers, area 17808.8; the clock of 1176 ps is met with 3 ps to spare
     check_stage: 8 macros legal, supplies connected
     wns max 0.0
     tns max 0.0
     flavour L     28159 cells  45.9%
     flavour R     16936 cells  27.6%
     flavour SL    16213 cells  26.4%
-    [INFO GRT-9010] 191 gcell edges exceed the adjusted capacity by 206 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (27.4, 87.8) (29.6, 90.1) um: 108% of what detailed routing can fill; 0.1% of the die is above 100%.
     SIGNOFF PARTIAL ... PASS sdc, constrained, exceptions
+
+Synthesis gave 47,055 cells, 7,282 of them registers, and 17,809 um2,
+and estimated the clock met with 3 ps to spare. The trial global route
+left 206 tracks of overflow on 191 gcell edges, every edge with free
+tracks, and its tightest gcell at 108% (tools/logs/place-4.txt).
 
 Before the change check_setup on the placed design had counted 7,298
 unconstrained endpoints (every scan enable pin and the three reset

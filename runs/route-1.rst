@@ -17,14 +17,16 @@ Key report lines
 
 ::
 
-    [INFO GRT-9010] 215 gcell edges exceed the adjusted capacity by 228 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (27.4, 87.8) (29.6, 90.1) um: 105% of what detailed routing can fill
     [INFO DRT-0199]   Number of violations = 0.
     Total wire length = 709205 um.
     Total wire length on LAYER M7 = 84531 um.
     Design area 19911 um^2 56% utilization.
     ok    no signal wire or via on a reserved M7 track (33469 signal shapes on M7, 0 on reserved tracks)
     ok    16 of 16 chains stitched
+
+Global routing left 228 tracks of overflow on 215 gcell edges, every
+edge with free tracks, and its tightest gcell at 105%
+(tools/logs/route-1.txt).
 
 Diagnosis
 ---------

@@ -17,14 +17,15 @@ Key report lines
 
 ::
 
-    [INFO CTS-0901]  Latency 300.4 - 328.3 ps, skew 27.9 ps, largest slew at a register 45.9 ps
-    [INFO GRT-9010] 215 gcell edges exceed the adjusted capacity by 228 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (27.4, 87.8) (29.6, 90.1) um: 105% of what detailed routing can fill
     [INFO RSZ-0032] Inserted 2181 hold buffers.
     worst slack max 24.73
     [INFO DRT-0199]   Number of violations = 0.
     check_reserved: 886 of 2658 M7 tracks reserved, 0 signal and 0 supply shapes on them
     Design area 19911 um^2 56% utilization.
+
+The clock tree reached the registers between 300.4 and 328.3 ps, with
+27.9 ps of skew, and global routing left 228 tracks of overflow on 215
+gcell edges with its tightest gcell at 105% (tools/logs/route-2.txt).
 
 Diagnosis
 ---------
@@ -54,13 +55,13 @@ Results
 The following table gives the flow's timing after each stage, with
 placement, global-route and extracted parasitics in turn.
 
-=============  ============  ==========  ===========  ===========
+=============  ============  ==========  ============  ===========
 Stage          Setup SS      Hold FF     Hold buffers  Area (um2)
-=============  ============  ==========  ===========  ===========
+=============  ============  ==========  ============  ===========
 Clock tree     +28.5 ps      +10.0 ps    5,220         19,286
 Global route   +24.7 ps      +10.0 ps    7,401         19,911
 Routed         +29.2 ps      +3.4 ps     7,401         19,911
-=============  ============  ==========  ===========  ===========
+=============  ============  ==========  ============  ===========
 
 The routed layout is shown below, with its macros, the hatched pin
 channels and the clock nets.

@@ -47,13 +47,21 @@ Key report lines
     outline: core 165.780 x 215.460 um at 52%, die 0.000 0.000 170.100 219.780
     outline: frozen at die 0.000 0.000 170.100 219.780, core 2.160 2.160 167.940 217.620
     reserve_tracks: 886 of 2658 M7 tracks reserved, no supply shape on them
-    [INFO CTS-0901]  Latency 293.8 - 319.8 ps, skew 25.9 ps, largest slew at a register 38.0 ps
     [INFO RSZ-0032] Inserted 6861 hold buffers.
     [INFO RSZ-0032] Inserted 3271 hold buffers.
-    [INFO GRT-9010] 120 gcell edges exceed the adjusted capacity by 126 tracks; all have free tracks.
     worst slack max 21.01
     [INFO DRT-0199]   Number of violations = 0.
     Design area 20138 um^2 56% utilization.
+
+The clock tree reached the registers between 293.8 and 319.8 ps, with
+25.9 ps of skew, and global routing left 126 tracks of overflow on 120
+gcell edges (tools/logs/route-3.txt).
+
+The clean checkout of commit 4952278 (signoff-3) synthesized the same
+47,055 cells and repeated every line above. Its final timing report
+(``6_final_timing.rpt``) gives the signed slack of this layout: +31.5 ps
+of setup at SS on ``clk``, and +8.7 ps of hold at FF on ``reg_clk``
+(+9.9 ps on ``clk``).
 
 The floorplan's DEF matches that of route-2 in die, rows, tracks,
 components, pins and blockages; only the supply nets differ.
