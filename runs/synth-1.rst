@@ -4,11 +4,16 @@ Run synth-1: first synthesis and the number of lanes
 What was run
 ------------
 
-Synthesis of the full RTL at commit ac3521f with two compare lanes, on the
-SS libraries at the 1,176 ps clock, with registers kept as written (the
-netlist of runs place-1 to place-4). The count of each unit decides
-``NUM_LANES``, which the specification allows to be 2 or 3, whichever lands
-nearer the planned 50,000 cells.
+Synthesis of the full RTL at commit c5c3669 with two compare lanes, on the
+SS libraries at the 1,176 ps clock, with registers kept as written. This
+is the netlist of place-4 and of every later layout up to signoff-2, and
+the clean checkout of commit 4952278 (signoff-3) synthesized the same
+47,055 cells. Runs place-1 to place-3 used the earlier netlist of the RTL
+at commit ac3521f, 47,666 cells and 17,852 um2, synthesized before the
+constraints gave the resets and the free test controls an input delay
+(place-4). The count of each unit decides ``NUM_LANES``, which the
+specification allows to be 2 or 3, whichever lands nearer the planned
+50,000 cells.
 
 Unit table
 ----------
@@ -54,5 +59,8 @@ in-flight records are flip-flops. The merge unit, at 15,431 with one shared
 multiplier array per block, lies within its planned 18,000, which answers
 the multiplier count of review finding R9.
 
-The SLVT share of the netlist is 19.2% of cells. The worst slack before any
-repair is -89 ps with ideal clocks and fan-out wires, and place-2 closed it.
+The SLVT share of the netlist is 19.2% of cells, as it was in the earlier
+netlist of place-1. The worst slack before any repair was -89 ps with
+ideal clocks and fan-out wires, a figure whose report line was not kept.
+The setup repair after placement, added in place-2, met the clock on both
+netlists (place-2, place-4).
