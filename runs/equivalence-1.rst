@@ -36,15 +36,15 @@ Only exit status 0 is a pass, and status 2 is no answer.
 =====  =====================================  ======  ========  =================  ==============================
 Trial  Job                                    Status  Wall (s)  Outcome            Excerpt
 =====  =====================================  ======  ========  =================  ==============================
-1      all four kept                          0       33.3      equivalent         1-base.log
-2      registers paired by name               2       68.2      no answer          2-without-mode.log
-3      pulse and crossing rule on             2       120.8     no answer          3-without-control-rule.log
-4      reference not read as word cells       4       0.8       reference refused  4-without-coarse-cells.log
-5      scan enable free                       1       67.4      differs            5-without-constants.log
-6      rule on, crossings taken best effort   2       115.0     no answer          6-crossings-best-effort.log
-7      final job                              0       35.1      equivalent         7-final-job.log
-8      final job, clean build of 11ac9b6      0       35.2      equivalent         8-final-job-clean-build.log
-9      ``make equivalence``, final job        0       31.9      equivalent         9-make-equivalence.log
+1      all four kept                          0       33.3      equivalent         1-base.txt
+2      registers paired by name               2       68.2      no answer          2-without-mode.txt
+3      pulse and crossing rule on             2       120.8     no answer          3-without-control-rule.txt
+4      reference not read as word cells       4       0.8       reference refused  4-without-coarse-cells.txt
+5      scan enable free                       1       67.4      differs            5-without-constants.txt
+6      rule on, crossings taken best effort   2       115.0     no answer          6-crossings-best-effort.txt
+7      final job                              0       35.1      equivalent         7-final-job.txt
+8      final job, clean build of 11ac9b6      0       35.2      equivalent         8-final-job-clean-build.txt
+9      ``make equivalence``, final job        0       31.9      equivalent         9-make-equivalence.txt
 =====  =====================================  ======  ========  =================  ==============================
 
 Diagnosis
