@@ -19,7 +19,8 @@ Each trial dropped one of them from the job and kept the rest, at 4
 threads with a wall budget of 1,800 s, in a build folder of its own.
 Trials 1 to 7 used a copy of the placed database then in the build,
 which was placed from the netlist before commit cd7223c. That commit
-only rebuilt the reset selects from kit cells of the same function.
+changed the RTL only in the reset selects, now kit cells of the same
+function.
 Trial 8 ran the final job on the placed database of a clean build of
 11ac9b6, and trial 9 was ``make equivalence`` on a later placement in the
 build, with the placed database marked current (``make -o``) so that no
