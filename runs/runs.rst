@@ -2,27 +2,39 @@ Runs
 ====
 
 Each run that decided something has a record of its own beside this
-table. Timing is at the SS corner with placement parasitics and ideal
-clocks, overflow is that of a trial global route of the placed design in
-tracks over the adjusted capacity, and area is the design area with
-macros after detailed placement. From the clock tree on, timing is that
-of the stage's own report with propagated clocks, hold is read at FF, and
-DRC counts the router's markers, or the deck's at sign-off.
+table. Netlist is the cell count of synthesis with the eight SRAM macros
+included.
 
-========  =========  ==========  ========  =========  ========  ========  =====  =========
-Run       Netlist    Stage       WNS (ps)  TNS (ps)   Hold      Overflow  DRC    Area (um2)
-========  =========  ==========  ========  =========  ========  ========  =====  =========
-place-1   47,666     placement   -74.5     -11,102    ideal     194       n/a    19,247
-place-2   47,666     placement   0.0       0.0        ideal     114       n/a    19,230
-place-3   47,666     floorplan   n/a       n/a        n/a       n/a       n/a    n/a
-place-4   47,055     placement   0.0       0.0        ideal     206       n/a    19,210
-cts-1     47,055     clock tree  0.0       0.0        0.0 (SS)  n/a       n/a    n/a
-route-1   47,055     route       n/a       n/a        n/a       228       0      19,911
-cts-2     47,055     clock tree  0.0       0.0        0.0 (FF)  n/a       n/a    19,286
-route-2   47,055     GDS         0.0       0.0        0.0 (FF)  228       0      19,911
-signoff-1 47,055     sign-off    0.0       0.0        0.0 (FF)  228       185    19,911
-route-3   47,055     GDS         0.0       0.0        0.0 (FF)  126       0      20,138
-signoff-2 47,055     sign-off    n/a       n/a        n/a       126       0      20,138
-signoff-3 47,047     sign-off    0.0       0.0        -2.3 (FF) 126       0      20,138
-signoff-4 48,212     sign-off    0.0       0.0        0.0 (FF)  18        0      19,725
-========  =========  ==========  ========  =========  ========  ========  =====  =========
+Setup and Hold give the signed worst slack in ps, so that a positive
+figure is the margin left. Setup is read at SS and hold at FF. Up to
+placement, timing uses placement parasitics and ideal clocks, and there
+is no hold figure. From the clock tree on, it is that of the stage's own
+report with propagated clocks, and at sign-off that of the sign-off
+report in the worst mode, with extracted parasitics and derates. The
+flow's ``wns`` lines clip a positive slack to 0.0, so "not recorded"
+marks a stage whose signed slack was not kept, and "not run" one whose
+run did not read timing. TNS is the total negative setup slack.
+
+Overflow is that of the stage's global route, or of a trial global route
+of the placed design, in tracks over the adjusted capacity. Area is the
+design area with macros from the stage's last report, and DRC counts the
+router's markers, or the deck's at sign-off. The table lists the runs in
+the order in which they were made.
+
+=========  =======  ==========  ============  ========  ============  ========  =====  ==========
+Run        Netlist  Stage       Setup (ps)    TNS (ps)  Hold (ps)     Overflow  DRC    Area (um2)
+=========  =======  ==========  ============  ========  ============  ========  =====  ==========
+place-1    47,666   placement   -74.5         -11,102   ideal         194       n/a    19,247
+place-2    47,666   placement   +6.8          0.0       ideal         114       n/a    19,230
+place-3    47,666   floorplan   n/a           n/a       n/a           n/a       n/a    n/a
+place-4    47,055   placement   not recorded  0.0       ideal         206       n/a    19,210
+cts-1      47,055   clock tree  +24.8         0.0       +3.3          n/a       n/a    n/a
+route-1    47,055   route       not run       not run   not run       228       0      19,911
+cts-2      47,055   clock tree  +28.5         0.0       +10.0         n/a       n/a    19,286
+route-2    47,055   GDS         +29.2         0.0       +3.4          228       0      19,911
+signoff-1  47,055   sign-off    +41.1         0.0       +1.9          228       185    19,911
+route-3    47,055   GDS         +31.5         0.0       +8.7          126       0      20,138
+signoff-2  47,055   sign-off    not run       not run   not run       126       0      20,138
+signoff-3  47,055   sign-off    +46.5         0.0       -2.3          126       0      20,138
+signoff-4  48,220   sign-off    +38.3         0.0       +8.4          18        0      19,725
+=========  =======  ==========  ============  ========  ============  ========  =====  ==========
