@@ -4,10 +4,14 @@
 # ----------------------------------------------------------------
 #
 # tools/bench.sh verilator|poppy [run ...]
+# tools/bench.sh verilator|poppy --unit LIST.f ...
 # A run is a quoted list of plusargs, such as "+test=random +seed=2".
 # Without runs, every run that design.json lists is made. BENCH_START
 # set to random:N starts the design's registers from random values
-# drawn with N, rather than from zero.
+# drawn with N, rather than from zero. BENCH_MONITORS names files that
+# are compiled after the bench's own, such as monitors placed inside
+# the RTL. A unit bench is built from its file list, its top is the
+# list's name with _tb, and it passes on "N passed, 0 failed".
 #
 # Verilator builds and runs the bench as sign-off does: unique initial
 # values, zero unless drawn, and the first clock's period added last.
@@ -19,6 +23,12 @@ cd "$root"
 
 simulator=${1:?simulator: verilator or poppy}
 shift
+unit_lists=()
+if [ "${1:-}" = --unit ]; then
+  shift
+  unit_lists=("$@")
+  set --
+fi
 start=${BENCH_START:-}
 threads=4
 
@@ -34,6 +44,8 @@ timescale=$(read_design 'design["bench"].get("timescale") or "1ns/1ps"')
 period_ns=$(read_design 'design["clocks"][0]["period_ns"]')
 mapfile -t rtl_files < <(read_design '"\n".join(design["files"])')
 mapfile -t bench_files < <(read_design '"\n".join(design["bench"]["files"])')
+read -r -a monitor_files <<< "${BENCH_MONITORS:-}"
+bench_files+=("${monitor_files[@]}")
 model_files=(tb/models/*.v)
 
 runs=()
@@ -76,6 +88,49 @@ log_name() {
   name=$(echo "$1" | sed 's/^+//; s/ +/,/g')
   echo "$name"
 }
+
+# ----------------------------------------------------------------
+# Unit benches
+# ----------------------------------------------------------------
+unit_report() {
+  local name=$1 log=$2 code=$3
+  if [ "$code" -eq 0 ] && grep -q '^[0-9]* passed, 0 failed' "$log" \
+     && ! grep -q -e '^FAIL' -e '%Error' -e '%Fatal' -e '^ERROR' "$log"; then
+    echo "PASS  $simulator unit $name  ($(grep -m 1 ' passed, ' "$log"))"
+  else
+    echo "FAIL  $simulator unit $name  ($log)"
+    grep -m 1 -e '^FAIL' -e '%Error' -e '^ERROR' "$log" || tail -n 3 "$log"
+    failed=1
+  fi
+}
+
+if [ ${#unit_lists[@]} -gt 0 ]; then
+  for list in "${unit_lists[@]}"; do
+    name=$(basename "$list" .f)
+    log=$logs/${simulator}_unit_$name.log
+    code=0
+    case $simulator in
+      verilator)
+        unit_work=build/bench/unit/$name
+        mkdir -p "$unit_work"
+        verilator --binary --timing -j "$threads" --timescale "$timescale" \
+          -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+          --top-module "${name}_tb" --Mdir "$unit_work" -o bench -f "$list" > "$log" 2>&1 \
+          && "$unit_work/bench" +verilator+seed+"$seed" > "$log" 2>&1 || code=$?
+        ;;
+      poppy)
+        poppy sim -f "$list" --top "${name}_tb" --timescale "$timescale" \
+          --seed "$seed" --threads 1 > "$log" 2>&1 || code=$?
+        ;;
+      *)
+        echo "unknown simulator $simulator" >&2
+        exit 2
+        ;;
+    esac
+    unit_report "$name" "$log" "$code"
+  done
+  exit $failed
+fi
 
 # ----------------------------------------------------------------
 # Verilator
