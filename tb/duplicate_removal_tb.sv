@@ -4,6 +4,35 @@
 
 `timescale 1ns / 1ps
 
+// ----------------------------------------------------------------
+// Reports of the latency monitors
+// ----------------------------------------------------------------
+// RTL runs add tb/dr_latency_monitor.sv, whose monitors fill these
+// queues. In a netlist run nothing attaches and the counts stay zero.
+package dr_probe_pkg;
+
+  typedef struct {
+    int         bank;
+    bit         high;
+    bit         write;
+    logic [7:0] address;
+  } access_t;
+
+  typedef struct {
+    bit         merge;
+    bit         cascade;
+    bit         half;
+    logic [5:0] seed;
+    logic [2:0] slot;
+  } decision_t;
+
+  int        sram_monitors     = 0;
+  int        decision_monitors = 0;
+  access_t   accesses [$];
+  decision_t decisions [$];
+
+endpackage
+
 module duplicate_removal_tb;
 
   import dr_arith_pkg::*;
@@ -182,6 +211,34 @@ module duplicate_removal_tb;
   longint base_high [NUM_COUNTERS];
   bit     latency_seen [2];
 
+  // latency monitor state, in RTL runs
+  typedef enum int {
+    PASS_NEW,
+    PASS_REPLAY,
+    PASS_CASCADE
+  } pass_kind_t;
+
+  typedef struct {
+    longint     edge_number;
+    pass_kind_t kind;
+    bit         half;
+    logic [5:0] seed;
+  } pass_t;
+
+  pass_t      passes_in_flight [$];
+  longint     admission_edges [$];
+  longint     probe_resume_edge = 0;
+  longint     last_pass_edge    = 0;
+  bit         merge_active      = 0;
+  bit         cascade_started   = 0;
+  longint     merge_edge        = 0;
+  int         merge_bank        = 0;
+  logic [7:0] merge_address     = 0;
+  longint     merge_write_edge  = 0;
+  int         replays_waiting   = 0;
+  longint     merge_decisions   = 0;
+  int         latency_values [2][$];
+
   record_t  pending_out [$];
   outcome_t outcome_log [$];
   record_t  outcome_record [$];
@@ -190,6 +247,7 @@ module duplicate_removal_tb;
   longint last_admission     = 0;
   longint busy_until         = 0;
   longint last_merging       = 0;
+  longint last_disturbed     = 0;
   bit     gap_counts         = 0;
   int     longest_interval   = 0;
   int     measured_intervals = 0;
@@ -229,7 +287,8 @@ module duplicate_removal_tb;
       5:       return markers_sent;
       6:       return stall_count;
       7:       return model.singular_blocks;
-      default: return 0;
+      8:       return latency_values[0].size();
+      default: return latency_values[1].size();
     endcase
   endfunction
 
@@ -257,6 +316,7 @@ module duplicate_removal_tb;
     busy_until     = 0;
     last_merging   = -100;
     gap_counts     = 1'b0;
+    restart_probe_state();
   endfunction
 
   // ----------------------------------------------------------------
@@ -555,8 +615,8 @@ module duplicate_removal_tb;
     if (verbose && last_admission >= 0)
       $display("%0d: interval %0d %s", grant_edge, grant_edge - last_admission,
                !gap_counts ? "not counted: no candidate waiting, marker or hold"
-               : last_admission < busy_until + REPLAY_MARGIN ? "not counted: merge pending" : "counted");
-    if (gap_counts && last_admission >= busy_until + REPLAY_MARGIN) begin
+               : !clear_of_merges() ? "not counted: merge pending" : "counted");
+    if (gap_counts && clear_of_merges()) begin
       int interval;
       interval = int'(grant_edge - last_admission);
       if (interval != ADMISSION_INTERVAL)
@@ -574,6 +634,8 @@ module duplicate_removal_tb;
     outcome_log.push_back(result);
     outcome_record.push_back(buffer_record[port]);
     outcome_edge.push_back(grant_edge);
+    if (probe_attached())
+      admission_edges.push_back(grant_edge);
     admissions++;
     latency_seen[0] = 1'b1;
     if (result.merges > 0)
@@ -589,17 +651,222 @@ module duplicate_removal_tb;
     gap_counts     = 1'b1;
   endfunction
 
-  // The admission interval counts only the gaps that start at or after
-  // busy_until plus REPLAY_MARGIN, by which every merge that the model has
-  // seen is over. A merging candidate decides 8 edges after its admission,
-  // and each merge of its cascade takes 13 edges to its write and 8 more to
-  // the decision of the cascade pass that reads it, with one pass allowed
-  // for the restart. Candidates admitted up to that decision are squashed
-  // and replayed after the cascade, one pass each, and a merging replay
-  // starts its cascade where the last one ended.
+  // A gap between admissions counts only when no merge, cascade or replay
+  // was in progress at any edge from the earlier admission on. Gaps with no
+  // candidate waiting, with a marker in a buffer or with offers held are
+  // not counted either.
+  // RTL runs take the merges, cascades and replays from the latency
+  // monitors. The monitors have processed every edge before the later
+  // admission when it is noted, and none after it.
+  // Netlist runs estimate them from the model's merges: the window ends at
+  // busy_until plus REPLAY_MARGIN. A merging candidate decides 8 edges
+  // after its admission, and each merge of its cascade takes 13 edges to
+  // its write and 8 more to the decision of the cascade pass that reads it,
+  // with one pass allowed for the restart. Candidates admitted up to that
+  // decision are squashed and replayed after the cascade, one pass each,
+  // and a merging replay starts its cascade where the last one ended.
   // REPLAY_MARGIN covers four passes of replays that the ports cannot show,
-  // those squashed by a merging replay. Gaps with no candidate waiting, with
-  // a marker in a buffer or with offers held are not counted either.
+  // those squashed by a merging replay.
+  function automatic bit clear_of_merges();
+    if (probe_attached())
+      return last_disturbed < last_admission;
+    return last_admission >= busy_until + REPLAY_MARGIN;
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Latency monitors
+  // ----------------------------------------------------------------
+  // A pass is seen at the SRAM pins as a read of banks 0 and 1, both
+  // halves, at one address of column 0. Its decision is the next one
+  // loaded into the decision register, and a merge decision squashes
+  // every younger pass. The merge start m is the merge decision's edge,
+  // and its record is written at the first edge after m at which the
+  // slot's bank writes. From that edge on a pass reads the merged record,
+  // so it is also the edge at which the record is eligible for comparison.
+  function automatic bit probe_attached();
+    return dr_probe_pkg::decision_monitors > 0;
+  endfunction
+
+  function automatic void restart_probe_state();
+    passes_in_flight.delete();
+    admission_edges.delete();
+    latency_values[0].delete();
+    latency_values[1].delete();
+    probe_resume_edge = cycle + 1;
+    last_pass_edge    = -100;
+    merge_active      = 1'b0;
+    cascade_started   = 1'b0;
+    merge_write_edge  = -1;
+    replays_waiting   = 0;
+    merge_decisions   = 0;
+    last_disturbed    = cycle;
+  endfunction
+
+  always @(negedge clk)
+    if (probe_attached())
+      take_probe_reports();
+
+  // Reports of the edge just passed describe edge cycle - 1. Those from
+  // before the last logic reset are dropped.
+  function automatic void take_probe_reports();
+    longint                  edge_number;
+    bit                      read [4][2];
+    bit                      written [4][2];
+    logic [7:0]              read_address [4][2];
+    logic [7:0]              write_address [4][2];
+    bit                      decided;
+    dr_probe_pkg::decision_t decision;
+    bit                      busy_before;
+
+    edge_number = cycle - 1;
+    for (int bank = 0; bank < 4; bank++)
+      for (int half = 0; half < 2; half++) begin
+        read[bank][half]    = 1'b0;
+        written[bank][half] = 1'b0;
+      end
+    while (dr_probe_pkg::accesses.size() > 0) begin
+      dr_probe_pkg::access_t access;
+      access = dr_probe_pkg::accesses.pop_front();
+      if (access.write) begin
+        written[access.bank][access.high]       = 1'b1;
+        write_address[access.bank][access.high] = access.address;
+      end else begin
+        read[access.bank][access.high]         = 1'b1;
+        read_address[access.bank][access.high] = access.address;
+      end
+    end
+    decided = dr_probe_pkg::decisions.size() > 0;
+    if (dr_probe_pkg::decisions.size() > 1)
+      fail($sformatf("%0d decisions loaded at edge %0d", dr_probe_pkg::decisions.size(), edge_number));
+    if (decided)
+      decision = dr_probe_pkg::decisions.pop_front();
+    if (edge_number < probe_resume_edge)
+      return;
+
+    busy_before = merge_active || replays_waiting > 0;
+
+    // merged record written
+    for (int bank = 0; bank < 4; bank++)
+      if (written[bank][0] || written[bank][1])
+        note_write(edge_number, bank, written[bank], write_address[bank]);
+
+    // pass start
+    if (read[0][0] && read[0][1] && read[1][0] && read[1][1] && read_address[0][0][0] == 1'b0
+        && read_address[0][1] == read_address[0][0] && read_address[1][0] == read_address[0][0]
+        && read_address[1][1] == read_address[0][0])
+      note_pass_start(edge_number, read_address[0][0]);
+    if (admission_edges.size() > 0 && admission_edges[0] <= edge_number)
+      fail($sformatf("candidate admitted at edge %0d without a pass read at the SRAM pins", admission_edges[0]));
+
+    if (decided)
+      note_decision(edge_number, decision);
+
+    if (merge_active && merge_write_edge < 0 && edge_number - merge_edge > 2 * MERGE_LATENCY)
+      fail($sformatf("no merged record written within %0d edges of the merge start at edge %0d",
+                     2 * MERGE_LATENCY, merge_edge));
+
+    if (busy_before || merge_active || replays_waiting > 0)
+      last_disturbed = edge_number;
+  endfunction
+
+  function automatic void note_write(longint edge_number, int bank, bit written [2], logic [7:0] address [2]);
+    int latency;
+    if (!merge_active || merge_write_edge >= 0)
+      return;
+    if (!written[0] || !written[1] || address[0] != address[1])
+      fail($sformatf("bank %0d writes one half only, or two addresses, at edge %0d", bank, edge_number + 1));
+    if (bank != merge_bank || address[0] != merge_address)
+      fail($sformatf("bank %0d written at address 0x%02h at edge %0d during the merge into bank %0d address 0x%02h",
+                     bank, address[0], edge_number + 1, merge_bank, merge_address));
+    merge_write_edge = edge_number + 1;
+    latency          = int'(merge_write_edge - merge_edge);
+    latency_values[1].push_back(latency);
+    if (verbose)
+      $display("%0d: merged record written into bank %0d address 0x%02h, %0d edges after the merge start",
+               merge_write_edge, bank, merge_address, latency);
+    if (latency != MERGE_LATENCY)
+      fail($sformatf("merge latency %0d at the SRAM pins for the merge started at edge %0d, the specification gives %0d",
+                     latency, merge_edge, MERGE_LATENCY));
+  endfunction
+
+  function automatic void note_pass_start(longint edge_number, logic [7:0] address);
+    pass_t pass;
+    pass.edge_number = edge_number;
+    pass.half        = address[7];
+    pass.seed        = address[6:1];
+    if (edge_number - last_pass_edge < 4)
+      fail($sformatf("passes read from edges %0d and %0d", last_pass_edge, edge_number));
+    last_pass_edge = edge_number;
+
+    if (merge_active) begin
+      if (merge_write_edge < 0 || cascade_started)
+        fail($sformatf("pass read from edge %0d while the merge started at edge %0d is pending", edge_number, merge_edge));
+      if (edge_number < merge_write_edge)
+        fail($sformatf("cascade pass read from edge %0d, before its record is written at edge %0d", edge_number, merge_write_edge));
+      if (address[7:1] != merge_address[7:1])
+        fail($sformatf("cascade pass reads address 0x%02h, the merge wrote 0x%02h", address, merge_address));
+      if (verbose)
+        $display("%0d: cascade pass, %0d edges after the merge start", edge_number, edge_number - merge_edge);
+      pass.kind       = PASS_CASCADE;
+      cascade_started = 1'b1;
+    end else if (admission_edges.size() > 0 && admission_edges[0] == edge_number) begin
+      if (replays_waiting > 0)
+        fail($sformatf("candidate admitted at edge %0d while %0d squashed candidates wait for replay",
+                       edge_number, replays_waiting));
+      void'(admission_edges.pop_front());
+      pass.kind = PASS_NEW;
+    end else if (replays_waiting > 0) begin
+      replays_waiting--;
+      pass.kind = PASS_REPLAY;
+    end else begin
+      fail($sformatf("pass read from edge %0d with no admission, replay or cascade", edge_number));
+    end
+    passes_in_flight.push_back(pass);
+  endfunction
+
+  function automatic void note_decision(longint edge_number, dr_probe_pkg::decision_t decision);
+    pass_t pass;
+    int    latency;
+    if (passes_in_flight.size() == 0)
+      fail($sformatf("decision at edge %0d with no pass in flight", edge_number));
+    pass = passes_in_flight.pop_front();
+    if (decision.half != pass.half || decision.seed != pass.seed || decision.cascade != (pass.kind == PASS_CASCADE))
+      fail($sformatf("decision at edge %0d for half %0d seed %0d%s, the oldest pass read half %0d seed %0d%s",
+                     edge_number, decision.half, decision.seed, decision.cascade ? " (cascade)" : "",
+                     pass.half, pass.seed, pass.kind == PASS_CASCADE ? " (cascade)" : ""));
+    latency = int'(edge_number - pass.edge_number);
+    latency_values[0].push_back(latency);
+    if (latency != DECISION_LATENCY)
+      fail($sformatf("decision latency %0d at the SRAM pins for the pass read from edge %0d, the specification gives %0d",
+                     latency, pass.edge_number, DECISION_LATENCY));
+
+    if (decision.merge) begin
+      if (verbose)
+        $display("%0d: merge start, slot %0d of half %0d seed %0d, %0d passes squashed",
+                 edge_number, decision.slot, decision.half, decision.seed, passes_in_flight.size());
+      merge_active     = 1'b1;
+      cascade_started  = 1'b0;
+      merge_edge       = edge_number;
+      merge_bank       = int'(decision.slot[1:0]);
+      merge_address    = {decision.half, decision.seed, decision.slot[2]};
+      merge_write_edge = -1;
+      merge_decisions++;
+      replays_waiting += passes_in_flight.size();
+      passes_in_flight.delete();
+    end else if (pass.kind == PASS_CASCADE) begin
+      merge_active = 1'b0;
+    end
+  endfunction
+
+  // The largest of the latencies measured from number first up to last
+  function automatic int largest_latency(int which, longint first, longint last);
+    int largest;
+    largest = 0;
+    for (longint index = (first < 0 ? 0 : first); index < last && index < latency_values[which].size(); index++)
+      if (latency_values[which][index] > largest)
+        largest = latency_values[which][index];
+    return largest;
+  endfunction
 
   // ----------------------------------------------------------------
   // Output check
@@ -824,10 +1091,7 @@ module duplicate_removal_tb;
     csr_read(counter_address(index), value);
     total_after = counter_total(index);
     if (index == 8 || index == 9) begin
-      longint want;
-      want = latency_seen[index - 8] ? (index == 8 ? DECISION_LATENCY : MERGE_LATENCY) : 0;
-      if (value != 32'(want))
-        fail($sformatf("%s reads %0d, expected %0d", counter_name(index), value, want));
+      check_latency_register(index, value, total_before, total_after);
       return;
     end
     low  = total_before - base_high[index];
@@ -838,9 +1102,36 @@ module duplicate_removal_tb;
       fail($sformatf("%s reads %0d, expected %0d to %0d", counter_name(index), value, low, high));
   endtask
 
+  // RTL runs hold a latency register to the largest latency that the
+  // monitors measured since its last clear. Measurements from before the
+  // clearing write's request, or after the read's acknowledge, cannot be
+  // in it, and those after the clear's acknowledge and before the read's
+  // request must be. Netlist runs hold it to the specification's value
+  // once a pass or merge has been seen at the ports.
+  function automatic void check_latency_register(int index, logic [31:0] value, longint total_before, longint total_after);
+    int which;
+    int low;
+    int high;
+    which = index - 8;
+    if (!probe_attached()) begin
+      longint want;
+      want = latency_seen[which] ? (which == 0 ? DECISION_LATENCY : MERGE_LATENCY) : 0;
+      if (value != 32'(want))
+        fail($sformatf("%s reads %0d, expected %0d", counter_name(index), value, want));
+      return;
+    end
+    low  = largest_latency(which, base_high[index], total_before);
+    high = largest_latency(which, base_low[index], total_after);
+    if (value < 32'(low) || value > 32'(high))
+      fail($sformatf("%s reads %0d, the monitors measured %0d to %0d since its last clear",
+                     counter_name(index), value, low, high));
+  endfunction
+
   task automatic check_all_counters();
     for (int index = 0; index < NUM_COUNTERS; index++)
       check_counter(index, 1'b1);
+    if (probe_attached() && merge_decisions != model.merges)
+      fail($sformatf("%0d merge decisions seen by the monitors, %0d merges in the model", merge_decisions, model.merges));
   endtask
 
   function automatic void push_item(int port, record_t record, int gap);
@@ -1851,6 +2142,16 @@ module duplicate_removal_tb;
 
     csr_read(MAX_DECISION_LATENCY, decision);
     csr_read(MAX_MERGE_LATENCY, merge_value);
+    if (probe_attached()) begin
+      $display("latency: %0d decisions and %0d merge writes measured at the SRAM pins, largest %0d and %0d; MAX_DECISION_LATENCY reads %0d, MAX_MERGE_LATENCY %0d",
+               latency_values[0].size(), latency_values[1].size(),
+               largest_latency(0, 0, latency_values[0].size()), largest_latency(1, 0, latency_values[1].size()),
+               decision, merge_value);
+      decision    = 32'(largest_latency(0, 0, latency_values[0].size()));
+      merge_value = 32'(largest_latency(1, 0, latency_values[1].size()));
+    end else begin
+      $display("latency: no monitor in this build, the figures are MAX_DECISION_LATENCY and MAX_MERGE_LATENCY");
+    end
     $display("FIGURE admission_interval_cycles %0d", longest_interval);
     $display("FIGURE decision_latency_cycles %0d", decision);
     $display("FIGURE merge_latency_cycles %0d", merge_value);
@@ -2229,6 +2530,15 @@ module duplicate_removal_tb;
     reg_rst_n = 1'b1;
     wait_core_ports_open();
     repeat (6) @(negedge reg_clk);
+
+    if (probe_attached()) begin
+      if (dr_probe_pkg::sram_monitors != 8 || dr_probe_pkg::decision_monitors != 1)
+        fail($sformatf("latency monitors on %0d SRAM wrappers and %0d decision registers, expected 8 and 1",
+                       dr_probe_pkg::sram_monitors, dr_probe_pkg::decision_monitors));
+      $display("latency: measured at the pins of the 8 SRAM wrappers and at the decision register");
+    end else begin
+      $display("latency: no monitor in this build (netlist or port-only bench), so the latency registers are held to 8 and 13 and the merge windows are estimated from the model");
+    end
 
     bench_ready = 1'b1;
     if (!(test_name inside {"workload", "random", "registers", "directed", "resets", "reset_transfer"}))
