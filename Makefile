@@ -272,11 +272,21 @@ clean:
 # Testbench and mutants
 # ----------------------------------------------------------------
 # BENCH_START=random:N starts the design's registers from random values.
-.PHONY: bench mutants
+# The latency monitor is placed inside the RTL, which sign-off allows only
+# outside the design's bench, so it is added here for the RTL runs alone.
+BENCH_MONITORS := tb/dr_latency_monitor.sv
+UNIT_BENCHES   := tb/unit/compare_lane.f tb/unit/merge_unit.f
+
+.PHONY: bench unit-bench mutants
 
 bench:
 	@verdict=0; for simulator in $(BENCH_SIMULATORS); do \
-	    BENCH_START=$(BENCH_START) $(BENCH_RUN) $$simulator || verdict=1; \
+	    BENCH_START=$(BENCH_START) BENCH_MONITORS="$(BENCH_MONITORS)" $(BENCH_RUN) $$simulator || verdict=1; \
+	done; exit $$verdict
+
+unit-bench:
+	@verdict=0; for simulator in $(BENCH_SIMULATORS); do \
+	    $(BENCH_RUN) $$simulator --unit $(UNIT_BENCHES) || verdict=1; \
 	done; exit $$verdict
 
 mutants:
