@@ -311,24 +311,34 @@ ci:
 # Hand-off views
 # ----------------------------------------------------------------
 # GDS, abstract, netlist, constraints, and parasitics and timing model
-# of each corner, each corner in a session of its own.
-HANDOFF     := $(BUILD)/handoff
-HANDOFF_ENV := HANDOFF_DESIGN=$(DESIGN) HANDOFF_DIR=$(abspath $(HANDOFF)) \
-               HANDOFF_DB=$(ROUTE_RESULTS)/6_final.odb HANDOFF_SDC=$(SDC)
+# of each corner, each corner in a session of its own. Every session reads
+# the same copy of the layout, which a layout run beside them cannot
+# change halfway.
+HANDOFF       := $(BUILD)/handoff
+HANDOFF_STEPS := SS FF TT views check
+HANDOFF_ENV    = HANDOFF_DESIGN=$(DESIGN) HANDOFF_DIR=$(abspath $(HANDOFF)) \
+                 HANDOFF_DB=$(abspath $(HANDOFF))/work/6_final.odb HANDOFF_SDC=$(SDC) \
+                 RESERVED_LAYER=$(call flow_setting,RESERVED_LAYER) \
+                 RESERVED_TRACK_STRIDE=$(call flow_setting,RESERVED_TRACK_STRIDE)
 
 .PHONY: handoff
 
-handoff: $(ROUTE_RESULTS)/6_final.gds flow/handoff.tcl $(SDC)
+handoff: $(ROUTE_RESULTS)/6_final.gds flow/handoff.tcl scripts/check_abstract.py $(SDC)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/work
 	cp $(ROUTE_RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN).gds
-	for step in SS FF TT views check; do \
+	cp $(ROUTE_RESULTS)/6_final.odb $(ROUTE_RESULTS)/6_final.def $(HANDOFF)/work/
+	for step in $(HANDOFF_STEPS); do \
 	    HANDOFF_STEP=$$step $(HANDOFF_ENV) $(VIEW_RUN) flow/handoff.tcl > $(HANDOFF)/work/$$step.log 2>&1 \
-	        || { tail -20 $(HANDOFF)/work/$$step.log; exit 1; }; \
+	        || { grep -E '^(FAIL|handoff)' $(HANDOFF)/work/$$step.log; tail -5 $(HANDOFF)/work/$$step.log; exit 1; }; \
 	done
+	python3 scripts/check_abstract.py --config flow/config.mk --tech-lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	    --def $(HANDOFF)/work/6_final.def --written $(HANDOFF)/work/$(DESIGN)_merged.lef $(HANDOFF)/$(DESIGN).lef \
+	    > $(HANDOFF)/work/abstract.log || { grep FAIL $(HANDOFF)/work/abstract.log; exit 1; }
+	tail -1 $(HANDOFF)/work/abstract.log
 	for view in gds lef v sdc $(foreach corner,SS FF TT,$(corner).spef $(corner).lib); do \
 	    file=$(HANDOFF)/$(DESIGN)$$(case $$view in *.*) echo _$$view;; *) echo .$$view;; esac); \
 	    test -s $$file || { echo "handoff: $$file missing or empty"; exit 1; }; \
 	done
-	grep -h '^handoff:' $(HANDOFF)/work/views.log $(HANDOFF)/work/check.log
+	grep -h '^handoff:' $(foreach step,$(filter-out SS FF TT,$(HANDOFF_STEPS)),$(HANDOFF)/work/$(step).log)
 	ls -l $(HANDOFF)

@@ -1,17 +1,16 @@
 # ----------------------------------------------------------------
 # handoff.tcl : abstract, netlist, parasitics, timing views, constraints
 # ----------------------------------------------------------------
-# HANDOFF_STEP is SS, FF or TT for that corner's parasitics and timing
-# model, views for the abstract, netlist and constraints, or check to read
-# the written views back. Each corner has a session of its own, because
-# with several corners loaded every model gets the slow clock-to-output.
-set step   $::env(HANDOFF_STEP)
-set design $::env(HANDOFF_DESIGN)
-set out    $::env(HANDOFF_DIR)
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+# HANDOFF_STEP names the session: SS, FF or TT (parasitics and timing
+# model), views or check.
+# Each corner has a session of its own, because with several corners
+# loaded every model gets the slow clock-to-output.
+set step    $::env(HANDOFF_STEP)
+set design  $::env(HANDOFF_DESIGN)
+set out     $::env(HANDOFF_DIR)
 
 proc read_corner_libs {corner} {
-    upvar lib_dir lib_dir
+    set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
     foreach vt {LVT RVT SLVT} {
         foreach family {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
                         SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
@@ -22,6 +21,13 @@ proc read_corner_libs {corner} {
     read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
 }
 
+proc load_corner {corner} {
+    define_corners $corner
+    source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+    read_corner_libs $corner
+    read_db $::env(HANDOFF_DB)
+}
+
 # The project's constraints in functional mode, after the tree
 proc read_func_sdc {sdc} {
     set ::clock_tree_built 1
@@ -30,14 +36,24 @@ proc read_func_sdc {sdc} {
     set_propagated_clock [all_clocks]
 }
 
+# write_timing_model counts the clock port's driving cell into every
+# arc, so the models are written from a copy without set_driving_cell.
+proc read_func_sdc_without_drive {sdc copy} {
+    set source [open $sdc]
+    set target [open $copy w]
+    foreach line [split [read $source] \n] {
+        if {![regexp {^\s*set_driving_cell\s} $line]} { puts $target $line }
+    }
+    close $source
+    close $target
+    read_func_sdc $copy
+}
+
 if {$step in {SS FF TT}} {
     # ----------------------------------------------------------------
     # Parasitics and timing model of one corner
     # ----------------------------------------------------------------
-    define_corners $step
-    source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-    read_corner_libs $step
-    read_db $::env(HANDOFF_DB)
+    load_corner $step
 
     # Extraction
     # The rules hold one model, which every corner takes.
@@ -46,19 +62,8 @@ if {$step in {SS FF TT}} {
     write_spef $out/${design}_$step.spef
     read_spef -corner $step $out/${design}_$step.spef
 
-    # Constraints without driving cells
-    # write_timing_model counts the clock port's driving cell into every
-    # arc, so the model is written from a copy without set_driving_cell.
-    set source [open $::env(HANDOFF_SDC)]
-    set copy   [open $out/work/${design}_no_drive.sdc w]
-    foreach line [split [read $source] \n] {
-        if {![regexp {^\s*set_driving_cell\s} $line]} { puts $copy $line }
-    }
-    close $source
-    close $copy
-    read_func_sdc $out/work/${design}_no_drive.sdc
-
     # Timing model
+    read_func_sdc_without_drive $::env(HANDOFF_SDC) $out/work/${design}_no_drive.sdc
     write_timing_model -corner $step -library_name ${design}_$step -cell_name $design $out/${design}_$step.lib
     report_checks -path_delay max -format slack_only
     report_checks -path_delay min -format slack_only
@@ -66,20 +71,146 @@ if {$step in {SS FF TT}} {
     # ----------------------------------------------------------------
     # Abstract, netlist and constraints
     # ----------------------------------------------------------------
-    define_corners SS
-    source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-    read_corner_libs SS
-    read_db $::env(HANDOFF_DB)
+    load_corner SS
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set die   [$block getDieArea]
 
     # Abstract
-    # Merged shapes cover the reserved M7 tracks too, which the database
-    # still holds as obstructions; exact shapes would give some 90 MB.
-    write_abstract_lef $out/$design.lef
+    # The writer merges each layer's shapes, and on M7 that closes the
+    # reserved tracks too. Exact shapes would give some 90 MB.
+    write_abstract_lef $out/work/${design}_merged.lef
+
+    # Reserved tracks
+    # The M7 obstruction is replaced by one strip over each run of tracks
+    # between two reserved ones, from edge to edge.
+    set layer  [$tech findLayer $::env(RESERVED_LAYER)]
+    set stride $::env(RESERVED_TRACK_STRIDE)
+    if {[$layer getDirection] ne "VERTICAL"} {
+        error "handoff: [$layer getName] is not vertical, which the strips assume"
+    }
+    set half   [expr {[$layer getWidth] / 2}]
+    set tracks [[$block findTrackGrid $layer] getGridX]
+    set last   [expr {[llength $tracks] - 1}]
+    set strips {}
+    for {set index 0} {$index <= $last} {incr index} {
+        if {$index % $stride == 0} continue
+        set end $index
+        while {$end < $last && ($end + 1) % $stride != 0} { incr end }
+        set x0 [expr {$index == 0 ? [$die xMin] : [lindex $tracks $index] - $half}]
+        set x1 [expr {$end == $last ? [$die xMax] : [lindex $tracks $end] + $half}]
+        lappend strips [list $x0 $x1]
+        set index $end
+    }
+    set starts [lmap strip $strips { lindex $strip 0 }]
+    set reserved [expr {($last + $stride) / $stride}]
+
+    # Every M7 shape of the block must lie within a strip, or the abstract
+    # would show a reserved track free where the block has metal.
+    set spans {}
+    set shape [odb::dbShape]
+    set wires [odb::dbWireShapeItr]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            $wires begin $wire
+            while {[$wires next $shape]} {
+                if {[$shape isVia]} {
+                    lassign [$shape getViaXY] x y
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} { set via [$shape getVia] }
+                    foreach box [$via getBoxes] {
+                        if {[$box getTechLayer] eq $layer} {
+                            lappend spans [list [expr {$x + [$box xMin]}] [expr {$x + [$box xMax]}]]
+                        }
+                    }
+                } elseif {[$shape getTechLayer] eq $layer} {
+                    lappend spans [list [$shape xMin] [$shape xMax]]
+                }
+            }
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                foreach part [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}] {
+                    if {[$part getTechLayer] eq $layer} { lappend spans [list [$part xMin] [$part xMax]] }
+                }
+            }
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[$box getTechLayer] eq $layer} { lappend spans [list [$box xMin] [$box xMax]] }
+            }
+        }
+    }
+    foreach master [lsort -unique [lmap inst [$block getInsts] { [$inst getMaster] getName }]] {
+        set master [[ord::get_db] findMaster $master]
+        set boxes [$master getObstructions]
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] { lappend boxes {*}[$mpin getGeometry] }
+        }
+        foreach box $boxes {
+            if {[$box getTechLayer] eq $layer} {
+                error "handoff: [$master getName] has shapes on [$layer getName], which the strips do not follow"
+            }
+        }
+    }
+    set outside 0
+    foreach span $spans {
+        lassign $span x0 x1
+        set at [lsearch -integer -bisect $starts $x0]
+        if {$at < 0 || $x1 > [lindex $strips $at 1]} { incr outside }
+    }
+    if {$outside} {
+        error "handoff: $outside of [llength $spans] [$layer getName] shapes of the block lie outside the abstract's strips"
+    }
+
+    # The strips count as wires of the minimum width for spacing, as the
+    # single wires under them are, so that a link on a reserved track needs
+    # only the minimum spacing. Coordinates are in microns.
+    proc micron {value} {
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        format %.*f [expr {int(ceil(log10($dbu)))}] [expr {double($value) / $dbu}]
+    }
+    set obstruct [list "    LAYER [$layer getName] DESIGNRULEWIDTH [micron [$layer getWidth]] ;"]
+    foreach strip $strips {
+        lassign $strip x0 x1
+        lappend obstruct "     RECT  [micron $x0] [micron [$die yMin]] [micron $x1] [micron [$die yMax]] ;"
+    }
+    set source [open $out/work/${design}_merged.lef]
+    set target [open $out/$design.lef w]
+    set inside  0
+    set skip    0
+    set written 0
+    foreach line [split [string trimright [read $source] \n] \n] {
+        set words [regexp -all -inline {\S+} $line]
+        if {[lindex $words 0] eq "OBS"} {
+            set inside 1
+        } elseif {$inside && [lindex $words 0] eq "END"} {
+            if {!$written} { puts $target [join $obstruct \n] }
+            set inside  0
+            set skip    0
+            set written 1
+        } elseif {$inside && [lindex $words 0] eq "LAYER"} {
+            set skip [expr {[lindex $words 1] eq [$layer getName]}]
+            if {$skip && !$written} {
+                puts $target [join $obstruct \n]
+                set written 1
+            }
+        }
+        if {!$skip} { puts $target $line }
+    }
+    close $source
+    close $target
+    if {!$written} { error "handoff: $design.lef has no obstructions to replace" }
+    puts "handoff: abstract [$layer getName] obstruction in [llength $strips] strips beside $reserved reserved\
+        tracks of [llength $tracks], all [llength $spans] [$layer getName] shapes of the block within them"
 
     # Netlist without physical-only cells
     # Fill, decap and tap cells have supply pins only.
     set physical {}
-    foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] { [$inst getMaster] getName }]] {
+    foreach master [lsort -unique [lmap inst [$block getInsts] { [$inst getMaster] getName }]] {
         set mterms [[[ord::get_db] findMaster $master] getMTerms]
         if {[llength [lmap mterm $mterms { expr {[$mterm getSigType] in {POWER GROUND} ? [continue] : 1} }]] == 0} {
             lappend physical $master
@@ -104,10 +235,13 @@ if {$step in {SS FF TT}} {
     foreach mterm [$master getMTerms] {
         if {[$mterm getSigType] in {POWER GROUND}} { incr supply }
     }
-    set obstructions [llength [$master getObstructions]]
-    puts [format "handoff: lef %s %.3f x %.3f um, %d pins, %d supply pins, %d obstructions" $design \
+    set obstructions [$master getObstructions]
+    set strips [llength [lmap box $obstructions {
+        expr {[[$box getTechLayer] getName] eq $::env(RESERVED_LAYER) ? 1 : [continue]}
+    }]]
+    puts [format "handoff: lef %s %.3f x %.3f um, %d pins, %d supply pins, %d obstructions, %d on %s" $design \
         [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}] \
-        [llength [$master getMTerms]] $supply $obstructions]
+        [llength [$master getMTerms]] $supply [llength $obstructions] $strips $::env(RESERVED_LAYER)]
 
     # Late and early clock-to-output at the least slew and load
     proc clock_to_output {text pin} {
@@ -140,4 +274,6 @@ if {$step in {SS FF TT}} {
         }
         puts "$line ps"
     }
+} else {
+    error "handoff: unknown step $step"
 }
