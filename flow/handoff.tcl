@@ -2,12 +2,13 @@
 # handoff.tcl : abstract, netlist, parasitics, timing views, constraints
 # ----------------------------------------------------------------
 # HANDOFF_STEP names the session: SS, FF or TT (parasitics and timing
-# model), views or check.
+# model), views, sdc or check.
 # Each corner has a session of its own, because with several corners
 # loaded every model gets the slow clock-to-output.
 set step    $::env(HANDOFF_STEP)
 set design  $::env(HANDOFF_DESIGN)
 set out     $::env(HANDOFF_DIR)
+set here    [file dirname [file normalize [info script]]]
 
 proc read_corner_libs {corner} {
     set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
@@ -47,6 +48,14 @@ proc read_func_sdc_without_drive {sdc copy} {
     close $source
     close $target
     read_func_sdc $copy
+}
+
+# Every endpoint's worst setup and hold slack
+proc endpoint_slacks {} {
+    with_output_to_variable text {
+        report_checks -path_delay min_max -format end -group_path_count 1000000 -endpoint_path_count 1 -digits 3
+    }
+    return $text
 }
 
 if {$step in {SS FF TT}} {
@@ -220,9 +229,37 @@ if {$step in {SS FF TT}} {
     write_verilog -remove_cells $physical $out/$design.v
 
     # Functional constraints
+    # The project's file is read as sign-off reads it, and its endpoint
+    # slacks are kept for the read-back of the written file.
     read_spef -corner SS $out/${design}_SS.spef
     read_func_sdc $::env(HANDOFF_SDC)
-    write_sdc -digits 4 $out/$design.sdc
+    set handle [open $out/work/endpoint_slacks_project.txt w]
+    puts -nonewline $handle [endpoint_slacks]
+    close $handle
+    source $here/handoff_sdc.tcl
+    write_handoff_sdc $::env(HANDOFF_SDC) $out/$design.sdc func
+} elseif {$step eq "sdc"} {
+    # ----------------------------------------------------------------
+    # Constraints read back
+    # ----------------------------------------------------------------
+    load_corner SS
+    read_spef -corner SS $out/${design}_SS.spef
+    source $here/handoff_sdc.tcl
+    check_handoff_sdc $out/$design.sdc
+
+    # Same endpoint slacks as the project's file gives
+    set handle [open $out/work/endpoint_slacks_project.txt]
+    set expected [read $handle]
+    close $handle
+    set found [endpoint_slacks]
+    set handle [open $out/work/endpoint_slacks_handoff.txt w]
+    puts -nonewline $handle $found
+    close $handle
+    set endpoints [regexp -all -line {\(MET\)|\(VIOLATED\)} $found]
+    if {$found ne $expected} {
+        error "handoff: $design.sdc gives other endpoint slacks than the project's constraints (work/endpoint_slacks_*.txt)"
+    }
+    puts "handoff: sdc gives the project's slack at all $endpoints setup and hold endpoints (SS)"
 } elseif {$step eq "check"} {
     # ----------------------------------------------------------------
     # Views read back
