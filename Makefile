@@ -315,7 +315,7 @@ ci:
 # the same copy of the layout, which a layout run beside them cannot
 # change halfway.
 HANDOFF       := $(BUILD)/handoff
-HANDOFF_STEPS := SS FF TT views sdc check
+HANDOFF_STEPS := SS FF TT views sdc check compare-SS compare-FF compare-TT
 HANDOFF_ENV    = HANDOFF_DESIGN=$(DESIGN) HANDOFF_DIR=$(abspath $(HANDOFF)) \
                  HANDOFF_DB=$(abspath $(HANDOFF))/work/6_final.odb HANDOFF_SDC=$(SDC) \
                  RESERVED_LAYER=$(call flow_setting,RESERVED_LAYER) \
@@ -323,7 +323,7 @@ HANDOFF_ENV    = HANDOFF_DESIGN=$(DESIGN) HANDOFF_DIR=$(abspath $(HANDOFF)) \
 
 .PHONY: handoff
 
-handoff: $(ROUTE_RESULTS)/6_final.gds flow/handoff.tcl flow/handoff_sdc.tcl \
+handoff: $(ROUTE_RESULTS)/6_final.gds flow/handoff.tcl flow/handoff_sdc.tcl scripts/compare_timing_model.tcl \
          scripts/check_abstract.py $(SDC)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/work

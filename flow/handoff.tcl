@@ -2,7 +2,7 @@
 # handoff.tcl : abstract, netlist, parasitics, timing views, constraints
 # ----------------------------------------------------------------
 # HANDOFF_STEP names the session: SS, FF or TT (parasitics and timing
-# model), views, sdc or check.
+# model), views, sdc, check, or compare-SS, compare-FF and compare-TT.
 # Each corner has a session of its own, because with several corners
 # loaded every model gets the slow clock-to-output.
 set step    $::env(HANDOFF_STEP)
@@ -311,6 +311,15 @@ if {$step in {SS FF TT}} {
         }
         puts "$line ps"
     }
+} elseif {[regexp {^compare-(SS|FF|TT)$} $step -> corner]} {
+    # ----------------------------------------------------------------
+    # Timing model against the block
+    # ----------------------------------------------------------------
+    load_corner $corner
+    read_spef -corner $corner $out/${design}_$corner.spef
+    read_func_sdc_without_drive $::env(HANDOFF_SDC) $out/work/${design}_no_drive_$corner.sdc
+    source [file join $here .. scripts compare_timing_model.tcl]
+    compare_timing_model $out/${design}_$corner.lib $corner $out/work/compare_$corner.txt
 } else {
     error "handoff: unknown step $step"
 }
