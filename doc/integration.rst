@@ -1,75 +1,58 @@
 Integration note: duplicate_removal
 ===================================
 
-This note tells chip integration how to place, supply, route over and time
-the hardened ``duplicate_removal`` block. Function, ports and modes are in
-the block specification, which the sections below name where detail lives.
+The ``duplicate_removal`` block is the duplicate-removal stage of one phi
+sector, hardened in ASAP7 for 850 MHz. The top level places nine of them,
+feeds each from four fit workers on its west edge, takes its output to the
+track output formatter on its east edge, and reaches its registers from
+the north. The top supplies the block on M9 and routes its sector-to-sector
+links across the block on reserved M7 tracks. Function, ports and modes are
+in the block specification, which the sections below name where detail
+lives. Figures that come from a layout name the run that gave them.
 
-1. Views
---------
+1. Outline and placement
+------------------------
 
-``make handoff`` writes the views from the routed layout into
-``build/handoff/``. It rebuilds the layout first if any of its inputs
-changed. The views are listed in the following table.
+The block is a rectangle of 170.100 um by 219.780 um, with its origin at
+the lower-left corner. The abstract gives the same ``SIZE`` and places its
+``FOREIGN`` origin at 0 0.
 
-=================================  =============================================
-File                               Content
-=================================  =============================================
-``duplicate_removal.gds``          Layout, a copy of the router's final GDS
-``duplicate_removal.lef``          Abstract: outline, pins, supply pins and
-                                   obstructions
-``duplicate_removal.v``            Final netlist, without fill, decap and tap
-                                   cells
-``duplicate_removal_SS.spef``      Extracted parasitics, one file per corner
-``duplicate_removal_FF.spef``
-``duplicate_removal_TT.spef``
-``duplicate_removal_SS.lib``       Timing model, one file per corner
-``duplicate_removal_FF.lib``
-``duplicate_removal_TT.lib``
-``duplicate_removal.sdc``          Functional-mode constraints of the block
-=================================  =============================================
+The reserved M7 tracks (section 4) and the M9 supply straps (section 3)
+run north to south. The following table gives the orientations that the
+top may use.
 
-Each timing model is written in a session that loads only its own corner
-and that corner's parasitics, so each corner keeps its own clock-to-output.
-The models come from the project's constraints in functional mode without
-the ``set_driving_cell`` lines, because the model writer would otherwise add
-the clock port's driving cell to every arc. The derates of the constraints,
-including 10% on the SRAM, are part of the models. Scan inputs carry no
-check in functional mode.
+=============  ===============================================================
+Orientation    Use
+=============  ===============================================================
+N              Allowed.
+FS             Allowed. The north and south pins trade edges, and the reserved
+               tracks and M9 straps keep their x positions.
+FN, S          Only where the top's reserved tracks and M9 straps follow the
+               mirrored positions, x = X + 170.084 - 0.192 k for the reserved
+               tracks (X is the x of the placed origin).
+E, W, FE, FW   Not allowed, because the reserved tracks and the M9 straps
+               would run east to west.
+=============  ===============================================================
 
-The constraints file is the project's SDC evaluated in functional mode on
-the routed block. Its port budgets refer to register clock pins inside the
-block, so it serves block-level and flat runs, not a top that times the
-block through its Liberty model.
+In N and FS the block's reserved tracks lie at x = X + 0.016 + 0.192 k.
+The top must place the block at an X that puts them on its own reserved
+tracks.
 
-The extraction rules hold one model, so the three SPEF files carry the same
-parasitics. They differ only in the corner named when they were written.
+2. Pins
+-------
 
-``make handoff`` reads the abstract and each model back and prints the pin
-and arc counts and the clock-to-output of a few ``out_data`` pins. In the
-views written so far, the late clock-to-output of ``out_data[0]`` at the
-least slew and load was 460 ps at SS, 329 ps at TT and 256 ps at FF.
+The signal pins sit on the edges that the data flow gives them: the
+fit-worker ports on the west, the output port on the east, the register
+port on the north, and clock, reset, test controls and scan on the south.
+Each pin is one shape at the edge, 0.084 by 0.024 um on M4, 0.070 by
+0.032 um on M6 and 0.024 by 0.084 um on M5. The following table lists
+the pins by edge and layer, generated from the abstract of run handoff-1.
 
-2. Outline and pins
--------------------
+.. include:: pin_table.rst
 
-The block is a rectangle of 170.100 um by 219.780 um, as the final DEF
-gives it, with its origin at the lower-left corner. The abstract places the
-pins on the edges as the following table shows.
-
-===========  ==================================================  ==========
-Edge         Pins                                                Layers
-===========  ==================================================  ==========
-West         ``fwN_valid``, ``fwN_data``, ``fwN_ready``          M4, M6
-             (N = 0 to 3)
-East         ``out_valid``, ``out_data``, ``out_ready``          M4, M6
-North        ``csr_*``, ``reg_clk``, ``reg_rst_n``               M5
-South        ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,     M5
-             ``scan_in``, ``scan_out``
-===========  ==================================================  ==========
-
-Pin order and the port list are in the block specification, section 2
-(Ports) and section 11.3 (Pins and routing layers).
+The data bits of a bus alternate between M4 and M6 along the west and
+east edges. Pin order and the port list are in the block specification,
+section 2 (Ports) and section 11.3 (Pins and routing layers).
 
 3. Supplies
 -----------
@@ -90,15 +73,30 @@ the block below M9.
 ---------------------
 
 Every third vertical M7 track over the whole block is left to the top's
-sector links: 886 of the 2,658 tracks, at x = 0.016 + 0.192 k um for
-k = 0 to 885, each 32 nm wide and running the full height. The block has no
-wire or via on them, which the layout flow checks on every final database.
+sector links. The following table gives their positions in block
+coordinates.
 
-The abstract does not show them open. Its M7 obstruction is merged over
-the whole layer, and the block's database also holds each reserved track
-as an obstruction. The top therefore routes its sector links over the block
-as fixed wires on exactly these positions, or ignores the block's M7
-obstruction on them.
+==========================  ==========================================
+Property                    Value
+==========================  ==========================================
+First reserved track        x = 0.016 um
+Pitch                       0.192 um (three M7 tracks of 0.064 um)
+Count                       886 of the block's 2,658 M7 tracks
+Wire width                  0.032 um
+Extent                      full height, y = 0 to 219.780 um
+==========================  ==========================================
+
+The block has no wire or via on these tracks, which the layout flow checks
+on every final database. The abstract leaves them open. Its M7
+obstruction is one strip over each pair of tracks between two reserved
+ones, from x = 0.064 + 0.192 k to 0.160 + 0.192 k um over the full height,
+and the last strip reaches the east edge. The strips carry a
+``DESIGNRULEWIDTH`` of 0.032 um, as the single wires under them have, so a
+link of minimum width on a reserved track needs only the minimum spacing
+of 0.032 um to them. ``make handoff`` reads the abstract back and fails
+unless every reserved track is free of obstruction from edge to edge and
+every other M7 track is covered. M1 to M6 are obstructed as the abstract
+writer merges them, and M8 and M9 hold the supply pins.
 
 5. Clocks and resets
 --------------------
@@ -122,7 +120,9 @@ the block specification, section 8.2 (Resets), and the modes in section
 
 The clock insertion delay of each corner stands in the Liberty models as
 the clock tree path of ``clk`` and ``reg_clk``. The top balances its own
-registers against those values.
+registers against those values. In the layout of run signoff-4 the tree
+reached the registers with a latency of 307 ps and a skew of 42 ps, and
+the port registers with a skew of 24 ps.
 
 6. Port budgets
 ---------------
@@ -131,50 +131,136 @@ The port budgets count from the mean clock arrival at the block's
 registers, and the top's paths to and from the block must fit in the rest of
 the period. The budgets are given in the following table.
 
-=======================================  ==========  ==========
-Ports                                    Clock       Budget
-=======================================  ==========  ==========
-``fwN_valid``, ``fwN_data``,             ``clk``     470 ps
+=======================================  ============  ==========
+Ports                                    Clock         Budget
+=======================================  ============  ==========
+``fwN_valid``, ``fwN_data``,             ``clk``       470 ps
 ``fwN_ready``
-``out_valid``, ``out_data``,             ``clk``     590 ps
+``out_valid``, ``out_data``,             ``clk``       590 ps
 ``out_ready``
-``csr_*``                                ``reg_clk`` 4 ns
-``scan_in``, ``scan_out``                shift clock 4 ns
-=======================================  ==========  ==========
+``csr_*``                                ``reg_clk``   4 ns
+``scan_in``, ``scan_out``                shift clock   4 ns
+=======================================  ============  ==========
 
 The budgets assume a ``BUFx2_ASAP7_75t_L`` driving each input, a load of
 4 fF on each output, and 10 fF on ``out_valid`` and ``out_data``. The block
 specification, section 2 (Ports), gives them per port.
 
-7. SRAM clock advance and hold
+7. Views
+--------
+
+``make handoff`` writes the views from a copy of the routed layout into
+``build/handoff/``. It rebuilds the layout first if any of its inputs
+changed. The views are listed in the following table.
+
+=================================  =============================================
+File                               Content
+=================================  =============================================
+``duplicate_removal.gds``          Layout, a copy of the router's final GDS
+``duplicate_removal.lef``          Abstract: outline, pins, supply pins and
+                                   obstructions, with the reserved tracks open
+``duplicate_removal.v``            Final netlist, without fill, decap and tap
+                                   cells
+``duplicate_removal_SS.spef``      Extracted parasitics, one file per corner
+``duplicate_removal_FF.spef``
+``duplicate_removal_TT.spef``
+``duplicate_removal_SS.lib``       Timing model, one file per corner
+``duplicate_removal_FF.lib``
+``duplicate_removal_TT.lib``
+``duplicate_removal.sdc``          Functional-mode constraints of the block
+=================================  =============================================
+
+The extraction rules hold one model, so the three SPEF files carry the same
+parasitics. They differ only in the corner named when they were written.
+
+7.1 Constraints
+^^^^^^^^^^^^^^^
+
+The constraints file is the project's SDC resolved for functional mode.
+Each constraint stands under the comments that explain it in the project's
+file, so every exception keeps its reason. It names ports, clocks, library
+cells and the two register clock pins that the port budgets count from
+(the registers nearest the mean clock arrival at SS), and it sources
+nothing. Register sets stay queries, such as ``all_registers -clock
+reg_clk``. ``make handoff`` checks these rules, and that the file gives
+every endpoint the same slack as the project's constraints. The file
+serves block-level and flat runs. A top that times the block through its
+Liberty model does not read it.
+
+7.2 Timing models
+^^^^^^^^^^^^^^^^^
+
+Each timing model is written in a session that loads only its own corner
+and that corner's parasitics, so each corner keeps its own clock-to-output.
+The models come from the project's constraints in functional mode without
+the ``set_driving_cell`` lines, because the model writer would otherwise add
+the clock port's driving cell to every arc. The top reads them as follows:
+
+- Setup and hold arcs include the block's derate of 5% on every cell and
+  wire, and leave out the clock uncertainty, which the top applies.
+- Clock-to-output arcs are nominal. The top must derate them as its own
+  cells (5%), which gives the block's own arrival.
+- The load index of a clock-to-output table is the whole net on the port.
+  Its first value is the pin's ``capacitance``, which is the block's share,
+  and the top's load adds to it.
+- The reset inputs have setup arcs against ``clk`` and ``reg_clk``, since
+  the writer drops the block's ``set_max_delay`` on them. The block bounds
+  them by 1,176 ps from the port, ignoring clock latency, and the top
+  should time them as asynchronous inputs in the same way.
+- ``scan_in``, ``scan_en`` and ``test_mode`` have no arc. ``scan_out`` has
+  clock-to-output arcs that the functional-mode constraints leave untimed.
+
+``make handoff`` holds each model against the block at the same corner,
+with the same clock slew, input slew and load as the table point read,
+and fails on a difference over 2 ps. The following table gives the largest
+differences of run handoff-1, for three ports of every port group at two
+table points.
+
+======  ==========  ==========  =================
+Corner  Setup (ps)  Hold (ps)   Clock to output
+======  ==========  ==========  =================
+SS      0.90        0.00        1.00 ps
+FF      0.92        0.00        0.61 ps
+TT      0.91        0.00        0.56 ps
+======  ==========  ==========  =================
+
+Within these differences, the models stand for the block at their own
+corners. The late clock-to-output of ``out_data[0]`` at the least slew and
+load is 521 ps at SS, 367 ps at TT and 281 ps at FF (run handoff-1).
+
+8. SRAM clock advance and hold
 ------------------------------
 
 The clock pins of the eight SRAMs are taken off the ``clk`` tree ahead of
 the registers around them, by about 60 ps at SS, so that the macros' 50 ps
-hold is met without delay chains on their inputs. In the present layout the
-advance is 60 to 66 ps at SS and 24 to 28 ps at FF.
+hold is met without delay chains on their inputs. Run cts-2 measured an
+advance of 50 to 78 ps at SS and 15 to 37 ps at FF.
 
-Hold inside the block is met with 8 to 10 ps to spare at FF in the
-block's own timing. Flat timing at the top can read hold inside a block a
-few picoseconds worse than the block alone, so the top should not skew the
+Hold inside the block is met with 8.4 ps to spare at FF in both modes
+(run signoff-4). Flat timing at the top can read hold inside a block a few
+picoseconds worse than the block alone, so the top should not skew the
 block's ``clk`` later than its own registers without rechecking hold into
 the block from the FF model.
 
-8. IR drop
+9. IR drop
 ----------
 
 Sign-off reads a static drop of 1.59% (11.1 mV) in the block (run
-signoff-4), with each SRAM taken at 3.5 mW and each rail fed at all of its
-M9 pin shapes. The
-drop of the top's grid up to those shapes adds to it, and the sum must stay
-within the 3% per rail that the block specification, section 12 (Clock
-tree, scan and power), allows.
+signoff-4), with each rail fed at all of its M9 pin shapes. The drop of
+the top's grid up to those shapes adds to it, and the sum must stay within
+the 3% per rail that the block specification, section 12 (Clock tree, scan
+and power), allows.
 
-9. Estimates
-------------
+10. Estimates
+-------------
 
 The SRAM has a typical Liberty view only. It serves every corner with a
-derate of 10%, so all SRAM timing in the models is an estimate, as the
-block specification, section 9 (Memories), states. The SRAM power of
-3.5 mW behind the drop figure is an estimate too. The parasitics of all
-three corners come from the one model of the extraction rules.
+derate of 10%, so every SRAM arc in the block's timing is an estimate, as
+the block specification, section 9 (Memories), states. No port reaches an
+SRAM within one cycle, nor an SRAM a port (checked on the layout of run
+handoff-1), so the port arcs of the models hold no SRAM delay, and the
+estimate bears on the block's internal paths, which sign-off times. The
+SRAM power behind the drop figure, the SRAM model's own 2.4 mW and the
+3.5 mW that the specification names (run signoff-4), is an estimate too.
+The parasitics of all three corners come from the one model of the
+extraction rules.
