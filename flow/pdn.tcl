@@ -35,6 +35,28 @@ set m5_offset   [expr {double($m5_centre - $core_x0) / $dbu}]
 set m5_spacing  [expr {$m5_step - $m5_width}]
 
 # ----------------------------------------------------------------
+# M6 strap phase
+# ----------------------------------------------------------------
+# The stacks stand at the M5 straps' x, on free M7 tracks, so only the
+# phase of the M6 straps against the M8 straps in y decides whether one
+# fits. The builder drops every stack with an M6 strap under or beside its
+# crossing, and M6 pairs at 5.4 um drifted across the 5.6 um step of the
+# M8 straps, which left twelve of them bare between y = 88 and 150 um.
+# The M6 pitch is therefore the M8 step, and each M6 pair sits halfway
+# between two M8 straps, 1.66 um clear of both. The M6 straps meet only
+# the M5 straps, so they need not follow the 0.27 um cell rows. The M8
+# and M9 straps, and so the block's pins, keep their pitch and offsets.
+set m8_width    1.6
+set m8_pitch    11.2
+set m8_offset   2.0
+set m8_step     [expr {$m8_pitch / 2}]
+set m8_spacing  [expr {$m8_step - $m8_width}]
+set m6_width    0.288
+set m6_spacing  0.096
+set m6_pitch    $m8_step
+set m6_offset   [expr {$m8_offset + $m8_step / 2 - ($m6_width + $m6_spacing) / 2}]
+
+# ----------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
@@ -42,9 +64,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.0 -pitch 11.2 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.0 -pitch 11.2 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -67,3 +89,4 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 puts [format "pdn: M5 straps at %.3f um pitch from offset %.3f, centred on free %s tracks" \
     $m5_pitch $m5_offset $::env(RESERVED_LAYER)]
+puts [format "pdn: M6 straps at %.3f um pitch from offset %.3f, between the M8 straps" $m6_pitch $m6_offset]
