@@ -128,7 +128,7 @@ ROUTE_REPORTS := $(ROUTE_WORK)/reports/asap7/$(DESIGN)/base
 ROUTE_LOGS    := $(ROUTE_WORK)/logs/asap7/$(DESIGN)/base
 ROUTE_RUN      = $(FLOW_RUN) WORK_HOME=$(abspath $(ROUTE_WORK))
 
-CTS_HOOKS     := flow/config.mk flow/clock_tree.tcl flow/post_cts.tcl flow/sram_clock.tcl $(SDC)
+CTS_HOOKS     := flow/config.mk flow/clock_tree.tcl flow/post_cts.tcl flow/sram_clock.tcl flow/scan_reorder.tcl $(SDC)
 FINAL_HOOKS   := flow/final_rc.tcl flow/final_timing.tcl flow/sram_clock.tcl flow/check_reserved.tcl
 
 .PHONY: cts grt route signoff
@@ -145,7 +145,9 @@ $(ROUTE_RESULTS)/4_cts.odb: $(ROUTE_RESULTS)/3_place.odb $(CTS_HOOKS)
 
 grt: $(ROUTE_RESULTS)/5_1_grt.odb
 
-$(ROUTE_RESULTS)/5_1_grt.odb: $(ROUTE_RESULTS)/4_cts.odb
+GRT_HOOKS     := flow/config.mk flow/post_grt.tcl
+
+$(ROUTE_RESULTS)/5_1_grt.odb: $(ROUTE_RESULTS)/4_cts.odb $(GRT_HOOKS)
 	$(ROUTE_RUN) do-5_1_grt
 	grep -E '$(PNR_CONGESTION_MESSAGES)|RSZ-0032' $(ROUTE_LOGS)/5_1_grt.log
 	grep -A2 'report_worst_slack' $(ROUTE_REPORTS)/5_global_route.rpt
@@ -174,6 +176,29 @@ $(ROUTE_RESULTS)/6_final.gds: $(ROUTE_RESULTS)/6_final.def
 	scripts/check_no_256x256.sh $(ROUTE_RESULTS)/6_final.def
 
 route: $(ROUTE_RESULTS)/6_final.gds
+
+# Hold endpoints by class before and after the global route stage's
+# repair, which alone repairs hold, and on the final layout, in both modes
+HOLD_STAGES := grt_unrepaired:4_cts:global_route grt:5_1_grt:global_route final:6_final:spef
+
+.PHONY: hold-classes
+hold-classes: $(ROUTE_RESULTS)/6_final.def
+	for stage in $(HOLD_STAGES); do \
+	    name=$${stage%%:*}; rest=$${stage#*:}; db=$${rest%%:*}; parasitics=$${rest#*:}; pids=; \
+	    for mode in func shift; do \
+	        STAGE_DB=$(ROUTE_RESULTS)/$$db.odb STAGE_SDC=$(SDC) STAGE_SPEF=$(ROUTE_RESULTS)/6_final.spef \
+	            HOLD_MODE=$$mode HOLD_PARASITICS=$$parasitics HOLD_MARGIN=$(call flow_value,HOLD_SLACK_MARGIN) \
+	            MIN_ROUTING_LAYER=$(call flow_value,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_value,MAX_ROUTING_LAYER) \
+	            MIN_CLK_ROUTING_LAYER=$(call flow_value,MIN_CLK_ROUTING_LAYER) \
+	            $(PNR_CHECK_RUN) flow/hold_classes.tcl > $(ROUTE_REPORTS)/hold_$${name}_$$mode.log 2>&1 & \
+	        pids="$$pids $$!"; \
+	    done; \
+	    for pid in $$pids; do wait $$pid || exit 1; done; \
+	done
+	for log in $(ROUTE_REPORTS)/hold_*.log; do \
+	    grep -q '^total ' $$log || { echo "hold-classes: no table in $$log"; exit 1; }; \
+	    sed -n '/^hold_classes:/,/^total /p' $$log; \
+	done
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. The project's own checks
 # come after the sign-off command, where they exist.
@@ -295,17 +320,19 @@ mutants:
 # ----------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------
-# The bench with coverage and mutants, then the flow through placement
-# with its stage checks, equivalence and the early sign-off run.
+# The bench with coverage and mutants, the unit benches, then the flow
+# through placement with its stage checks, equivalence and the early
+# sign-off run.
 .PHONY: ci
 
 ci:
 	$(MAKE) mutants
+	$(MAKE) unit-bench
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) equivalence
 	$(MAKE) early
-	@echo "ci: 5 passed, 0 failed"
+	@echo "ci: 6 passed, 0 failed"
 
 # ----------------------------------------------------------------
 # Hand-off views

@@ -15,6 +15,10 @@ foreach inst [$block getInsts] {
 }
 puts "clock_tree: [expr {[llength $::sram_clock_pins] / 2}] SRAM clock pins taken off the tree"
 
+# The kit's delay cells are left free for hold repair, and are no clock
+# buffers.
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
 # The platform prices clock wires at 51 ohm/um, where the tree runs on
 # M5 at 19.
 set_wire_rc -clock -layer M5

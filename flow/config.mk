@@ -30,8 +30,14 @@ export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # The platform's bars, plus DFFHQx4, which has no scan twin. The platform
-# assigns this list after this file is read, hence the override.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+# assigns this list after this file is read, hence the override. Its
+# pattern for reduced drive cells (*xp*) is spelt out by family here so
+# that it leaves out the kit's delay cells (HB1xp67 to HB4xp67). Hold
+# repair needs them, because one gives the delay of two or three small
+# buffers, and the port inputs need 20 to 60 ps at SS.
+REDUCED_DRIVE_CELLS = A*xp*_ASAP7* FI*xp*_ASAP7* HA*xp*_ASAP7* IN*xp*_ASAP7* MA*xp*_ASAP7* \
+                      N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7*
+override export DONT_USE_CELLS = *x1p*_ASAP7* $(REDUCED_DRIVE_CELLS) SDF* ICG* DFFHQx4_* DFFLQx4_*
 
 export NUM_CORES           = 8
 
@@ -107,9 +113,16 @@ export SRAM_CLOCK_BUFFERS     = BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7
 export SRAM_CLOCK_TAP_REACH   = 150
 export SRAM_CLOCK_TAP_TRIES   = 8
 
-# Hold is repaired to 10 ps, as the extracted fast corner reads a few ps
-# worse than the estimates of the tree and global route stages.
-export HOLD_SLACK_MARGIN      = 10
+# Hold is repaired once, at global route, to 9 ps. On the layout of run
+# signoff-4, repaired to 10 ps, the flow's final report read 9.7 ps at FF
+# and sign-off 8.4, so 9 ps leaves the 6 ps that flat timing at the top
+# needs, with 1.4 ps for the spread between runs.
+export HOLD_SLACK_MARGIN      = 9
+
+# ----------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)post_grt.tcl
 
 # ----------------------------------------------------------------
 # Final report

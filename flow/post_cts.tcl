@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] sram_clock.tcl]
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
+source [file join [file dirname [info script]] scan_reorder.tcl]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------
@@ -170,9 +171,12 @@ read_sdc $::env(BLOCK_SDC_FILE)
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------
-# Setup and hold repair at both corners
+# Setup repair at both corners
 # ----------------------------------------------------------------
-repair_timing_helper
+# Hold waits for the routing stage's repair on global route parasitics.
+# Repaired here as well, on placement estimates, some 900 endpoints came
+# out a fraction of a ps short there and took another buffer each.
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
