@@ -31,7 +31,9 @@ and the testbench case or run that covers it. Testbench cases run under
      - serious
      - A pass never sees its own record, and a cascade pass masks its own
        slot (specification 6.4).
-     - ``r1_lone_candidate``, ``r1_r10_distinct_run_during_drain``
+     - ``r1_lone_candidate``, ``r1_r10_distinct_run_during_drain``,
+       and ``r2_three_way_refit`` for the cascade pass (fault
+       ``r1_cascade_own_slot``, run faults-1)
    * - R2
      - A squashed candidate keeps its forwarded record, so the cascade merges
        it from stale data, and a full-seed replay is dropped although the
