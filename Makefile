@@ -95,6 +95,9 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
 	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
 	$(FLOW_RUN) $(FLOW_SYNTH) floorplan
 	$(call check_stage,$@)
+	STAGE_DB=$@ $(PNR_RUN) scripts/grid_stacks.tcl > $(@:.odb=_stacks.log) 2>&1 \
+	    || { tail -2 $(@:.odb=_stacks.log); exit 1; }
+	grep -E '^grid_stacks: [0-9]+ M8 straps' $(@:.odb=_stacks.log)
 	STAGE_DB=$@ STAGE_DEF=$(@:.odb=.def) $(PNR_RUN) flow/write_def.tcl
 	scripts/check_no_256x256.sh $(@:.odb=.def)
 
