@@ -19,7 +19,9 @@ Overflow is that of the stage's global route, or of a trial global route
 of the placed design, in tracks over the adjusted capacity. Area is the
 design area with macros from the stage's last report, and DRC counts the
 router's markers, or the deck's at sign-off. The table lists the runs in
-the order in which they were made.
+the order in which they were made. The records of runs that built no
+layout (checks-1, equivalence-1, bench-1, faults-1 and handoff-1) have no
+row.
 
 =========  =======  ==========  ============  ========  ============  ========  =====  ==========
 Run        Netlist  Stage       Setup (ps)    TNS (ps)  Hold (ps)     Overflow  DRC    Area (um2)
@@ -37,4 +39,6 @@ route-3    47,055   GDS         +31.5         0.0       +8.7          126       
 signoff-2  47,055   sign-off    not run       not run   not run       126       0      20,138
 signoff-3  47,055   sign-off    +46.5         0.0       -2.3          126       0      20,138
 signoff-4  48,220   sign-off    +38.3         0.0       +8.4          18        0      19,725
+pdn-1      48,220   GDS         +32.7         0.0       +9.1          73        0      19,764
+hold-1     48,220   sign-off    +47.0         0.0       +7.0          48        0      19,468
 =========  =======  ==========  ============  ========  ============  ========  =====  ==========
