@@ -113,11 +113,11 @@ export SRAM_CLOCK_BUFFERS     = BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7
 export SRAM_CLOCK_TAP_REACH   = 150
 export SRAM_CLOCK_TAP_TRIES   = 8
 
-# Hold is repaired once, at global route, to 9 ps. On the layout of run
-# signoff-4, repaired to 10 ps, the flow's final report read 9.7 ps at FF
-# and sign-off 8.4, so 9 ps leaves the 6 ps that flat timing at the top
-# needs, with 1.4 ps for the spread between runs.
-export HOLD_SLACK_MARGIN      = 9
+# Hold is repaired once, at global route, to 10 ps. Sign-off read 1.6 ps
+# less than that margin on the layout of run signoff-4 and 2.7 ps less on
+# that of run hold-1 (6.3 ps at FF, shift mode), so 10 ps keeps the 6 ps
+# that flat timing at the top needs, with 1.3 ps to spare.
+export HOLD_SLACK_MARGIN      = 10
 
 # ----------------------------------------------------------------
 # Global route

@@ -9,8 +9,9 @@ macros) and the same placement from the tree to global route. The old
 flow is that of commit 6f33bb8, which repaired hold after the tree on
 placement estimates and again at global route, with the platform's
 dont-use list. The new flow is that of commit b9ccc78 with the grid of
-run pdn-1. It ran on to GDS, and the sign-off timing and electrical
-checks ran on its layout (``--only slack,clocks,electrical``).
+run pdn-1. It ran on to GDS, and the full sign-off ran on its layout
+(all checks but the record passed; the record failed only because the
+cell area moved from that of signoff-4).
 
 ``flow/hold_classes.tcl`` reads a database with the FF libraries alone,
 as sign-off does, in func or shift mode, and sorts every endpoint below
@@ -106,10 +107,15 @@ long net broke the slew limit at SS (356 ps against 320), so
 
 Margin.
 On the layout of signoff-4, repaired to 10 ps, the flow's final report
-read 9.65 ps at FF and sign-off 8.37 ps, a loss of 1.6 ps. The margin is
-now 9 ps, which leaves 6 ps at sign-off with 1.4 ps for the spread
-between runs. On this layout the flow's final report read 6.61 ps at FF
-(clk) and sign-off 7.0 ps.
+read 9.65 ps at FF and sign-off 8.37 ps, a loss of 1.6 ps. This run
+repaired to 9 ps, which would have left 7.4 ps on that loss. The flow's
+final report read 6.61 ps at FF (clk), and sign-off 7.0 ps in func mode
+and 6.3 ps in shift mode, a loss of 2.7 ps. The worst endpoints were two
+scan links inside the merge unit (``u_merge_unit.dot1_result``), which
+read 2 to 3 ps less on the routed layout than at global route.
+That is too close to the 6 ps that flat timing at the top needs, so the
+margin went back to 10 ps (commit after this run), which keeps 6 ps on
+the larger loss with 1.3 ps to spare.
 
 Cells by class
 --------------
@@ -137,7 +143,7 @@ Results
 Figure                             Old flow            New flow
 =================================  ==================  ==================
 Hold repair cells                  6,321               3,853
-Sign-off hold, func and shift FF   not run             +7.0 ps
+Sign-off hold, FF, func / shift   not run             +7.0 / +6.3 ps
 Sign-off setup, func SS            not run             +47.0 ps
 Sign-off slew, capacitance         not run             13 of 13 pass
 Instances, routed                  not routed          150,060 (56,708
@@ -147,8 +153,11 @@ Instances, routed                  not routed          150,060 (56,708
 
 The sign-off lines::
 
-    PASS  electrical   13 of 13 items passed, 213 s
-    PASS  slack        36 of 36 items passed, 213 s
+    PASS  electrical   13 of 13 items passed, 214 s
+    PASS  slack        36 of 36 items passed, 220 s
+    FAIL  record       18 of 19 items passed, 0 s
+            fail cell_area_um2: 8005.1, recorded as 8261.9 (within 165)
+    figures: ... setup_slack_ns=0.047026 hold_slack_ns=0.006324 ...
 
 Not checked here
 ----------------

@@ -40,5 +40,5 @@ signoff-2  47,055   sign-off    not run       not run   not run       126       
 signoff-3  47,055   sign-off    +46.5         0.0       -2.3          126       0      20,138
 signoff-4  48,220   sign-off    +38.3         0.0       +8.4          18        0      19,725
 pdn-1      48,220   GDS         +32.7         0.0       +9.1          73        0      19,764
-hold-1     48,220   sign-off    +47.0         0.0       +7.0          48        0      19,468
+hold-1     48,220   sign-off    +47.0         0.0       +6.3          48        0      19,468
 =========  =======  ==========  ============  ========  ============  ========  =====  ==========
