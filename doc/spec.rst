@@ -559,8 +559,8 @@ during the transfer. ``csr_rdata`` reads zero after a write.
 The modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and ``shift``
 (``test_mode`` = 1, ``scan_en`` = 1, both clocks at 100 MHz). Every flip-flop
 but the reset and crossing synchronizers is a scan flip-flop. Sixteen chains
-are stitched by placement, one of them for the ``reg_clk`` domain. Clock gates
-take their test enable from ``scan_en``.
+are stitched in the layout, one of them for the ``reg_clk`` domain. Clock
+gates take their test enable from ``scan_en``.
 
 9. Memories
 ===========
@@ -636,19 +636,30 @@ the top level, and the block places no wire or via on it.
 
 ``clk`` has one tree rooted near the core centre. The SRAM clock pins are
 taken off the tree about 60 ps ahead of the registers around them at SS,
-which meets the macros' 50 ps hold without a buffer chain on each macro
-input. At FF the same advance is smaller, so hold into the macros is checked
-at FF as well. ``reg_clk`` has a small tree over the bridge front end.
+which meets most of the macros' 50 ps hold without delay cells on the macro
+inputs. At FF the same advance is smaller, so hold into the macros is
+checked at FF as well, and the write data pins that fall short get delay
+cells. ``reg_clk`` has a small tree over the bridge front end.
+
+Hold is repaired once, on global route parasitics, to 10 ps at both
+corners, with the kit's delay cells. Most repair cells sit on the port
+inputs, whose minimum input delay of 0 at the mean clock arrival leaves
+the derates, the 8 ps uncertainty and the register's hold time to the
+block.
 
 Clock gates, built on the kit's integrated clock gate, gate the lane and
 merge pipelines, the input buffers and the drain register by their enables,
 with ``scan_en`` as the test enable. Sixteen scan chains are stitched by
-location after global placement. One of them holds the ``reg_clk`` domain,
-so no chain crosses clocks, and no chain ends on a synchronizer's first
-stage.
+location after global placement, and each is ordered again once the tree
+is built, so that it visits its flip-flops leaf by leaf of the tree and
+few chain neighbours see the skew between two leaves. One chain holds the
+``reg_clk`` domain, so no chain crosses clocks, and no chain ends on a
+synchronizer's first stage.
 
 The power grid has M1 and M2 followpins, M5 and M6 straps over the core and
 the macros (whose supply pins are on M4), and M8 and M9 straps that carry the
 block's supply pins. M7 carries only via stacks, off the reserved tracks.
+The M6 straps run on the 5.6 um step of the M8 straps, halfway between two
+of them, so that every M8 strap over the core has stacks down to M5.
 Static IR drop must stay within 3% on each rail with each SRAM taken at
 3.5 mW, an estimate.
