@@ -46,7 +46,7 @@ fit-worker ports on the west, the output port on the east, the register
 port on the north, and clock, reset, test controls and scan on the south.
 Each pin is one shape at the edge, 0.084 by 0.024 um on M4, 0.070 by
 0.032 um on M6 and 0.024 by 0.084 um on M5. The following table lists
-the pins by edge and layer, generated from the abstract of run handoff-1.
+the pins by edge and layer, generated from the abstract of run handoff-2.
 
 .. include:: pin_table.rst
 
@@ -120,12 +120,47 @@ the block specification, section 8.2 (Resets), and the modes in section
 
 The clock insertion delay of each corner stands in the Liberty models as
 the clock tree path of ``clk`` and ``reg_clk``. The top balances its own
-registers against those values. In the layout of run signoff-4 the tree
-reached the registers with a latency of 307 ps and a skew of 42 ps, and
-the port registers with a skew of 24 ps.
+registers against those values. The following table gives the mean clock
+arrival at the block's registers in the layout of run signoff-5.
 
-6. Port budgets
----------------
+=======  ===========  ===============
+Corner   ``clk``      ``reg_clk``
+=======  ===========  ===============
+SS       311 ps       89 ps
+TT       226 ps       63 ps
+FF       178 ps       47 ps
+=======  ===========  ===============
+
+The skew of ``clk`` at the registers is 36 ps, and at the port registers
+15 ps (run signoff-5).
+
+6. Test
+-------
+
+The block has full scan. In shift mode (``test_mode`` = 1, ``scan_en`` = 1)
+both clocks run at 10 ns, the reset inputs reach the logic directly, and
+every flip-flop but the 16 synchronizer stages shifts. ``scan_en`` is also
+the test enable of every clock gate. The following table gives the 16
+chains of run signoff-5, from ``scan_in[N]`` to ``scan_out[N]``, as the
+project's chain trace read them from the final layout.
+
+=========  ===========  ==================  ==================
+Chain      Clock        Flip-flops          Polarity
+=========  ===========  ==================  ==================
+0, 7       ``clk``      478 each            non-inverting
+1 to 6,    ``clk``      479 each            inverting
+8 to 14
+15         ``reg_clk``  83                  inverting
+=========  ===========  ==================  ==================
+
+Each scan flip-flop drives the next from its inverting output, so a chain
+of odd length inverts. The chains are ordered by the clock tree's leaves, so
+their order in the netlist changes with each layout. The project's shift
+simulation flushes every chain of the final netlist (own checks of run
+signoff-5). No ATPG patterns are delivered.
+
+7. Port budgets
+----------------
 
 The port budgets count from the mean clock arrival at the block's
 registers, and the top's paths to and from the block must fit in the rest of
@@ -146,7 +181,7 @@ The budgets assume a ``BUFx2_ASAP7_75t_L`` driving each input, a load of
 4 fF on each output, and 10 fF on ``out_valid`` and ``out_data``. The block
 specification, section 2 (Ports), gives them per port.
 
-7. Views
+8. Views
 --------
 
 ``make handoff`` writes the views from a copy of the routed layout into
@@ -173,7 +208,7 @@ File                               Content
 The extraction rules hold one model, so the three SPEF files carry the same
 parasitics. They differ only in the corner named when they were written.
 
-7.1 Constraints
+8.1 Constraints
 ^^^^^^^^^^^^^^^
 
 The constraints file is the project's SDC resolved for functional mode.
@@ -187,7 +222,7 @@ every endpoint the same slack as the project's constraints. The file
 serves block-level and flat runs. A top that times the block through its
 Liberty model does not read it.
 
-7.2 Timing models
+8.2 Timing models
 ^^^^^^^^^^^^^^^^^
 
 Each timing model is written in a session that loads only its own corner
@@ -212,46 +247,44 @@ the clock port's driving cell to every arc. The top reads them as follows:
 
 ``make handoff`` holds each model against the block at the same corner,
 with the same clock slew, input slew and load as the table point read,
-and fails on a difference over 2 ps. The following table gives the largest
-differences of run handoff-1, for three ports of every port group at two
-table points.
+and fails on a difference over 2 ps. In run handoff-2, on the signed-off
+layout, the largest difference over three ports of every port group at
+two table points was 0.92 ps at SS, 0.93 ps at FF and 0.92 ps at TT, on
+the setup arc of ``fw0_valid``. Within these differences, the models stand
+for the block at their own corners. The late clock-to-output of
+``out_data[0]`` at the least slew and load is 532 ps at SS, 371 ps at TT
+and 280 ps at FF (run handoff-2).
 
-======  ==========  ==========  =================
-Corner  Setup (ps)  Hold (ps)   Clock to output
-======  ==========  ==========  =================
-SS      0.90        0.00        1.00 ps
-FF      0.92        0.00        0.61 ps
-TT      0.91        0.00        0.56 ps
-======  ==========  ==========  =================
-
-Within these differences, the models stand for the block at their own
-corners. The late clock-to-output of ``out_data[0]`` at the least slew and
-load is 521 ps at SS, 367 ps at TT and 281 ps at FF (run handoff-1).
-
-8. SRAM clock advance and hold
+9. SRAM clock advance and hold
 ------------------------------
 
 The clock pins of the eight SRAMs are taken off the ``clk`` tree ahead of
-the registers around them, by about 60 ps at SS, so that the macros' 50 ps
-hold is met without delay chains on their inputs. Run cts-2 measured an
-advance of 50 to 78 ps at SS and 15 to 37 ps at FF.
+the registers around them, by about 60 ps at SS, so that most of the
+macros' 50 ps hold is met without delay cells on their inputs. In the
+layout of run signoff-5 the advance is 62 to 70 ps at SS and 26 to 29 ps
+at FF for banks 0, 2 and 3, and 38 ps at SS and 16 to 17 ps at FF for
+bank 1, whose write data pins carry delay cells.
 
-Hold inside the block is met with 8.4 ps to spare at FF in both modes
-(run signoff-4). Flat timing at the top can read hold inside a block a few
-picoseconds worse than the block alone, so the top should not skew the
+Hold inside the block is met with 9.4 ps to spare at FF in func mode and
+6.8 ps in shift mode (run signoff-5), at least 6 ps as the block keeps for
+flat timing at the top, which can read hold inside a block a few
+picoseconds worse than the block alone. The top should not skew the
 block's ``clk`` later than its own registers without rechecking hold into
 the block from the FF model.
 
-9. IR drop
-----------
+10. IR drop
+-----------
 
-Sign-off reads a static drop of 1.59% (11.1 mV) in the block (run
-signoff-4), with each rail fed at all of its M9 pin shapes. The drop of
-the top's grid up to those shapes adds to it, and the sum must stay within
-the 3% per rail that the block specification, section 12 (Clock tree, scan
-and power), allows.
+Sign-off reads a static drop of 0.48% (3.36 mV) in the block (run
+signoff-5), with each rail fed at all of its 45 M9 pin shapes as ideal
+sources, because no bump positions are given. The drop of the top's grid
+up to those shapes adds to it, and the sum must stay within the 3% per
+rail that the block specification, section 12 (Clock tree, scan and
+power), allows, which leaves the top 2.5% of the supply. The analysis
+takes each SRAM at its model's own power with 3.5 mW added, about 6 mW
+each, more than the 3.5 mW that the specification names.
 
-10. Estimates
+11. Estimates
 -------------
 
 The SRAM has a typical Liberty view only. It serves every corner with a
@@ -260,7 +293,8 @@ the block specification, section 9 (Memories), states. No port reaches an
 SRAM within one cycle, nor an SRAM a port (checked on the layout of run
 handoff-1), so the port arcs of the models hold no SRAM delay, and the
 estimate bears on the block's internal paths, which sign-off times. The
-SRAM power behind the drop figure, the SRAM model's own 2.4 mW and the
-3.5 mW that the specification names (run signoff-4), is an estimate too.
+SRAM power behind the drop figure, the SRAM model's own power and the
+3.5 mW that the configuration adds to it (run signoff-5), is an estimate
+too.
 The parasitics of all three corners come from the one model of the
 extraction rules.

@@ -20,8 +20,8 @@ of the placed design, in tracks over the adjusted capacity. Area is the
 design area with macros from the stage's last report, and DRC counts the
 router's markers, or the deck's at sign-off. The table lists the runs in
 the order in which they were made. The records of runs that built no
-layout (checks-1, equivalence-1, bench-1, faults-1 and handoff-1) have no
-row.
+layout (checks-1, equivalence-1, bench-1, faults-1, handoff-1 and
+handoff-2) have no row.
 
 =========  =======  ==========  ============  ========  ============  ========  =====  ==========
 Run        Netlist  Stage       Setup (ps)    TNS (ps)  Hold (ps)     Overflow  DRC    Area (um2)
@@ -41,4 +41,5 @@ signoff-3  47,055   sign-off    +46.5         0.0       -2.3          126       
 signoff-4  48,220   sign-off    +38.3         0.0       +8.4          18        0      19,725
 pdn-1      48,220   GDS         +32.7         0.0       +9.1          73        0      19,764
 hold-1     48,220   sign-off    +47.0         0.0       +6.3          48        0      19,468
+signoff-5  48,220   sign-off    +49.6         0.0       +6.8          46        0      19,468
 =========  =======  ==========  ============  ========  ============  ========  =====  ==========

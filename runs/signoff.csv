@@ -3,16 +3,16 @@ duplicate_removal,bench_admission_interval_cycles,4
 duplicate_removal,bench_cycles,55089
 duplicate_removal,bench_decision_latency_cycles,8
 duplicate_removal,bench_merge_latency_cycles,13
-duplicate_removal,cell_area_um2,8261.9
+duplicate_removal,cell_area_um2,8004.9
 duplicate_removal,core_area_um2,35719
 duplicate_removal,die_area_um2,37384.6
 duplicate_removal,excepted_endpoints,370
 duplicate_removal,exceptions,14
-duplicate_removal,hold_slack_ns,0.008372
+duplicate_removal,hold_slack_ns,0.006792
 duplicate_removal,max_delays_ns,1.176
 duplicate_removal,period_ns,1.176
-duplicate_removal,power_mw,53.98
-duplicate_removal,setup_slack_ns,0.038251
+duplicate_removal,power_mw,53.9894
+duplicate_removal,setup_slack_ns,0.049647
 duplicate_removal,synth_cells,48212
 duplicate_removal,timed_endpoints,31916
-duplicate_removal,wire_length_um,713456
+duplicate_removal,wire_length_um,714878
