@@ -489,12 +489,12 @@ the value of the register at one ``clk`` edge during the transfer.
 The clocks are listed in the following table. They are asynchronous to each
 other.
 
-===========  ==========  ================  ============  ===============================
-Clock        Port        Functional        Shift         Domain
-===========  ==========  ================  ============  ===============================
-``clk``      ``clk``     1.176 ns          10 ns         everything but the bridge front end
-``reg_clk``  ``reg_clk`` 10 ns             10 ns         ``csr_bridge`` front end
-===========  ==========  ================  ============  ===============================
+===========  ===========  ================  ============  ===================================
+Clock        Port         Functional        Shift         Domain
+===========  ===========  ================  ============  ===================================
+``clk``      ``clk``      1.176 ns          10 ns         everything but the bridge front end
+``reg_clk``  ``reg_clk``  10 ns             10 ns         ``csr_bridge`` front end
+===========  ===========  ================  ============  ===================================
 
 8.2 Resets
 ----------

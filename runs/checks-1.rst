@@ -1,5 +1,5 @@
 Run checks-1: flow checks that can fail
-======================================
+=======================================
 
 What changed
 ------------

@@ -1,5 +1,5 @@
 Run handoff-2: hand-off views of the signed-off layout
-=====================================================
+======================================================
 
 What was run
 ------------

@@ -1,5 +1,5 @@
 Run hold-1: hold repair by class and at its cause
-================================================
+=================================================
 
 What was run
 ------------
@@ -143,7 +143,7 @@ Results
 Figure                             Old flow            New flow
 =================================  ==================  ==================
 Hold repair cells                  6,321               3,853
-Sign-off hold, FF, func / shift   not run             +7.0 / +6.3 ps
+Sign-off hold, FF, func / shift    not run             +7.0 / +6.3 ps
 Sign-off setup, func SS            not run             +47.0 ps
 Sign-off slew, capacitance         not run             13 of 13 pass
 Instances, routed                  not routed          150,060 (56,708

@@ -1,5 +1,5 @@
 Run signoff-5: closing sign-off with the outline goal, SIGNOFF PASS
-=================================================================
+===================================================================
 
 What was run
 ------------
