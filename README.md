@@ -10,11 +10,11 @@ candidates as 256-bit records from four fit workers, compares the
 candidates of each seed by a chi-square distance and by shared stubs,
 merges duplicates by an information-weighted refit, and sends the survivors
 of each event to the track output formatter. The block is one flat hardened
-level in ASAP7 at 850 MHz, with about 48,000 standard cells, two compare
-lanes and a candidate store of eight `fakeram_256x128` macros. No 256x256
-macro is used.
+level in ASAP7 at 850 MHz, with 48,212 synthesized standard cells, two
+compare lanes and a candidate store of eight `fakeram_256x128` macros. No
+256x256 macro is used.
 
-![Routed layout](runs/signoff-4.png)
+![Routed layout](runs/signoff-5.png)
 
 The bank pairs stand in the corners with their pin channels hatched, and
 the centre column holds the pass engine and the merge unit.
@@ -22,65 +22,92 @@ the centre column holds the pass engine and the merge unit.
 ## Targets and results
 
 The following table gives each target of the specification against the
-figure measured. Figures come from run signoff-4, `make signoff` in a clean
-checkout of commit cd7223c, which gave SIGNOFF PASS with the project's own
+figure measured. Figures come from run signoff-5, `make signoff` in a clean
+checkout of commit 2088e07, which gave SIGNOFF PASS with the project's own
 checks passing.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS (func) | 1.176 ns, slack >= 0 | +38.3 ps | signoff-4 |
-| Hold at FF (func and shift) | slack >= 0 | +8.4 ps | signoff-4 |
-| Setup and hold uncertainty, derates | 35 ps, 8 ps, 5% (10% on SRAM) | as limited | signoff-4 |
-| Port budgets (fw, out, csr) | 470 ps, 590 ps, 4 ns | met | signoff-4 |
-| Starting utilization | 52% | 52.2% | signoff-4, own checks |
-| SLVT share of cells | at most 32% | 22.5% | signoff-4, own checks |
-| Static IR drop per rail | within 3% | 1.59% | signoff-4 |
-| Signal layers, power layers | M1 to M7, M8 and M9 | met | signoff-4 |
-| Every third M7 track free | no block wire or via | 0 on 886 tracks | signoff-4, own checks |
-| 256x256 instances | none | none | signoff-4, own checks |
-| Decision latency | at most 8 cycles | 8 | signoff-4, bench workload |
-| Merge latency | at most 14 cycles | 13 | signoff-4, bench workload |
-| Admission interval, no merge pending | at most 4 cycles | 4 | signoff-4, bench workload |
-| Router and DRC markers | 0 | 0 | signoff-4 |
-| Scan chains | 16, one on reg_clk | 16, shift simulation passes | signoff-4, own checks |
+| Outline, fixed at RTL freeze | die at most 37,385 um2 | 170.100 x 219.780 um (37,385 um2) | signoff-5 |
+| Core clock, setup at SS (func) | 1.176 ns, slack >= 0 | +49.6 ps | signoff-5 |
+| Hold at FF, func and shift | slack >= 0 | +9.4 ps, +6.8 ps | signoff-5 |
+| Setup and hold uncertainty, derates | 35 ps, 8 ps, 5% (10% on SRAM) | as limited | signoff-5 |
+| Port budgets (fw, out, csr) | 470 ps, 590 ps, 4 ns | met | signoff-5 |
+| Starting utilization | 52% | 52.2% | signoff-5, own checks |
+| SLVT share of cells | at most 32% | 23.3% | signoff-5, own checks |
+| Static IR drop per rail | within 3% | 0.48% | signoff-5 |
+| Signal layers, power layers | M1 to M7, M8 and M9 | met | signoff-5 |
+| Every third M7 track free | no block wire or via | 0 on 886 tracks | signoff-5, own checks |
+| 256x256 instances | none | none | signoff-5, own checks |
+| Decision latency | at most 8 cycles | 8 | signoff-5, bench-1 |
+| Merge latency | at most 14 cycles | 13 | signoff-5, bench-1 |
+| Admission interval, no merge pending | at most 4 cycles | 4 | signoff-5, bench-1 |
+| Router and DRC markers | 0 | 0 | signoff-5 |
+| Scan chains | 16, one on reg_clk | 16, shift simulation passes | signoff-5, own checks |
 
-The die is 170.100 um by 219.780 um and the core 165.780 um by
-215.460 um. Power on the testbench workload is 54.0 mW at TT, 47.8 mW of it
-in the SRAMs at the specification's 3.5 mW estimate each.
+The core is 165.780 um by 215.460 um. Synthesis gives 48,212 standard
+cells. The routed block holds 150,120 instances, or 56,692 without fill,
+tap and decap cells (56,684 standard cells, among them 3,837 hold repair
+cells, and the 8 macros). Utilization is 54.5%.
+
+Power on the testbench workload is 54.0 mW at TT in func mode. The eight
+SRAMs take 47.8 mW of it: their model's own power, about 2.5 mW each, and
+the 3.5 mW that the sign-off configuration adds to each instance as the
+specification's estimate. The drop analysis takes the same powers. Both
+figures rest on the typical-only SRAM model and are estimates.
 
 ## Status
 
 The design is **signed off**: the installed sign-off command gave SIGNOFF
-PASS on the layout of commit cd7223c, built from a clean checkout, and the
-project's own checks passed on it. The RTL is frozen (doc/spec.rst,
-section 1.1). `signoff/pending` is empty.
+PASS on the layout of commit 2088e07, built from a clean checkout, with the
+outline goal of the locked limits, and the project's own checks passed on
+it (run signoff-5). The RTL is frozen (doc/spec.rst, section 1.1).
+`signoff/pending` is empty.
 
 Closed:
 
 * RTL of every unit, with the reference model and the testbench, which pass
-  with 100% of lines and branches and 29 of 30 mutants (20 of 20 in control
-  logic).
+  with 100% of lines and branches and 30 of 30 mutants (20 of 20 in control
+  logic). In RTL runs the testbench measures both latencies itself at the
+  SRAM wrapper pins and holds the latency registers to them (run bench-1).
 * Layout to GDS with timing met in both modes at every corner, router and
-  deck checks clean, grid, power and drop within limits.
+  deck checks clean, and a grid whose every M8 strap reaches M5 (run pdn-1).
+* Hold closed at its causes: scan chains ordered by clock tree leaf, one
+  hold repair at global route with the kit's delay cells, 3,837 repair
+  cells where route-3 had 10,132 (runs hold-1, signoff-5).
 * The project's own checks: scan shift through all 16 chains, reset from an
   unknown state, SLVT share, floorplan, pins, reserved tracks and the
-  absence of the 256x256 macro.
-* Hand-off views (`make handoff`, doc/integration.rst).
+  absence of the 256x256 macro. Each fails on a bad input (runs checks-1,
+  faults-1), and the sign-off configuration plants six faults of this
+  design that they and the testbench must catch.
+* Hand-off views (`make handoff`, run handoff-2), with an abstract that
+  leaves the reserved M7 tracks open, constraints that keep every
+  exception's reason, and timing models within 1 ps of the block
+  (doc/integration.rst).
 
 Open and weak points:
 
-* One mutant survives: a stuck `released` flop of the register reset chain,
-  which no input that the specification allows can show (tb/README.rst).
-* The SRAM clock advance at FF is 15 to 37 ps, below the planned 36 ps, and
-  hold at FF has 8.4 ps of slack (run cts-2).
-* RVT, not LVT, is the largest flavour after hold repair (57.5% of cells).
-  The specification limits only SLVT.
+* Hold at FF in shift mode has 6.8 ps, just above the 6 ps that the block
+  keeps for flat timing at the top.
+* The port inputs take 2,702 of the hold repair cells. Their minimum input
+  delay of 0 at the mean clock arrival leaves the derates, the 8 ps
+  uncertainty and the register's hold time to the block (run hold-1).
+* The SRAM clock advance of bank 1 is 38 ps at SS and 16 to 17 ps at FF,
+  against about 60 ps planned, so its write data pins take delay cells.
+* RVT, not LVT, is the largest flavour (56.4% of cells). The specification
+  limits only SLVT.
 * SRAM timing and power rest on the typical-only macro model and are
-  estimates. The drop analysis feeds each rail at all of its M9 pins,
-  because no bump positions are given, and the DRC deck runs on a sample of
-  80 of the 396 windows.
-* The LEF abstract obstructs all of M7, reserved tracks included
-  (doc/integration.rst).
+  estimates. The locked limits add 3.5 mW to each SRAM's model power, so
+  the drop analysis takes about 6 mW an SRAM where the specification names
+  3.5 mW. The drop analysis feeds each rail at all of its M9 pins, because
+  no bump positions are given. The DRC deck runs on 80 of the 396 windows,
+  and 41,265 markers in 15 rules that stock blocks also break are not
+  judged.
+* The equivalence check claims less than a full proof (below), and the
+  sign-off run's own bench reads the latency figures from the registers,
+  since the latency monitors run only in the project's RTL runs.
+* There is no shift-mode timing model, and no top-level route has read the
+  abstract yet.
 
 ## Using the repository
 
@@ -88,11 +115,21 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the testbench with coverage and mutants, the flow through
-placement with its stage checks, the equivalence check of the placed
-netlist against the RTL, and the early sign-off run. `make route` builds
-the layout to GDS, and `make signoff` rebuilds everything from a clean
-checkout and runs the full sign-off and the project's own checks.
+It runs the testbench with coverage and mutants, the unit benches, the
+flow through placement with its stage checks, the equivalence check of the
+placed netlist against the RTL, and the early sign-off run. It took 6.5
+minutes with an empty home folder. The equivalence check proves that the
+placed netlist, with scan enable held low, behaves as the RTL at every
+output and SRAM pin for any power-up state, but it does not pair registers
+one to one, compare shift mode or the scan chains, or look for glitches on
+clocks and resets or for faults in the crossings between the two clocks,
+which the scan shift simulation and the sign-off crossing and timing checks
+cover (tools/README.rst, section 4).
+
+`make route` builds the layout to GDS, `make signoff` rebuilds everything
+from a clean checkout and runs the full sign-off and the project's own
+checks, and `make handoff` writes the hand-off views. `make hold-classes`
+sorts the hold endpoints of the routed build by class.
 
 The project needs the installed `signoff` command, which is its sign-off,
 the OpenROAD flow scripts with the ASAP7 platform, and the synthesis,
@@ -105,11 +142,12 @@ Only SIGNOFF PASS counts as signed off.
 |---|---|
 | `rtl/` | SystemVerilog of the block, one module per file |
 | `model/` | bit-exact reference model |
-| `tb/` | top-level testbench, unit benches and gate-level benches |
+| `tb/` | top-level testbench, latency monitors, unit benches and gate-level benches |
 | `constraints/` | SDC of the func and shift modes and of the flow |
-| `flow/` | flow settings and hooks: floorplan, pins, grid, scan, clock tree, routing |
+| `flow/` | flow settings and hooks: floorplan, pins, grid, scan, clock tree, repair, hand-off |
 | `scripts/` | own checks and generators |
-| `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, interface, design review |
+| `signoff/` | sign-off configuration with the design's faults, locked limits and open items |
+| `tests/faults/` | the planted faults of the sign-off configuration |
+| `doc/` | specification, interface, design review, integration note |
 | `runs/` | run table and records |
 | `tools/` | everything that names a tool |
