@@ -44,8 +44,26 @@ and enable                                         requirement 49.1
 Total              1,941                           1,291
 =================  ==============================  ==============================
 
-Shift mode adds scan inputs from the ports (8 old, 13 new, worst -38.0)
-and the first stage of a reset chain (1 in each). In the old flow the
+The following table gives the same in shift mode.
+
+=================  ==============================  ==============================
+Class              Old flow, after the tree        New flow, before global route
+                   (placement estimates)           repair (global route)
+=================  ==============================  ==============================
+Scan neighbour     938, median +5.7, worst -33.5   236, median +3.5, worst -23.0
+                   requirement 4.0, skew 30.3      requirement 5.4, skew 32.8
+Scan input from    8, median -2.5, worst -18.4     13, median -16.1, worst -38.0
+a port             requirement 15.2                requirement 14.5
+Port input         978, median -4.6, worst -21.7   1,045, median -29.2, worst -56.1
+                   requirement 11.7                requirement 13.4
+Register, no       25, median +5.5, worst -8.2     9, median +6.9, worst +3.6
+logic
+SRAM write data    0                               3, median +8.5, worst +0.6
+and enable
+Reset chain input  1, +5.7                         1, +3.7
+Total              1,950                           1,307
+=================  ==============================  ==============================
+ In the old flow the
 global route stage found 314 further endpoints in func mode and 722 in
 shift mode a fraction of a ps under the margin, most of them already
 repaired once on placement estimates.
