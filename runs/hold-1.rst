@@ -39,7 +39,7 @@ Port input         978, median -4.6, worst -21.7   1,040, median -29.2, worst -5
                    requirement 11.7                requirement 13.3
 Register, no       25, median +5.5, worst -8.2     1, +8.2
 logic
-SRAM write data    0                               26, median +6.9, worst -4.9,
+SRAM write data    0                               28, median +6.9, worst -4.9,
 and enable                                         requirement 49.1
 Total              1,941                           1,291
 =================  ==============================  ==============================
@@ -102,7 +102,7 @@ and the kit's hold time, so it stays.
 SRAM inputs.
 The SRAM model asks 50 ps of hold at every corner. The SRAM clock
 advance gives 16 to 30 ps of it at FF (bank 1 reached only 16), and
-clock-to-output and wire the rest, so 26 write data and enable pins fall
+clock-to-output and wire the rest, so 28 write data and enable pins fall
 short. The advance is tuned at SS to 60 ps, where it serves the read
 path, and scales down at FF.
 
