@@ -58,11 +58,17 @@ figures rest on the typical-only SRAM model and are estimates.
 
 ## Status
 
-The design is **signed off**: the installed sign-off command gave SIGNOFF
-PASS on the layout of commit 2088e07, built from a clean checkout, with the
-outline goal of the locked limits, and the project's own checks passed on
-it (run signoff-5). The RTL is frozen (doc/spec.rst, section 1.1).
-`signoff/pending` is empty.
+**Release 1.0 is signed off** on commit ad42825. In a clean checkout of
+that commit, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at
+the release bars, with nothing pending, all six faults of the
+configuration caught and the figures held to the record, and the
+project's own checks passed (run release-1). `make handoff` then wrote the
+release's views from the same layout: the GDS, the LEF abstract, the
+netlist, the functional-mode SDC, and SPEF and Liberty for SS, TT and FF
+(runs handoff-2 and release-1). The figures above come from run signoff-5
+at commit 2088e07, which differs from ad42825 only in records and
+documents and gave the same layout and the same figures. The RTL is frozen
+(doc/spec.rst, section 1.1). `signoff/pending` is empty.
 
 Closed:
 
