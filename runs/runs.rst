@@ -44,4 +44,5 @@ signoff-4  48,220   sign-off    +38.3         0.0       +8.4          18        
 pdn-1      48,220   GDS         +32.7         0.0       +9.1          73        0      19,764      not recorded
 hold-1     48,220   sign-off    +47.0         0.0       +6.3          48        0      19,468      150,060 / 56,708
 signoff-5  48,220   sign-off    +49.6         0.0       +6.8          46        0      19,468      150,120 / 56,692
+release-1  48,220   sign-off    +49.6         0.0       +6.8          46        0      19,468      150,120 / 56,692
 =========  =======  ==========  ============  ========  ============  ========  =====  ==========  =================
