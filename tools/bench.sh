@@ -10,8 +10,10 @@
 # set to random:N starts the design's registers from random values
 # drawn with N, rather than from zero. BENCH_MONITORS names files that
 # are compiled after the bench's own, such as monitors placed inside
-# the RTL. A unit bench is built from its file list, its top is the
-# list's name with _tb, and it passes on "N passed, 0 failed".
+# the RTL. BENCH_DESIGN names another design.json, such as that of a
+# patched copy, and BENCH_WORK its build folder. A unit bench is built
+# from its file list, its top is the list's name with _tb, and it passes
+# on "N passed, 0 failed".
 #
 # Verilator builds and runs the bench as sign-off does: unique initial
 # values, zero unless drawn, and the first clock's period added last.
@@ -35,8 +37,9 @@ threads=4
 # ----------------------------------------------------------------
 # Design and bench
 # ----------------------------------------------------------------
+design_file=${BENCH_DESIGN:-design.json}
 read_design() {
-  python3 -c 'import json, sys; design = json.load(open("design.json")); print(eval(sys.argv[1]))' "$1"
+  python3 -c 'import json, sys; design = json.load(open(sys.argv[2])); print(eval(sys.argv[1]))' "$1" "$design_file"
 }
 
 bench_top=$(read_design 'design["bench"]["top"]')
@@ -61,8 +64,9 @@ if [ -n "$start" ]; then
   [ "$start" = "random:$seed" ] || { echo "BENCH_START must be random:N" >&2; exit 2; }
 fi
 
-work=build/bench/$simulator
-logs=build/bench/logs
+bench_work=${BENCH_WORK:-build/bench}
+work=$bench_work/$simulator
+logs=$bench_work/logs
 mkdir -p "$work" "$logs"
 
 # ----------------------------------------------------------------
@@ -111,7 +115,7 @@ if [ ${#unit_lists[@]} -gt 0 ]; then
     code=0
     case $simulator in
       verilator)
-        unit_work=build/bench/unit/$name
+        unit_work=$bench_work/unit/$name
         mkdir -p "$unit_work"
         verilator --binary --timing -j "$threads" --timescale "$timescale" \
           -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
