@@ -226,10 +226,11 @@ check-floorplan: $(RESULTS)/3_place.odb
 # ----------------------------------------------------------------
 # They read the final layout that the sign-off configuration names, and
 # fail without it or with a layout that has no routed nets.
-FINAL_DEF  := $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/$(DESIGN).toml", "rb"))["files"]["def"])' 2>/dev/null)
-CHECK_DEF  := $(or $(FINAL_DEF),$(ROUTE_RESULTS)/6_final.def)
-PLACED_DEF := $(RESULTS)/3_place.def
-CHECK_DIR  := $(BUILD)/checks
+# OWN_CONFIG=signoff/$(DESIGN)_eco.toml runs them on release 1.1's layout.
+OWN_CONFIG ?= signoff/$(DESIGN).toml
+FINAL_DEF  := $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(OWN_CONFIG)", "rb"))["files"]["def"])' 2>/dev/null)
+CHECK_DEF   = $(or $(FINAL_DEF),$(error $(OWN_CONFIG) names no final layout))
+CHECK_DIR  := $(BUILD)/checks/$(basename $(notdir $(OWN_CONFIG)))
 KIT_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 GATE_FILES := $(CHECK_DIR)/netlist.v $(CHECK_DIR)/cells.v tb/models/fakeram_256x128.v
 
@@ -271,8 +272,10 @@ check-reset: check-netlist
 check-vt: check-input
 	python3 scripts/check_vt_share.py $(CHECK_DEF)
 
-# The floorplan check reads the placed layout, because the flow's last
-# step deletes the track obstructions from the final one.
+# The floorplan check reads the layout before the flow's last step,
+# which deletes the track obstructions from the final one.
+PLACED_DEF  = $(if $(filter $(ECO_RESULTS)/%,$(CHECK_DEF)),$(ECO_RESULTS)/6_1_fill.def,$(RESULTS)/3_place.def)
+
 check-layout: check-input
 	test -s $(PLACED_DEF) || { echo "check-layout: FAIL, no placed layout at $(PLACED_DEF)"; exit 1; }
 	python3 scripts/check_floorplan.py --config flow/config.mk --lef $(CELL_LEFS) \
@@ -321,6 +324,131 @@ mutants:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/mutants
 
 # ----------------------------------------------------------------
+# Release 1.1 sources
+# ----------------------------------------------------------------
+# Release 1.1 changes release 1.0 by the patches in eco/, which are
+# applied to a copy of rtl/, model/ and tb/ under build/eco. Release 1.0's
+# own files stay as they are.
+ECO          := $(BUILD)/eco
+ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN   := $(ECO)/design.json
+ECO_RTL      = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))' 2>/dev/null)
+ECO_NETLIST  := $(ECO)/synth/$(DESIGN).v
+ECO_MONITORS := $(ECO)/tb/dr_latency_monitor.sv
+
+INPUTS_eco_source = $(sort $(wildcard rtl/* model/* tb/*.sv tb/*/*)) $(ECO_PATCHES) design.json scripts/eco_design.py
+
+.PHONY: eco-source eco-synth eco-bench eco-unit-bench
+
+eco-source: $(ECO_DESIGN)
+
+$(ECO_DESIGN): $(STAMPS)/eco_source.sum
+	rm -rf $(ECO)/rtl $(ECO)/model $(ECO)/tb $(ECO_DESIGN)
+	mkdir -p $(ECO)
+	cp -r rtl model tb $(ECO)/
+	for patch in $(ECO_PATCHES); do \
+	    patch -d $(ECO) -p1 --no-backup-if-mismatch --quiet < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	python3 scripts/eco_design.py design.json $(ECO) > $@.new
+	mv $@.new $@
+
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(ECO_DESIGN) $(STAMPS)/synth.sum | $(PLATFORM)/.done
+	$(SYNTH_RUN) $(ECO)/synth $(PLATFORM) $(SDC) $(ECO_RTL) > $(ECO)/synth.log 2>&1 || { tail -20 $(ECO)/synth.log; exit 1; }
+	scripts/check_no_256x256.sh $@
+	cat $(ECO)/synth/unit_cells.txt
+
+eco-bench: $(ECO_DESIGN)
+	@verdict=0; for simulator in $(BENCH_SIMULATORS); do \
+	    BENCH_DESIGN=$(ECO_DESIGN) BENCH_WORK=$(ECO)/bench BENCH_START=$(BENCH_START) \
+	    BENCH_MONITORS="$(ECO_MONITORS)" $(BENCH_RUN) $$simulator || verdict=1; \
+	done; exit $$verdict
+
+# ----------------------------------------------------------------
+# Release 1.1 ECO
+# ----------------------------------------------------------------
+# Starts from a copy of release 1.0's routed database, which stays as it
+# is, and writes the changed layout as the flow variant eco. Each stage
+# saves its database and is redone when its inputs' content changes.
+ECO_REGISTERS := u_csr_file.counter*
+ECO_RESULTS   := $(ROUTE_WORK)/results/asap7/$(DESIGN)/eco
+ECO_REPORTS   := $(ROUTE_WORK)/reports/asap7/$(DESIGN)/eco
+ECO_LOGS      := $(ROUTE_WORK)/logs/asap7/$(DESIGN)/eco
+ECO_PATCH     := $(ECO)/patch.txt
+ECO_RUN        = $(ROUTE_RUN) FLOW_VARIANT=eco
+
+# A stage of flow/eco/ must write its database, or it has failed
+define eco_stage
+	rm -f $(2)
+	$(ECO_RUN) RUN_SCRIPT=$(abspath flow/eco/$(1).tcl) RUN_LOG_NAME_STEM=eco_$(1) \
+	    ECO_PATCH=$(abspath $(ECO_PATCH)) run > /dev/null
+	test -s $(2) || { tail -20 $(ECO_LOGS)/eco_$(1).log; exit 1; }
+	grep -E '^eco $(1):' $(ECO_LOGS)/eco_$(1).log
+endef
+
+INPUTS_eco_start = $(ROUTE_RESULTS)/6_final.odb $(ROUTE_RESULTS)/6_final.sdc $(ROUTE_RESULTS)/6_final.v
+INPUTS_eco_cone  = $(ECO_RESULTS)/0_start.v $(ECO_NETLIST) scripts/eco_cone.py
+INPUTS_eco_patch = $(ECO_PATCH) flow/eco/patch.tcl
+INPUTS_eco_place = $(ECO_RESULTS)/1_patch.odb flow/eco/place.tcl
+INPUTS_eco_route = $(ECO_RESULTS)/2_place.odb flow/eco/route.tcl
+INPUTS_eco_fill  = $(ECO_RESULTS)/3_route.odb flow/eco/fill.tcl
+
+$(STAMPS)/eco_start.sum: | $(ROUTE_RESULTS)/6_final.def
+$(STAMPS)/eco_cone.sum:  | $(ECO_RESULTS)/0_start.odb $(ECO_NETLIST)
+$(STAMPS)/eco_patch.sum: | $(ECO_PATCH)
+$(STAMPS)/eco_place.sum: | $(ECO_RESULTS)/1_patch.odb
+$(STAMPS)/eco_route.sum: | $(ECO_RESULTS)/2_place.odb
+$(STAMPS)/eco_fill.sum:  | $(ECO_RESULTS)/3_route.odb
+
+.PHONY: eco
+
+$(ECO_RESULTS)/0_start.odb: $(STAMPS)/eco_start.sum
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(ROUTE_RESULTS)/6_final.odb $(ECO_RESULTS)/0_start.odb
+	cp $(ROUTE_RESULTS)/6_final.sdc $(ECO_RESULTS)/0_start.sdc
+	cp $(ROUTE_RESULTS)/6_final.v $(ECO_RESULTS)/0_start.v
+
+$(ECO_PATCH): $(STAMPS)/eco_cone.sum
+	python3 scripts/eco_cone.py --layout $(ECO_RESULTS)/0_start.v --new $(ECO_NETLIST) \
+	    --lef $(filter-out %/asap7_tech_1x_201209.lef,$(CELL_LEFS)) --registers '$(ECO_REGISTERS)' \
+	    --patch $@ > $(ECO)/cone.log || { cat $(ECO)/cone.log; rm -f $@; exit 1; }
+	cat $(ECO)/cone.log
+
+$(ECO_RESULTS)/1_patch.odb: $(STAMPS)/eco_patch.sum
+	$(call eco_stage,patch,$@)
+
+$(ECO_RESULTS)/2_place.odb: $(STAMPS)/eco_place.sum
+	$(call eco_stage,place,$@)
+
+$(ECO_RESULTS)/3_route.odb: $(STAMPS)/eco_route.sum
+	$(call eco_stage,route,$@)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_fill.sum
+	$(call eco_stage,fill,$@)
+
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb $(FINAL_HOOKS)
+	rm -f $(ECO_REPORTS)/6_final_timing.rpt
+	cp $(ECO_RESULTS)/0_start.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_RUN) do-6_report
+	STAGE_DB=$(ECO_RESULTS)/6_final.odb \
+	    RESERVED_LAYER=$(call flow_value,RESERVED_LAYER) \
+	    RESERVED_TRACK_STRIDE=$(call flow_value,RESERVED_TRACK_STRIDE) \
+	    $(PNR_RUN) flow/check_reserved.tcl > $(ECO_REPORTS)/6_check_reserved.log 2>&1 \
+	    || { tail -5 $(ECO_REPORTS)/6_check_reserved.log; exit 1; }
+	grep check_reserved: $(ECO_REPORTS)/6_check_reserved.log
+	head -24 $(ECO_REPORTS)/6_final_timing.rpt
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+	$(ECO_RUN) do-gds
+	STAGE_DEF=$(ECO_RESULTS)/6_final.def STAGE_PICTURE=$(ECO_REPORTS)/6_final.png \
+	    $(PICTURE_RUN) flow/final_picture.tcl
+	scripts/check_no_256x256.sh $(ECO_RESULTS)/6_final.def
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+# ----------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------
 # The bench with coverage and mutants, the unit benches, then the flow
@@ -341,24 +469,38 @@ ci:
 # Hand-off views
 # ----------------------------------------------------------------
 # GDS, abstract, netlist, constraints, and parasitics and timing model
-# of each corner, each corner in a session of its own. Every session reads
+# of each corner, each corner in a session of its own, for release 1.0
+# (build/handoff) and release 1.1 (build/handoff_eco). Every session reads
 # the same copy of the layout, which a layout run beside them cannot
 # change halfway.
-HANDOFF       := $(BUILD)/handoff
-HANDOFF_STEPS := SS FF TT views sdc check compare-SS compare-FF compare-TT
-HANDOFF_ENV    = HANDOFF_DESIGN=$(DESIGN) HANDOFF_DIR=$(abspath $(HANDOFF)) \
-                 HANDOFF_DB=$(abspath $(HANDOFF))/work/6_final.odb HANDOFF_SDC=$(SDC) \
-                 RESERVED_LAYER=$(call flow_setting,RESERVED_LAYER) \
-                 RESERVED_TRACK_STRIDE=$(call flow_setting,RESERVED_TRACK_STRIDE)
+HANDOFF_STEPS  := SS FF TT views sdc check compare-SS compare-FF compare-TT
+HANDOFF_INPUTS := flow/handoff.tcl flow/handoff_sdc.tcl scripts/compare_timing_model.tcl scripts/check_abstract.py $(SDC)
+HANDOFF_ENV     = HANDOFF_DESIGN=$(DESIGN) HANDOFF_DIR=$(abspath $(HANDOFF)) \
+                  HANDOFF_DB=$(abspath $(HANDOFF))/work/6_final.odb HANDOFF_SDC=$(SDC) \
+                  RESERVED_LAYER=$(call flow_setting,RESERVED_LAYER) \
+                  RESERVED_TRACK_STRIDE=$(call flow_setting,RESERVED_TRACK_STRIDE)
 
-.PHONY: handoff
+.PHONY: handoff handoff-base handoff-eco
 
-handoff: $(ROUTE_RESULTS)/6_final.gds flow/handoff.tcl flow/handoff_sdc.tcl scripts/compare_timing_model.tcl \
-         scripts/check_abstract.py $(SDC)
+handoff: handoff-base handoff-eco
+	cmp -s $(BUILD)/handoff/$(DESIGN).lef $(BUILD)/handoff_eco/$(DESIGN).lef \
+	    && echo "handoff: the abstracts of release 1.0 and release 1.1 are the same" \
+	    || { echo "handoff: the abstracts of release 1.0 and release 1.1 differ"; \
+	         diff $(BUILD)/handoff/$(DESIGN).lef $(BUILD)/handoff_eco/$(DESIGN).lef | head -20; }
+
+handoff-base: HANDOFF := $(BUILD)/handoff
+handoff-base: HANDOFF_FROM := $(ROUTE_RESULTS)
+handoff-base: $(ROUTE_RESULTS)/6_final.gds $(HANDOFF_INPUTS)
+
+handoff-eco: HANDOFF := $(BUILD)/handoff_eco
+handoff-eco: HANDOFF_FROM := $(ECO_RESULTS)
+handoff-eco: $(ECO_RESULTS)/6_final.gds $(HANDOFF_INPUTS)
+
+handoff-base handoff-eco:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/work
-	cp $(ROUTE_RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN).gds
-	cp $(ROUTE_RESULTS)/6_final.odb $(ROUTE_RESULTS)/6_final.def $(HANDOFF)/work/
+	cp $(HANDOFF_FROM)/6_final.gds $(HANDOFF)/$(DESIGN).gds
+	cp $(HANDOFF_FROM)/6_final.odb $(HANDOFF_FROM)/6_final.def $(HANDOFF)/work/
 	for step in $(HANDOFF_STEPS); do \
 	    HANDOFF_STEP=$$step $(HANDOFF_ENV) $(VIEW_RUN) flow/handoff.tcl > $(HANDOFF)/work/$$step.log 2>&1 \
 	        || { grep -E '^(FAIL|handoff)' $(HANDOFF)/work/$$step.log; tail -5 $(HANDOFF)/work/$$step.log; exit 1; }; \
