@@ -1,11 +1,18 @@
 # ----------------------------------------------------------------
-# eqcheck.mk : equivalence of the placed netlist with the RTL
+# eqcheck.mk : equivalence of a netlist with the RTL
 # ----------------------------------------------------------------
 # eqcheck refuses paths through symbolic links and inputs in its working
 # folder, so the job runs in the real build folder with its inputs in in/.
+# Without NETLIST_FILE the placed netlist is compared, without the scan
+# outputs that stitching adds. NETLIST_FILE names a synthesized netlist
+# instead, whose scan outputs stand as in the RTL, and STAGES its
+# synthesis record.
 include tools/flow.mk
 
-WORK       := $(realpath build)/eqcheck
+WORK_NAME  ?= eqcheck
+WORK       := $(realpath build)/$(WORK_NAME)
+STAGES     ?= build/synth/stages
+REMOVED    := $(if $(NETLIST_FILE),,--remove-port scan_out)
 PLATFORM   := $(realpath build/platform)
 LIB_DIR    := $(PLATFORM)/lib/NLDM
 LIBERTY    := $(foreach vt,LVT RVT SLVT,\
@@ -23,11 +30,12 @@ space      := $(empty) $(empty)
 run:
 	rm -rf $(WORK)
 	mkdir -p $(WORK)/in
-	$(SYNTH) ref --top $(DESIGN) --threads 4 --remove-port scan_out \
+	$(SYNTH) ref --top $(DESIGN) --threads 4 $(REMOVED) \
 	    $(foreach lib,$(LIBERTY),--lib $(lib)) -o $(WORK)/in/reference.v $(RTL_FILES)
-	STAGE_DB=$(realpath $(RESULTS))/3_place.odb STAGE_NETLIST=$(WORK)/in/netlist.v \
-	    $(PNR_CHECK_RUN) tools/eqcheck/netlist.tcl
-	cp -r build/synth/stages $(WORK)/in/stages
+	$(if $(NETLIST_FILE),cp $(NETLIST_FILE) $(WORK)/in/netlist.v,\
+	    STAGE_DB=$(realpath $(RESULTS))/3_place.odb STAGE_NETLIST=$(WORK)/in/netlist.v \
+	    $(PNR_CHECK_RUN) tools/eqcheck/netlist.tcl)
+	cp -r $(STAGES) $(WORK)/in/stages
 	sed 's|@LIBERTY_FILES@|$(subst $(space),$(comma)$(space),$(foreach lib,$(LIBERTY),'$(lib)'))|' \
 	    tools/eqcheck/job.yaml > $(WORK)/job.yaml
 	cd $(WORK) && $(EQCHECK) --config job.yaml
