@@ -338,7 +338,7 @@ ECO_MONITORS := $(ECO)/tb/dr_latency_monitor.sv
 
 INPUTS_eco_source = $(sort $(wildcard rtl/* model/* tb/*.sv tb/*/*)) $(ECO_PATCHES) design.json scripts/eco_design.py
 
-.PHONY: eco-source eco-synth eco-bench eco-unit-bench
+.PHONY: eco-source eco-synth eco-bench eco-equivalence
 
 eco-source: $(ECO_DESIGN)
 
@@ -359,10 +359,15 @@ $(ECO_NETLIST): $(ECO_DESIGN) $(STAMPS)/synth.sum | $(PLATFORM)/.done
 	scripts/check_no_256x256.sh $@
 	cat $(ECO)/synth/unit_cells.txt
 
+eco-equivalence: $(ECO_NETLIST)
+	$(EQUIV_RUN) DESIGN=$(DESIGN) RTL_FILES="$(ECO_RTL)" NETLIST_FILE=$(abspath $(ECO_NETLIST)) \
+	    STAGES=$(ECO)/synth/stages WORK_NAME=eco/eqcheck
+
+# BENCH_RUNS=+test=directed makes one run alone
 eco-bench: $(ECO_DESIGN)
 	@verdict=0; for simulator in $(BENCH_SIMULATORS); do \
 	    BENCH_DESIGN=$(ECO_DESIGN) BENCH_WORK=$(ECO)/bench BENCH_START=$(BENCH_START) \
-	    BENCH_MONITORS="$(ECO_MONITORS)" $(BENCH_RUN) $$simulator || verdict=1; \
+	    BENCH_MONITORS="$(ECO_MONITORS)" $(BENCH_RUN) $$simulator $(BENCH_RUNS) || verdict=1; \
 	done; exit $$verdict
 
 # ----------------------------------------------------------------

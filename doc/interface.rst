@@ -104,20 +104,27 @@ Address  Name                    Type  Reset        Content
 0x0000   CHI2_CUT                RW    0x0001_0000  chi-square cut (31:0)
 0x0004   STUB_THRESHOLD          RW    0x0000_0003  shared-stub threshold (2:0)
 0x0008   MERGE_LIMIT             RW    0x0000_0003  merge limit (2:0), 0 turns merging off
-0x0010   ADMITTED                RC    0            candidates admitted
-0x0014   MERGES                  RC    0            merges, cascade merges included
-0x0018   OVERFLOW_DROPS          RC    0            candidates dropped for a full seed
-0x001C   DUPLICATE_DROPS         RC    0            probes dropped by the merge limit
-0x0020   SURVIVORS_SENT          RC    0            records sent, markers not counted
-0x0024   EVENTS_CLOSED           RC    0            marker records sent
-0x0028   STALL_CYCLES            RC    0            cycles with a port's valid high and ready low
-0x002C   SINGULAR_BLOCKS         RC    0            merged weight blocks with det <= 0
+0x0010   ADMITTED                RCS   0            candidates admitted
+0x0014   MERGES                  RCS   0            merges, cascade merges included
+0x0018   OVERFLOW_DROPS          RCS   0            candidates dropped for a full seed
+0x001C   DUPLICATE_DROPS         RCS   0            probes dropped by the merge limit
+0x0020   SURVIVORS_SENT          RCS   0            records sent, markers not counted
+0x0024   EVENTS_CLOSED           RCS   0            marker records sent
+0x0028   STALL_CYCLES            RCS   0            cycles with a port's valid high and ready low
+0x002C   SINGULAR_BLOCKS         RCS   0            merged weight blocks with det <= 0
 0x0030   MAX_DECISION_LATENCY    RC    0            largest decision latency seen (cycles)
 0x0034   MAX_MERGE_LATENCY       RC    0            largest merge latency seen (cycles)
 =======  ======================  ====  ===========  ===================================
 
-RW bits above the listed field read zero. RC registers are 32-bit and wrap.
-A write of any value to an RC register clears it.
+RW bits above the listed field read zero. A write of any value to an RC or
+RCS register clears it. The RCS registers are 32-bit event counters that
+hold at 0xFFFF_FFFF rather than wrap. SINGULAR_BLOCKS can add 2 in one
+cycle, and a sum past all ones also reads 0xFFFF_FFFF (0xFFFF_FFFE plus 2
+reads 0xFFFF_FFFF). The RC registers hold the largest latency seen since
+their last clear.
+
+The table gives release 1.1. Release 1.0 differs only in that its RCS
+registers wrap to zero past 0xFFFF_FFFF.
 
 4. Requests that meet
 =====================
@@ -159,7 +166,8 @@ address or resource.
        transfer. Which of the updates near that edge it includes is free.
    * - A counter update against a clearing write
      - The clear wins, and the counter reads zero after the write, losing an
-       update in the same cycle.
+       update in the same cycle. This holds also for a counter at
+       0xFFFF_FFFF.
    * - A transfer overlapping ``rst_n``
      - A fit-worker or output transfer can complete at the first or second
        ``clk`` edge after ``rst_n`` falls, and its record is then lost to the

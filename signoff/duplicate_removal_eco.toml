@@ -119,6 +119,18 @@ figure = "hold_slack_shift_FF_ns"
 min = 0.006
 
 # ----------------------------------------------------------------
+# Counters at all ones
+# ----------------------------------------------------------------
+# Reaching all ones takes 2^32 increments, so the directed run deposits a
+# count next to it through a helper bound into the counter file. That
+# reaches inside the design, which the main bench may not do.
+[[extra_bench]]
+top      = "duplicate_removal_tb"
+files    = ["build/eco/model/dr_arith_pkg.sv", "build/eco/model/dr_model_pkg.sv", "build/eco/tb/dr_stimulus_pkg.sv",
+            "build/eco/tb/duplicate_removal_tb.sv", "build/eco/tb/dr_latency_monitor.sv"]
+plusargs = ["+test=directed"]
+
+# ----------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------
 # The block's layout faults, planted in release 1.1's layout, and one of
@@ -142,8 +154,13 @@ build   = "python3 tests/faults/cut_scan_input.py build/flow_route/results/asap7
 command = "make check-scan OWN_CONFIG=signoff/duplicate_removal_eco.toml"
 says    = "FAIL  scan chain"
 
-# A counter that wraps again must fail the patched bench.
+# A counter that wraps again must fail the patched bench. Only the
+# project's runs reach all ones, by a deposit that sign-off's bench
+# cannot make, so the fault is judged by that run.
 [[fault]]
+name    = "eco_counter_wraps"
 patch   = "tests/faults/eco_counter_wraps.patch"
-fails   = "bench:run/test=directed"
+build   = "make eco-source"
+command = "make eco-bench BENCH_SIMULATORS=verilator BENCH_RUNS=+test=directed"
+says    = "FAIL  verilator test=directed"
 release = true
