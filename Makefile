@@ -203,11 +203,17 @@ hold-classes: $(ROUTE_RESULTS)/6_final.def
 	    sed -n '/^hold_classes:/,/^total /p' $$log; \
 	done
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv. The project's own checks
-# come after the sign-off command, where they exist.
-signoff: route
-	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); verdict=$$?; \
-	$(MAKE) own-checks || verdict=1; \
+# Release 1.0 and release 1.1, each judged by the sign-off command and
+# then by the project's own checks on its layout. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv.
+SIGNOFF_CONFIGS := signoff/$(DESIGN).toml signoff/$(DESIGN)_eco.toml
+
+signoff: route eco
+	verdict=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    $(SIGNOFF) run $$config $(SIGNOFF_FLAGS) || verdict=1; \
+	    $(MAKE) own-checks OWN_CONFIG=$$config || verdict=1; \
+	done; \
 	exit $$verdict
 
 # ----------------------------------------------------------------
@@ -288,7 +294,7 @@ check-reserved: check-input
 
 check-macros: check-input
 	scripts/check_no_256x256.sh $(PLATFORM) $(sort $(CHECK_DEF) $(NETLIST) \
-	    $(wildcard $(CHECK_DIR)/netlist.v $(RESULTS)/*.def $(RESULTS)/*.v $(dir $(CHECK_DEF))*.def $(dir $(CHECK_DEF))*.v))
+	    $(wildcard $(CHECK_DIR)/netlist.v $(ECO_NETLIST) $(RESULTS)/*.def $(RESULTS)/*.v $(dir $(CHECK_DEF))*.def $(dir $(CHECK_DEF))*.v))
 
 equivalence: $(RESULTS)/3_place.odb
 	$(EQUIV_RUN) DESIGN=$(DESIGN) RESULTS=$(RESULTS) RTL_FILES="$(RTL_FILES)"
@@ -449,16 +455,29 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 	$(ECO_RUN) do-gds
 	STAGE_DEF=$(ECO_RESULTS)/6_final.def STAGE_PICTURE=$(ECO_REPORTS)/6_final.png \
 	    $(PICTURE_RUN) flow/final_picture.tcl
+	python3 scripts/eco_picture.py --start $(ROUTE_RESULTS)/6_final.def --final $(ECO_RESULTS)/6_final.def \
+	    --lef $(filter-out %/asap7_tech_1x_201209.lef,$(CELL_LEFS)) -- $(ECO_REPORTS)/6_final_eco_cells.png
 	scripts/check_no_256x256.sh $(ECO_RESULTS)/6_final.def
 
+# The frozen table of release 1.1 must list exactly the cells that the
+# sweep removed; make eco-frozen writes it anew.
+ECO_FROZEN := signoff/$(DESIGN)_eco.frozen.toml
+
+.PHONY: eco-frozen
+
 eco: $(ECO_RESULTS)/6_final.gds
+	python3 scripts/eco_frozen.py --check $(ECO_RESULTS)/1_patch_cells.txt $(ECO_FROZEN)
+
+eco-frozen: $(ECO_RESULTS)/1_patch.odb
+	python3 scripts/eco_frozen.py $(ECO_RESULTS)/1_patch_cells.txt $(ECO_FROZEN)
 
 # ----------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------
 # The bench with coverage and mutants, the unit benches, then the flow
 # through placement with its stage checks, equivalence and the early
-# sign-off run.
+# sign-off run; then release 1.1's bench and the equivalence of its
+# synthesized netlist with its RTL.
 .PHONY: ci
 
 ci:
@@ -468,7 +487,10 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) equivalence
 	$(MAKE) early
-	@echo "ci: 6 passed, 0 failed"
+	$(MAKE) eco-source
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out $(BUILD)/signoff/eco_bench
+	$(MAKE) eco-equivalence
+	@echo "ci: 8 passed, 0 failed"
 
 # ----------------------------------------------------------------
 # Hand-off views
@@ -487,11 +509,11 @@ HANDOFF_ENV     = HANDOFF_DESIGN=$(DESIGN) HANDOFF_DIR=$(abspath $(HANDOFF)) \
 
 .PHONY: handoff handoff-base handoff-eco
 
+# The ECO keeps release 1.0's outline, pins and the layers above the
+# cells' own, so the two abstracts must agree there.
 handoff: handoff-base handoff-eco
-	cmp -s $(BUILD)/handoff/$(DESIGN).lef $(BUILD)/handoff_eco/$(DESIGN).lef \
-	    && echo "handoff: the abstracts of release 1.0 and release 1.1 are the same" \
-	    || { echo "handoff: the abstracts of release 1.0 and release 1.1 differ"; \
-	         diff $(BUILD)/handoff/$(DESIGN).lef $(BUILD)/handoff_eco/$(DESIGN).lef | head -20; }
+	python3 scripts/compare_abstracts.py $(BUILD)/handoff/$(DESIGN).lef $(BUILD)/handoff_eco/$(DESIGN).lef \
+	    --kept M1 M7 M8 M9
 
 handoff-base: HANDOFF := $(BUILD)/handoff
 handoff-base: HANDOFF_FROM := $(ROUTE_RESULTS)

@@ -50,7 +50,8 @@ The RTL was frozen at commit f34acb6. From then on an RTL change needs a
 reason from a report, a review or a failing test, given in its commit. One
 change has followed: commit cd7223c builds the test-mode selects of the
 reset chains from kit cells, after the sign-off run signoff-3 found the
-bypassed reset input folded into the core logic by synthesis.
+bypassed reset input folded into the core logic by synthesis. Release 1.1
+changes the counters by an ECO on release 1.0's layout (section 13).
 
 The outline was fixed at RTL freeze from the 52% starting utilization of the
 first floorplan of the frozen netlist with scan flip-flops, at an aspect of
@@ -475,8 +476,10 @@ Address  Name                    Type  Reset        Description
 =======  ======================  ====  ===========  ========================================
 
 RW registers take the written value in the bits listed and read zero in the
-others. RC registers are read-only counters of 32 bits that wrap. A write of
-any value to an RC register clears it. When a clear and an increment fall in
+others. RC registers are read-only registers of 32 bits. The eight event
+counters, ADMITTED to SINGULAR_BLOCKS, wrap in release 1.0 and hold at
+0xFFFF_FFFF in release 1.1 (section 13). A write of any value to an RC
+register clears it. When a clear and an increment fall in
 the same cycle, the clear wins and the register reads zero. A read returns
 the value of the register at one ``clk`` edge during the transfer.
 
@@ -663,3 +666,33 @@ The M6 straps run on the 5.6 um step of the M8 straps, halfway between two
 of them, so that every M8 strap over the core has stacks down to M5.
 Static IR drop must stay within 3% on each rail with each SRAM taken at
 3.5 mW, an estimate.
+
+13. Release 1.1
+===============
+
+Release 1.1 changes release 1.0 by one ECO. In release 1.0 the event
+counters wrap at 32 bits. STALL_CYCLES can count every core cycle, so it
+wraps after 2^32 / 850 MHz = 5.05 s, and ADMITTED, at one candidate every
+four cycles, after 20.2 s. A host that polls every few seconds then reads a
+wrapped counter as a small value, so that a stall storm looks like a quiet
+link.
+
+In release 1.1 every event counter holds at 0xFFFF_FFFF instead. A sum that
+carries out of 32 bits loads all ones, so SINGULAR_BLOCKS, which can add 2
+in one cycle, clamps: 0xFFFF_FFFE plus 2 reads 0xFFFF_FFFF. A write still
+clears a counter and still wins over an increment in the same cycle. The
+configuration registers and the two latency maxima are unchanged, and no
+flip-flop or port is added or removed.
+
+The change touches the next-state logic of the 256 counter flip-flops of
+``csr_file`` and nothing else: the 33-bit sum of each counter and its
+increment, the clearing decode of the register write, and the selection
+of all ones on a carry. The increments come from registers of
+``dedup_control`` and from the output handshake of ``output_drain``, which
+are not changed. The RTL, model and testbench of release 1.0 stay as they
+are, and the change is kept as patches to them. Release 1.1's layout is
+release 1.0's routed layout with the counters' new cones copied in (863
+cells) and the cells that fed only their old next-state logic removed (771
+cells). Placement, clock tree, scan chains, power grid, pins and outline
+are those of release 1.0. The ECO cells stand beside the register port at
+the north edge, where the counters are placed.
