@@ -514,6 +514,10 @@ HANDOFF_ENV     = HANDOFF_DESIGN=$(DESIGN) HANDOFF_DIR=$(abspath $(HANDOFF)) \
 handoff: handoff-base handoff-eco
 	python3 scripts/compare_abstracts.py $(BUILD)/handoff/$(DESIGN).lef $(BUILD)/handoff_eco/$(DESIGN).lef \
 	    --kept M1 M7 M8 M9
+	for corner in SS TT FF; do \
+	    python3 scripts/compare_models.py $$corner $(BUILD)/handoff/work/compare_$$corner.txt \
+	        $(BUILD)/handoff_eco/work/compare_$$corner.txt || exit 1; \
+	done
 
 handoff-base: HANDOFF := $(BUILD)/handoff
 handoff-base: HANDOFF_FROM := $(ROUTE_RESULTS)
