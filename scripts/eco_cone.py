@@ -241,8 +241,27 @@ class Signatures:
         inputs = sorted((p, self.memo[n]) for p, n in cell["pins"].items() if cell["dirs"].get(p) == "INPUT")
         if kind == "buffer":
             return inputs[0][1]
-        text = f"{function_of(cell['master'])}:{pin}:" + ",".join(f"{p}={s}" for p, s in inputs)
+        function = function_of(cell["master"])
+        if function == "INV":
+            inner = inputs[0][1]
+            return inner[4:] if inner.startswith("inv:") else "inv:" + inner
+        text = f"{function}:{pin}:" + canonical_inputs(function, inputs)
         return "gate:" + hashlib.sha1(text.encode()).hexdigest()
+
+
+# Inputs that a gate's function does not tell apart are sorted, so that
+# a gate whose pins the router swapped keeps its signature. Every input of
+# AND, OR, XOR and MAJ cells is alike; AO, OA, AOI and OAI cells take the
+# pins of one letter alike, and letter groups of one size alike.
+def canonical_inputs(function, inputs):
+    if re.match(r"^(N?AND|N?OR|XN?OR|MAJ)\d*$", function):
+        return ",".join(sorted(signature for _, signature in inputs))
+    if re.match(r"^(AO|OA|AOI|OAI)\d+$", function):
+        groups = defaultdict(list)
+        for pin, signature in inputs:
+            groups[pin[0]].append(signature)
+        return ";".join(sorted(f"{len(group)}:" + ",".join(sorted(group)) for group in groups.values()))
+    return ",".join(f"{pin}={signature}" for pin, signature in inputs)
 
 
 # ----------------------------------------------------------------

@@ -77,18 +77,20 @@ reason = "the merge count and reserved bits of an incoming record are ignored an
 # ----------------------------------------------------------------
 # Targets of the ECO
 # ----------------------------------------------------------------
-# The cone of the changed counters gives 863 cells to copy and 771 to
-# sweep. Repair may add a tenth more cells. The router rewires the nets
-# that the edit touched and moves some neighbours' wires.
+# The cone of the changed counters gives 852 cells to copy and 764 to
+# sweep, 107 of them repair cells of release 1.0 (run eco-2). Repair on
+# the new cones may add up to 250 cells. The router rewires the nets that
+# the edit touched and moves some neighbours' wires, and removed and new
+# nets count as rerouted too.
 [[goal]]
 figure = "cells_added"
-min = 863
-max = 950
+min = 852
+max = 1100
 
 [[goal]]
 figure = "cells_removed"
-min = 771
-max = 771
+min = 764
+max = 764
 
 [[goal]]
 figure = "cells_resized"
