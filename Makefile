@@ -468,6 +468,20 @@ ECO_FROZEN := signoff/$(DESIGN)_eco.frozen.toml
 eco: $(ECO_RESULTS)/6_final.gds
 	python3 scripts/eco_frozen.py --check $(ECO_RESULTS)/1_patch_cells.txt $(ECO_FROZEN)
 
+# The deck reads 80 of the 396 windows of the die. Two more draws on the
+# ECO layout, after make signoff, and the windows that hold ECO cells.
+ECO_DECK_SEEDS := 2 3
+
+.PHONY: eco-deck-seeds
+
+eco-deck-seeds: $(ECO_RESULTS)/6_final.gds
+	for seed in $(ECO_DECK_SEEDS); do \
+	    $(SIGNOFF) run signoff/$(DESIGN)_eco.toml --only drc --seed $$seed \
+	        --out $(BUILD)/signoff/$(DESIGN)_eco_drc_seed$$seed || exit 1; \
+	done
+	python3 scripts/drc_windows.py --start $(ROUTE_RESULTS)/6_final.def --final $(ECO_RESULTS)/6_final.def \
+	    $(BUILD)/signoff/$(DESIGN)_eco/drc $(foreach seed,$(ECO_DECK_SEEDS),$(BUILD)/signoff/$(DESIGN)_eco_drc_seed$(seed)/drc)
+
 eco-frozen: $(ECO_RESULTS)/1_patch.odb
 	python3 scripts/eco_frozen.py $(ECO_RESULTS)/1_patch_cells.txt $(ECO_FROZEN)
 

@@ -298,3 +298,62 @@ SRAM power behind the drop figure, the SRAM model's own power and the
 too.
 The parasitics of all three corners come from the one model of the
 extraction rules.
+
+12. Release 1.1
+---------------
+
+Release 1.1 lets the event counters of the register port hold at all ones
+(block specification, section 13). It is an ECO on release 1.0's routed
+layout: the counters' new next-state logic was copied in, the logic that
+fed only their old one was removed, and every other cell, the clock tree,
+the scan chains, the power grid, the pins and the outline stayed in place
+(run eco-2). The following table gives what the top takes over from
+release 1.1 and what it keeps from release 1.0.
+
+==========================  =====================================================
+View or item                Release 1.1
+==========================  =====================================================
+Netlist                     Take over: 1,009 cells added and 764 removed, same
+                            ports
+GDS                         Take over
+SPEF, three corners         Take over
+Liberty, three corners      Take over: the arcs of ``out_ready`` change (below)
+Constraints (SDC)           Take over for block-level and flat runs: the port
+                            budgets refer to another register near the mean
+                            clock arrival, chosen by the same rule
+Abstract (LEF)              Keep or take over: outline, pins, supply pins and
+                            the M1, M7, M8 and M9 obstructions are the same
+Pin table, section 2        Keep
+Floorplan slot, section 1   Keep
+Grid connection, section 3  Keep: M8 and M9 and their vias are unchanged
+Reserved M7 tracks          Keep: still free of the block's wires
+==========================  =====================================================
+
+The abstracts of the two releases differ only in the obstruction shapes
+of M3 to M6 and of the threshold implant layers, where the ECO's cells and
+wires lie (``make handoff``, ``compare_abstracts`` lines). A top that routes
+over the block only on M7 to M9, as section 4 plans, can keep release
+1.0's abstract.
+
+The timing models of the two releases were compared at the arcs that
+``make handoff`` samples, three ports of each port group at two table
+points. Most arcs change by less than 3 ps. The counters' new cone hangs
+on the output handshake, so the setup of ``out_ready`` grows and its hold
+falls, as the following table gives in ps (release 1.1 less release 1.0,
+largest change over the sampled arcs, run handoff-3).
+
+===========================  ======  ======  ======
+Arc                          SS      TT      FF
+===========================  ======  ======  ======
+``out_ready`` setup          +61.8   +47.6   +45.2
+``out_ready`` hold           -50.2   -37.9   -30.5
+``out_valid`` clock to out   +4.3    +3.3    +2.6
+``scan_out`` clock to out    +5.8    +3.3    +2.3
+``rst_n`` setup              +3.1    +2.3    +2.0
+``csr_ack`` clock to out     +2.6    +1.7    +1.0
+other sampled arcs, at most  2.1     1.3     0.8
+===========================  ======  ======  ======
+
+The block still meets the port budget of ``out_ready`` (590 ps at SS)
+with the slack that sign-off reports, and each release 1.1 model stays
+within 0.93 ps of its block, as in release 1.0.

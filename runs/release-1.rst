@@ -60,6 +60,19 @@ the LEF abstract, the netlist, the functional-mode SDC, and SPEF and
 Liberty for SS, TT and FF (sizes in handoff-2). Its figures are those of
 signoff-5 and the README.
 
+Equivalence
+-----------
+
+Sign-off's ``equiv`` check proved every register, output and macro input
+of the routed netlist equal to the synthesized netlist. Its ``rtl`` check,
+which compares the routed netlist with the RTL, proved 6,517 of the 7,282
+registers' next states and all outputs, clocks, resets and macro inputs.
+Its report notes that it is not a full proof: 765 of the 23,252 compare
+points, the compare lanes' squares (``stage2_square``), rest on 64 random
+runs of 20,000 cycles, which found no difference. The project's own
+equivalence check of the placed netlist against the RTL (tools/README.rst,
+section 4) claims what that section gives.
+
 Estimated or not checked
 ------------------------
 

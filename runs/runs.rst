@@ -22,27 +22,30 @@ router's markers, or the deck's at sign-off. Instances counts the routed
 layout's instances with fill, tap and decap cells and macros, and after
 the slash without fill, tap and decap cells. The table lists the runs in
 the order in which they were made. The records of runs that built no
-layout (checks-1, equivalence-1, bench-1, faults-1, handoff-1 and
-handoff-2) have no row.
+layout (checks-1, equivalence-1, bench-1, faults-1, handoff-1, handoff-2
+and handoff-3) have no row. The eco rows are release 1.1, an ECO on
+release 1.0's layout, whose netlist is the patched RTL's synthesis.
 
-=========  =======  ==========  ============  ========  ============  ========  =====  ==========  =================
-Run        Netlist  Stage       Setup (ps)    TNS (ps)  Hold (ps)     Overflow  DRC    Area (um2)  Instances
-=========  =======  ==========  ============  ========  ============  ========  =====  ==========  =================
-place-1    47,666   placement   -74.5         -11,102   ideal         194       n/a    19,247      n/a
-place-2    47,666   placement   +6.8          0.0       ideal         114       n/a    19,230      n/a
-place-3    47,666   floorplan   n/a           n/a       n/a           n/a       n/a    n/a         n/a
-place-4    47,055   placement   not recorded  0.0       ideal         206       n/a    19,210      n/a
-cts-1      47,055   clock tree  +24.8         0.0       +3.3          n/a       n/a    n/a         n/a
-route-1    47,055   route       not run       not run   not run       228       0      19,911      not recorded
-cts-2      47,055   clock tree  +28.5         0.0       +10.0         n/a       n/a    19,286      n/a
-route-2    47,055   GDS         +29.2         0.0       +3.4          228       0      19,911      not recorded
-signoff-1  47,055   sign-off    +41.1         0.0       +1.9          228       185    19,911      not recorded
-route-3    47,055   GDS         +31.5         0.0       +8.7          126       0      20,138      not recorded
-signoff-2  47,055   sign-off    not run       not run   not run       126       0      20,138      not recorded
-signoff-3  47,055   sign-off    +46.5         0.0       -2.3          126       0      20,138      not recorded
-signoff-4  48,220   sign-off    +38.3         0.0       +8.4          18        0      19,725      not recorded
-pdn-1      48,220   GDS         +32.7         0.0       +9.1          73        0      19,764      not recorded
-hold-1     48,220   sign-off    +47.0         0.0       +6.3          48        0      19,468      150,060 / 56,708
-signoff-5  48,220   sign-off    +49.6         0.0       +6.8          46        0      19,468      150,120 / 56,692
-release-1  48,220   sign-off    +49.6         0.0       +6.8          46        0      19,468      150,120 / 56,692
-=========  =======  ==========  ============  ========  ============  ========  =====  ==========  =================
+=========  =======  ==========  ============  ========  ============  ========  =====  ============  =================
+Run        Netlist  Stage       Setup (ps)    TNS (ps)  Hold (ps)     Overflow  DRC    Area (um2)    Instances
+=========  =======  ==========  ============  ========  ============  ========  =====  ============  =================
+place-1    47,666   placement   -74.5         -11,102   ideal         194       n/a    19,247        n/a
+place-2    47,666   placement   +6.8          0.0       ideal         114       n/a    19,230        n/a
+place-3    47,666   floorplan   n/a           n/a       n/a           n/a       n/a    n/a           n/a
+place-4    47,055   placement   not recorded  0.0       ideal         206       n/a    19,210        n/a
+cts-1      47,055   clock tree  +24.8         0.0       +3.3          n/a       n/a    n/a           n/a
+route-1    47,055   route       not run       not run   not run       228       0      19,911        not recorded
+cts-2      47,055   clock tree  +28.5         0.0       +10.0         n/a       n/a    19,286        n/a
+route-2    47,055   GDS         +29.2         0.0       +3.4          228       0      19,911        not recorded
+signoff-1  47,055   sign-off    +41.1         0.0       +1.9          228       185    19,911        not recorded
+route-3    47,055   GDS         +31.5         0.0       +8.7          126       0      20,138        not recorded
+signoff-2  47,055   sign-off    not run       not run   not run       126       0      20,138        not recorded
+signoff-3  47,055   sign-off    +46.5         0.0       -2.3          126       0      20,138        not recorded
+signoff-4  48,220   sign-off    +38.3         0.0       +8.4          18        0      19,725        not recorded
+pdn-1      48,220   GDS         +32.7         0.0       +9.1          73        0      19,764        not recorded
+hold-1     48,220   sign-off    +47.0         0.0       +6.3          48        0      19,468        150,060 / 56,708
+signoff-5  48,220   sign-off    +49.6         0.0       +6.8          46        0      19,468        150,120 / 56,692
+release-1  48,220   sign-off    +49.6         0.0       +6.8          46        0      19,468        150,120 / 56,692
+eco-1      48,216   sign-off    +49.5         0.0       +7.0          n/a       n/a    not recorded  not recorded
+eco-2      48,216   sign-off    +49.4         0.0       +7.2          n/a       0      19,499        150,466 / 56,937
+=========  =======  ==========  ============  ========  ============  ========  =====  ============  =================

@@ -16,3 +16,20 @@ duplicate_removal,setup_slack_ns,0.049647
 duplicate_removal,synth_cells,48212
 duplicate_removal,timed_endpoints,31916
 duplicate_removal,wire_length_um,714878
+duplicate_removal_eco,bench_admission_interval_cycles,4
+duplicate_removal_eco,bench_cycles,55089
+duplicate_removal_eco,bench_decision_latency_cycles,8
+duplicate_removal_eco,bench_merge_latency_cycles,13
+duplicate_removal_eco,cell_area_um2,8036.13
+duplicate_removal_eco,core_area_um2,35719
+duplicate_removal_eco,die_area_um2,37384.6
+duplicate_removal_eco,excepted_endpoints,370
+duplicate_removal_eco,exceptions,14
+duplicate_removal_eco,hold_slack_ns,0.007222
+duplicate_removal_eco,max_delays_ns,1.176
+duplicate_removal_eco,period_ns,1.176
+duplicate_removal_eco,power_mw,54.0032
+duplicate_removal_eco,setup_slack_ns,0.049425
+duplicate_removal_eco,synth_cells,48208
+duplicate_removal_eco,timed_endpoints,31916
+duplicate_removal_eco,wire_length_um,719264

@@ -19,42 +19,61 @@ compare lanes and a candidate store of eight `fakeram_256x128` macros. No
 The bank pairs stand in the corners with their pin channels hatched, and
 the centre column holds the pass engine and the merge unit.
 
+## Releases
+
+| Release | Content | Commit | Sign-off |
+|---|---|---|---|
+| 1.0 | the block as specified; event counters wrap at 32 bits | ad42825 | release-1: SIGNOFF PASS at the release bars |
+| 1.1 | event counters hold at all ones, as an ECO on release 1.0's routed layout | not yet released | eco-2: SIGNOFF PASS; no release run yet |
+
+Release 1.1 keeps release 1.0's placement, clock tree, scan chains, power
+grid, pins and outline. Its RTL, model and testbench changes are patches in
+`eco/`, which make applies to a copy under `build/eco`, so release 1.0's
+files are unchanged and `make route` still rebuilds release 1.0.
+
 ## Targets and results
 
 The following table gives each target of the specification against the
-figure measured. Figures come from run signoff-5, `make signoff` in a clean
-checkout of commit 2088e07, which gave SIGNOFF PASS with the project's own
-checks passing.
+figure measured for each release. Release 1.0's figures come from run
+signoff-5 (`make signoff` in a clean checkout of commit 2088e07), and
+release 1.1's from run eco-2 (the sign-off of release 1.1 at commit
+ff8851d). Both gave SIGNOFF PASS with the project's own checks passing.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Release 1.0 | Release 1.1 |
 |---|---|---|---|
-| Outline, fixed at RTL freeze | die at most 37,385 um2 | 170.100 x 219.780 um (37,385 um2) | signoff-5 |
-| Core clock, setup at SS (func) | 1.176 ns, slack >= 0 | +49.6 ps | signoff-5 |
-| Hold at FF, func and shift | slack >= 0 | +9.4 ps, +6.8 ps | signoff-5 |
-| Setup and hold uncertainty, derates | 35 ps, 8 ps, 5% (10% on SRAM) | as limited | signoff-5 |
-| Port budgets (fw, out, csr) | 470 ps, 590 ps, 4 ns | met | signoff-5 |
-| Starting utilization | 52% | 52.2% | signoff-5, own checks |
-| SLVT share of cells | at most 32% | 23.3% | signoff-5, own checks |
-| Static IR drop per rail | within 3% | 0.48% | signoff-5 |
-| Signal layers, power layers | M1 to M7, M8 and M9 | met | signoff-5 |
-| Every third M7 track free | no block wire or via | 0 on 886 tracks | signoff-5, own checks |
-| 256x256 instances | none | none | signoff-5, own checks |
-| Decision latency | at most 8 cycles | 8 | signoff-5, bench-1 |
-| Merge latency | at most 14 cycles | 13 | signoff-5, bench-1 |
-| Admission interval, no merge pending | at most 4 cycles | 4 | signoff-5, bench-1 |
-| Router and DRC markers | 0 | 0 | signoff-5 |
-| Scan chains | 16, one on reg_clk | 16, shift simulation passes | signoff-5, own checks |
+| Outline, fixed at RTL freeze | die at most 37,385 um2 | 170.100 x 219.780 um (37,385 um2) | the same, frozen |
+| Core clock, setup at SS (func) | 1.176 ns, slack >= 0 | +49.6 ps | +49.4 ps |
+| Hold at FF, func and shift | slack >= 0 | +9.4 ps, +6.8 ps | +9.4 ps, +7.2 ps |
+| Setup and hold uncertainty, derates | 35 ps, 8 ps, 5% (10% on SRAM) | as limited | as limited |
+| Port budgets (fw, out, csr) | 470 ps, 590 ps, 4 ns | met | met |
+| Starting utilization | 52% | 52.2% | 52.2% (54.6% final) |
+| SLVT share of cells | at most 32% | 23.3% | 23.8% |
+| Static IR drop per rail | within 3% | 0.48% | 0.48% |
+| Signal layers, power layers | M1 to M7, M8 and M9 | met | met, M8 and M9 frozen |
+| Every third M7 track free | no block wire or via | 0 on 886 tracks | 0 on 886 tracks |
+| 256x256 instances | none | none | none |
+| Decision latency | at most 8 cycles | 8 | 8 |
+| Merge latency | at most 14 cycles | 13 | 13 |
+| Admission interval, no merge pending | at most 4 cycles | 4 | 4 |
+| Router and DRC markers | 0 | 0 | 0 |
+| Scan chains | 16, one on reg_clk | 16, shift simulation passes | the same chains, shift simulation passes |
+| Event counters | hold at all ones (release 1.1) | wrap | hold; directed saturation case passes |
+| ECO cells added, removed | 852 to 1,100; 764 | n/a | 1,009; 764 |
+| ECO cells resized, moved | none | n/a | 0, 0 |
+| ECO nets rerouted | at most 2,500 | n/a | 2,165 |
 
 The core is 165.780 um by 215.460 um. Synthesis gives 48,212 standard
-cells. The routed block holds 150,120 instances, or 56,692 without fill,
-tap and decap cells (56,684 standard cells, among them 3,837 hold repair
-cells, and the 8 macros). Utilization is 54.5%.
+cells for release 1.0 and 48,208 for release 1.1's patched RTL. Release
+1.0's routed block holds 150,120 instances, or 56,692 without fill, tap and
+decap cells (56,684 standard cells, among them 3,837 hold repair cells, and
+the 8 macros). Release 1.1's holds 150,466, or 56,937 without them.
 
-Power on the testbench workload is 54.0 mW at TT in func mode. The eight
-SRAMs take 47.8 mW of it: their model's own power, about 2.5 mW each, and
-the 3.5 mW that the sign-off configuration adds to each instance as the
-specification's estimate. The drop analysis takes the same powers. Both
-figures rest on the typical-only SRAM model and are estimates.
+Power on the testbench workload is 54.0 mW at TT in func mode in both
+releases. The eight SRAMs take 47.8 mW of it: their model's own power,
+about 2.5 mW each, and the 3.5 mW that the sign-off configuration adds to
+each instance as the specification's estimate. The drop analysis takes the
+same powers. Both figures rest on the typical-only SRAM model and are
+estimates.
 
 ## Status
 
@@ -63,12 +82,19 @@ that commit, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at
 the release bars, with nothing pending, all six faults of the
 configuration caught and the figures held to the record, and the
 project's own checks passed (run release-1). `make handoff` then wrote the
-release's views from the same layout: the GDS, the LEF abstract, the
-netlist, the functional-mode SDC, and SPEF and Liberty for SS, TT and FF
-(runs handoff-2 and release-1). The figures above come from run signoff-5
-at commit 2088e07, which differs from ad42825 only in records and
-documents and gave the same layout and the same figures. The RTL is frozen
+release's views (runs handoff-2 and release-1). The RTL is frozen
 (doc/spec.rst, section 1.1). `signoff/pending` is empty.
+
+**Release 1.1** (doc/spec.rst, section 13) is built by `make eco` from
+release 1.0's routed database and signed off by its own configuration,
+`signoff/duplicate_removal_eco.toml`, which includes the block's locked
+limits unchanged, freezes release 1.0's ports, pins, pin order, outline,
+clock tree, placement and the power grid's M8, M9 and their vias, and sets
+the ECO's own targets. Run eco-2 gave SIGNOFF PASS with all 15 goals and
+the three layout faults of the ECO caught, and the own checks pass on its
+layout. Its release run, `make signoff SIGNOFF_FLAGS=--release` in a
+clean checkout, has not been made at this commit, so release 1.1 is not
+yet released.
 
 Closed:
 
@@ -83,18 +109,26 @@ Closed:
   cells where route-3 had 10,132 (runs hold-1, signoff-5).
 * The project's own checks: scan shift through all 16 chains, reset from an
   unknown state, SLVT share, floorplan, pins, reserved tracks and the
-  absence of the 256x256 macro. Each fails on a bad input (runs checks-1,
-  faults-1), and the sign-off configuration plants six faults of this
-  design that they and the testbench must catch.
-* Hand-off views (`make handoff`, run handoff-2), with an abstract that
-  leaves the reserved M7 tracks open, constraints that keep every
-  exception's reason, and timing models within 1 ps of the block
-  (doc/integration.rst).
+  absence of the 256x256 macro, on both releases' layouts. Each fails on a
+  bad input (runs checks-1, faults-1), and the sign-off configurations
+  plant six faults of this design and four of release 1.1 that they and the
+  testbenches must catch.
+* Hand-off views of both releases (`make handoff`, runs handoff-2 and
+  handoff-3), with abstracts that leave the reserved M7 tracks open and
+  agree on pins, outline and M7 to M9, constraints that keep every
+  exception's reason, and timing models within 1 ps of the block. The
+  integration note (doc/integration.rst, section 12) says what the top
+  takes over for release 1.1 and how its timing models differ.
+* Release 1.1's ECO: 852 cells copied from the patched netlist's counter
+  cones, 764 swept as dead, new cells placed with every other cell locked,
+  only the touched nets rerouted, and its netlist proved equal to its RTL
+  (runs eco-1, eco-2).
 
-Open and weak points:
+Open and weak points of both releases:
 
-* Hold at FF in shift mode has 6.8 ps, just above the 6 ps that the block
-  keeps for flat timing at the top.
+* Hold at FF in shift mode has 6.8 ps (release 1.0) and 7.2 ps (release
+  1.1), just above the 6 ps that the block keeps for flat timing at the
+  top.
 * The port inputs take 2,702 of the hold repair cells. Their minimum input
   delay of 0 at the mean clock arrival leaves the derates, the 8 ps
   uncertainty and the register's hold time to the block (run hold-1).
@@ -106,14 +140,39 @@ Open and weak points:
   estimates. The locked limits add 3.5 mW to each SRAM's model power, so
   the drop analysis takes about 6 mW an SRAM where the specification names
   3.5 mW. The drop analysis feeds each rail at all of its M9 pins, because
-  no bump positions are given. The DRC deck runs on 80 of the 396 windows,
-  and 41,265 markers in 15 rules that stock blocks also break are not
-  judged.
-* The equivalence check claims less than a full proof (below), and the
-  sign-off run's own bench reads the latency figures from the registers,
-  since the latency monitors run only in the project's RTL runs.
+  no bump positions are given. The DRC deck runs on 80 of the 396 windows
+  in each sign-off run, and about 41,000 markers in 15 rules that stock
+  blocks also break are not judged.
+* Sign-off's `rtl` check, which compares the routed netlist with the RTL,
+  is not a full proof: 765 of 23,252 compare points of release 1.0 (the
+  compare lanes' squares, `stage2_square`) rest on 64 random runs of
+  20,000 cycles (run release-1). Its `equiv` check proves the routed
+  netlist equal to the synthesized one in full. The project's own
+  equivalence check claims less than a full proof (below).
+* The sign-off run's own bench reads the latency figures from the
+  registers, since the latency monitors run only in the project's RTL
+  runs.
 * There is no shift-mode timing model, and no top-level route has read the
   abstract yet.
+
+Open and weak points of release 1.1:
+
+* The saturation of the counters is checked only in RTL runs, by a
+  deposit that a helper bound into the counter file makes. Sign-off's own
+  bench cannot reach all ones (2^32 increments), so at a release its
+  coverage is 99.7% of lines and branches, and no netlist run checks the
+  saturation. The mutant draws held no mutant of the saturation logic; the
+  hand-made changes of that logic were each caught (tb/README.rst,
+  section 7).
+* The ECO's new logic hangs on the output handshake: the timing model's
+  setup of `out_ready` grows by 62 ps at SS, and the worst TT setup path,
+  from `out_ready`, lost 41 ps (runs eco-2, handoff-3). The block still
+  meets its port budget and its margins.
+* The router moved the wires of a few nets that the edit did not touch,
+  among them two `clk` leaf nets, although they were held. The clock
+  tree's cells and sinks are unchanged and sign-off times the result.
+* The counters' reset select is copied rather than reused, because layout
+  repair had rebuilt release 1.0's into other cells.
 
 ## Using the repository
 
@@ -123,19 +182,24 @@ The test command, which CI runs, is
 
 It runs the testbench with coverage and mutants, the unit benches, the
 flow through placement with its stage checks, the equivalence check of the
-placed netlist against the RTL, and the early sign-off run. It took 6.5
-minutes with an empty home folder. The equivalence check proves that the
-placed netlist, with scan enable held low, behaves as the RTL at every
-output and SRAM pin for any power-up state, but it does not pair registers
-one to one, compare shift mode or the scan chains, or look for glitches on
-clocks and resets or for faults in the crossings between the two clocks,
-which the scan shift simulation and the sign-off crossing and timing checks
-cover (tools/README.rst, section 4).
+placed netlist against the RTL and the early sign-off run, then release
+1.1's patched bench under its sign-off configuration and the equivalence
+check of its synthesized netlist against its RTL. The equivalence check
+proves that the placed netlist, with scan enable held low, behaves as the
+RTL at every output and SRAM pin for any power-up state, but it does not
+pair registers one to one, compare shift mode or the scan chains, or look
+for glitches on clocks and resets or for faults in the crossings between
+the two clocks, which the scan shift simulation and the sign-off crossing
+and timing checks cover (tools/README.rst, section 4).
 
-`make route` builds the layout to GDS, `make signoff` rebuilds everything
-from a clean checkout and runs the full sign-off and the project's own
-checks, and `make handoff` writes the hand-off views. `make hold-classes`
-sorts the hold endpoints of the routed build by class.
+`make route` builds release 1.0's layout to GDS, and `make eco` builds
+release 1.1 from it. `make signoff` rebuilds both from a clean checkout and
+runs the full sign-off of each configuration and the project's own checks
+on each layout. `make handoff` writes the hand-off views of both releases
+and compares them. `make eco-bench` runs release 1.1's testbench, with the
+saturation case, in both simulators, and `make eco-deck-seeds` runs the
+DRC deck on release 1.1's layout with two more window draws. `make
+hold-classes` sorts the hold endpoints of the routed build by class.
 
 The project needs the installed `signoff` command, which is its sign-off,
 the OpenROAD flow scripts with the ASAP7 platform, and the synthesis,
@@ -150,9 +214,10 @@ Only SIGNOFF PASS counts as signed off.
 | `model/` | bit-exact reference model |
 | `tb/` | top-level testbench, latency monitors, unit benches and gate-level benches |
 | `constraints/` | SDC of the func and shift modes and of the flow |
-| `flow/` | flow settings and hooks: floorplan, pins, grid, scan, clock tree, repair, hand-off |
+| `flow/` | flow settings and hooks: floorplan, pins, grid, scan, clock tree, repair, hand-off, and the ECO stages in `flow/eco/` |
 | `scripts/` | own checks and generators |
-| `signoff/` | sign-off configuration with the design's faults, locked limits and open items |
+| `signoff/` | sign-off configurations of both releases with their faults, locked limits and open items |
+| `eco/` | release 1.1's patches to the RTL, model and testbench |
 | `tests/faults/` | the planted faults of the sign-off configuration |
 | `doc/` | specification, interface, design review, integration note |
 | `runs/` | run table and records |
