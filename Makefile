@@ -460,13 +460,15 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 	scripts/check_no_256x256.sh $(ECO_RESULTS)/6_final.def
 
 # The frozen table of release 1.1 must list exactly the cells that the
-# sweep removed; make eco-frozen writes it anew.
+# sweep removed, which make eco-frozen writes anew, and every scan link
+# must be release 1.0's.
 ECO_FROZEN := signoff/$(DESIGN)_eco.frozen.toml
 
 .PHONY: eco-frozen
 
 eco: $(ECO_RESULTS)/6_final.gds
 	python3 scripts/eco_frozen.py --check $(ECO_RESULTS)/1_patch_cells.txt $(ECO_FROZEN)
+	python3 scripts/compare_chains.py $(ROUTE_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.v
 
 # The deck reads 80 of the 396 windows of the die. Two more draws on the
 # ECO layout, after make signoff, and the windows that hold ECO cells.

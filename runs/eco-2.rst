@@ -81,6 +81,12 @@ new cone hangs on the output handshake, whose load slowed that gate's
 enable, and the counter path holds the new saturation logic. At SS that
 path has 50.4 ps.
 
+``make eco`` now also compares the scan links of both netlists, the cell
+that drives each scan input, and stops on a difference. On this layout it
+printed ``compare_chains: ok, all 7266 scan links the same``, and on a
+copy with two scan inputs swapped ``compare_chains: FAIL, 2 scan links
+differ``. The chains and their order are release 1.0's.
+
 The 2,165 rerouted nets are the 1,009 new nets, the 764 removed ones and
 392 kept nets with new wires. The router moved a few wires of nets that
 the edit did not touch to make way (27 in run eco-1), among them two
