@@ -54,6 +54,9 @@ Clock skew          36         36
 Port skew           15         16
 ==================  =========  =====
 
+The drop analysis, the deck and the other sign-off checks were not run on
+this layout, which eco-2 replaced.
+
 Fault found
 -----------
 
