@@ -100,8 +100,11 @@ Coverage is 100% of lines and branches with the extra bench, the
 directed run with the deposit helper, and 99.7% with the design's own
 bench alone, which misses the branch that loads all ones (tb/README.rst,
 section 7). The mutant draw caught 30 of 30 (20 of 20 in control logic)
-but held no mutant of the saturation logic. The changes of that logic
-listed in tb/README.rst, section 7, were each caught by the directed run.
+but held no mutant of the saturation logic. Three more draws, ``signoff
+run signoff/duplicate_removal_eco.toml --only mutants --seed N`` for N =
+2, 3 and 4, caught every mutant drawn and held none there either. The
+changes of that logic listed in tb/README.rst, section 7, were each
+caught by the directed run.
 
 Not checked
 -----------
