@@ -24,7 +24,9 @@ the slash without fill, tap and decap cells. The table lists the runs in
 the order in which they were made. The records of runs that built no
 layout (checks-1, equivalence-1, bench-1, faults-1, handoff-1, handoff-2
 and handoff-3) have no row. The eco rows are release 1.1, an ECO on
-release 1.0's layout, whose netlist is the patched RTL's synthesis.
+release 1.0's layout, whose netlist is the patched RTL's synthesis. The
+release-2 row gives release 1.1, and release 1.0's figures in that run
+are those of release-1.
 
 =========  =======  ==========  ============  ========  ============  ========  =====  ============  =================
 Run        Netlist  Stage       Setup (ps)    TNS (ps)  Hold (ps)     Overflow  DRC    Area (um2)    Instances
@@ -48,4 +50,5 @@ signoff-5  48,220   sign-off    +49.6         0.0       +6.8          46        
 release-1  48,220   sign-off    +49.6         0.0       +6.8          46        0      19,468        150,120 / 56,692
 eco-1      48,216   sign-off    +49.5         0.0       +7.0          n/a       n/a    not recorded  not recorded
 eco-2      48,216   sign-off    +49.4         0.0       +7.2          n/a       0      19,499        150,466 / 56,937
+release-2  48,216   sign-off    +49.4         0.0       +7.2          n/a       0      19,499        150,466 / 56,937
 =========  =======  ==========  ============  ========  ============  ========  =====  ============  =================

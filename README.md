@@ -23,8 +23,8 @@ the centre column holds the pass engine and the merge unit.
 
 | Release | Content | Commit | Sign-off |
 |---|---|---|---|
-| 1.0 | the block as specified; event counters wrap at 32 bits | ad42825 | release-1: SIGNOFF PASS at the release bars |
-| 1.1 | event counters hold at all ones, as an ECO on release 1.0's routed layout | not yet released | eco-2: SIGNOFF PASS; no release run yet |
+| 1.0 | the block as specified; event counters wrap at 32 bits | ad42825 | release-1 and release-2: SIGNOFF PASS at the release bars |
+| 1.1 | event counters hold at all ones, as an ECO on release 1.0's routed layout | ba9e588 | release-2: SIGNOFF PASS at the release bars |
 
 Release 1.1 keeps release 1.0's placement, clock tree, scan chains, power
 grid, pins and outline. Its RTL, model and testbench changes are patches in
@@ -37,7 +37,9 @@ The following table gives each target of the specification against the
 figure measured for each release. Release 1.0's figures come from run
 signoff-5 (`make signoff` in a clean checkout of commit 2088e07), and
 release 1.1's from run eco-2 (the sign-off of release 1.1 at commit
-ff8851d). Both gave SIGNOFF PASS with the project's own checks passing.
+ff8851d). Both gave SIGNOFF PASS with the project's own checks passing,
+and run release-2 at commit ba9e588 gave the same figures for both at the
+release bars.
 
 | Target | Limit | Release 1.0 | Release 1.1 |
 |---|---|---|---|
@@ -85,16 +87,22 @@ project's own checks passed (run release-1). `make handoff` then wrote the
 release's views (runs handoff-2 and release-1). The RTL is frozen
 (doc/spec.rst, section 1.1). `signoff/pending` is empty.
 
-**Release 1.1** (doc/spec.rst, section 13) is built by `make eco` from
-release 1.0's routed database and signed off by its own configuration,
-`signoff/duplicate_removal_eco.toml`, which includes the block's locked
-limits unchanged, freezes release 1.0's ports, pins, pin order, outline,
-clock tree, placement and the power grid's M8, M9 and their vias, and sets
-the ECO's own targets. Run eco-2 gave SIGNOFF PASS with all 15 goals and
-the three layout faults of the ECO caught, and the own checks pass on its
-layout. Its release run, `make signoff SIGNOFF_FLAGS=--release` in a
-clean checkout, has not been made at this commit, so release 1.1 is not
-yet released.
+**Release 1.1 is signed off** on commit ba9e588 (doc/spec.rst, section
+13). It is built by `make eco` from release 1.0's routed database and
+judged by its own configuration, `signoff/duplicate_removal_eco.toml`,
+which includes the block's locked limits unchanged, freezes release 1.0's
+ports, pins, pin order, outline, clock tree, placement and the power
+grid's M8, M9 and their vias, and sets the ECO's own targets. In a clean
+checkout of ba9e588, `make signoff SIGNOFF_FLAGS=--release` rebuilt both
+releases and gave SIGNOFF PASS at the release bars for both
+configurations, with all six faults of release 1.0 and all four of
+release 1.1 caught (the wrapping counter among them) and the figures held
+to the record, and the project's own checks passed on both layouts (run
+release-2). `make handoff` wrote the views of both releases, and the deck
+read 159 of the 396 windows of release 1.1's layout in three draws, 25 of
+them holding ECO cells. Release 1.1's figures above come from run eco-2,
+which gave the same layout. Later commits add records and a scan-link
+comparison to `make eco`, which passes on that layout.
 
 Closed:
 
