@@ -39,20 +39,32 @@ nets with new wires. 363 of the latter were touched by the edit, and the
 router moved the wires of 27 others to make way, two ``clk`` leaf nets
 among them. The clock tree's cells, places and sinks are unchanged.
 
-The following table compares the timing with release 1.0 (run release-1).
-Slack is in ps, setup at SS and TT, hold at FF.
+The following table compares the run with release 1.0 (run release-1).
+Slack is in ps, by mode and corner.
 
-==================  =========  =====
+==================  =========  ======
 Figure              release-1  eco-1
-==================  =========  =====
+==================  =========  ======
+Cells added         n/a        896
+Cells removed       n/a        771
+Resized, moved      n/a        0, 0
+Nets rerouted       n/a        2,057
+Layout run time     3 min      66 s
 Setup, func, SS     +49.6      +49.5
 Setup, func, TT     +232.7     +232.7
+Setup, func, FF     +308.7     +306.9
+Hold, func, SS      +23.8      +23.8
+Hold, func, TT      +15.6      +15.6
 Hold, func, FF      +9.4       +9.4
 Setup, shift, SS    +885.2     +883.1
+Setup, shift, TT    +989.6     +988.2
+Setup, shift, FF    +1044.5    +1043.5
+Hold, shift, SS     +23.8      +23.8
+Hold, shift, TT     +14.8      +15.1
 Hold, shift, FF     +6.8       +7.0
 Clock skew          36         36
 Port skew           15         16
-==================  =========  =====
+==================  =========  ======
 
 The drop analysis, the deck and the other sign-off checks were not run on
 this layout, which eco-2 replaced.

@@ -61,8 +61,13 @@ Setup, func, SS            +49.6      +49.4
 Setup, func, TT            +232.7     +191.7
 Setup, func, FF            +308.7     +270.9
 Hold, func, SS             +23.8      +23.8
+Hold, func, TT             +15.6      +15.6
 Hold, func, FF             +9.4       +9.4
 Setup, shift, SS           +885.2     +880.4
+Setup, shift, TT           +989.6     +986.4
+Setup, shift, FF           +1044.5    +1042.3
+Hold, shift, SS            +23.8      +23.8
+Hold, shift, TT            +14.8      +15.5
 Hold, shift, FF            +6.8       +7.2
 Clock skew                 36         36
 Port skew                  15         16
