@@ -102,7 +102,7 @@ Bench
 -----
 
 Coverage is 100% of lines and branches with the extra bench, the
-directed run with the deposit helper, and 99.7% with the design's own
+directed run with the deposit module, and 99.7% with the design's own
 bench alone, which misses the branch that loads all ones (tb/README.rst,
 section 7). The mutant draw caught 30 of 30 (20 of 20 in control logic)
 but held no mutant of the saturation logic. Three more draws, ``signoff
@@ -116,4 +116,4 @@ Not checked
 
 The release-only fault of release 1.1 (a counter that wraps again) is
 planted at a release only (run release-2). No netlist run checks the
-saturation, because sign-off's gate-level runs have no deposit helper.
+saturation, because sign-off's gate-level runs have no deposit module.

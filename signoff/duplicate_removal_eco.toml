@@ -124,7 +124,7 @@ min = 0.006
 # Counters at all ones
 # ----------------------------------------------------------------
 # Reaching all ones takes 2^32 increments, so the directed run deposits a
-# count next to it through a helper bound into the counter file. That
+# count next to it through a module bound into the counter file. That
 # reaches inside the design, which the main bench may not do.
 [[extra_bench]]
 top      = "duplicate_removal_tb"

@@ -166,7 +166,7 @@ Open and weak points of both releases:
 Open and weak points of release 1.1:
 
 * The saturation of the counters is checked only in RTL runs, by a
-  deposit that a helper bound into the counter file makes. Sign-off's own
+  deposit that a module bound into the counter file makes. Sign-off's own
   bench cannot reach all ones (2^32 increments), so at a release its
   coverage is 99.7% of lines and branches, and no netlist run checks the
   saturation. The mutant draws held no mutant of the saturation logic; the
