@@ -8,11 +8,13 @@ SYNTH_SCRIPT  := tools/synth.tcl
 SYNTH_RUN      = $(SYNTH) $(SYNTH_SCRIPT)
 REFERENCE_RUN  = $(SYNTH) ref --threads 8
 
-# Place and route, under the OpenROAD flow scripts
+# Place and route, under the OpenROAD flow scripts, with the settings
+# and variant of the release being built
 OPENROAD_EXE  := $(shell command -v laypnr)
 PNR_RUN        = $(OPENROAD_EXE) -exit -threads 8
 FLOW_RUN       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                 DESIGN_CONFIG=$(abspath flow/config.mk) \
+                 DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
+                 FLOW_VARIANT=$(FLOW_VARIANT) \
                  WORK_HOME=$(abspath $(FLOW_WORK)) \
                  OPENROAD_EXE=$(OPENROAD_EXE)
 
