@@ -5,20 +5,47 @@ include tools/flow.mk
 
 DESIGN     := duplicate_removal
 BUILD      := build
-STAMPS     := $(BUILD)/stamps
 PLATFORM   := $(BUILD)/platform
-SYNTH_DIR  := $(BUILD)/synth
+
+# ----------------------------------------------------------------
+# Release being laid out
+# ----------------------------------------------------------------
+# Release 1.0 by default. GRADE=900 lays out release 1.2, the 900 MHz
+# grade: release 1.1's patched RTL from a full flow of its own, under
+# build/grade, with its own constraints and settings.
+GRADE ?=
+ifeq ($(GRADE),)
+FLOW_VARIANT := base
+FLOW_CONFIG  := flow/config.mk
+SDC          := constraints/$(DESIGN).sdc
+VARIANT_DIR  := $(BUILD)
+RTL_DESIGN   := design.json
+else ifeq ($(GRADE),900)
+FLOW_VARIANT := grade
+FLOW_CONFIG  := flow/grade.mk
+SDC          := constraints/$(DESIGN)_900.sdc
+VARIANT_DIR  := $(BUILD)/grade
+RTL_DESIGN   := $(BUILD)/eco/design.json
+else
+$(error GRADE=$(GRADE) is no grade of the block, only 900 is)
+endif
+
+# A grade's constraints read the block's
+SDC_FILES  := $(sort $(SDC) constraints/$(DESIGN).sdc)
+
+STAMPS     := $(VARIANT_DIR)/stamps
+SYNTH_DIR  := $(VARIANT_DIR)/synth
 NETLIST    := $(SYNTH_DIR)/$(DESIGN).v
-SDC        := constraints/$(DESIGN).sdc
-FLOW_WORK  := $(BUILD)/flow
-RESULTS    := $(FLOW_WORK)/results/asap7/$(DESIGN)/base
-REPORTS    := $(FLOW_WORK)/reports/asap7/$(DESIGN)/base
+FLOW_WORK  := $(VARIANT_DIR)/flow
+RESULTS    := $(FLOW_WORK)/results/asap7/$(DESIGN)/$(FLOW_VARIANT)
+REPORTS    := $(FLOW_WORK)/reports/asap7/$(DESIGN)/$(FLOW_VARIANT)
 
-RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RTL_DESIGN)"))["files"]))' 2>/dev/null)
 
-FLOORPLAN_HOOKS := flow/config.mk flow/check_stage.tcl flow/outline.tcl flow/scan_rules.tcl flow/scan_swap.tcl \
+FLOW_CONFIGS    := $(sort flow/config.mk $(FLOW_CONFIG))
+FLOORPLAN_HOOKS := $(FLOW_CONFIGS) flow/check_stage.tcl flow/outline.tcl flow/scan_rules.tcl flow/scan_swap.tcl \
                    flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/reserve_tracks.tcl
-PLACE_HOOKS     := flow/config.mk flow/scan_stitch.tcl flow/post_place.tcl flow/check_stage.tcl \
+PLACE_HOOKS     := $(FLOW_CONFIGS) flow/scan_stitch.tcl flow/post_place.tcl flow/check_stage.tcl \
                    flow/write_def.tcl flow/report_timing.tcl flow/route_check.tcl flow/picture.tcl
 
 # Run-time files of the flow's synthesis step, which the netlist replaces
@@ -49,14 +76,22 @@ endef
 # ----------------------------------------------------------------
 # A stamp holds the hashes of a stage's inputs and is rewritten only when
 # they change, so stages follow content rather than dates.
-$(STAMPS)/%.sum: FORCE
+define stamp
 	@mkdir -p $(@D)
 	@sha256sum $(INPUTS_$*) > $@.$$$$ && \
 	    if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "inputs of $* changed"; fi
+endef
+
+$(STAMPS)/%.sum: FORCE
+	$(stamp)
+
+# The platform copy serves every release, so its stamp is the block's
+$(BUILD)/stamps/%.sum: FORCE
+	$(stamp)
 
 INPUTS_platform  = flow/platform.sh
-INPUTS_synth     = $(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) flow/platform.sh
-INPUTS_floorplan = $(NETLIST) $(SDC) $(FLOORPLAN_HOOKS)
+INPUTS_synth     = $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) flow/platform.sh
+INPUTS_floorplan = $(NETLIST) $(SDC_FILES) $(FLOORPLAN_HOOKS)
 INPUTS_place     = $(RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
 
 $(STAMPS)/floorplan.sum: | $(NETLIST)
@@ -67,7 +102,7 @@ $(STAMPS)/place.sum: | $(RESULTS)/2_floorplan.odb
 # ----------------------------------------------------------------
 platform: $(PLATFORM)/.done
 
-$(PLATFORM)/.done: $(STAMPS)/platform.sum
+$(PLATFORM)/.done: $(BUILD)/stamps/platform.sum
 	flow/platform.sh $(PLATFORM)
 	scripts/check_no_256x256.sh $(PLATFORM)
 	touch $@
@@ -92,6 +127,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
 	rm -rf $(FLOW_WORK)
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(SDC_FILES) $(RESULTS)/
 	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
 	$(FLOW_RUN) $(FLOW_SYNTH) floorplan
 	$(call check_stage,$@)
@@ -125,13 +161,13 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sum
 # These stages run in a folder of their own from a copy of the placed
 # design, its netlist and constraints, so placement can be rerun beside
 # them. Each stage restarts from the last database whose inputs changed.
-ROUTE_WORK    := $(BUILD)/flow_route
-ROUTE_RESULTS := $(ROUTE_WORK)/results/asap7/$(DESIGN)/base
-ROUTE_REPORTS := $(ROUTE_WORK)/reports/asap7/$(DESIGN)/base
-ROUTE_LOGS    := $(ROUTE_WORK)/logs/asap7/$(DESIGN)/base
+ROUTE_WORK    := $(VARIANT_DIR)/flow_route
+ROUTE_RESULTS := $(ROUTE_WORK)/results/asap7/$(DESIGN)/$(FLOW_VARIANT)
+ROUTE_REPORTS := $(ROUTE_WORK)/reports/asap7/$(DESIGN)/$(FLOW_VARIANT)
+ROUTE_LOGS    := $(ROUTE_WORK)/logs/asap7/$(DESIGN)/$(FLOW_VARIANT)
 ROUTE_RUN      = $(FLOW_RUN) WORK_HOME=$(abspath $(ROUTE_WORK))
 
-CTS_HOOKS     := flow/config.mk flow/clock_tree.tcl flow/post_cts.tcl flow/sram_clock.tcl flow/scan_reorder.tcl $(SDC)
+CTS_HOOKS     := $(FLOW_CONFIGS) flow/clock_tree.tcl flow/post_cts.tcl flow/sram_clock.tcl flow/scan_reorder.tcl $(SDC_FILES)
 FINAL_HOOKS   := flow/final_rc.tcl flow/final_timing.tcl flow/sram_clock.tcl flow/check_reserved.tcl
 
 .PHONY: cts grt route signoff
@@ -148,7 +184,7 @@ $(ROUTE_RESULTS)/4_cts.odb: $(ROUTE_RESULTS)/3_place.odb $(CTS_HOOKS)
 
 grt: $(ROUTE_RESULTS)/5_1_grt.odb
 
-GRT_HOOKS     := flow/config.mk flow/post_grt.tcl
+GRT_HOOKS     := $(FLOW_CONFIGS) flow/post_grt.tcl
 
 $(ROUTE_RESULTS)/5_1_grt.odb: $(ROUTE_RESULTS)/4_cts.odb $(GRT_HOOKS)
 	$(ROUTE_RUN) do-5_1_grt
@@ -203,16 +239,17 @@ hold-classes: $(ROUTE_RESULTS)/6_final.def
 	    sed -n '/^hold_classes:/,/^total /p' $$log; \
 	done
 
-# Release 1.0 and release 1.1, each judged by the sign-off command and
-# then by the project's own checks on its layout. SIGNOFF_FLAGS=--record
+# Releases 1.0, 1.1 and 1.2, each judged by the sign-off command and then
+# by the project's own checks on its layout. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv.
-SIGNOFF_CONFIGS := signoff/$(DESIGN).toml signoff/$(DESIGN)_eco.toml
+SIGNOFF_CONFIGS := signoff/$(DESIGN).toml signoff/$(DESIGN)_eco.toml signoff/$(DESIGN)_900.toml
 
-signoff: route eco
+signoff: route eco grade
 	verdict=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
+	    grade=$$(case $$config in *_900.toml) echo 900;; esac); \
 	    $(SIGNOFF) run $$config $(SIGNOFF_FLAGS) || verdict=1; \
-	    $(MAKE) own-checks OWN_CONFIG=$$config || verdict=1; \
+	    $(MAKE) own-checks OWN_CONFIG=$$config GRADE=$$grade || verdict=1; \
 	done; \
 	exit $$verdict
 
@@ -488,12 +525,32 @@ eco-frozen: $(ECO_RESULTS)/1_patch.odb
 	python3 scripts/eco_frozen.py $(ECO_RESULTS)/1_patch_cells.txt $(ECO_FROZEN)
 
 # ----------------------------------------------------------------
+# Release 1.2, the 900 MHz grade
+# ----------------------------------------------------------------
+# Release 1.1's patched RTL in a full layout of its own at 1,111 ps, in
+# release 1.0's slot. make grade runs the stages with GRADE=900.
+GRADE_DESIGN := $(BUILD)/grade/design.json
+
+.PHONY: grade grade-source
+
+grade-source: $(GRADE_DESIGN)
+
+$(GRADE_DESIGN): $(ECO_DESIGN) scripts/grade_design.py
+	mkdir -p $(@D)
+	python3 scripts/grade_design.py $(ECO_DESIGN) --clock clk=1.111 --sdc constraints/$(DESIGN)_900.sdc \
+	    --config flow/grade.mk > $@.new
+	mv $@.new $@
+
+grade: grade-source
+	$(MAKE) GRADE=900 route
+
+# ----------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------
 # The bench with coverage and mutants, the unit benches, then the flow
 # through placement with its stage checks, equivalence and the early
 # sign-off run; then release 1.1's bench and the equivalence of its
-# synthesized netlist with its RTL.
+# synthesized netlist with its RTL, and release 1.2's bench.
 .PHONY: ci
 
 ci:
@@ -506,7 +563,9 @@ ci:
 	$(MAKE) eco-source
 	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out $(BUILD)/signoff/eco_bench
 	$(MAKE) eco-equivalence
-	@echo "ci: 8 passed, 0 failed"
+	$(MAKE) grade-source
+	$(SIGNOFF) run signoff/$(DESIGN)_900.toml --only lock,design,bench --out $(BUILD)/signoff/grade_bench
+	@echo "ci: 10 passed, 0 failed"
 
 # ----------------------------------------------------------------
 # Hand-off views

@@ -20,10 +20,19 @@ if {$mode ni {func shift flow}} {
 # ----------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------
+# The core clock runs at 1,176 ps. A speed grade's own file names its
+# period in grade_clk_period and then reads this one, which takes the
+# setting up, so that a later read of this file alone gives the block's.
+if {[info exists ::grade_clk_period]} {
+    set func_period $::grade_clk_period
+    unset ::grade_clk_period
+} else {
+    set func_period 1176
+}
 if {$mode eq "shift"} {
     set clk_period 10000
 } else {
-    set clk_period 1176
+    set clk_period $func_period
 }
 set reg_clk_period 10000
 
@@ -158,7 +167,7 @@ if {$mode eq "func"} {
 # Bounds here ignore clock latency and end on registers, so they hold for
 # the synchronizer inputs whatever the tree does, and leave paths to the
 # ports to the port budgets.
-set crossing_bound 1176
+set crossing_bound $func_period
 
 if {$mode ne "shift"} {
     # rst_n is asynchronous and, out of test mode, enters only the first stages of its two reset synchronizers.
