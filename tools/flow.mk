@@ -30,6 +30,11 @@ PNR_CHECK_RUN  = $(OPENROAD_EXE) -exit -threads 4
 # Pictures, from the open OpenROAD build
 PICTURE_RUN    = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 
+# Studies on a sign-off run's database, in the open build's timer, which
+# sign-off runs. laypnr cannot read that database, and its timer gives
+# port and some lane slacks up to 36 ps from sign-off's.
+STA_RUN        = openroad -exit -no_splash -no_init -threads 4
+
 # Gate-level simulation in four states, without timing
 SIM_RUN        = poppy sim --timescale 1ns/1ps -nospecify --threads 4
 
