@@ -42,7 +42,7 @@ REPORTS    := $(FLOW_WORK)/reports/asap7/$(DESIGN)/$(FLOW_VARIANT)
 
 RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RTL_DESIGN)"))["files"]))' 2>/dev/null)
 
-FLOW_CONFIGS    := $(sort flow/config.mk $(FLOW_CONFIG))
+FLOW_CONFIGS    := $(sort flow/config.mk $(FLOW_CONFIG) $(if $(GRADE),$(wildcard flow/grade/*.tcl)))
 FLOORPLAN_HOOKS := $(FLOW_CONFIGS) flow/check_stage.tcl flow/outline.tcl flow/scan_rules.tcl flow/scan_swap.tcl \
                    flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/reserve_tracks.tcl
 PLACE_HOOKS     := $(FLOW_CONFIGS) flow/scan_stitch.tcl flow/post_place.tcl flow/check_stage.tcl \
@@ -543,6 +543,25 @@ $(GRADE_DESIGN): $(ECO_DESIGN) scripts/grade_design.py
 
 grade: grade-source
 	$(MAKE) GRADE=900 route
+
+# ----------------------------------------------------------------
+# Grade study
+# ----------------------------------------------------------------
+# Release 1.1's routed layout timed at SS in func mode at the 900 MHz
+# grade's period, on the database, parasitics and libraries of a sign-off
+# run of its slack check. That run also gives hold at FF, which does not
+# depend on the period.
+STUDY := $(BUILD)/study
+
+.PHONY: grade-study
+
+grade-study: $(ECO_RESULTS)/6_final.def
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --only slack --out $(STUDY)/signoff
+	rm -f $(STUDY)/summary.txt $(STUDY)/endpoints.tsv $(STUDY)/class_paths.tsv $(STUDY)/class_paths.rpt
+	STUDY_SIGNOFF=$(STUDY)/signoff STUDY_DIR=$(STUDY) STUDY_MODE=func STUDY_SDC=constraints/$(DESIGN)_900.sdc \
+	    $(STA_RUN) flow/path_study.tcl > $(STUDY)/path_study.log 2>&1 || { tail -20 $(STUDY)/path_study.log; exit 1; }
+	test -s $(STUDY)/summary.txt || { echo "grade-study: no summary in $(STUDY)"; exit 1; }
+	cat $(STUDY)/summary.txt
 
 # ----------------------------------------------------------------
 # Continuous integration

@@ -91,7 +91,10 @@ dict for {bank macros} $banks {
 # Each tap loads the tree that the others hang on, so every bank is
 # tuned three times. A round ranks the nets by their arrival, corrected
 # by the delay from net to pin that the last try showed, then tries the
-# buffer sizes on the best net.
+# buffer sizes on the best net. With SRAM_CLOCK_TAP_OWN_NET set, no two
+# banks share a net, as taps on one leaf slow it and each other down.
+set own_net   [expr {[info exists ::env(SRAM_CLOCK_TAP_OWN_NET)] && $::env(SRAM_CLOCK_TAP_OWN_NET)}]
+set tap_nets  {}
 for {set round 0} {$round < 3} {incr round} {
     set tuned {}
     foreach {bank tap_name pin_name clock_pins candidates current} $sram_taps {
@@ -105,6 +108,7 @@ for {set round 0} {$round < 3} {incr round} {
         set offset 0.0
         set best   {}
         set tried  {}
+        set taken  [expr {$own_net ? [dict values [dict remove $tap_nets $bank]] : {}}]
         if {$current ne ""} {
             set measured [clock_arrival $pin slow]
             set offset   [expr {$measured - [dict get $arrivals $current]}]
@@ -116,7 +120,7 @@ for {set round 0} {$round < 3} {incr round} {
             if {[llength $best] && abs([lindex $best 0]) < 3} break
             set ranked {}
             dict for {net arrival} $arrivals {
-                if {$net ni $tried} {
+                if {$net ni $tried && $net ni $taken} {
                     lappend ranked [list [expr {abs($arrival + $offset - $target)}] $net]
                 }
             }
@@ -148,6 +152,7 @@ for {set round 0} {$round < 3} {incr round} {
             }
         }
         replace_cell [get_cells $tap_name] [get_lib_cells */$best_size]
+        dict set tap_nets $bank $net
         puts [format "post_cts: round %d %-6s from %-20s by %-20s %5.1f ps off" \
             $round $bank $net $best_size [lindex $best 0]]
         lappend tuned $bank $tap_name $pin_name $clock_pins $candidates $net
