@@ -16,29 +16,32 @@ export BLOCK_SDC_FILE      = $(SDC_FILE)
 # merge unit's failing paths get copies, before placement repair.
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)grade/post_place.tcl
 
-export PLACE_GATES_PORTS  = out_ready fw*_valid
-export PLACE_GATES_LEVELS = 12
-export PLACE_GATES_INSET  = 4.0
+export PLACE_GATES_PORTS     = out_ready fw*_valid
+export PLACE_GATES_LEVELS    = 12
+export PLACE_GATES_INSET     = 4.0
 
-export SPLIT_FANOUT_SCOPE = u_merge_unit
-export SPLIT_FANOUT_PATHS = 2000
-export SPLIT_FANOUT_LIMIT = 16
-export SPLIT_FANOUT_GROUP = 12
+export SPLIT_FANOUT_SCOPE    = u_merge_unit
+export SPLIT_FANOUT_PATHS    = 2000
+export SPLIT_FANOUT_LIMIT    = 16
+export SPLIT_FANOUT_GROUP    = 12
 
 # ----------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------
-# Gated branches at the capture end of failing merge and lane paths are
-# retarded by up to 20 ps. Bank taps may come from higher tree nets, so
-# that bank 1, far from the root, reaches the planned advance.
-export POST_CTS_TCL       = $(FLOW_DIR)grade/post_cts.tcl
+export POST_CTS_TCL          = $(FLOW_DIR)grade/post_cts.tcl
 
-export RETARD_SCOPE       = u_merge_unit gen_lane*
-export RETARD_PATHS       = 2000
-export RETARD_SLACK       = 0
-export RETARD_LEAD        = 20
-export RETARD_MAX         = 20
-export RETARD_CELLS       = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L HB1xp67_ASAP7_75t_L
+# Gated branches at the capture end of merge and lane paths are retarded
+# by up to 20 ps. The router's timing reads these paths 10 to 14 ps short
+# of sign-off, so paths under +30 ps qualify (run grade-3).
+export RETARD_SCOPE          = u_merge_unit gen_lane*
+export RETARD_PATHS          = 2000
+export RETARD_SLACK          = 30
+export RETARD_LEAD           = 20
+export RETARD_MAX            = 20
+export RETARD_CELLS          = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L HB1xp67_ASAP7_75t_L
 
-export SRAM_CLOCK_TAP_REACH = 300
+# Bank taps may come from higher tree nets, so that bank 1, far from the
+# root, reaches the planned advance, and no two banks share a net, since
+# taps on one leaf slow each other down (run grade-1).
+export SRAM_CLOCK_TAP_REACH   = 300
 export SRAM_CLOCK_TAP_OWN_NET = 1
