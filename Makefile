@@ -589,54 +589,70 @@ ci:
 # ----------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------
-# GDS, abstract, netlist, constraints, and parasitics and timing model
-# of each corner, each corner in a session of its own, for release 1.0
-# (build/handoff) and release 1.1 (build/handoff_eco). Every session reads
-# the same copy of the layout, which a layout run beside them cannot
-# change halfway.
-HANDOFF_STEPS  := SS FF TT views sdc check compare-SS compare-FF compare-TT
-HANDOFF_INPUTS := flow/handoff.tcl flow/handoff_sdc.tcl scripts/compare_timing_model.tcl scripts/check_abstract.py $(SDC)
+# GDS, abstract, netlist, constraints, parasitics of each corner, and
+# func-mode and shift-mode timing models of each corner, each corner and
+# mode in a session of its own, for release 1.0 (build/handoff), release
+# 1.1 (build/handoff_eco) and release 1.2 (build/handoff_900). Every
+# session reads the same copy of the layout, which a layout run beside
+# them cannot change halfway. Each release names its constraints in
+# HANDOFF_SDC.
+HANDOFF_STEPS  := SS FF TT shift-SS shift-FF shift-TT views sdc check \
+                  compare-SS compare-FF compare-TT compare-shift-SS compare-shift-FF compare-shift-TT
+HANDOFF_INPUTS := flow/handoff.tcl flow/handoff_sdc.tcl scripts/compare_timing_model.tcl scripts/check_abstract.py \
+                  constraints/$(DESIGN).sdc
 HANDOFF_ENV     = HANDOFF_DESIGN=$(DESIGN) HANDOFF_DIR=$(abspath $(HANDOFF)) \
-                  HANDOFF_DB=$(abspath $(HANDOFF))/work/6_final.odb HANDOFF_SDC=$(SDC) \
+                  HANDOFF_DB=$(abspath $(HANDOFF))/work/6_final.odb HANDOFF_SDC=$(HANDOFF_SDC) \
                   RESERVED_LAYER=$(call flow_setting,RESERVED_LAYER) \
                   RESERVED_TRACK_STRIDE=$(call flow_setting,RESERVED_TRACK_STRIDE)
 
-.PHONY: handoff handoff-base handoff-eco
+.PHONY: handoff handoff-base handoff-eco handoff-grade
 
 # The ECO keeps release 1.0's outline, pins and the layers above the
 # cells' own, so the two abstracts must agree there.
 handoff: handoff-base handoff-eco
 	python3 scripts/compare_abstracts.py $(BUILD)/handoff/$(DESIGN).lef $(BUILD)/handoff_eco/$(DESIGN).lef \
 	    --kept M1 M7 M8 M9
-	for corner in SS TT FF; do \
-	    python3 scripts/compare_models.py $$corner $(BUILD)/handoff/work/compare_$$corner.txt \
-	        $(BUILD)/handoff_eco/work/compare_$$corner.txt || exit 1; \
+	for view in SS TT FF shift_SS shift_TT shift_FF; do \
+	    python3 scripts/compare_models.py $$(echo $$view | tr _ -) $(BUILD)/handoff/work/compare_$$view.txt \
+	        $(BUILD)/handoff_eco/work/compare_$$view.txt || exit 1; \
 	done
 
-handoff-base: HANDOFF := $(BUILD)/handoff
+handoff-base: HANDOFF      := $(BUILD)/handoff
 handoff-base: HANDOFF_FROM := $(ROUTE_RESULTS)
+handoff-base: HANDOFF_SDC  := constraints/$(DESIGN).sdc
 handoff-base: $(ROUTE_RESULTS)/6_final.gds $(HANDOFF_INPUTS)
 
-handoff-eco: HANDOFF := $(BUILD)/handoff_eco
+handoff-eco: HANDOFF      := $(BUILD)/handoff_eco
 handoff-eco: HANDOFF_FROM := $(ECO_RESULTS)
+handoff-eco: HANDOFF_SDC  := constraints/$(DESIGN).sdc
 handoff-eco: $(ECO_RESULTS)/6_final.gds $(HANDOFF_INPUTS)
 
-handoff-base handoff-eco:
+# Release 1.2 is not yet part of make handoff.
+HANDOFF_GRADE_FROM := $(BUILD)/grade/flow_route/results/asap7/$(DESIGN)/grade
+
+handoff-grade: HANDOFF      := $(BUILD)/handoff_900
+handoff-grade: HANDOFF_FROM := $(HANDOFF_GRADE_FROM)
+handoff-grade: HANDOFF_SDC  := constraints/$(DESIGN)_900.sdc
+handoff-grade: $(HANDOFF_GRADE_FROM)/6_final.gds $(HANDOFF_INPUTS) constraints/$(DESIGN)_900.sdc
+
+handoff-base handoff-eco handoff-grade:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/work
 	cp $(HANDOFF_FROM)/6_final.gds $(HANDOFF)/$(DESIGN).gds
 	cp $(HANDOFF_FROM)/6_final.odb $(HANDOFF_FROM)/6_final.def $(HANDOFF)/work/
 	for step in $(HANDOFF_STEPS); do \
-	    HANDOFF_STEP=$$step $(HANDOFF_ENV) $(VIEW_RUN) flow/handoff.tcl > $(HANDOFF)/work/$$step.log 2>&1 \
-	        || { grep -E '^(FAIL|handoff)' $(HANDOFF)/work/$$step.log; tail -5 $(HANDOFF)/work/$$step.log; exit 1; }; \
+	    HANDOFF_STEP=$$step $(HANDOFF_ENV) $(VIEW_RUN) flow/handoff.tcl > $(HANDOFF)/work/$$step.log 2>&1 && continue; \
+	    grep -E '^(FAIL|handoff)' $(HANDOFF)/work/$$step.log; tail -5 $(HANDOFF)/work/$$step.log; \
+	    case $$step in compare-*) echo $$step >> $(HANDOFF)/work/failed.txt;; *) exit 1;; esac; \
 	done
 	python3 scripts/check_abstract.py --config flow/config.mk --tech-lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	    --def $(HANDOFF)/work/6_final.def --written $(HANDOFF)/work/$(DESIGN)_merged.lef $(HANDOFF)/$(DESIGN).lef \
 	    > $(HANDOFF)/work/abstract.log || { grep FAIL $(HANDOFF)/work/abstract.log; exit 1; }
 	tail -1 $(HANDOFF)/work/abstract.log
-	for view in gds lef v sdc $(foreach corner,SS FF TT,$(corner).spef $(corner).lib); do \
+	for view in gds lef v sdc $(foreach corner,SS FF TT,$(corner).spef $(corner).lib shift_$(corner).lib); do \
 	    file=$(HANDOFF)/$(DESIGN)$$(case $$view in *.*) echo _$$view;; *) echo .$$view;; esac); \
 	    test -s $$file || { echo "handoff: $$file missing or empty"; exit 1; }; \
 	done
-	grep -h '^handoff:' $(foreach step,$(filter-out SS FF TT,$(HANDOFF_STEPS)),$(HANDOFF)/work/$(step).log)
+	grep -h '^handoff:' $(foreach step,$(filter views sdc check compare-%,$(HANDOFF_STEPS)),$(HANDOFF)/work/$(step).log)
 	ls -l $(HANDOFF)
+	! test -e $(HANDOFF)/work/failed.txt || { echo "handoff: FAIL, models differ from the block in" $$(cat $(HANDOFF)/work/failed.txt); exit 1; }

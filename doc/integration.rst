@@ -188,22 +188,29 @@ specification, section 2 (Ports), gives them per port.
 ``build/handoff/``. It rebuilds the layout first if any of its inputs
 changed. The views are listed in the following table.
 
-=================================  =============================================
-File                               Content
-=================================  =============================================
-``duplicate_removal.gds``          Layout, a copy of the router's final GDS
-``duplicate_removal.lef``          Abstract: outline, pins, supply pins and
-                                   obstructions, with the reserved tracks open
-``duplicate_removal.v``            Final netlist, without fill, decap and tap
-                                   cells
-``duplicate_removal_SS.spef``      Extracted parasitics, one file per corner
+=====================================  =============================================
+File                                   Content
+=====================================  =============================================
+``duplicate_removal.gds``              Layout, a copy of the router's final GDS
+``duplicate_removal.lef``              Abstract: outline, pins, supply pins and
+                                       obstructions, with the reserved tracks open
+``duplicate_removal.v``                Final netlist, without fill, decap and tap
+                                       cells
+``duplicate_removal_SS.spef``          Extracted parasitics, one file per corner
 ``duplicate_removal_FF.spef``
 ``duplicate_removal_TT.spef``
-``duplicate_removal_SS.lib``       Timing model, one file per corner
-``duplicate_removal_FF.lib``
+``duplicate_removal_SS.lib``           Functional-mode timing model, one file per
+``duplicate_removal_FF.lib``           corner
 ``duplicate_removal_TT.lib``
-``duplicate_removal.sdc``          Functional-mode constraints of the block
-=================================  =============================================
+``duplicate_removal_shift_SS.lib``     Shift-mode timing model, one file per
+``duplicate_removal_shift_FF.lib``     corner
+``duplicate_removal_shift_TT.lib``
+``duplicate_removal.sdc``              Functional-mode constraints of the block
+=====================================  =============================================
+
+The top times scan shift through the block with the shift-mode models,
+which hold ``scan_en`` and ``test_mode`` high and run ``clk`` and
+``reg_clk`` at 10 ns, and functional operation with the others.
 
 The extraction rules hold one model, so the three SPEF files carry the same
 parasitics. They differ only in the corner named when they were written.
@@ -227,9 +234,10 @@ Liberty model does not read it.
 
 Each timing model is written in a session that loads only its own corner
 and that corner's parasitics, so each corner keeps its own clock-to-output.
-The models come from the project's constraints in functional mode without
+The models come from the project's constraints in their own mode without
 the ``set_driving_cell`` lines, because the model writer would otherwise add
-the clock port's driving cell to every arc. The top reads them as follows:
+the clock port's driving cell to every arc. The top reads the
+functional-mode models as follows:
 
 - Setup and hold arcs include the block's derate of 5% on every cell and
   wire, and leave out the clock uncertainty, which the top applies.
@@ -245,15 +253,53 @@ the clock port's driving cell to every arc. The top reads them as follows:
 - ``scan_in``, ``scan_en`` and ``test_mode`` have no arc. ``scan_out`` has
   clock-to-output arcs that the functional-mode constraints leave untimed.
 
-``make handoff`` holds each model against the block at the same corner,
-with the same clock slew, input slew and load as the table point read,
-and fails on a difference over 2 ps. In run handoff-2, on the signed-off
-layout, the largest difference over three ports of every port group at
-two table points was 0.92 ps at SS, 0.93 ps at FF and 0.92 ps at TT, on
-the setup arc of ``fw0_valid``. Within these differences, the models stand
-for the block at their own corners. The late clock-to-output of
-``out_data[0]`` at the least slew and load is 532 ps at SS, 371 ps at TT
-and 280 ps at FF (run handoff-2).
+The shift-mode models differ from them in the following points:
+
+- ``scan_en`` and ``test_mode`` have no arc, because the constraints hold
+  them high.
+- ``scan_in`` has setup and hold arcs and ``scan_out`` clock-to-output
+  arcs, against ``reg_clk`` for chain 15 and ``clk`` for the others.
+- The reset inputs have setup and hold arcs, since shift mode bounds them
+  by the 4 ns port budget and not by ``set_max_delay``.
+- Through the test-mode bypass, ``rst_n`` reaches ``fw0_ready`` to
+  ``fw3_ready``, ``out_valid`` and ``csr_ack``, and ``reg_rst_n`` reaches
+  ``csr_ack``. These paths are combinational arcs, nominal and with the
+  same load index as the clock-to-output arcs.
+
+``make handoff`` holds each model against the block at the same corner
+and in the same mode, with the same clock slew, input slew and load as
+the table point read, and fails on a difference over 2 ps. A
+combinational arc is held against the block's path from its input to its
+output, with the input's slew in place of the clock slew. The following
+table gives the largest difference, model less block, over three ports
+of every port group at two table points in run handoff-4, in ps. Both
+releases gave the same figures within 0.01 ps.
+
+=================================  =======  =======  =======
+Models and arc                     SS       TT       FF
+=================================  =======  =======  =======
+Functional, ``fw0_valid`` setup    -0.92    -0.92    -0.93
+Shift, ``rst_n`` falling setup     +14.47   +9.98    +8.08
+against ``clk``
+Shift, every other arc, at most    1.59     1.61     1.63
+=================================  =======  =======  =======
+
+The functional-mode models stand for the block at their own corners
+within these differences. The shift-mode models ask more setup of a
+falling ``rst_n`` than the block needs, at the enable of the clock gate
+``u_output_drain.u_head_gate.u_icg``, by more than the bound, so ``make
+handoff`` fails on them. The error lies on the safe side for setup, and
+every other sampled shift-mode arc, the combinational arcs among them,
+stands within 1.63 ps of the block. The late clock-to-output at the least
+slew and load is given in the following table in ps (``out_data[0]`` from
+run handoff-2, ``scan_out[0]`` from run handoff-4).
+
+=================================  =======  =======  =======
+Models and port                    SS       TT       FF
+=================================  =======  =======  =======
+Functional, ``out_data[0]``        532      371      280
+Shift, ``scan_out[0]``             663      463      352
+=================================  =======  =======  =======
 
 9. SRAM clock advance and hold
 ------------------------------
@@ -317,7 +363,7 @@ Netlist                     Take over: 1,009 cells added and 764 removed, same
                             ports
 GDS                         Take over
 SPEF, three corners         Take over
-Liberty, three corners      Take over: the arcs of ``out_ready`` change (below)
+Liberty, both modes         Take over: the arcs of ``out_ready`` change (below)
 Constraints (SDC)           Take over for block-level and flat runs: the port
                             budgets refer to another register near the mean
                             clock arrival, chosen by the same rule
@@ -354,6 +400,10 @@ Arc                          SS      TT      FF
 other sampled arcs, at most  2.1     1.3     0.8
 ===========================  ======  ======  ======
 
+The shift-mode models of the two releases differ at the same arcs, and
+most at the setup of ``out_ready``, by +61.8 ps at SS, +47.4 ps at TT
+and +45.1 ps at FF (run handoff-4).
+
 The block still meets the port budget of ``out_ready`` (590 ps at SS)
 with the slack that sign-off reports, and each release 1.1 model stays
-within 0.93 ps of its block, as in release 1.0.
+as close to its block as in release 1.0.

@@ -1,8 +1,9 @@
 # ----------------------------------------------------------------
 # handoff.tcl : abstract, netlist, parasitics, timing views, constraints
 # ----------------------------------------------------------------
-# HANDOFF_STEP names the session: SS, FF or TT (parasitics and timing
-# model), views, sdc, check, or compare-SS, compare-FF and compare-TT.
+# HANDOFF_STEP names the session: SS, FF or TT (parasitics and func-mode
+# timing model), shift-SS, shift-FF or shift-TT (shift-mode timing model),
+# views, sdc, check, or compare-SS and compare-shift-SS for each corner.
 # Each corner has a session of its own, because with several corners
 # loaded every model gets the slow clock-to-output.
 set step    $::env(HANDOFF_STEP)
@@ -29,25 +30,30 @@ proc load_corner {corner} {
     read_db $::env(HANDOFF_DB)
 }
 
-# The project's constraints in functional mode, after the tree
-proc read_func_sdc {sdc} {
+# The project's constraints in one mode, after the tree. They are read at
+# global level, as the flow reads them, so that a grade's file can pass
+# its settings to the block's file that it sources.
+proc read_mode_sdc {sdc mode} {
     set ::clock_tree_built 1
-    set ::SIGNOFF_MODE     func
-    source $sdc
+    set ::SIGNOFF_MODE     $mode
+    uplevel #0 [list source $sdc]
     set_propagated_clock [all_clocks]
 }
 
 # write_timing_model counts the clock port's driving cell into every
-# arc, so the models are written from a copy without set_driving_cell.
-proc read_func_sdc_without_drive {sdc copy} {
-    set source [open $sdc]
-    set target [open $copy w]
-    foreach line [split [read $source] \n] {
-        if {![regexp {^\s*set_driving_cell\s} $line]} { puts $target $line }
+# arc, so the models are written with set_driving_cell skipped, also in
+# the files that the constraints source.
+proc read_mode_sdc_without_drive {sdc mode} {
+    set ::skipped_drives 0
+    rename ::set_driving_cell ::handoff_set_driving_cell
+    proc ::set_driving_cell {args} { incr ::skipped_drives }
+    try {
+        read_mode_sdc $sdc $mode
+    } finally {
+        rename ::set_driving_cell {}
+        rename ::handoff_set_driving_cell ::set_driving_cell
     }
-    close $source
-    close $target
-    read_func_sdc $copy
+    puts "constraints: [file tail $sdc] in mode $mode, $::skipped_drives set_driving_cell skipped"
 }
 
 # Every endpoint's worst setup and hold slack
@@ -60,7 +66,7 @@ proc endpoint_slacks {} {
 
 if {$step in {SS FF TT}} {
     # ----------------------------------------------------------------
-    # Parasitics and timing model of one corner
+    # Parasitics and func-mode timing model of one corner
     # ----------------------------------------------------------------
     load_corner $step
 
@@ -72,8 +78,19 @@ if {$step in {SS FF TT}} {
     read_spef -corner $step $out/${design}_$step.spef
 
     # Timing model
-    read_func_sdc_without_drive $::env(HANDOFF_SDC) $out/work/${design}_no_drive.sdc
+    read_mode_sdc_without_drive $::env(HANDOFF_SDC) func
     write_timing_model -corner $step -library_name ${design}_$step -cell_name $design $out/${design}_$step.lib
+    report_checks -path_delay max -format slack_only
+    report_checks -path_delay min -format slack_only
+} elseif {[regexp {^shift-(SS|FF|TT)$} $step -> corner]} {
+    # ----------------------------------------------------------------
+    # Shift-mode timing model of one corner
+    # ----------------------------------------------------------------
+    load_corner $corner
+    read_spef -corner $corner $out/${design}_$corner.spef
+    read_mode_sdc_without_drive $::env(HANDOFF_SDC) shift
+    write_timing_model -corner $corner -library_name ${design}_shift_$corner -cell_name $design \
+        $out/${design}_shift_$corner.lib
     report_checks -path_delay max -format slack_only
     report_checks -path_delay min -format slack_only
 } elseif {$step eq "views"} {
@@ -232,7 +249,7 @@ if {$step in {SS FF TT}} {
     # The project's file is read as sign-off reads it, and its endpoint
     # slacks are kept for the read-back of the written file.
     read_spef -corner SS $out/${design}_SS.spef
-    read_func_sdc $::env(HANDOFF_SDC)
+    read_mode_sdc $::env(HANDOFF_SDC) func
     set handle [open $out/work/endpoint_slacks_project.txt w]
     puts -nonewline $handle [endpoint_slacks]
     close $handle
@@ -284,6 +301,7 @@ if {$step in {SS FF TT}} {
     proc clock_to_output {text pin} {
         set start [string first "pin(\"$pin\") \{" $text]
         set end   [string first "pin(" $text [expr {$start + 1}]]
+        if {$end < 0} { set end [string length $text] }
         set late  -
         set early -
         foreach group [lrange [split [string map {"timing() \{" \x01} [string range $text $start $end]] \x01] 1 end] {
@@ -294,32 +312,36 @@ if {$step in {SS FF TT}} {
         list $early $late
     }
 
-    foreach corner {SS FF TT} {
-        set file $out/${design}_$corner.lib
+    # Shift mode is read at the scan outputs of the clk chains
+    foreach view {SS FF TT shift_SS shift_FF shift_TT} {
+        set file $out/${design}_$view.lib
         read_liberty $file
-        set pins [llength [get_lib_pins ${design}_$corner/$design/*]]
+        set pins [llength [get_lib_pins ${design}_$view/$design/*]]
         if {!$pins} { error "handoff: $file holds no cell $design" }
         set handle [open $file]
         set text   [read $handle]
         close $handle
         set arcs [regexp -all {timing\(\) \{} $text]
-        set line "handoff: lib $corner $pins pins, $arcs arcs; clk to"
-        foreach pin {out_data[0] out_data[128] out_data[255] out_valid} {
+        set line "handoff: lib [string map {_ -} $view] $pins pins, $arcs arcs; clk to"
+        set outputs {out_data[0] out_data[128] out_data[255] out_valid}
+        if {[string match shift_* $view]} { set outputs {scan_out[0] scan_out[7] scan_out[14]} }
+        foreach pin $outputs {
             lassign [clock_to_output $text $pin] early late
             if {$late eq "-"} { error "handoff: $file has no clock-to-output arc at $pin" }
             append line " $pin $early/$late"
         }
         puts "$line ps"
     }
-} elseif {[regexp {^compare-(SS|FF|TT)$} $step -> corner]} {
+} elseif {[regexp {^compare-(shift-)?(SS|FF|TT)$} $step -> shift corner]} {
     # ----------------------------------------------------------------
     # Timing model against the block
     # ----------------------------------------------------------------
+    set view [expr {$shift eq "" ? $corner : "shift_$corner"}]
     load_corner $corner
     read_spef -corner $corner $out/${design}_$corner.spef
-    read_func_sdc_without_drive $::env(HANDOFF_SDC) $out/work/${design}_no_drive_$corner.sdc
+    read_mode_sdc_without_drive $::env(HANDOFF_SDC) [expr {$shift eq "" ? "func" : "shift"}]
     source [file join $here .. scripts compare_timing_model.tcl]
-    compare_timing_model $out/${design}_$corner.lib $corner $out/work/compare_$corner.txt
+    compare_timing_model $out/${design}_$view.lib [string map {_ -} $view] $out/work/compare_$view.txt
 } else {
     error "handoff: unknown step $step"
 }

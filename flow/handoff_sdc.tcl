@@ -67,11 +67,19 @@ proc handoff_sdc::at_mean_arrival {clock} {
     return $words
 }
 
+# A grade's file may read one project file beside it, whose commands and
+# comments the hand-off file then takes. Returns 1 for a file to run.
 proc handoff_sdc::sourced {file} {
     variable helpers
-    if {[file normalize $file] ni $helpers} {
+    variable top
+    variable followed
+    set file [file normalize $file]
+    if {$file in $helpers} { return 0 }
+    if {[file dirname $file] ne [file dirname $top] || $followed ne ""} {
         error "handoff_sdc: the constraints source $file, which the hand-off cannot resolve"
     }
+    set followed $file
+    return 1
 }
 
 # Last line of the command that starts at index first
@@ -91,8 +99,10 @@ proc write_handoff_sdc {sdc target mode} {
     variable ::handoff_sdc::constraints
     variable ::handoff_sdc::queries
     set file [file normalize $sdc]
-    set ::handoff_sdc::texts   {}
-    set ::handoff_sdc::records {}
+    set ::handoff_sdc::texts    {}
+    set ::handoff_sdc::records  {}
+    set ::handoff_sdc::top      $file
+    set ::handoff_sdc::followed ""
 
     # Project file run in an interpreter of its own
     set child [interp create]
@@ -116,9 +126,14 @@ proc write_handoff_sdc {sdc target mode} {
         set ::handoff_executed {}
         proc handoff_step {args} { lappend ::handoff_executed [handoff_line] }
         rename source handoff_source
-        proc source {file} { handoff_sourced $file }
+        proc source {file} {
+            if {[handoff_sourced $file]} {
+                set ::handoff_file [file normalize $file]
+                uplevel 1 [list handoff_source $file]
+            }
+        }
         proc unknown {name args} { error "handoff_sdc: no rule for $name" }
-        proc handoff_run {} { handoff_source $::handoff_file }
+        proc handoff_run {} { uplevel #0 [list handoff_source $::handoff_file] }
         trace add execution handoff_run enterstep handoff_step
     }
     foreach name $constraints {
@@ -132,6 +147,12 @@ proc write_handoff_sdc {sdc target mode} {
     interp delete $child
     set records $::handoff_sdc::records
     set recorded [lmap record $records { lindex $record 0 }]
+    if {$::handoff_sdc::followed ne ""} {
+        set file $::handoff_sdc::followed
+    }
+    if {0 in $recorded} {
+        error "handoff_sdc: [file tail $sdc] sets constraints outside [file tail $file], whose comments the hand-off keeps"
+    }
 
     # Comment blocks of the project file
     set handle [open $file]
@@ -143,8 +164,13 @@ proc write_handoff_sdc {sdc target mode} {
         set first $index
         while {[regexp {^\s*#} [lindex $lines $index+1]]} { incr index }
         set rule {^\s*#\s*-{8,}\s*$}
-        set title [expr {$index - $first == 2 && [regexp $rule [lindex $lines $first]] && [regexp $rule [lindex $lines $index]]}]
-        lappend blocks [list [expr {$first + 1}] [expr {$index + 1}] $title]
+        # A section title may have notes right under it
+        if {$index - $first >= 2 && [regexp $rule [lindex $lines $first]] && [regexp $rule [lindex $lines $first+2]]} {
+            lappend blocks [list [expr {$first + 1}] [expr {$first + 3}] 1]
+            if {$index > $first + 2} { lappend blocks [list [expr {$first + 4}] [expr {$index + 1}] 0] }
+        } else {
+            lappend blocks [list [expr {$first + 1}] [expr {$index + 1}] 0]
+        }
     }
 
     # A block is kept when the command below it ran, and, for an if, when
@@ -168,11 +194,12 @@ proc write_handoff_sdc {sdc target mode} {
 
     # Hand-off file
     set name [file tail $target]
+    set through [expr {$file eq [file normalize $sdc] ? "" : " (through [file tail $file])"}]
     set text [list \
         "# ----------------------------------------------------------------" \
         "# $name : $mode-mode constraints of the routed block" \
         "# ----------------------------------------------------------------" \
-        "# Written by flow/handoff.tcl from $sdc in mode $mode. Do not edit." \
+        "# Written by flow/handoff.tcl from $sdc$through in mode $mode. Do not edit." \
         "# Times in ps, capacitances in fF. Port budgets count from the register" \
         "# named by -reference_pin, the one nearest the mean clock arrival at" \
         "# the slow corner."]
