@@ -183,3 +183,62 @@ from the third. A transfer at the first or second edge still completes while
 the logic behind the port runs, and its record is lost to the reset, as any
 record inside the block is. No port completes a transfer while the logic
 behind it is in reset.
+
+3. Findings on release 1.2
+==========================
+
+The plan of the 900 MHz grade (release 1.2) was reviewed against its
+budgets. The review found no serious fault and four minor ones, which
+the following table gives with the fix that the grade's layout carries
+and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - ``out_ready`` has the output port's 590 ps budget, not the input
+       budget, and like ``fwN_valid`` it ends on a clock-gate enable,
+       which is checked at the gate's clock pin ahead of the gated
+       registers (about 330 ps left).
+     - minor
+     - ``out_ready`` is budgeted at 486 ps, both handshake enables are
+       timed to the gate, and the drain and input-buffer gates are placed
+       beside their ports in the east and west strips
+       (``flow/grade/place_gates.tcl``).
+     - Class "clock-gate enable" of run study-1 (-14.6 ps at
+       ``u_output_drain.u_skid_gate``), and of the grade's layout in run
+       grade-2 (+78.5 ps)
+   * - G2
+     - At 900 MHz each SRAM draws 3.71 mW, and cell power rises by 5.9%,
+       so a design near the drop limit at 3.5 mW could fail at 3.71 mW.
+     - minor
+     - None beyond the grade's own run: sign-off takes each SRAM's model
+       power on the workload at the grade's clock and adds 3.5 mW.
+     - Sign-off check ``ir`` of the grade (run grade-4)
+   * - G3
+     - SRAM useful skew buys nothing at 1.111 ns, while a bank with less
+       than 38 ps of clock advance at SS fails hold at FF on its inputs,
+       and bank 1 had 38 ps.
+     - minor
+     - The advance is kept for hold only. Every bank's tap hangs on a
+       tree net of its own, tuned to 60 ps at SS.
+     - Runs grade-1 (three banks on one leaf net, bank 0 at 25 ps, hold
+       -24.5 ps at its inputs) and grade-2 to grade-4, which give each
+       bank's advance at SS and FF
+   * - G4
+     - Balancing the merge unit's gated branch by its full 46 ps lead
+       costs about 28 ps of FF hold on every ungated path into merge
+       registers and 46 ps of setup on merge paths into ungated ones.
+     - minor
+     - The operand select is split first, a gated branch is retarded by
+       at most 20 ps, and hold at FF is timed in both modes before the
+       change is kept (``flow/grade/split_fanout.tcl``,
+       ``flow/grade/retard_gates.tcl``).
+     - Runs grade-2 (no retard) and grade-3 (one gate retarded by
+       18.5 ps), with hold by mode at FF before and after
