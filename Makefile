@@ -607,15 +607,29 @@ HANDOFF_ENV     = HANDOFF_DESIGN=$(DESIGN) HANDOFF_DIR=$(abspath $(HANDOFF)) \
 
 .PHONY: handoff handoff-base handoff-eco handoff-grade
 
+# Timing models of two releases, at the sampled arcs and in full
+HANDOFF_VIEWS := SS TT FF shift_SS shift_TT shift_FF
+
+define compare_releases
+	for view in $(HANDOFF_VIEWS); do \
+	    python3 scripts/compare_models.py $$(echo $$view | tr _ -) \
+	        $(BUILD)/$(1)/work/compare_$$view.txt $(BUILD)/$(2)/work/compare_$$view.txt \
+	        --liberty $(BUILD)/$(1)/$(DESIGN)_$$view.lib $(BUILD)/$(2)/$(DESIGN)_$$view.lib || exit 1; \
+	done
+endef
+
 # The ECO keeps release 1.0's outline, pins and the layers above the
-# cells' own, so the two abstracts must agree there.
-handoff: handoff-base handoff-eco
+# cells' own, so the two abstracts must agree there. The grade is laid out
+# anew in the same slot, so it must agree on outline, pins and the top's
+# layers M7 to M9 only. Its models are compared with release 1.1's, whose
+# function it has.
+handoff: handoff-base handoff-eco handoff-grade
 	python3 scripts/compare_abstracts.py $(BUILD)/handoff/$(DESIGN).lef $(BUILD)/handoff_eco/$(DESIGN).lef \
 	    --kept M1 M7 M8 M9
-	for view in SS TT FF shift_SS shift_TT shift_FF; do \
-	    python3 scripts/compare_models.py $$(echo $$view | tr _ -) $(BUILD)/handoff/work/compare_$$view.txt \
-	        $(BUILD)/handoff_eco/work/compare_$$view.txt || exit 1; \
-	done
+	$(call compare_releases,handoff,handoff_eco)
+	python3 scripts/compare_abstracts.py $(BUILD)/handoff/$(DESIGN).lef $(BUILD)/handoff_900/$(DESIGN).lef \
+	    --kept M7 M8 M9
+	$(call compare_releases,handoff_eco,handoff_900)
 
 handoff-base: HANDOFF      := $(BUILD)/handoff
 handoff-base: HANDOFF_FROM := $(ROUTE_RESULTS)
@@ -627,7 +641,6 @@ handoff-eco: HANDOFF_FROM := $(ECO_RESULTS)
 handoff-eco: HANDOFF_SDC  := constraints/$(DESIGN).sdc
 handoff-eco: $(ECO_RESULTS)/6_final.gds $(HANDOFF_INPUTS)
 
-# Release 1.2 is not yet part of make handoff.
 HANDOFF_GRADE_FROM := $(BUILD)/grade/flow_route/results/asap7/$(DESIGN)/grade
 
 handoff-grade: HANDOFF      := $(BUILD)/handoff_900

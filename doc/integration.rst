@@ -287,10 +287,11 @@ Shift, every other arc, at most    1.59     1.61     1.63
 The functional-mode models stand for the block at their own corners
 within these differences. The shift-mode models ask more setup of a
 falling ``rst_n`` than the block needs, at the enable of the clock gate
-``u_output_drain.u_head_gate.u_icg``, by more than the bound, so ``make
-handoff`` fails on them. The error lies on the safe side for setup, and
-every other sampled shift-mode arc, the combinational arcs among them,
-stands within 1.63 ps of the block. The late clock-to-output at the least
+``u_output_drain.u_head_gate.u_icg``, by more than the bound. The error
+lies on the safe side for setup, so the check lists this arc as safe up
+to 16 ps and ``make handoff`` passes (run handoff-5). Every other sampled
+shift-mode arc, the combinational arcs among them, stands within 1.63 ps
+of the block. The late clock-to-output at the least
 slew and load is given in the following table in ps (``out_data[0]`` from
 run handoff-2, ``scan_out[0]`` from run handoff-4).
 
@@ -404,6 +405,154 @@ The shift-mode models of the two releases differ at the same arcs, and
 most at the setup of ``out_ready``, by +61.8 ps at SS, +47.4 ps at TT
 and +45.1 ps at FF (run handoff-4).
 
+Read over every port of the models, the largest change outside
+``out_ready`` is in the clock-to-output of ``out_data[1]``, +17.3 ps at
+SS, +11.1 ps at TT and +7.6 ps at FF (run handoff-5), which the sampled
+ports did not show.
+
 The block still meets the port budget of ``out_ready`` (590 ps at SS)
 with the slack that sign-off reports, and each release 1.1 model stays
 as close to its block as in release 1.0.
+
+13. Release 1.2
+---------------
+
+Release 1.2 is the 900 MHz grade of release 1.1. It has release 1.1's
+function, saturating counters included, and was laid out anew from
+release 1.1's RTL at a core clock of 1,111 ps in release 1.0's slot
+(block specification, section 14). The sectors that run the core clock at
+900 MHz take release 1.2, and the others keep release 1.1. The register
+clock and scan shift stay at 10 ns. ``make handoff`` writes its views into
+``build/handoff_900/`` with the same read-back and model checks as those
+of the other releases. The following table gives what the top takes over
+from release 1.2 and what it keeps.
+
+==========================  =====================================================
+View or item                Release 1.2
+==========================  =====================================================
+Floorplan slot, section 1   Keep
+Pin table, section 2        Keep: the same pins, layers and positions
+Grid connection, section 3  Keep: the same M8 and M9 straps and supply pins
+Reserved M7 tracks          Keep: free of the block's wires, open in the abstract
+Abstract (LEF)              Keep release 1.0's or take over: outline, pins, supply
+                            pins and the M1, M7, M8 and M9 obstructions are the
+                            same
+Netlist                     Take over: cells, placement, clock tree and scan
+                            chains of its own, same ports
+GDS                         Take over
+SPEF, three corners         Take over
+Liberty, both modes         Take over: the arcs change at every port (below)
+Constraints (SDC)           Take over: the core clock at 1,111 ps, and with it
+                            the func-mode scan budgets (444 ps) and the reset
+                            and crossing bounds (1,111 ps). Other reference
+                            registers, chosen by the same rule
+Core clock at the top       1,111 ps for the block's ``clk`` in these sectors
+==========================  =====================================================
+
+The abstracts of releases 1.0 and 1.2 differ only in the obstruction
+shapes of M2 to M6 and of the threshold implant layers, where the new
+cells and wires lie (run handoff-5). A top that routes over the block only
+on M7 to M9 can take one abstract for every sector.
+
+The port budgets of section 7 keep their absolute values, measured from
+the mean clock arrival: 470 ps for the fit-worker ports in both
+directions, 590 ps for the output port and 4 ns for the register port.
+The block's share of the core clock period thus falls by 65 ps.
+``out_ready`` keeps 1,111 - 590 - 35 = 486 ps inside the block and ends
+on the enable of the drain's clock gate, which is checked at the gate's
+clock pin ahead of the gated registers, and each ``fwN_valid`` ends on
+its input buffer's gate in the same way. In run grade-3, whose layout has
+the settings and the instance count of the one that run handoff-5 read,
+setup at SS in func mode had 42.3 ps to spare and hold at FF 8.9 ps in
+both modes, above the 6 ps of section 9.
+
+Each release 1.2 model stands within 1.30 ps of its block in func mode
+(at the hold of ``out_ready``) and within 1.64 ps in shift mode (at the
+setup of ``scan_in[15]``) in run handoff-5. The falling ``rst_n`` setup of
+the shift-mode models, which releases 1.0 and 1.1 overstate (section
+8.2), agrees with the block within 0.66 ps, so release 1.2 needs no listed
+arc.
+
+The clock tree paths of the models, which the top balances against,
+change as the following table gives in ps (latest and earliest arrival
+at a clock slew of 20 ps, release 1.1 and release 1.2, run handoff-5).
+
+=======  ==================  ==================  ================  ================
+Corner   ``clk``, 1.1        ``clk``, 1.2        ``reg_clk``, 1.1  ``reg_clk``, 1.2
+=======  ==================  ==================  ================  ================
+SS       336.3 / 230.8       346.1 / 242.4       80.4 / 73.0       67.6 / 62.2
+TT       240.9 / 175.1       251.7 / 185.5       59.5 / 53.9       49.6 / 45.6
+FF       190.5 / 142.4       198.8 / 151.8       47.0 / 42.3       38.8 / 35.5
+=======  ==================  ==================  ================  ================
+
+Every port arc changes, because each port has new cells and wires behind
+it. The timing models of the two releases were compared over every port
+at two points of each table, the least slews with no load beyond the
+pin's own, and 20 ps slews with 10 fF beyond it. The following table
+gives the largest change at any port of a group in func mode, release 1.2
+less release 1.1, in ps (run handoff-5).
+
+=================================  =======  =======  =======
+Ports and arc                      SS       TT       FF
+=================================  =======  =======  =======
+``fwN_valid`` setup                +90.5    +67.4    +49.7
+``fwN_valid`` hold                 +59.3    -36.2    -23.1
+``fwN_data`` setup                 -158.7   -87.8    -54.7
+``fwN_data`` hold                  +130.3   +69.4    -41.7
+``fwN_ready`` clock to out         -88.4    -52.5    -37.8
+``out_ready`` setup                -92.8    -69.8    -63.2
+``out_ready`` hold                 +27.4    +22.0    +17.0
+``out_valid`` clock to out         -44.1    -25.3    -19.4
+``out_data`` clock to out          +132.7   +87.3    +61.9
+``csr_*`` setup                    +23.4    +16.4    +12.2
+``csr_*`` hold                     +29.7    -15.7    -12.0
+``csr_*`` clock to out             -57.3    -35.7    -24.1
+``rst_n``, ``reg_rst_n`` setup     +49.8    +35.1    +26.9
+=================================  =======  =======  =======
+
+A change at one port says little about the group, because the ports of
+a group moved by different amounts. The worst value of each group in
+each release is given in the following table, at SS in func mode, at
+20 ps slews and 10 fF beyond the pin, in ps (run handoff-5).
+
+================================  ============  ============
+Ports and arc                     Release 1.1   Release 1.2
+================================  ============  ============
+``fwN_valid`` setup, largest      53.5          61.6
+``fwN_valid`` hold, largest       210.2         182.3
+``fwN_data`` setup, largest       63.1          4.4
+``fwN_data`` hold, largest        204.1         219.6
+``fwN_ready`` clock to out,       717.1         659.9
+latest
+``out_ready`` setup               169.9         98.6
+``out_ready`` hold                181.6         190.7
+``out_valid`` clock to out,       640.3         599.0
+latest
+``out_data`` clock to out,        624.5         620.6
+latest
+``out_data`` clock to out,        450.6         465.6
+earliest
+``csr_*`` setup, largest          218.3         214.0
+``rst_n``, ``reg_rst_n`` setup,   107.0         124.6
+largest
+================================  ============  ============
+
+At the fit-worker inputs, ``out_ready``, ``out_data`` and the register
+port, the shift-mode models change as the func-mode ones within 1 ps. At
+the other ports they change as the following table gives (largest change
+at any port, release 1.2 less release 1.1, in ps, run handoff-5). Shift
+mode runs at 10 ns against the 4 ns port budget, so these changes bear
+little on the top.
+
+==========================================  =======  =======  =======
+Ports and arc                               SS       TT       FF
+==========================================  =======  =======  =======
+``fwN_ready`` clock to out                  -69.8    -51.3    -38.6
+``out_valid`` clock to out                  -44.1    -23.7    -13.5
+``scan_in`` setup                           +134.1   +78.6    +50.4
+``scan_in`` hold                            -120.8   -65.3    -40.3
+``scan_out`` clock to out                   +183.1   +108.7   +68.3
+``rst_n``, ``reg_rst_n`` setup              +105.0   +72.8    +56.6
+``rst_n``, ``reg_rst_n`` hold               -49.6    -36.8    -27.5
+Test-mode reset bypass to the outputs       -96.8    -61.3    -39.5
+==========================================  =======  =======  =======

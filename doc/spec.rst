@@ -696,3 +696,26 @@ cells) and the cells that fed only their old next-state logic removed (771
 cells). Placement, clock tree, scan chains, power grid, pins and outline
 are those of release 1.0. The ECO cells stand beside the register port at
 the north edge, where the counters are placed.
+
+14. Release 1.2
+===============
+
+Release 1.2 is a faster grade of release 1.1 for the sectors that run the
+core clock at 900 MHz. It has release 1.1's function, saturating counters
+included, and every cycle count of this specification: decision within 8
+cycles, merge within 14, and admission every 4 cycles with no merge
+pending. Only the core clock period changes, to 1,111 ps in func mode.
+The register clock and scan shift stay at 100 MHz, and the uncertainty of
+35 ps and 8 ps, the 5% derates and the absolute port budgets (470 ps for
+the fit-worker ports, 590 ps for the output port, from the mean clock
+arrival) are those of release 1.0. The output port's ``out_ready`` thus
+keeps 1,111 - 590 - 35 = 486 ps and ends on the drain's clock-gate enable,
+and each ``fwN_valid`` ends on its input buffer's gate in the same way.
+
+The grade is laid out anew from release 1.1's patched RTL at the shorter
+period, in release 1.0's slot: the outline, the pins, their layers and
+order, the macro places and orientations, the M8 and M9 straps and the
+886 reserved M7 tracks are those of release 1.0, so the top takes either
+grade with one abstract. Cells, placement, clock tree and scan chains are
+its own. The SRAM clock advance is kept for hold at FF and not spent as
+useful skew, since the SRAM read leaves ample setup at 1,111 ps.

@@ -23,7 +23,7 @@ layout's instances with fill, tap and decap cells and macros, and after
 the slash without fill, tap and decap cells. The table lists the runs in
 the order in which they were made. The records of runs that built no
 layout (checks-1, equivalence-1, bench-1, faults-1, handoff-1, handoff-2,
-handoff-3 and handoff-4) have no row. The eco rows are release 1.1, an ECO on
+handoff-3, handoff-4 and handoff-5) have no row. The eco rows are release 1.1, an ECO on
 release 1.0's layout, whose netlist is the patched RTL's synthesis. The
 release-2 row gives release 1.1, and release 1.0's figures in that run
 are those of release-1.
