@@ -22,11 +22,14 @@ router's markers, or the deck's at sign-off. Instances counts the routed
 layout's instances with fill, tap and decap cells and macros, and after
 the slash without fill, tap and decap cells. The table lists the runs in
 the order in which they were made. The records of runs that built no
-layout (checks-1, equivalence-1, bench-1, faults-1, handoff-1, handoff-2,
-handoff-3, handoff-4 and handoff-5) have no row. The eco rows are release 1.1, an ECO on
-release 1.0's layout, whose netlist is the patched RTL's synthesis. The
-release-2 row gives release 1.1, and release 1.0's figures in that run
-are those of release-1.
+layout (checks-1, equivalence-1, bench-1, faults-1, handoff-1 to
+handoff-5 and study-1) have no row. The eco rows are release 1.1, an ECO
+on release 1.0's layout, whose netlist is the patched RTL's synthesis.
+The release-2 row gives release 1.1, and release 1.0's figures in that
+run are those of release-1. The grade rows are release 1.2, whose
+netlist is the patched RTL's synthesis at 1,111 ps, and their setup is
+at that period. Runs grade-1 to grade-3 were judged by sign-off's slack
+check alone, and their DRC column gives the router's markers.
 
 =========  =======  ==========  ============  ========  ============  ========  =====  ============  =================
 Run        Netlist  Stage       Setup (ps)    TNS (ps)  Hold (ps)     Overflow  DRC    Area (um2)    Instances
@@ -51,4 +54,7 @@ release-1  48,220   sign-off    +49.6         0.0       +6.8          46        
 eco-1      48,216   sign-off    +49.5         0.0       +7.0          n/a       n/a    not recorded  not recorded
 eco-2      48,216   sign-off    +49.4         0.0       +7.2          n/a       0      19,499        150,466 / 56,937
 release-2  48,216   sign-off    +49.4         0.0       +7.2          n/a       0      19,499        150,466 / 56,937
+grade-1    49,376   sign-off    +48.4         0.0       -24.5         59        0      not recorded  not recorded
+grade-2    49,376   sign-off    +33.9         0.0       +8.7          96        0      19,676        153,733 / 59,063
+grade-3    49,376   sign-off    +42.3         0.0       +8.9          91        0      19,656        153,317 / 58,943
 =========  =======  ==========  ============  ========  ============  ========  =====  ============  =================

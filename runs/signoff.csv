@@ -16,6 +16,23 @@ duplicate_removal,setup_slack_ns,0.049647
 duplicate_removal,synth_cells,48212
 duplicate_removal,timed_endpoints,31916
 duplicate_removal,wire_length_um,714878
+duplicate_removal_900,bench_admission_interval_cycles,4
+duplicate_removal_900,bench_cycles,52981
+duplicate_removal_900,bench_decision_latency_cycles,8
+duplicate_removal_900,bench_merge_latency_cycles,13
+duplicate_removal_900,cell_area_um2,8193.09
+duplicate_removal_900,core_area_um2,35719
+duplicate_removal_900,die_area_um2,37384.6
+duplicate_removal_900,excepted_endpoints,370
+duplicate_removal_900,exceptions,14
+duplicate_removal_900,hold_slack_ns,0.008862
+duplicate_removal_900,max_delays_ns,1.111
+duplicate_removal_900,period_ns,1.111
+duplicate_removal_900,power_mw,55.6033
+duplicate_removal_900,setup_slack_ns,0.042319
+duplicate_removal_900,synth_cells,49368
+duplicate_removal_900,timed_endpoints,31916
+duplicate_removal_900,wire_length_um,729584
 duplicate_removal_eco,bench_admission_interval_cycles,4
 duplicate_removal_eco,bench_cycles,55089
 duplicate_removal_eco,bench_decision_latency_cycles,8

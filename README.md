@@ -11,8 +11,9 @@ candidates of each seed by a chi-square distance and by shared stubs,
 merges duplicates by an information-weighted refit, and sends the survivors
 of each event to the track output formatter. The block is one flat hardened
 level in ASAP7 at 850 MHz, with 48,212 synthesized standard cells, two
-compare lanes and a candidate store of eight `fakeram_256x128` macros. No
-256x256 macro is used.
+compare lanes and a candidate store of eight `fakeram_256x128` macros, and
+release 1.2 is a 900 MHz grade of it in the same slot. No 256x256 macro is
+used.
 
 ![Routed layout](runs/signoff-5.png)
 
@@ -25,11 +26,20 @@ the centre column holds the pass engine and the merge unit.
 |---|---|---|---|
 | 1.0 | the block as specified; event counters wrap at 32 bits | ad42825 | release-1 and release-2: SIGNOFF PASS at the release bars |
 | 1.1 | event counters hold at all ones, as an ECO on release 1.0's routed layout | ba9e588 | release-2: SIGNOFF PASS at the release bars |
+| 1.2 | release 1.1's function at a 1.111 ns core clock (900 MHz), laid out anew in release 1.0's slot | RELEASE3_COMMIT | release-3: RELEASE3_VERDICT |
 
 Release 1.1 keeps release 1.0's placement, clock tree, scan chains, power
 grid, pins and outline. Its RTL, model and testbench changes are patches in
 `eco/`, which make applies to a copy under `build/eco`, so release 1.0's
 files are unchanged and `make route` still rebuilds release 1.0.
+
+Release 1.2 is built by `make grade` from release 1.1's patched RTL, with
+the constraints `constraints/duplicate_removal_900.sdc`, the settings
+`flow/grade.mk` and the steps in `flow/grade/`, and judged by
+`signoff/duplicate_removal_900.toml`, which includes the grade's locked
+limits unchanged and holds it to release 1.0's ports, pins, pin order,
+outline and M8 and M9 grid. Its cells, placement, clock tree and scan
+chains are its own (doc/spec.rst, section 14).
 
 ## Targets and results
 
