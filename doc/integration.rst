@@ -461,8 +461,7 @@ The block's share of the core clock period thus falls by 65 ps.
 ``out_ready`` keeps 1,111 - 590 - 35 = 486 ps inside the block and ends
 on the enable of the drain's clock gate, which is checked at the gate's
 clock pin ahead of the gated registers, and each ``fwN_valid`` ends on
-its input buffer's gate in the same way. In run grade-3, whose layout has
-the settings and the instance count of the one that run handoff-5 read,
+its input buffer's gate in the same way. In its sign-off (run grade-4),
 setup at SS in func mode had 42.3 ps to spare and hold at FF 8.9 ps in
 both modes, above the 6 ps of section 9.
 
