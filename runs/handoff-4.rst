@@ -119,4 +119,8 @@ arcs a corner (the two table points)::
 
     handoff: model shift-SS 316 arcs held against the block, largest difference -1.59 ps (scan_in[15] setup rise), bound 2.0 ps, 2 listed arcs on the safe side
 
-The cause in the model writer is still unknown.
+With the listed bound lowered to 10 ps in a scratch copy of the
+scripts, the compare-shift-SS session of release 1.0 failed on both
+table points of the arc again (``rst_n setup fall clk 0/0 363.54
+349.07 14.47 FAIL, over 2.0 ps``), so a listed arc that outgrows its
+bound is not passed. The cause in the model writer is still unknown.

@@ -57,4 +57,5 @@ release-2  48,216   sign-off    +49.4         0.0       +7.2          n/a       
 grade-1    49,376   sign-off    +48.4         0.0       -24.5         59        0      not recorded  not recorded
 grade-2    49,376   sign-off    +33.9         0.0       +8.7          96        0      19,676        153,733 / 59,063
 grade-3    49,376   sign-off    +42.3         0.0       +8.9          91        0      19,656        153,317 / 58,943
+grade-4    49,376   sign-off    +42.3         0.0       +8.9          91        0      19,656        153,317 / 58,943
 =========  =======  ==========  ============  ========  ============  ========  =====  ============  =================
