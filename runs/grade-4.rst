@@ -10,10 +10,16 @@ it. Beside it, the same command with ``--record`` and every check but the
 faults wrote the grade's rows of ``runs/signoff.csv`` (commit 7f614f4).
 The project's own checks passed on the layout (``make own-checks
 OWN_CONFIG=signoff/duplicate_removal_900.toml GRADE=900``, 40 s). Every
-check of both runs passed. The timing audit of each mode took 28
-minutes, and the fault that times the grade at 1,176 ps repeats it.
+check but the faults passed in both runs. The timing audit of each mode
+took 28 minutes, and the fault that times the grade at 1,176 ps repeats
+it on a faulted and then a clean copy of the project, one mode after the
+other. In the faulted copy the ``sdc`` check failed after 55 minutes, as
+it must. The run was stopped during the clean copy's check, and a later
+run in the same folder emptied it, so the results of the three layout
+faults were not kept. The release run (release-3) judged every fault in
+full.
 
-Key report lines::
+Key report lines, the last two from the faulted copy::
 
     PASS  frozen       8 of 8 items passed, 213 s
     PASS  slack        36 of 36 items passed, 239 s
@@ -23,6 +29,8 @@ Key report lines::
     PASS  sdc          21 of 21 items passed, 1677 s
     PASS  goals        6 of 6 items passed, 0 s
     figures: ... power_mw=55.603 period_ns=1.111 setup_slack_ns=0.042319 hold_slack_ns=0.008862 ...
+    FAIL  sdc          19 of 21 items passed, 3283 s
+            fail period/func: clk: 1.176 ns (at most 1.111, [[timing.clock]] period_ns)
 
 The frozen check holds the grade to release 1.0's ports, pins, pin order,
 outline and its M8, M9, V7 and V8 shapes. Coverage is 100% of lines and
