@@ -243,24 +243,18 @@ hold-classes: $(ROUTE_RESULTS)/6_final.def
 # by the project's own checks on its layout. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv.
 #
-# Release 1.2's run takes about two hours, most of it in the timing audit
-# that its slow-clock fault repeats on a faulted and a clean copy, one
-# core each. It runs beside the other two, and its log follows theirs.
-SIGNOFF_CONFIGS := signoff/$(DESIGN).toml signoff/$(DESIGN)_eco.toml
-GRADE_CONFIG    := signoff/$(DESIGN)_900.toml
-GRADE_LOG       := $(BUILD)/signoff/$(DESIGN)_900.log
+# The runs go one at a time: two side by side ran out of memory. Release
+# 1.2's takes about two hours, most of it in the timing audit that its
+# slow-clock fault repeats on a faulted and a clean copy.
+SIGNOFF_CONFIGS := signoff/$(DESIGN).toml signoff/$(DESIGN)_eco.toml signoff/$(DESIGN)_900.toml
 
 signoff: route eco grade
-	mkdir -p $(dir $(GRADE_LOG))
 	verdict=0; \
-	$(SIGNOFF) run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) > $(GRADE_LOG) 2>&1 & grade=$$!; \
 	for config in $(SIGNOFF_CONFIGS); do \
+	    grade=$$(case $$config in *_900.toml) echo 900;; esac); \
 	    $(SIGNOFF) run $$config $(SIGNOFF_FLAGS) || verdict=1; \
-	    $(MAKE) own-checks OWN_CONFIG=$$config || verdict=1; \
+	    $(MAKE) own-checks OWN_CONFIG=$$config GRADE=$$grade || verdict=1; \
 	done; \
-	wait $$grade || verdict=1; \
-	cat $(GRADE_LOG); \
-	$(MAKE) own-checks OWN_CONFIG=$(GRADE_CONFIG) GRADE=900 || verdict=1; \
 	exit $$verdict
 
 # ----------------------------------------------------------------
