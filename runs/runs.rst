@@ -29,7 +29,9 @@ The release-2 row gives release 1.1, and release 1.0's figures in that
 run are those of release-1. The grade rows are release 1.2, whose
 netlist is the patched RTL's synthesis at 1,111 ps, and their setup is
 at that period. Runs grade-1 to grade-3 were judged by sign-off's slack
-check alone, and their DRC column gives the router's markers.
+check alone, and their DRC column gives the router's markers. The
+release-3 row gives release 1.2, and the figures of releases 1.0 and 1.1
+in that run are those of release-2.
 
 =========  =======  ==========  ============  ========  ============  ========  =====  ============  =================
 Run        Netlist  Stage       Setup (ps)    TNS (ps)  Hold (ps)     Overflow  DRC    Area (um2)    Instances
@@ -58,4 +60,5 @@ grade-1    49,376   sign-off    +48.4         0.0       -24.5         59        
 grade-2    49,376   sign-off    +33.9         0.0       +8.7          96        0      19,676        153,733 / 59,063
 grade-3    49,376   sign-off    +42.3         0.0       +8.9          91        0      19,656        153,317 / 58,943
 grade-4    49,376   sign-off    +42.3         0.0       +8.9          91        0      19,656        153,317 / 58,943
+release-3  49,376   sign-off    +42.3         0.0       +8.9          91        0      19,656        153,317 / 58,943
 =========  =======  ==========  ============  ========  ============  ========  =====  ============  =================

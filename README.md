@@ -26,7 +26,7 @@ the centre column holds the pass engine and the merge unit.
 |---|---|---|---|
 | 1.0 | the block as specified; event counters wrap at 32 bits | ad42825 | release-1 and release-2: SIGNOFF PASS at the release bars |
 | 1.1 | event counters hold at all ones, as an ECO on release 1.0's routed layout | ba9e588 | release-2: SIGNOFF PASS at the release bars |
-| 1.2 | release 1.1's function at a 1.111 ns core clock (900 MHz), laid out anew in release 1.0's slot | RELEASE3_COMMIT | release-3: RELEASE3_VERDICT |
+| 1.2 | release 1.1's function at a 1.111 ns core clock (900 MHz), laid out anew in release 1.0's slot | bad46a1 | release-3: SIGNOFF PASS at the release bars |
 
 Release 1.1 keeps release 1.0's placement, clock tree, scan chains, power
 grid, pins and outline. Its RTL, model and testbench changes are patches in
@@ -50,7 +50,7 @@ signoff-5 (`make signoff` in a clean checkout of commit 2088e07), release
 release 1.2's from run grade-4 (the sign-off of release 1.2 at commit
 ed4b75b). Each gave SIGNOFF PASS with the project's own checks passing,
 and runs release-2 (commit ba9e588, releases 1.0 and 1.1) and release-3
-(commit 7f614f4, all three) gave the same figures at the release bars.
+(commit bad46a1, all three) gave the same figures at the release bars.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 |
 |---|---|---|---|---|
@@ -120,7 +120,7 @@ them holding ECO cells. Release 1.1's figures above come from run eco-2,
 which gave the same layout. Later commits add records and a scan-link
 comparison to `make eco`, which passes on that layout.
 
-**Release 1.2 is signed off** on commit 7f614f4 (doc/spec.rst, section
+**Release 1.2 is signed off** on commit bad46a1 (doc/spec.rst, section
 14). It is built by `make grade` and judged by
 `signoff/duplicate_removal_900.toml`. A path study of release 1.1 at
 1,111 ps missed by 15.6 ps in the merge unit, lane 0 and the `out_ready`
@@ -129,7 +129,14 @@ carries the fixes that the study named: synthesis at the shorter period,
 copies of the merge unit's wide drivers, the handshake clock gates placed
 beside their ports, a capture gate retarded by 18.5 ps, and SRAM clock taps
 on tree nets of their own (runs grade-1 to grade-3). Its first full
-sign-off passed (run grade-4). RELEASE3_STATUS
+sign-off passed (run grade-4). In a clean checkout of bad46a1, `make
+signoff SIGNOFF_FLAGS=--release` rebuilt all three releases and signed
+releases 1.0 and 1.1 and the own checks of all three layouts, but killed
+release 1.2's sign-off for lack of memory, since that commit ran it
+beside the others. Run alone in the same checkout, the same command gave
+SIGNOFF PASS at the release bars with all six faults caught and the
+figures held to the record, and `make handoff` wrote every release's views
+(run release-3). Commit 0460146 runs the three one at a time again.
 
 Closed:
 
@@ -146,7 +153,7 @@ Closed:
   unknown state, SLVT share, floorplan, pins, reserved tracks and the
   absence of the 256x256 macro, on every release's layout. Each fails on a
   bad input (runs checks-1, faults-1), and the sign-off configurations
-  plant six faults of this design, four of release 1.1 and seven of release
+  plant six faults of this design, four of release 1.1 and six of release
   1.2 that they and the testbenches must catch.
 * Hand-off views of every release (`make handoff`, runs handoff-2,
   handoff-3 and handoff-5), with abstracts that leave the reserved M7 tracks open and
