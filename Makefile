@@ -13,13 +13,25 @@ PLATFORM   := $(BUILD)/platform
 # Release 1.0 by default. GRADE=900 lays out release 1.2, the 900 MHz
 # grade: release 1.1's patched RTL from a full flow of its own, under
 # build/grade, with its own constraints and settings.
-GRADE ?=
+GRADE  ?=
+SPARES ?=
+ifneq ($(SPARES),)
+ifneq ($(GRADE),900)
+$(error SPARES=1 lays out release 1.3, which is the 900 MHz grade: set GRADE=900 too)
+endif
+endif
 ifeq ($(GRADE),)
 FLOW_VARIANT := base
 FLOW_CONFIG  := flow/config.mk
 SDC          := constraints/$(DESIGN).sdc
 VARIANT_DIR  := $(BUILD)
 RTL_DESIGN   := design.json
+else ifneq ($(SPARES),)
+FLOW_VARIANT := spares
+FLOW_CONFIG  := flow/spares.mk
+SDC          := constraints/$(DESIGN)_900.sdc
+VARIANT_DIR  := $(BUILD)/spares
+RTL_DESIGN   := $(BUILD)/eco/design.json
 else ifeq ($(GRADE),900)
 FLOW_VARIANT := grade
 FLOW_CONFIG  := flow/grade.mk
@@ -42,10 +54,11 @@ REPORTS    := $(FLOW_WORK)/reports/asap7/$(DESIGN)/$(FLOW_VARIANT)
 
 RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RTL_DESIGN)"))["files"]))' 2>/dev/null)
 
-FLOW_CONFIGS    := $(sort flow/config.mk $(FLOW_CONFIG) $(if $(GRADE),$(wildcard flow/grade/*.tcl)))
+FLOW_CONFIGS    := $(sort flow/config.mk $(FLOW_CONFIG) $(if $(GRADE),flow/grade.mk $(wildcard flow/grade/*.tcl)) \
+                          $(if $(SPARES),$(wildcard flow/spares/*.tcl)))
 FLOORPLAN_HOOKS := $(FLOW_CONFIGS) flow/check_stage.tcl flow/outline.tcl flow/scan_rules.tcl flow/scan_swap.tcl \
                    flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/reserve_tracks.tcl
-PLACE_HOOKS     := $(FLOW_CONFIGS) flow/scan_stitch.tcl flow/post_place.tcl flow/check_stage.tcl \
+PLACE_HOOKS     := $(FLOW_CONFIGS) flow/scan_rules.tcl flow/scan_stitch.tcl flow/post_place.tcl flow/check_stage.tcl \
                    flow/write_def.tcl flow/report_timing.tcl flow/route_check.tcl flow/picture.tcl
 
 # Run-time files of the flow's synthesis step, which the netlist replaces
@@ -63,7 +76,7 @@ flow_value   = $(or $(call flow_setting,$(1)),$(error flow setting $(1) is empty
 STAGE_GAP_MESSAGES := not found|^Warning: There (is|are)|$(PNR_GAP_MESSAGES)
 
 define check_stage
-	STAGE_DB=$(1) STAGE_SDC=$(SDC) $(PNR_RUN) flow/check_stage.tcl > $(1:.odb=_check.log) 2>&1 \
+	STAGE_DB=$(1) STAGE_SDC=$(SDC) STAGE_SPARES='$(call flow_setting,SCAN_EXCLUDE)' $(PNR_RUN) flow/check_stage.tcl > $(1:.odb=_check.log) 2>&1 \
 	    || { grep FAIL $(1:.odb=_check.log); exit 1; }
 	grep check_stage: $(1:.odb=_check.log)
 	! grep -E '$(STAGE_GAP_MESSAGES)' $(1:.odb=_check.log)
@@ -167,7 +180,8 @@ ROUTE_REPORTS := $(ROUTE_WORK)/reports/asap7/$(DESIGN)/$(FLOW_VARIANT)
 ROUTE_LOGS    := $(ROUTE_WORK)/logs/asap7/$(DESIGN)/$(FLOW_VARIANT)
 ROUTE_RUN      = $(FLOW_RUN) WORK_HOME=$(abspath $(ROUTE_WORK))
 
-CTS_HOOKS     := $(FLOW_CONFIGS) flow/clock_tree.tcl flow/post_cts.tcl flow/sram_clock.tcl flow/scan_reorder.tcl $(SDC_FILES)
+CTS_HOOKS     := $(FLOW_CONFIGS) flow/clock_tree.tcl flow/post_cts.tcl flow/sram_clock.tcl flow/scan_rules.tcl \
+                 flow/scan_reorder.tcl $(SDC_FILES)
 FINAL_HOOKS   := flow/final_rc.tcl flow/final_timing.tcl flow/sram_clock.tcl flow/check_reserved.tcl
 
 .PHONY: cts grt route signoff
@@ -175,6 +189,7 @@ FINAL_HOOKS   := flow/final_rc.tcl flow/final_timing.tcl flow/sram_clock.tcl flo
 $(ROUTE_RESULTS)/3_place.odb: $(RESULTS)/3_place.odb
 	mkdir -p $(@D)
 	cp -p $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(@D)/
+	if test -e $(RESULTS)/spare_groups.tsv; then cp -p $(RESULTS)/spare_groups.tsv $(@D)/; fi
 
 cts: $(ROUTE_RESULTS)/4_cts.odb
 
@@ -216,6 +231,13 @@ $(ROUTE_RESULTS)/6_final.gds: $(ROUTE_RESULTS)/6_final.def
 
 route: $(ROUTE_RESULTS)/6_final.gds
 
+# Global-route overflow by floorplan region: pin-channel mouths, channels,
+# over the macros, elsewhere
+.PHONY: congestion
+congestion: $(ROUTE_RESULTS)/5_1_grt.odb
+	python3 scripts/congestion_regions.py --def $(RESULTS)/3_place.def --lef $(PLATFORM)/lef/fakeram_256x128.lef \
+	    $(ROUTE_REPORTS)/congestion.rpt
+
 # Hold endpoints by class before and after the global route stage's
 # repair, which alone repairs hold, and on the final layout, in both modes
 HOLD_STAGES := grt_unrepaired:4_cts:global_route grt:5_1_grt:global_route final:6_final:spef
@@ -239,21 +261,28 @@ hold-classes: $(ROUTE_RESULTS)/6_final.def
 	    sed -n '/^hold_classes:/,/^total /p' $$log; \
 	done
 
-# Releases 1.0, 1.1 and 1.2, each judged by the sign-off command and then
-# by the project's own checks on its layout. SIGNOFF_FLAGS=--record
+# Releases 1.0, 1.1, 1.2 and 1.3, each judged by the sign-off command and
+# then by the project's own checks on its layout. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv.
 #
 # The runs go one at a time: two side by side ran out of memory. Release
-# 1.2's takes about two hours, most of it in the timing audit that its
-# slow-clock fault repeats on a faulted and a clean copy.
-SIGNOFF_CONFIGS := signoff/$(DESIGN).toml signoff/$(DESIGN)_eco.toml signoff/$(DESIGN)_900.toml
+# 1.2's took 107 minutes in run release-3, most of it in the timing audit
+# that its slow-clock fault repeats on a faulted and a clean copy.
+SIGNOFF_CONFIGS := signoff/$(DESIGN).toml signoff/$(DESIGN)_eco.toml signoff/$(DESIGN)_900.toml \
+                   signoff/$(DESIGN)_spares.toml
 
-signoff: route eco grade
+signoff: route eco grade spares
 	verdict=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	    grade=$$(case $$config in *_900.toml) echo 900;; esac); \
+	    case $$config in \
+	        *_900.toml)    layout="GRADE=900";; \
+	        *_spares.toml) layout="GRADE=900 SPARES=1";; \
+	        *)             layout=;; \
+	    esac; \
+	    start=$$(date +%s); \
 	    $(SIGNOFF) run $$config $(SIGNOFF_FLAGS) || verdict=1; \
-	    $(MAKE) own-checks OWN_CONFIG=$$config GRADE=$$grade || verdict=1; \
+	    $(MAKE) own-checks OWN_CONFIG=$$config $$layout || verdict=1; \
+	    echo "signoff: $$config took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	done; \
 	exit $$verdict
 
@@ -281,7 +310,8 @@ CHECK_DIR  := $(BUILD)/checks/$(basename $(notdir $(OWN_CONFIG)))
 KIT_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 GATE_FILES := $(CHECK_DIR)/netlist.v $(CHECK_DIR)/cells.v tb/models/fakeram_256x128.v
 
-OWN_CHECKS := check-scan check-reset check-vt check-layout check-reserved check-macros
+OWN_CHECKS := check-scan check-reset check-vt check-layout check-reserved check-macros \
+              $(if $(SPARES),check-spares check-fix-sites)
 
 .PHONY: own-checks check-input check-netlist $(OWN_CHECKS)
 own-checks: $(OWN_CHECKS)
@@ -304,6 +334,7 @@ check-netlist: check-input
 
 check-scan: check-netlist
 	CHECK_DEF=$(CHECK_DEF) CHECK_DIR=$(CHECK_DIR) SCAN_CHAINS=$(call flow_value,SCAN_CHAINS) \
+	    SCAN_EXCLUDE='$(call flow_setting,SCAN_EXCLUDE)' \
 	    $(PNR_CHECK_RUN) scripts/scan_chains.tcl > $(CHECK_DIR)/scan_chains.log 2>&1 \
 	    || { grep '^FAIL' $(CHECK_DIR)/scan_chains.log || tail -5 $(CHECK_DIR)/scan_chains.log; exit 1; }
 	grep -E '^ok|^scan_chains:' $(CHECK_DIR)/scan_chains.log
@@ -326,12 +357,30 @@ PLACED_DEF  = $(if $(filter $(ECO_RESULTS)/%,$(CHECK_DEF)),$(ECO_RESULTS)/6_1_fi
 check-layout: check-input
 	test -s $(PLACED_DEF) || { echo "check-layout: FAIL, no placed layout at $(PLACED_DEF)"; exit 1; }
 	python3 scripts/check_floorplan.py --config flow/config.mk --lef $(CELL_LEFS) \
-	    --floorplan $(RESULTS)/2_floorplan.def --placed $(PLACED_DEF) > $(CHECK_DIR)/floorplan.log \
+	    --floorplan $(RESULTS)/2_floorplan.def --placed $(PLACED_DEF) --exclude '$(call flow_setting,SCAN_EXCLUDE)' \
+	    > $(CHECK_DIR)/floorplan.log \
 	    || { grep FAIL $(CHECK_DIR)/floorplan.log; exit 1; }
 	tail -1 $(CHECK_DIR)/floorplan.log
 
 check-reserved: check-input
 	python3 scripts/check_reserved_tracks.py --tech-lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(CHECK_DEF)
+
+# Spares of release 1.3: their ties, open outputs, groups and reach
+SPARE_GROUPS = $(dir $(CHECK_DEF))spare_groups.tsv
+
+check-spares: check-input
+	python3 scripts/check_spares.py --def $(CHECK_DEF) --lef $(CELL_LEFS) --groups $(SPARE_GROUPS) --reach 11 \
+	    > $(CHECK_DIR)/spares.log || { grep FAIL $(CHECK_DIR)/spares.log; exit 1; }
+	tail -1 $(CHECK_DIR)/spares.log
+
+# Setup margin for a metal-only fix, on the sign-off run of the layout
+FIX_SITE_SIGNOFF = $(BUILD)/signoff/$(basename $(notdir $(OWN_CONFIG)))
+
+check-fix-sites: check-input
+	$(MAKE) unit-slack UNIT_SLACK_SIGNOFF=$(FIX_SITE_SIGNOFF) UNIT_SLACK_SDC=$(SDC) UNIT_SLACK_DIR=$(CHECK_DIR)/unit_slack \
+	    > $(CHECK_DIR)/fix_sites.log 2>&1 || { tail -5 $(CHECK_DIR)/fix_sites.log; exit 1; }
+	grep -h -A6 '^Fix sites' $(CHECK_DIR)/unit_slack/unit_slack_func.txt
+	! grep -h 'FAIL' $(CHECK_DIR)/unit_slack/unit_slack_func.txt $(CHECK_DIR)/unit_slack/unit_slack_shift.txt
 
 check-macros: check-input
 	scripts/check_no_256x256.sh $(PLATFORM) $(sort $(CHECK_DEF) $(NETLIST) \
@@ -549,6 +598,48 @@ grade: grade-source
 	$(MAKE) GRADE=900 route
 
 # ----------------------------------------------------------------
+# Release 1.3, the grade with spare cells
+# ----------------------------------------------------------------
+# Release 1.2's flow with groups of spare cells placed after global
+# placement. make spares runs the stages with GRADE=900 SPARES=1.
+SPARES_DESIGN := $(BUILD)/spares/design.json
+
+.PHONY: spares spares-source
+
+spares-source: $(SPARES_DESIGN)
+
+$(SPARES_DESIGN): $(ECO_DESIGN) scripts/grade_design.py
+	mkdir -p $(@D)
+	python3 scripts/grade_design.py $(ECO_DESIGN) --clock clk=1.111 --sdc constraints/$(DESIGN)_900.sdc \
+	    --config flow/spares.mk > $@.new
+	mv $@.new $@
+
+spares: spares-source
+	$(MAKE) GRADE=900 SPARES=1 route
+
+# ----------------------------------------------------------------
+# Setup slack by unit
+# ----------------------------------------------------------------
+# Worst setup slack of every unit at SS in func and shift mode, on a
+# finished sign-off run, with the fix sites against the spare-cell margin.
+UNIT_SLACK_SDC ?= constraints/$(DESIGN)_900.sdc
+UNIT_SLACK_DIR ?= $(BUILD)/unit_slack/$(notdir $(UNIT_SLACK_SIGNOFF))
+
+.PHONY: unit-slack
+
+unit-slack:
+	test -f "$(UNIT_SLACK_SIGNOFF)/layout/final.odb" || { echo "unit-slack: no sign-off run in UNIT_SLACK_SIGNOFF ($(UNIT_SLACK_SIGNOFF))"; exit 1; }
+	mkdir -p $(UNIT_SLACK_DIR)
+	for mode in func shift; do \
+	    rm -f $(UNIT_SLACK_DIR)/unit_slack_$$mode.txt $(UNIT_SLACK_DIR)/unit_slack_$$mode.tsv; \
+	    STUDY_SIGNOFF=$(UNIT_SLACK_SIGNOFF) STUDY_DIR=$(UNIT_SLACK_DIR) STUDY_MODE=$$mode STUDY_SDC=$(UNIT_SLACK_SDC) \
+	        $(STA_RUN) flow/unit_slack.tcl > $(UNIT_SLACK_DIR)/unit_slack_$$mode.log 2>&1 \
+	        || { tail -20 $(UNIT_SLACK_DIR)/unit_slack_$$mode.log; exit 1; }; \
+	    test -s $(UNIT_SLACK_DIR)/unit_slack_$$mode.txt || { echo "unit-slack: no $$mode summary in $(UNIT_SLACK_DIR)"; exit 1; }; \
+	done
+	cat $(UNIT_SLACK_DIR)/unit_slack_func.txt $(UNIT_SLACK_DIR)/unit_slack_shift.txt
+
+# ----------------------------------------------------------------
 # Grade study
 # ----------------------------------------------------------------
 # Release 1.1's routed layout timed at SS in func mode at the 900 MHz
@@ -573,7 +664,8 @@ grade-study: $(ECO_RESULTS)/6_final.def
 # The bench with coverage and mutants, the unit benches, then the flow
 # through placement with its stage checks, equivalence and the early
 # sign-off run; then release 1.1's bench and the equivalence of its
-# synthesized netlist with its RTL, and release 1.2's bench.
+# synthesized netlist with its RTL, and the benches of releases 1.2 and
+# 1.3.
 .PHONY: ci
 
 ci:
@@ -588,7 +680,9 @@ ci:
 	$(MAKE) eco-equivalence
 	$(MAKE) grade-source
 	$(SIGNOFF) run signoff/$(DESIGN)_900.toml --only lock,design,bench --out $(BUILD)/signoff/grade_bench
-	@echo "ci: 10 passed, 0 failed"
+	$(MAKE) spares-source
+	$(SIGNOFF) run signoff/$(DESIGN)_spares.toml --only lock,design,bench --out $(BUILD)/signoff/spares_bench
+	@echo "ci: 12 passed, 0 failed"
 
 # ----------------------------------------------------------------
 # Hand-off views
@@ -609,7 +703,7 @@ HANDOFF_ENV     = HANDOFF_DESIGN=$(DESIGN) HANDOFF_DIR=$(abspath $(HANDOFF)) \
                   RESERVED_LAYER=$(call flow_setting,RESERVED_LAYER) \
                   RESERVED_TRACK_STRIDE=$(call flow_setting,RESERVED_TRACK_STRIDE)
 
-.PHONY: handoff handoff-base handoff-eco handoff-grade
+.PHONY: handoff handoff-base handoff-eco handoff-grade handoff-spares
 
 # Timing models of two releases, at the sampled arcs and in full
 HANDOFF_VIEWS := SS TT FF shift_SS shift_TT shift_FF
@@ -626,14 +720,18 @@ endef
 # cells' own, so the two abstracts must agree there. The grade is laid out
 # anew in the same slot, so it must agree on outline, pins and the top's
 # layers M7 to M9 only. Its models are compared with release 1.1's, whose
-# function it has.
-handoff: handoff-base handoff-eco handoff-grade
+# function it has. Release 1.3 is laid out anew in the same slot too, and
+# its models are compared with release 1.2's.
+handoff: handoff-base handoff-eco handoff-grade handoff-spares
 	python3 scripts/compare_abstracts.py $(BUILD)/handoff/$(DESIGN).lef $(BUILD)/handoff_eco/$(DESIGN).lef \
 	    --kept M1 M7 M8 M9
 	$(call compare_releases,handoff,handoff_eco)
 	python3 scripts/compare_abstracts.py $(BUILD)/handoff/$(DESIGN).lef $(BUILD)/handoff_900/$(DESIGN).lef \
 	    --kept M7 M8 M9
 	$(call compare_releases,handoff_eco,handoff_900)
+	python3 scripts/compare_abstracts.py $(BUILD)/handoff/$(DESIGN).lef $(BUILD)/handoff_spares/$(DESIGN).lef \
+	    --kept M7 M8 M9
+	$(call compare_releases,handoff_900,handoff_spares)
 
 handoff-base: HANDOFF      := $(BUILD)/handoff
 handoff-base: HANDOFF_FROM := $(ROUTE_RESULTS)
@@ -652,7 +750,14 @@ handoff-grade: HANDOFF_FROM := $(HANDOFF_GRADE_FROM)
 handoff-grade: HANDOFF_SDC  := constraints/$(DESIGN)_900.sdc
 handoff-grade: $(HANDOFF_GRADE_FROM)/6_final.gds $(HANDOFF_INPUTS) constraints/$(DESIGN)_900.sdc
 
-handoff-base handoff-eco handoff-grade:
+HANDOFF_SPARES_FROM := $(BUILD)/spares/flow_route/results/asap7/$(DESIGN)/spares
+
+handoff-spares: HANDOFF      := $(BUILD)/handoff_spares
+handoff-spares: HANDOFF_FROM := $(HANDOFF_SPARES_FROM)
+handoff-spares: HANDOFF_SDC  := constraints/$(DESIGN)_900.sdc
+handoff-spares: $(HANDOFF_SPARES_FROM)/6_final.gds $(HANDOFF_INPUTS) constraints/$(DESIGN)_900.sdc
+
+handoff-base handoff-eco handoff-grade handoff-spares:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/work
 	cp $(HANDOFF_FROM)/6_final.gds $(HANDOFF)/$(DESIGN).gds

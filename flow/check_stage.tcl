@@ -19,7 +19,43 @@ read_sdc $::env(STAGE_SDC)
 set failures 0
 
 # Constraints
+# Spare flip-flops have their clock tied low, so their clock pins are
+# the only unclocked ones that may stand. Any other finding is printed
+# as check_setup gives it.
+sta::redirect_string_begin
 check_setup -verbose
+set findings [sta::redirect_string_end]
+set spare_patterns [expr {[info exists ::env(STAGE_SPARES)] ? $::env(STAGE_SPARES) : ""}]
+
+proc is_spare {pin patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $pin]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set sections {}
+foreach line [split [string trimright $findings \n] \n] {
+    if {[regexp {^\s} $line] && [llength $sections]} {
+        lset sections end 1 [concat [lindex $sections end 1] [list [string trim $line]]]
+    } else {
+        lappend sections [list $line {}]
+    }
+}
+foreach section $sections {
+    lassign $section heading pins
+    if {[regexp {unclocked register/latch pins} $heading] && [llength $spare_patterns]
+        && [llength [lmap pin $pins { expr {[is_spare $pin $spare_patterns] ? [continue] : $pin} }]] == 0} {
+        puts "check_stage: [llength $pins] unclocked clock pins, all of spare flip-flops"
+        continue
+    }
+    puts $heading
+    foreach pin $pins {
+        puts "  $pin"
+    }
+}
 
 # Macros: placed, inside the die, on the grid, apart
 set block [ord::get_db_block]

@@ -6,6 +6,8 @@
 # most of them missed hold before repair. Each chain keeps its flip-flops
 # but visits them leaf by leaf: leaves in nearest-first order from the
 # chain's input port, and the flip-flops of a leaf likewise.
+source [file dirname [info script]]/scan_rules.tcl
+
 set block [ord::get_db_block]
 
 proc driver_of {net} {
@@ -72,7 +74,7 @@ proc link_source {net} {
 
 set next {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [scan_excluded [$inst getName]]} continue
     lassign [link_source [[$inst findITerm SI] getNet]] kind name
     dict set next $kind:$name [$inst getName]
 }
@@ -163,7 +165,7 @@ set again 1
 while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-        if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} continue
+        if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]] || [scan_excluded [$inst getName]]} continue
         set output [$inst findITerm Y]
         set net [$output getNet]
         if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue

@@ -21,3 +21,17 @@ proc scan_twin {master_name} {
     }
     return ""
 }
+
+# Spare flip-flops have their clock, scan input and enable tied low, so
+# a chain through one stops shifting. They stay off the chains by name.
+proc scan_excluded {name} {
+    if {![info exists ::env(SCAN_EXCLUDE)]} {
+        return 0
+    }
+    foreach pattern $::env(SCAN_EXCLUDE) {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}

@@ -1,6 +1,8 @@
 # ----------------------------------------------------------------
 # scan_stitch.tcl : scan chains stitched by placement
 # ----------------------------------------------------------------
+source [file dirname [info script]]/scan_rules.tcl
+
 set block [ord::get_db_block]
 
 # A first global placement, without timing, gives the flip-flops their
@@ -36,7 +38,7 @@ proc clock_port {net} {
 
 set domains {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [scan_excluded [$inst getName]]} continue
     set port [clock_port [[$inst findITerm CLK] getNet]]
     lassign [$inst getLocation] x y
     dict lappend domains $port [list $inst $x $y]

@@ -384,7 +384,7 @@ def pin_nets(placed, component):
     return placed.pin_index.get(component, [])
 
 
-def check_scan(placed):
+def check_scan(placed, excluded=()):
     placed.pin_index = collections.defaultdict(list)
     drivers = {}
     outputs = {"QN", "Q", "Y", "GCLK", "CON", "SN", "H", "L"}
@@ -394,7 +394,8 @@ def check_scan(placed):
                 placed.pin_index[owner].append((net, pin))
                 if pin in outputs:
                     drivers[net] = (owner, pin)
-    scan_flops = {n for n, c in placed.components.items() if c[0].startswith("SDFH")}
+    scan_flops = {n for n, c in placed.components.items()
+                  if c[0].startswith("SDFH") and not any(fnmatch.fnmatchcase(n, p) for p in excluded)}
     plain_flops = {n for n, c in placed.components.items() if re.match(r"DFF", c[0])}
     synchronizers = [n for n in plain_flops
                      if any(fnmatch.fnmatchcase(level, "u_sync*") or fnmatch.fnmatchcase(level, "u_*reset*")
@@ -516,6 +517,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF of the first floorplan")
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--exclude", nargs="*", default=[], help="flip-flops kept off the chains by name")
     arguments = parser.parse_args()
 
     try:
@@ -533,7 +535,7 @@ def main():
     if len(macros) == 8:
         check_keepouts(floorplan, macros, settings)
     check_pins(placed)
-    check_scan(placed)
+    check_scan(placed, arguments.exclude)
     check_layers(floorplan, placed, settings, sizes)
 
     if failures:

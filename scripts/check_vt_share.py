@@ -9,6 +9,7 @@ SLVT_LIMIT_PCT = 32.0
 FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)")
 MACROS = ("fakeram_256x128",)
+SPARE = re.compile(r"spare_\w+")
 
 
 def main():
@@ -18,6 +19,7 @@ def main():
     path = sys.argv[1]
 
     counts = {flavour: 0 for flavour in FLAVOURS}
+    spares = {flavour: 0 for flavour in FLAVOURS}
     physical = macros = declared = parsed = 0
     unknown = []
     section = False
@@ -39,6 +41,8 @@ def main():
                     physical += 1
                 elif match:
                     counts[match.group(1)] += 1
+                    if SPARE.fullmatch(words[1]):
+                        spares[match.group(1)] += 1
                 else:
                     unknown.append(master)
     except (OSError, IndexError, ValueError) as error:
@@ -51,19 +55,25 @@ def main():
         return 1
 
     # Tap, fill and decap cells carry no logic and are left out, which
-    # gives the higher SLVT share.
-    total = sum(counts.values())
-    print(f"{'flavour':8} {'cells':>7} {'share':>7}")
-    for flavour, name in FLAVOURS.items():
-        print(f"{name:8} {counts[flavour]:7d} {100.0 * counts[flavour] / total:6.1f}%")
-    print(f"{'total':8} {total:7d}   ({physical} tap, fill and decap cells and {macros} macros left out)")
-
-    share = 100.0 * counts["SL"] / total
-    if share > SLVT_LIMIT_PCT:
-        print(f"check_vt_share: FAIL, SLVT {share:.1f}% of standard cells, limit {SLVT_LIMIT_PCT:.0f}%")
-        return 1
-    print(f"check_vt_share: ok, SLVT {share:.1f}% of standard cells, limit {SLVT_LIMIT_PCT:.0f}%")
-    return 0
+    # gives the higher SLVT share. Spare cells are counted once with the
+    # rest and once apart, and both shares must keep to the limit.
+    shares = [("", counts)]
+    if sum(spares.values()):
+        shares.append((" without spares", {flavour: counts[flavour] - spares[flavour] for flavour in FLAVOURS}))
+    verdict = 0
+    for label, table in shares:
+        total = sum(table.values())
+        print(f"{'flavour':8} {'cells':>7} {'share':>7}{label}")
+        for flavour, name in FLAVOURS.items():
+            print(f"{name:8} {table[flavour]:7d} {100.0 * table[flavour] / total:6.1f}%")
+        print(f"{'total':8} {total:7d}   ({physical} tap, fill and decap cells and {macros} macros left out)")
+        share = 100.0 * table["SL"] / total
+        if share > SLVT_LIMIT_PCT:
+            print(f"check_vt_share: FAIL, SLVT {share:.1f}% of standard cells{label}, limit {SLVT_LIMIT_PCT:.0f}%")
+            verdict = 1
+        else:
+            print(f"check_vt_share: ok, SLVT {share:.1f}% of standard cells{label}, limit {SLVT_LIMIT_PCT:.0f}%")
+    return verdict
 
 
 if __name__ == "__main__":

@@ -113,11 +113,17 @@ proc timing_model::block_value {port kind edge clock} {
     set ports [get_ports $port]
     set group [list -path_group $clock -group_path_count 1 -endpoint_path_count 1]
     set count [list -group_path_count 1 -endpoint_path_count 1]
+
+    # The model's clock-to-output arcs take the latest and earliest arrival
+    # over every launch register. The path of worst slack can be another
+    # one, since the output delay counts from a reference register and
+    # each launch register shares a different part of its clock path.
+    set launches [list -path_group $clock -group_path_count 64 -endpoint_path_count 64 -unique_paths_to_endpoint]
     switch $kind {
         setup { set ends [find_timing_paths -${edge}_from $ports -path_delay max {*}$group] }
         hold  { set ends [find_timing_paths -${edge}_from $ports -path_delay min {*}$group] }
-        late  { set ends [find_timing_paths -from $clock_pins -${edge}_to $ports -path_delay max {*}$group] }
-        early { set ends [find_timing_paths -from $clock_pins -${edge}_to $ports -path_delay min {*}$group] }
+        late  { set ends [find_timing_paths -from $clock_pins -${edge}_to $ports -path_delay max {*}$launches] }
+        early { set ends [find_timing_paths -from $clock_pins -${edge}_to $ports -path_delay min {*}$launches] }
         max   { set ends [find_timing_paths -from [get_ports $clock] -${edge}_to $ports -path_delay max {*}$count] }
         min   { set ends [find_timing_paths -from [get_ports $clock] -${edge}_to $ports -path_delay min {*}$count] }
     }
@@ -128,7 +134,7 @@ proc timing_model::block_value {port kind edge clock} {
         unset_path_exceptions -to $ports
         lappend released $port
         set delay [expr {$kind eq "late" ? "max" : "min"}]
-        set ends [find_timing_paths -from $clock_pins -${edge}_to $ports -path_delay $delay {*}$group]
+        set ends [find_timing_paths -from $clock_pins -${edge}_to $ports -path_delay $delay {*}$launches]
     }
     if {$port in $released} { set note "false path in the block" }
     if {![llength $ends]} { return [list "" "no path in the block"] }
@@ -137,7 +143,10 @@ proc timing_model::block_value {port kind edge clock} {
         setup   { set value [expr {[get_property [get_clocks $clock] period] - [get_property $end slack]}] }
         hold    { set value [expr {-[get_property $end slack]}] }
         late    -
-        early   { set value [get_property $end arrival] }
+        early   {
+            set arrivals [lmap path $ends { get_property $path arrival }]
+            set value [expr {$kind eq "late" ? [tcl::mathfunc::max {*}$arrivals] : [tcl::mathfunc::min {*}$arrivals]}]
+        }
         default {
             set start [lindex [get_property $end points] 0]
             set value [expr {[get_property $end arrival] - [get_property $start arrival]}]

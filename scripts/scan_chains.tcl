@@ -109,12 +109,15 @@ close $plusargs
 # Flip-flops off the chains
 # ----------------------------------------------------------------
 set scan_flops 0
+set excluded 0
 set off_chain {}
 set synchronizers 0
 set plain {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
+    if {[string match SDFH* $master] && [scan_excluded [$inst getName]]} {
+        incr excluded
+    } elseif {[string match SDFH* $master]} {
         incr scan_flops
         if {![dict exists $on_chain [$inst getName]]} { lappend off_chain [$inst getName] }
     } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
@@ -130,6 +133,9 @@ if {[llength $off_chain]} {
     incr failures
 } else {
     puts "ok    all $scan_flops scan flip-flops on the chains"
+}
+if {$excluded} {
+    puts "ok    $excluded spare flip-flops off the chains by name ($::env(SCAN_EXCLUDE))"
 }
 if {[llength $plain]} {
     puts "FAIL  [llength $plain] plain flip-flops outside the synchronizers, such as [lindex $plain 0]"

@@ -59,6 +59,7 @@ foreach gate [lsort [dict keys $gates]] {
 
     # Largest retard within the bound
     set best {}
+    set least {}
     foreach size $cells {
         replace_cell [get_cells [get_full_name $buffer]] [lindex [get_lib_cells */$size] 0]
         estimate_parasitics -placement
@@ -66,9 +67,28 @@ foreach gate [lsort [dict keys $gates]] {
         if {$retard <= $most && (![llength $best] || $retard > [lindex $best 0])} {
             set best [list $retard $size]
         }
+        if {![llength $least] || $retard < [lindex $least 0]} {
+            set least [list $retard $size]
+        }
     }
+
+    # A gate that no cell retards within the bound keeps its clock, since
+    # more would cost hold at FF on its ungated neighbours.
     if {![llength $best]} {
-        error "retard_gates: no cell of $cells delays $gate by $most ps or less"
+        set inserted [$block findInst [get_full_name $buffer]]
+        set input  [[$inserted findITerm A] getNet]
+        set output [[$inserted findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] eq $inserted} continue
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $inserted
+        odb::dbNet_destroy $output
+        dict unset gates $gate
+        puts [format "retard_gates: %-36s %3d failing ends, lead up to %5.1f ps, left as it is: %s retards it %5.1f ps" \
+            $gate [llength $leads] [tcl::mathfunc::max {*}$leads] [lindex $least 1] [lindex $least 0]]
+        continue
     }
     replace_cell [get_cells [get_full_name $buffer]] [lindex [get_lib_cells */[lindex $best 1]] 0]
     set_dont_touch [get_cells [get_full_name $buffer]]
