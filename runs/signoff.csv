@@ -50,3 +50,20 @@ duplicate_removal_eco,setup_slack_ns,0.049425
 duplicate_removal_eco,synth_cells,48208
 duplicate_removal_eco,timed_endpoints,31916
 duplicate_removal_eco,wire_length_um,719264
+duplicate_removal_spares,bench_admission_interval_cycles,4
+duplicate_removal_spares,bench_cycles,52981
+duplicate_removal_spares,bench_decision_latency_cycles,8
+duplicate_removal_spares,bench_merge_latency_cycles,13
+duplicate_removal_spares,cell_area_um2,8515.83
+duplicate_removal_spares,core_area_um2,35719
+duplicate_removal_spares,die_area_um2,37384.6
+duplicate_removal_spares,excepted_endpoints,370
+duplicate_removal_spares,exceptions,14
+duplicate_removal_spares,hold_slack_ns,0.008055
+duplicate_removal_spares,max_delays_ns,1.111
+duplicate_removal_spares,period_ns,1.111
+duplicate_removal_spares,power_mw,55.7505
+duplicate_removal_spares,setup_slack_ns,0.042299
+duplicate_removal_spares,synth_cells,49368
+duplicate_removal_spares,timed_endpoints,31916
+duplicate_removal_spares,wire_length_um,722810
