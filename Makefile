@@ -614,8 +614,13 @@ $(SPARES_DESIGN): $(ECO_DESIGN) scripts/grade_design.py
 	    --config flow/spares.mk > $@.new
 	mv $@.new $@
 
+SPARES_RESULTS := $(BUILD)/spares/flow_route/results/asap7/$(DESIGN)/spares
+SPARES_REPORTS := $(BUILD)/spares/flow_route/reports/asap7/$(DESIGN)/spares
+
 spares: spares-source
 	$(MAKE) GRADE=900 SPARES=1 route
+	python3 scripts/spare_picture.py --def $(SPARES_RESULTS)/6_final.def $(SPARES_REPORTS)/6_final_spares.png \
+	    --lef $(filter-out %/asap7_tech_1x_201209.lef,$(CELL_LEFS))
 
 # ----------------------------------------------------------------
 # Setup slack by unit

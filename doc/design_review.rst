@@ -242,3 +242,95 @@ and the run that covers it.
        ``flow/grade/retard_gates.tcl``).
      - Runs grade-2 (no retard) and grade-3 (one gate retarded by
        18.5 ps), with hold by mode at FF before and after
+
+4. Findings on release 1.3
+==========================
+
+The plan of the spare cells (release 1.3) was reviewed against the
+floorplan, the clock tree and the grade's timing. The review found three
+serious faults and five minor ones, which the following table gives with
+the fix that the layout and its checks carry and the run or test that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - With groups kept out of the pin channels, bank registers behind
+       the macros are 17 to 84 um from any group, and the check measured
+       the distance but failed on none.
+     - serious
+     - Two groups in each pin channel (address and enable end, middle of
+       the write-data pins), groups down the port strips, and the spare
+       check fails on any functional cell beyond 11 um.
+     - Spare check on run spares-4 (farthest cell 10.71 um), fault
+       ``spare_group_removed`` (channel group b2w) and
+       ``spare_far_cell``
+   * - H2
+     - A new control register clocked from the nearest leaf can take a
+       merge-gated clock, a spare clock gate on a leaf costs 21 ps of
+       hold at FF and 45 ps of setup at SS, and the nearest chain can be
+       of the other clock.
+     - serious
+     - The specification states the rules: a leaf of the same gate or
+       the ungated branch, a chain of the same clock at a hop on that
+       leaf, a spare clock gate one level above a leaf, setup and hold
+       timed in both modes before a fix is kept.
+     - Specification section 15.4. Release 1.4, a metal-only fix, is the
+       first to apply them.
+   * - H3
+     - One LVT spare gate 11 um away costs 40 to 55 ps at SS, more than
+       release 1.2's worst slack of +42.3 ps, and a metal-only fix can
+       resize nothing.
+     - serious
+     - Release 1.3 keeps 60 ps of setup at SS on every register-to-
+       register endpoint of the control unit, slot table, arbiter, drain
+       and register bank, and the specification lists the endpoints under
+       60 ps as not fixable in metal alone.
+     - ``make check-fix-sites`` in the own checks, run spares-4 (worst
+       fix site +85.0 ps, control unit; specification section 15.5)
+   * - H4
+     - A stitcher that collects every SDFH would stitch the tied spares,
+       and a chain stops shifting at a flip-flop whose clock is tied low.
+     - minor
+     - The stitch, reorder and chain checks leave ``spare_*`` out by
+       name.
+     - Spare check and scan shift simulation on run spares-4, fault
+       ``spare_in_chain``
+   * - H5
+     - The tree builder refuses a dont_touch flip-flop.
+     - minor
+     - dont_touch on combinational spares, clock gates and ties only. The
+       spare check proves that the flip-flops survive.
+     - Spare check on the routed layout of run spares-4 (232 spare
+       flip-flops, all tied)
+   * - H6
+     - A group has 15 cells, and a 15 um grid gives about 100 groups,
+       1,500 cells and about 0.6 points off the SLVT share.
+     - minor
+     - Counts corrected, and the SLVT share is reported with and without
+       the spares.
+     - Run spares-4: 116 groups, 1,769 cells, SLVT 24.5% with and 25.2%
+       without spares (32.8% without spares before the threshold
+       recovery step, run spares-3)
+   * - H7
+     - The grid puts groups into the partial blockages at the channel
+       mouths, where release 1.2 had its overflow.
+     - minor
+     - No group in a channel mouth. The channel blockages are cut around
+       the two channel groups only.
+     - Global-route overflow by region in run spares-4 against release
+       1.2 (mouths 14 tracks against 18)
+   * - H8
+     - A spare output joined to a driven net was to be caught by
+       equivalence, which can take an hour to fail.
+     - minor
+     - The fault names the structure check and the spare check.
+     - Faults ``spare_output_joined_structure`` and
+       ``spare_output_joined`` of run spares-4

@@ -555,3 +555,108 @@ Ports and arc                               SS       TT       FF
 ``rst_n``, ``reg_rst_n`` hold               -49.6    -36.8    -27.5
 Test-mode reset bypass to the outputs       -96.8    -61.3    -39.5
 ==========================================  =======  =======  =======
+
+14. Release 1.3
+---------------
+
+Release 1.3 is release 1.2 laid out again with 116 groups of spare cells
+(1,769 cells) over the standard-cell area, so that a later change of the
+function can be made in the metal layers alone (block specification,
+section 15). Function, core clock, limits and slot are release 1.2's.
+The sectors that run the core clock at 900 MHz take release 1.3 in place
+of release 1.2. Since hold and the port budgets do not depend on the
+period, the sectors at 850 MHz can take it as well, with the core clock
+at 1,176 ps. ``make handoff`` writes its views into
+``build/handoff_spares/`` with the same read-back and model checks as
+those of the other releases (run handoff-6). What the top takes over and
+keeps is as for release 1.2 (section 13), with the following additions.
+
+* The netlist holds the spares, ``spare_<group>_<role>``, with their tie
+  cells and tie nets ``spare_<group>_lo`` and ``spare_<group>_hi``. Their
+  outputs are open and their inputs tied, and the combinational spares,
+  clock gates and tie cells are dont_touch. The top's flows must keep
+  them: no dead-logic sweep, no tie-cell merge, no resizing, buffering or
+  moving of a spare and no change of its threshold. A top that flattens
+  the block must keep the instance and net names, since a metal-only fix
+  of the block finds its spares by name.
+* The spare flip-flops are on no scan chain and their clocks are tied
+  low. A top-level scan or clock tool must not stitch or clock them, and
+  a top-level timing run lists their 232 clock pins as unclocked.
+* The spares leak, but they never switch. Power at TT on the workload
+  and the static drop are given in run spares-4.
+
+The abstracts of releases 1.0 and 1.3 have the same outline, supply pins,
+signal pins and M1, M7, M8 and M9 obstructions. They differ in M2 to M6
+and in the threshold implant layers, where the cells and wires lie (run
+handoff-6), as release 1.2's does.
+
+Each release 1.3 model stands within 1.01 ps of its block in func mode
+(at the late clock-to-output of ``fw3_ready``) and within 1.62 ps in
+shift mode (at the setup of ``scan_in[15]``), with no listed arc (run
+handoff-6). The clock tree paths of the models change as the following
+table gives in ps (latest and earliest arrival at a clock slew of 20 ps,
+release 1.2 and release 1.3, run handoff-6).
+
+=======  ==================  ==================  ================  ================
+Corner   ``clk``, 1.2        ``clk``, 1.3        ``reg_clk``, 1.2  ``reg_clk``, 1.3
+=======  ==================  ==================  ================  ================
+SS       346.1 / 242.4       339.0 / 232.6       67.6 / 62.2       69.5 / 63.4
+TT       251.7 / 185.5       251.1 / 177.0       49.6 / 45.6       51.6 / 46.6
+FF       198.8 / 151.8       201.0 / 143.6       38.8 / 35.5       40.8 / 36.4
+=======  ==================  ==================  ================  ================
+
+Every port arc changes, because each port has new cells and wires behind
+it. The following table gives the largest change at any port of a group
+in func mode, release 1.3 less release 1.2, in ps, over every port at the
+least slews with no load beyond the pin and at 20 ps slews with 10 fF
+beyond it (run handoff-6).
+
+=================================  =======  =======  =======
+Ports and arc                      SS       TT       FF
+=================================  =======  =======  =======
+``fwN_valid`` setup                +53.1    +40.0    -29.4
+``fwN_valid`` hold                 -40.2    +26.2    +20.9
+``fwN_data`` setup                 +118.5   +73.1    -53.2
+``fwN_data`` hold                  -99.3    +64.0    +49.4
+``fwN_ready`` clock to out         +67.2    +45.1    +31.4
+``out_ready`` setup                -43.9    -18.2    -11.0
+``out_ready`` hold                 +53.6    +34.7    +26.7
+``out_valid`` clock to out         +33.1    +17.5    +9.2
+``out_data`` clock to out          -98.9    -61.5    -41.4
+``csr_*`` setup                    +58.1    +34.8    +20.7
+``csr_*`` hold                     +27.5    +18.4    +12.4
+``csr_*`` clock to out             -61.4    -37.3    -23.9
+``rst_n``, ``reg_rst_n`` setup     -81.4    -47.8    -29.4
+=================================  =======  =======  =======
+
+The worst value of each group in each release is given in the following
+table, at SS in func mode, at 20 ps slews and 10 fF beyond the pin, in ps
+(run handoff-6).
+
+================================  ============  ============
+Ports and arc                     Release 1.2   Release 1.3
+================================  ============  ============
+``fwN_valid`` setup, largest      61.6          56.6
+``fwN_valid`` hold, largest       182.3         200.1
+``fwN_data`` setup, largest       4.4           20.4
+``fwN_data`` hold, largest        219.6         232.2
+``fwN_ready`` clock to out,       659.9         700.5
+latest
+``out_ready`` setup               98.6          54.7
+``out_ready`` hold                190.7         244.3
+``out_valid`` clock to out,       599.0         632.1
+latest
+``out_data`` clock to out,        620.6         624.1
+latest
+``out_data`` clock to out,        465.6         442.9
+earliest
+``csr_*`` setup, largest          214.0         264.2
+``rst_n``, ``reg_rst_n`` setup,   124.6         51.8
+largest
+================================  ============  ============
+
+A top that was balanced to release 1.2's models must be timed again with
+release 1.3's. At SS the latest ``fwN_ready`` output arrives 40.6 ps
+later, the earliest ``out_data`` output 22.7 ps earlier, and ``out_ready``
+asks 53.6 ps more hold. Sign-off holds the block to the port budgets of
+section 7 (run spares-4).

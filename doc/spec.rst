@@ -55,7 +55,7 @@ changes the counters by an ECO on release 1.0's layout (section 13).
 
 The outline was fixed at RTL freeze from the 52% starting utilization of the
 first floorplan of the frozen netlist with scan flip-flops, at an aspect of
-about 1.3. The die is 170.100 um wide and 219.780 um tall (37,384 um2), and
+about 1.3. The die is 170.100 um wide and 219.780 um tall (37,384.6 um2), and
 the core is 165.780 um by 215.460 um (35,719 um2), 2.16 um inside the die
 on every side.
 
@@ -691,8 +691,8 @@ of all ones on a carry. The increments come from registers of
 ``dedup_control`` and from the output handshake of ``output_drain``, which
 are not changed. The RTL, model and testbench of release 1.0 stay as they
 are, and the change is kept as patches to them. Release 1.1's layout is
-release 1.0's routed layout with the counters' new cones copied in (863
-cells) and the cells that fed only their old next-state logic removed (771
+release 1.0's routed layout with the counters' new cones copied in (852
+cells) and the cells that fed only their old next-state logic removed (764
 cells). Placement, clock tree, scan chains, power grid, pins and outline
 are those of release 1.0. The ECO cells stand beside the register port at
 the north edge, where the counters are placed.
@@ -719,3 +719,157 @@ order, the macro places and orientations, the M8 and M9 straps and the
 grade with one abstract. Cells, placement, clock tree and scan chains are
 its own. The SRAM clock advance is kept for hold at FF and not spent as
 useful skew, since the SRAM read leaves ample setup at 1,111 ps.
+
+15. Release 1.3 and metal-only fixes
+====================================
+
+Release 1.3 is release 1.2 laid out again with groups of spare cells over
+the standard-cell area, so that a later change of the block's function can
+be made in the metal layers alone. Function, limits, period and slot are
+release 1.2's: release 1.1's RTL unchanged, 1,111 ps in func mode, and
+release 1.0's outline, pins, macro places, M8 and M9 straps and reserved
+M7 tracks. Since hold and the port budgets do not depend on the period,
+the same layout also serves the sectors that run at 850 MHz.
+
+15.1 Spare groups
+-----------------
+
+A likely fix changes a condition in the control unit, the slot table, the
+arbiter or the drain, a compare in a lane, a field of the register bank,
+a counter's condition or a bank's write select. It needs 5 to 20 gates and
+up to four flip-flops near the logic it changes. Each group holds the
+cells below, all LVT, since RVT is too slow on a timed path at 1,111 ps and
+SLVT leaks most in cells that may never switch.
+
+=========  =============  =====  =========================================
+Role       Cell           Count  Use
+=========  =============  =====  =========================================
+inv0, 1    INVx1          2      inversion, polarity of a new term
+buf0       BUFx4          1      a long or heavily loaded new net
+nand0      NAND2x1        1      any function with the inverters
+nor0       NOR2x1         1      any function with the inverters
+ao21       AO21x1         1      a condition with one added term
+oa21       OA21x2         1      a condition with one added qualifier
+aoi22      AOI22x1        1      two-term select, inverted
+oai22      OAI22x1        1      two-term qualifier, inverted
+xor0       XOR2x1         1      a compare bit or a parity
+ao22       AO22x1         1      a two-input select
+dff0, 1    SDFHx1         2      a new register bit, the design's scan type
+tiehi      TIEHIx1        1      tie of the group's inputs held high
+tielo      TIELOx1        1      tie of every other spare input
+icg0       ICGx1          1      a clock gate, in one group of four
+=========  =============  =====  =========================================
+
+The plan's mix had two NAND2 and two NOR2. The synthesized netlist maps
+conditions mostly to AND-OR cells (1,245 AO21 and 623 OA21 against 629
+NAND2 and 390 NOR2 among its 49,368 cells), so one NAND2 and one NOR2 were
+exchanged for an AO21 and an OA21.
+
+Every input of a spare is tied to its own group's tie cells, the inputs
+of nand0 to TIEHI and all others to TIELO, so no input floats and no spare
+switches. The flip-flops' clock, data, scan input and scan enable and the
+clock gate's clock, enable and test enable are tied low, so the clock tree
+does not see them. Outputs are left open. Combinational spares, the clock
+gate, the tie cells and the two tie nets are dont_touch. The flip-flops are
+not, because the tree builder stops at a dont_touch flip-flop, and the
+spare check (section 15.3) shows that they survive to the routed layout.
+Instances are named ``spare_<group>_<role>`` and their tie nets
+``spare_<group>_lo`` and ``spare_<group>_hi``. The scan stitch and
+reorder steps leave every ``spare_*`` flip-flop off the chains.
+
+15.2 Places
+-----------
+
+The groups are placed and fixed after global placement, so that every
+later step builds around them. The core is divided into 12 by 15 tiles of
+13.81 by 14.36 um. A tile whose centre lies in the centre column or in the
+band between the macro rows gets a group at its centre. The west and east
+port strips get a group per tile row down their middle beside the macros,
+and each bank's pin channel gets two: one beside the address and enable
+pins and one at the middle of the write-data pins. Each group takes three
+stacked rows 2.5 um wide (3.5 um with a clock gate), at the free spot
+nearest its site. The channel rows hold no fill, so a channel group
+stands against the tap cells at the west end of its rows, through which
+its wells reach a tap.
+
+The table gives the groups by region.
+
+=============  ======  =====  ===========
+Region         Groups  Cells  Clock gates
+=============  ======  =====  ===========
+Grid            84     1,281   21
+West strip      12       186    6
+East strip      12       180    0
+Pin channels     8       122    2
+Total          116     1,769   29
+=============  ======  =====  ===========
+
+No group stands in the mouth of a pin channel. The channels' partial
+blockages cover the whole channel, so they are cut around the two channel
+groups and keep their density elsewhere, because the detailed placer
+refuses a fixed cell under a blockage. Every functional cell, channel
+cells included, must lie within 11 um of a group, measured from the cell's
+centre to the nearest point of the group's outline.
+
+15.3 Checks
+-----------
+
+The spare check (``make check-spares``) reads the routed DEF and the group
+table that the placement step writes beside it. It counts the spares by
+cell type, group and region, and fails on a spare input that floats or is
+tied to anything but its own group's tie net, a flip-flop or clock-gate
+input on the tie-high net, a loaded spare output, a tie net that reaches
+another group or a functional pin, a group of the table that is missing or
+incomplete, a pin channel with fewer than two groups, a spare flip-flop on
+a scan chain, and a functional cell beyond 11 um from every group.
+
+15.4 Rules for a metal-only fix
+-------------------------------
+
+A metal-only fix moves and resizes no cell and changes only wires and
+vias on M1 to M7. It uses spares under these rules.
+
+* A spare flip-flop takes its clock from a leaf net of the same clock gate
+  as the logic that it joins, or from the ungated branch if that logic is
+  ungated, and never from the nearest leaf alone. A new control register
+  near a merge-gated leaf would otherwise load only during a merge.
+* It joins a scan chain of its own clock at a hop whose two flip-flops
+  share that leaf, so that the chain neither crosses clocks nor sees the
+  skew between leaves.
+* A spare clock gate takes its clock one level above a leaf, so that its
+  delay replaces a buffer's. On a leaf it would add about 21 ps at FF and
+  45 ps at SS and leave no hold margin.
+* One inserted LVT gate with 11 um of wire on each side costs about 40 to
+  55 ps at SS, and nothing can be resized to win it back.
+* Setup at SS and hold at FF in both modes are timed with extracted
+  parasitics before a fix is kept.
+
+15.5 Setup margin at the fix sites
+----------------------------------
+
+Every register-to-register endpoint of the control unit, the slot table,
+the arbiter, the drain and the register bank keeps at least 60 ps of
+setup at SS in func mode, so that one spare gate fits. ``make
+check-fix-sites`` times the sign-off run's layout with its parasitics and
+fails below that margin. In run spares-4 the worst of these endpoints has
+85.0 ps (control unit), and the slot table, arbiter, drain and register
+bank have 186.9, 418.8, 169.4 and 138.6 ps. The 30 endpoints below are
+under 60 ps and are not fixable in metal alone. A fix that reaches them
+needs a new layout.
+
+==============================  =========  ========
+Registers                       Endpoints  Worst ps
+==============================  =========  ========
+lane 0, stage2_cross                3        +42.3
+lane 0, stage3_form                 5        +53.3
+lane 1, stage2_cross                3        +44.8
+lane 1, stage3_form                 9        +53.2
+merge unit, dot0_result             9        +53.9
+merge unit, adjugate_u              1        +59.0
+==============================  =========  ========
+
+The port paths keep more. Their worst setup slack at SS is 147.2 ps at a
+port input, 159.2 ps at a port output and 63.8 ps at a clock-gate enable
+(the control unit's), and the ``out_ready`` and ``fwN_valid`` enables of
+the drain and input buffers keep 89.7 ps or more (run spares-4).
+

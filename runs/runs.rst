@@ -22,8 +22,8 @@ router's markers, or the deck's at sign-off. Instances counts the routed
 layout's instances with fill, tap and decap cells and macros, and after
 the slash without fill, tap and decap cells. The table lists the runs in
 the order in which they were made. The records of runs that built no
-layout (checks-1, equivalence-1, bench-1, faults-1, handoff-1 to
-handoff-5 and study-1) have no row. The eco rows are release 1.1, an ECO
+layout (checks-1, checks-2, equivalence-1, bench-1, faults-1, handoff-1
+to handoff-6 and study-1) have no row. The eco rows are release 1.1, an ECO
 on release 1.0's layout, whose netlist is the patched RTL's synthesis.
 The release-2 row gives release 1.1, and release 1.0's figures in that
 run are those of release-1. The grade rows are release 1.2, whose
@@ -31,7 +31,10 @@ netlist is the patched RTL's synthesis at 1,111 ps, and their setup is
 at that period. Runs grade-1 to grade-3 were judged by sign-off's slack
 check alone, and their DRC column gives the router's markers. The
 release-3 row gives release 1.2, and the figures of releases 1.0 and 1.1
-in that run are those of release-2.
+in that run are those of release-2. The spares rows are release 1.3, the
+grade's netlist with spare groups added in layout. Runs spares-1 and
+spares-2 were judged by parts of sign-off, run spares-3 by the router's
+own timing, and their overflow is that of the first global route.
 
 =========  =======  ==========  ============  ========  ============  ========  =====  ============  =================
 Run        Netlist  Stage       Setup (ps)    TNS (ps)  Hold (ps)     Overflow  DRC    Area (um2)    Instances
@@ -61,4 +64,8 @@ grade-2    49,376   sign-off    +33.9         0.0       +8.7          96        
 grade-3    49,376   sign-off    +42.3         0.0       +8.9          91        0      19,656        153,317 / 58,943
 grade-4    49,376   sign-off    +42.3         0.0       +8.9          91        0      19,656        153,317 / 58,943
 release-3  49,376   sign-off    +42.3         0.0       +8.9          91        0      19,656        153,317 / 58,943
+spares-1   49,376   sign-off    +30.0         0.0       +8.6          91        n/a    not recorded  not recorded
+spares-2   49,376   sign-off    not recorded  n/a       not recorded  72        n/a    not recorded  not recorded
+spares-3   49,376   GDS         +20.0         0.0       +7.7          69        n/a    not recorded  not recorded
+spares-4   49,376   sign-off    +42.3         0.0       +8.1          99        0      19,978        152,400 / 60,575
 =========  =======  ==========  ============  ========  ============  ========  =====  ============  =================

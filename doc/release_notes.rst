@@ -1,0 +1,432 @@
+.. ----------------------------------------------------------------
+.. release_notes.rst : release status and open points
+.. ----------------------------------------------------------------
+
+=========================================
+duplicate_removal: release notes
+=========================================
+
+1. Releases
+===========
+
+``duplicate_removal`` is hardened as one flat level in ASAP7 at 850 MHz,
+with 48,212 synthesized standard cells, two compare lanes and a candidate
+store of eight ``fakeram_256x128`` macros. Release 1.2 is a 900 MHz grade
+of it in the same slot, and release 1.3 is release 1.2 with spare cells.
+The following table lists the releases.
+
+=======  ==========================================  =======  ==================================
+Release  Content                                     Commit   Sign-off
+=======  ==========================================  =======  ==================================
+1.0      the block as specified, with event          ad42825  release-1 and release-2: SIGNOFF
+         counters that wrap at 32 bits                        PASS at the release bars
+1.1      event counters that hold at all ones, as    ba9e588  release-2: SIGNOFF PASS at the
+         an ECO on release 1.0's routed layout                release bars
+1.2      release 1.1's function at a 1.111 ns core   bad46a1  release-3: SIGNOFF PASS at the
+         clock (900 MHz), laid out anew in release            release bars
+         1.0's slot
+1.3      release 1.2 laid out again with 116 spare   59979d2  spares-4: SIGNOFF PASS; release
+         groups for metal-only fixes                          run release-4 (section 3.4)
+=======  ==========================================  =======  ==================================
+
+Release 1.1 keeps release 1.0's placement, clock tree, scan chains, power
+grid, pins and outline. Its RTL, model and testbench changes are patches
+in ``eco/``, which make applies to a copy under ``build/eco``. Release
+1.0's files are therefore unchanged, and ``make route`` still rebuilds
+release 1.0.
+
+Release 1.2 is built by ``make grade`` from release 1.1's patched RTL,
+with the constraints ``constraints/duplicate_removal_900.sdc``, the
+settings ``flow/grade.mk`` and the steps in ``flow/grade/``. It is judged
+by ``signoff/duplicate_removal_900.toml``, which includes the grade's
+locked limits unchanged and holds it to release 1.0's ports, pins, pin
+order, outline and M8 and M9 grid. Its cells, placement, clock tree and
+scan chains are its own (block specification, section 14).
+
+Release 1.3 is built by ``make spares`` (``GRADE=900 SPARES=1``), which
+runs release 1.2's flow with the settings ``flow/spares.mk`` and the
+steps in ``flow/spares/``. It is judged by
+``signoff/duplicate_removal_spares.toml``, which includes the grade's
+locked limits unchanged and keeps release 1.2's frozen table and hold
+goals (block specification, section 15).
+
+2. Figures
+==========
+
+The targets and each release's measured figures are tabulated in the
+overview, section Targets and results. The following table gives the run
+and commit that each release's figures come from. Each of these runs gave
+SIGNOFF PASS with the project's own checks passing, and the release runs
+in the last column gave the same figures at the release bars.
+
+=======  ================================  ===========  ================================
+Release  Figures from                      At commit    Same figures at the release bars
+=======  ================================  ===========  ================================
+1.0      signoff-5, ``make signoff`` in a  2088e07      release-2 (ba9e588), release-3
+         clean checkout                                 (bad46a1)
+1.1      eco-2, the sign-off of release    ff8851d      release-2 (ba9e588), release-3
+         1.1                                            (bad46a1)
+1.2      grade-4, the sign-off of release  ed4b75b      release-3 (bad46a1)
+         1.2
+1.3      spares-4, the sign-off of         59979d2      release-4 (59979d2)
+         release 1.3
+=======  ================================  ===========  ================================
+
+2.1 Cells and instances
+-----------------------
+
+The core is 165.780 um by 215.460 um. The following table gives the cell
+and instance counts of each release.
+
+============================================  ===========  ===========  ===========  ===========
+Figure                                        Release 1.0  Release 1.1  Release 1.2  Release 1.3
+============================================  ===========  ===========  ===========  ===========
+Standard cells after synthesis                48,212       48,208       49,368       49,368
+Instances of the routed block                 150,120      150,466      153,317      152,400
+Instances without fill, tap and decap cells   56,692       56,937       58,943       60,575
+Spare cells                                   0            0            0            1,769
+Hold repair cells                             3,837        3,834        4,094        3,453
+============================================  ===========  ===========  ===========  ===========
+
+Release 1.1's count is that of its patched RTL, and release 1.2's that of
+the same RTL synthesized at 1,111 ps. Release 1.0's 56,692 instances
+without fill, tap and decap cells are 56,684 standard cells, among them
+3,837 hold repair cells, and the 8 macros. Release 1.2 has 4,094 hold
+repair cells. Its starting utilization is 52.6% (7,548 um2 of cells and
+11,236 um2 of macros in the 35,719 um2 core, own floorplan check in run
+release-3), against 52.2% in release 1.0 (7,425 um2 of cells, run
+signoff-5).
+
+2.2 Power
+---------
+
+Power on the testbench workload is 54.0 mW at TT in func mode in releases
+1.0 and 1.1, 55.6 mW in release 1.2 and 55.8 mW in release 1.3, whose
+spares leak 0.03 mW more and never switch. The eight SRAMs take 47.8 mW of
+it (48.9 mW at 900 MHz). That is their model's own power, about 2.5 mW
+each, plus the 3.5 mW that the sign-off configuration adds to each
+instance as the specification's estimate. The drop analysis takes the
+same powers. These figures rest on the typical-only SRAM model and are
+estimates.
+
+3. Status
+=========
+
+3.1 Release 1.0
+---------------
+
+Release 1.0 is signed off on commit ad42825. In a clean checkout of that
+commit, ``make signoff SIGNOFF_FLAGS=--release`` gave SIGNOFF PASS at the
+release bars, with nothing pending, all six faults of the configuration
+caught and the figures held to the record, and the project's own checks
+passed (run release-1). ``make handoff`` then wrote the release's views
+(runs handoff-2 and release-1). The RTL is frozen (block specification,
+section 1.1). ``signoff/pending`` is empty.
+
+3.2 Release 1.1
+---------------
+
+Release 1.1 is signed off on commit ba9e588 (block specification, section
+13). It is built by ``make eco`` from release 1.0's routed database and
+judged by its own configuration, ``signoff/duplicate_removal_eco.toml``.
+That configuration includes the block's locked limits unchanged, freezes
+release 1.0's ports, pins, pin order, outline, clock tree, placement and
+the power grid's M8, M9 and their vias, and sets the ECO's own targets.
+
+In a clean checkout of ba9e588, ``make signoff SIGNOFF_FLAGS=--release``
+rebuilt both releases and gave SIGNOFF PASS at the release bars for both
+configurations. All six faults of release 1.0 and all four of release 1.1
+were caught, the wrapping counter among them, the figures were held to
+the record, and the project's own checks passed on both layouts (run
+release-2). ``make handoff`` wrote the views of both releases. The deck
+read 159 of the 396 windows of release 1.1's layout in three draws, 25 of
+them holding ECO cells. Release 1.1's figures come from run eco-2, which
+gave the same layout. Later commits add records and a scan-link
+comparison to ``make eco``, which passes on that layout.
+
+3.3 Release 1.2
+---------------
+
+Release 1.2 is signed off on commit bad46a1 (block specification, section
+14). It is built by ``make grade`` and judged by
+``signoff/duplicate_removal_900.toml``.
+
+A path study of release 1.1 at 1,111 ps missed by 15.6 ps in the merge
+unit, lane 0 and the ``out_ready`` enable of the drain's clock gate (run
+study-1). The grade's flow carries the fixes that the study named:
+synthesis at the shorter period, copies of the merge unit's wide drivers,
+the handshake clock gates placed beside their ports, a capture gate
+retarded by 18.5 ps, and SRAM clock taps on tree nets of their own (runs
+grade-1 to grade-3). Its first full sign-off passed (run grade-4).
+
+In a clean checkout of bad46a1, ``make signoff SIGNOFF_FLAGS=--release``
+rebuilt all three releases and signed releases 1.0 and 1.1 and the own
+checks of all three layouts. It killed release 1.2's sign-off for lack of
+memory, since that commit ran it beside the others. Run alone in the same
+checkout, the same command gave SIGNOFF PASS at the release bars with all
+six faults caught and the figures held to the record, and ``make
+handoff`` wrote every release's views (run release-3). Commit 0460146
+runs the three one at a time again.
+
+3.4 Release 1.3
+---------------
+
+Release 1.3 has passed sign-off on commit 59979d2 (block specification,
+section 15). The spare groups are placed and fixed after global
+placement, 84 on a grid of 13.81 by 14.36 um tiles over the centre column
+and the band, 12 down each port strip and two in each pin channel, 1,769
+cells in all, with every functional cell within 10.71 um of a group. Four
+steps of the flow differ from release 1.2's, each from a report: the
+placement step, the channel blockages cut around the channel groups (the
+detailed placer refuses a fixed cell under one, run spares-1), a buffer
+on scan_out[3], which the chain reorder had left unbuffered (run
+spares-2), and a step that puts SLVT cells with 60 ps of slack to spare
+back to LVT, since the share had reached 32.8% without the spares (run
+spares-3). The retard step now leaves a capture gate as it is when no
+cell delays it within 20 ps.
+
+``signoff run signoff/duplicate_removal_spares.toml --record`` gave
+SIGNOFF PASS in 21 minutes with all ten faults caught, and the own checks
+passed, the spare check and the fix-site margin among them (run
+spares-4). Setup is +42.3 ps at SS, as in release 1.2, and the fix sites
+keep 85.0 ps or more. ``make handoff-spares`` wrote its views, whose
+models stand within 1.01 ps of the block in func mode and 1.62 ps in
+shift mode (run handoff-6). The release run over all four releases in a
+clean checkout of 59979d2 is run release-4.
+
+4. Closed work
+==============
+
+The following work is closed.
+
+* RTL of every unit, with the reference model and the testbench, which
+  pass with 100% of lines and branches and 30 of 30 mutants (20 of 20 in
+  control logic). In RTL runs the testbench measures both latencies
+  itself at the SRAM wrapper pins and holds the latency registers to them
+  (run bench-1).
+* Layout to GDS with timing met in both modes at every corner, router and
+  deck checks clean, and a grid whose every M8 strap reaches M5 (run
+  pdn-1).
+* Hold closed at its causes. The scan chains are ordered by clock tree
+  leaf, and hold is repaired once at global route with the kit's delay
+  cells, which gives 3,837 repair cells where route-3 had 10,132 (runs
+  hold-1, signoff-5).
+* The project's own checks on every release's layout: scan shift through
+  all 16 chains, reset from an unknown state, SLVT share, floorplan, pins,
+  reserved tracks and the absence of the 256x256 macro. Each fails on a
+  bad input (runs checks-1, faults-1). The sign-off configurations plant
+  six faults of this design, four of release 1.1 and six of release 1.2,
+  which they and the testbenches must catch.
+* Hand-off views of every release (``make handoff``, runs handoff-2,
+  handoff-3 and handoff-5). The abstracts leave the reserved M7 tracks
+  open and agree on pins, outline and M7 to M9, the constraints keep every
+  exception's reason, and the func-mode timing models stay within 1.3 ps
+  of the block. The integration note, section 12, says what the top takes
+  over for release 1.1 and how its timing models differ.
+* Release 1.1's ECO. 852 cells were copied from the patched netlist's
+  counter cones and 764 swept as dead, the new cells were placed with
+  every other cell locked, only the touched nets were rerouted, and its
+  netlist was proved equal to its RTL (runs eco-1, eco-2).
+* Release 1.2 at 1,111 ps in release 1.0's slot, with its own sign-off
+  configuration, faults and own checks, and views whose abstract agrees
+  with release 1.0's on pins, outline and M7 to M9 (runs grade-4,
+  handoff-5). Among the faults is the grade timed at 1,176 ps, which
+  sign-off must fail. The integration note, section 13, says which
+  sectors take it and how its timing models differ from release 1.1's.
+* Shift-mode timing models of every release beside the func ones, held
+  against the block in shift mode (run handoff-4).
+* Release 1.3's spare groups, their check, their faults and the fix-site
+  margin, with the rules for a metal-only fix in the block specification,
+  section 15 (runs spares-4, checks-2, handoff-6). The integration note,
+  section 14, says what the top must keep.
+
+5. Open and weak points
+=======================
+
+5.1 Releases 1.0 and 1.1
+------------------------
+
+* Hold at FF in shift mode has 6.8 ps (release 1.0) and 7.2 ps (release
+  1.1), just above the 6 ps that the block keeps for flat timing at the
+  top.
+* The port inputs take 2,702 of the hold repair cells. Their minimum
+  input delay of 0 at the mean clock arrival leaves the derates, the 8 ps
+  uncertainty and the register's hold time to the block (run hold-1).
+* The SRAM clock advance of bank 1 is 38 ps at SS and 16 to 17 ps at FF,
+  against about 60 ps planned, so its write data pins take delay cells.
+* RVT, not LVT, is the largest flavour (56.4% of cells). The
+  specification limits only SLVT.
+* SRAM timing and power rest on the typical-only macro model and are
+  estimates. The locked limits add 3.5 mW to each SRAM's model power, so
+  the drop analysis takes about 6 mW an SRAM where the specification
+  names 3.5 mW. The drop analysis feeds each rail at all of its M9 pins,
+  because no bump positions are given. The DRC deck runs on 80 of the 396
+  windows in each sign-off run, and about 41,000 markers in 15 rules that
+  stock blocks also break are not judged.
+* Sign-off's ``rtl`` check, which compares the routed netlist with the
+  RTL, is not a full proof. 765 of 23,252 compare points of release 1.0
+  (the compare lanes' squares, ``stage2_square``) rest on 64 random runs
+  of 20,000 cycles (run release-1). Its ``equiv`` check proves the routed
+  netlist equal to the synthesized one in full. The project's own
+  equivalence check claims less than a full proof (section 7).
+* The sign-off run's own bench reads the latency figures from the
+  registers, since the latency monitors run only in the project's RTL
+  runs.
+* The shift-mode models of releases 1.0 and 1.1 ask 8 to 14.5 ps more
+  setup of a falling ``rst_n`` than the block needs. The model check lists
+  that arc as safe, up to 16 ps, and its cause in the model writer is not
+  known (run handoff-4). No top-level route has read an abstract yet.
+
+5.2 Release 1.1
+---------------
+
+* The saturation of the counters is checked only in RTL runs, by a
+  deposit that a module bound into the counter file makes. Sign-off's own
+  bench cannot reach all ones (2^32 increments), so at a release its
+  coverage is 99.7% of lines and branches, and no netlist run checks the
+  saturation. The mutant draws held no mutant of the saturation logic.
+  The hand-made changes of that logic were each caught (Top-level
+  testbench, section 7).
+* The ECO's new logic hangs on the output handshake. The timing model's
+  setup of ``out_ready`` grows by 62 ps at SS, and the worst TT setup
+  path, from ``out_ready``, lost 41 ps (runs eco-2, handoff-3). The block
+  still meets its port budget and its margins.
+* The router moved the wires of a few nets that the edit did not touch,
+  among them two ``clk`` leaf nets, although they were held. The clock
+  tree's cells and sinks are unchanged and sign-off times the result.
+* The counters' reset select is copied rather than reused, because layout
+  repair had rebuilt release 1.0's into other cells.
+
+5.3 Release 1.2
+---------------
+
+* Bank 0's SRAM clock advance is 38.4 to 39.4 ps at SS and 10.5 to 11.5
+  ps at FF, just over the 38 ps that the plan asks of every bank, against
+  the 60 ps aimed at. Its tap stops on an upper tree net 15.8 ps short
+  (run grade-3). Banks 0 and 3 take delay cells on 156 and 212 SRAM input
+  pins, and the four banks on 398 against release 1.1's 208, because the
+  advance of banks 0 and 3 at FF
+  stays under the 23 ps that a write-data path needs to go without them.
+* The router's own timing reads the lane and merge paths 10 to 14 ps
+  short of sign-off and 77 port inputs between +3.2 and +10 ps of hold at
+  FF, where sign-off gives +8.9 ps or more. The flow's margins are set by
+  its own timing, so they carry that spread (runs grade-3, study-1).
+* The lanes and the merge unit still capture behind clock gates that lead
+  their launch by 56 to 60 ps. One lane gate was retarded, by 18.5 ps,
+  within the 20 ps that the plan allows.
+* The grade's fault that times it at 1,176 ps repeats sign-off's timing
+  audit, so a sign-off of release 1.2 takes 107 minutes, 85 of them in
+  the fault check (run release-3, ``signoff run
+  signoff/duplicate_removal_900.toml --release``).
+* The saturation check, the typical-only SRAM model, the deck's window
+  draw and its unjudged stock-rule markers are as in release 1.1.
+
+5.4 Release 1.3
+---------------
+
+* 30 register-to-register endpoints of the lanes and the merge unit keep
+  less than the 60 ps that one spare gate costs (worst +42.3 ps in lane 0,
+  run spares-4). A fix that reaches them needs a new layout (block
+  specification, section 15.5).
+* The SLVT share depends on the course of timing repair: one buffer added
+  after the tree moved it by more than a point (run spares-3). The
+  threshold recovery step brings it to 24.5% (25.2% without the spares),
+  but the share is not held by a margin of its own.
+* The group table that the spare check holds the layout to is written by
+  the same placement step. The check also counts the groups of every pin
+  channel and the reach of every cell, which do not depend on the table.
+* Bank 3's SRAM clock advance is 45.3 to 45.9 ps at SS and 15.5 to 16.1
+  ps at FF, short of the 60 ps aimed at, so its write-data pins take
+  delay cells (148 hold cells on SRAM inputs against 421 in release 1.2).
+* Hold at FF is +8.1 ps in both modes, 0.8 ps less than in release 1.2.
+* Global-route overflow after repair is 97 tracks against release 1.2's
+  91, while the channel mouths have 14 against 18. All overflowing edges
+  have free tracks and the router leaves no marker.
+* The top must keep the spares, their ties and their names through its
+  own flows (integration note, section 14). No metal-only fix has been
+  made with them yet, and the spare check will need a list of used
+  spares before one is.
+* A single ``make handoff`` over all four releases has not been run on
+  one commit outside the release run.
+
+6. Make targets
+===============
+
+The following table gives the make targets that build, judge and study
+the releases.
+
+=========================  ======================================================
+Target                     Action
+=========================  ======================================================
+``make ci``                The test command, which CI runs. It runs the
+                           testbench with coverage and mutants, the unit
+                           benches, the flow through placement with its stage
+                           checks, the equivalence check of the placed netlist
+                           against the RTL and the early sign-off run. It then
+                           runs release 1.1's patched bench under its sign-off
+                           configuration and the equivalence check of its
+                           synthesized netlist against its RTL, and release
+                           1.2's and 1.3's benches under their sign-off
+                           configurations.
+``make route``             Builds release 1.0's layout to GDS.
+``make eco``               Builds release 1.1 from release 1.0's layout.
+``make grade``             Builds release 1.2.
+``make spares``            Builds release 1.3 and draws its spare groups.
+``make signoff``           Rebuilds all four releases from a clean checkout and
+                           runs the full sign-off of each configuration and the
+                           project's own checks on each layout, one after the
+                           other.
+``make handoff``           Writes the hand-off views of all four releases and
+                           compares them.
+``make check-spares``      The spare check on release 1.3's layout (with
+                           ``OWN_CONFIG``, ``GRADE=900 SPARES=1``).
+``make check-fix-sites``   The setup margin at the fix sites, on the sign-off
+                           run's folder.
+``make unit-slack``        Worst setup slack by unit on a sign-off run's folder
+                           (``UNIT_SLACK_SIGNOFF``).
+``make congestion``        Global-route overflow by floorplan region.
+``make grade-study``       Times release 1.1's layout at the grade's period by
+                           class of path.
+``make eco-bench``         Runs release 1.1's testbench, with the saturation
+                           case, in both simulators.
+``make eco-deck-seeds``    Runs the DRC deck on release 1.1's layout with two
+                           more window draws.
+``make hold-classes``      Sorts the hold endpoints of the routed build by
+                           class.
+=========================  ======================================================
+
+The equivalence check of ``make ci`` proves that the placed netlist, with
+scan enable held low, behaves as the RTL at every output and SRAM pin for
+any power-up state. It does not pair registers one to one, compare shift
+mode or the scan chains, or look for glitches on clocks and resets or for
+faults in the crossings between the two clocks. The scan shift simulation
+and the sign-off crossing and timing checks cover those (Tools, section
+4).
+
+7. Repository contents
+======================
+
+The following table gives the content of each folder.
+
+==================  ==============================================================
+Folder              Content
+==================  ==============================================================
+``rtl/``            SystemVerilog of the block, one module per file
+``model/``          bit-exact reference model
+``tb/``             top-level testbench, latency monitors, unit benches and
+                    gate-level benches
+``constraints/``    SDC of the func and shift modes and of the flow
+``flow/``           flow settings and hooks for floorplan, pins, grid, scan,
+                    clock tree, repair and hand-off, the ECO stages in
+                    ``flow/eco/``, and the grade's settings (``flow/grade.mk``)
+                    and steps in ``flow/grade/``
+``scripts/``        own checks and generators
+``signoff/``        sign-off configurations of the three releases with their
+                    faults, locked limits and open items
+``eco/``            release 1.1's patches to the RTL, model and testbench
+``tests/faults/``   the planted faults of the sign-off configuration
+``doc/``            specification, interface, design review, integration note,
+                    release notes
+``runs/``           run table and records
+``tools/``          everything that names a tool
+==================  ==============================================================
