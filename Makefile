@@ -457,7 +457,7 @@ $(ECO_NETLIST): $(ECO_DESIGN) $(STAMPS)/synth.sum | $(PLATFORM)/.done
 
 eco-equivalence: $(ECO_NETLIST)
 	$(EQUIV_RUN) DESIGN=$(DESIGN) RTL_FILES="$(ECO_RTL)" NETLIST_FILE=$(abspath $(ECO_NETLIST)) \
-	    STAGES=$(ECO)/synth/stages WORK_NAME=eco/eqcheck
+	    STAGES=$(ECO)/synth/stages WORK_NAME=eco/equivalence
 
 # BENCH_RUNS=+test=directed makes one run alone
 eco-bench: $(ECO_DESIGN)

@@ -44,8 +44,9 @@ with the same figures and 2937 intervals. All 18 runs passed.
 
     PASS  verilator unit compare_lane  (20055 passed, 0 failed)
     PASS  verilator unit merge_unit  (6514 passed, 0 failed)
-    PASS  poppy unit compare_lane  (20055 passed, 0 failed)
-    PASS  poppy unit merge_unit  (6514 passed, 0 failed)
+
+The second simulator's lines, with the same counts, are in
+``tools/logs/bench-1.txt``.
 
 Sign-off checks::
 
