@@ -25,8 +25,8 @@ Release  Content                                     Commit   Sign-off
 1.2      release 1.1's function at a 1.111 ns core   bad46a1  release-3: SIGNOFF PASS at the
          clock (900 MHz), laid out anew in release            release bars
          1.0's slot
-1.3      release 1.2 laid out again with 116 spare   59979d2  spares-4: SIGNOFF PASS; release
-         groups for metal-only fixes                          run release-4 (section 3.4)
+1.3      release 1.2 laid out again with 116 spare   59979d2  release-4: SIGNOFF PASS at the
+         groups for metal-only fixes                          release bars
 =======  ==========================================  =======  ==================================
 
 Release 1.1 keeps release 1.0's placement, clock tree, scan chains, power
@@ -171,7 +171,7 @@ runs the three one at a time again.
 3.4 Release 1.3
 ---------------
 
-Release 1.3 has passed sign-off on commit 59979d2 (block specification,
+Release 1.3 is signed off on commit 59979d2 (block specification,
 section 15). The spare groups are placed and fixed after global
 placement, 84 on a grid of 13.81 by 14.36 um tiles over the centre column
 and the band, 12 down each port strip and two in each pin channel, 1,769
@@ -191,8 +191,16 @@ passed, the spare check and the fix-site margin among them (run
 spares-4). Setup is +42.3 ps at SS, as in release 1.2, and the fix sites
 keep 85.0 ps or more. ``make handoff-spares`` wrote its views, whose
 models stand within 1.01 ps of the block in func mode and 1.62 ps in
-shift mode (run handoff-6). The release run over all four releases in a
-clean checkout of 59979d2 is run release-4.
+shift mode (run handoff-6).
+
+In a clean checkout of 59979d2, ``make signoff SIGNOFF_FLAGS=--release``
+rebuilt all four releases, each layout byte for byte that of its record,
+and gave SIGNOFF PASS at the release bars for each, with 6, 4, 6 and 12
+faults caught, the figures held to the record and the own checks passing
+on all four layouts (run release-4). It took 187 minutes 26 seconds: 20
+minutes for release 1.0, 20 for release 1.1, 109 for release 1.2, 27 for
+release 1.3 and the builds. ``make handoff`` then wrote and compared the
+views of all four releases in 10 minutes 17 seconds.
 
 4. Closed work
 ==============
@@ -346,8 +354,6 @@ The following work is closed.
   own flows (integration note, section 14). No metal-only fix has been
   made with them yet, and the spare check will need a list of used
   spares before one is.
-* A single ``make handoff`` over all four releases has not been run on
-  one commit outside the release run.
 
 6. Make targets
 ===============

@@ -57,6 +57,5 @@ section 14, gives the model changes against release 1.2 by port group.
 Not checked
 -----------
 
-``make handoff`` as one target, with all four releases and its release
-1.0 and 1.1 steps, was not run on this commit. Release 1.0's abstract is
-that of run handoff-5. No top has read release 1.3's views.
+``make handoff`` as one target, with all four releases, ran in the
+release run (release-4) and gave the same lines. No top has read release 1.3's views.

@@ -34,7 +34,9 @@ release-3 row gives release 1.2, and the figures of releases 1.0 and 1.1
 in that run are those of release-2. The spares rows are release 1.3, the
 grade's netlist with spare groups added in layout. Runs spares-1 and
 spares-2 were judged by parts of sign-off, run spares-3 by the router's
-own timing, and their overflow is that of the first global route.
+own timing, and their overflow is that of the first global route. The
+release-4 row gives release 1.3, and the figures of releases 1.0 to 1.2
+in that run are those of their records.
 
 =========  =======  ==========  ============  ========  ============  ========  =====  ============  =================
 Run        Netlist  Stage       Setup (ps)    TNS (ps)  Hold (ps)     Overflow  DRC    Area (um2)    Instances
@@ -68,4 +70,5 @@ spares-1   49,376   sign-off    +30.0         0.0       +8.6          91        
 spares-2   49,376   sign-off    not recorded  n/a       not recorded  72        n/a    not recorded  not recorded
 spares-3   49,376   GDS         +20.0         0.0       +7.7          69        n/a    not recorded  not recorded
 spares-4   49,376   sign-off    +42.3         0.0       +8.1          99        0      19,978        152,400 / 60,575
+release-4  49,376   sign-off    +42.3         0.0       +8.1          99        0      19,978        152,400 / 60,575
 =========  =======  ==========  ============  ========  ============  ========  =====  ============  =================

@@ -28,8 +28,9 @@ The following table gives each target of the specification against the
 figure measured for each release. Release 1.0's figures come from run
 signoff-5 (commit 2088e07), release 1.1's from run eco-2 (commit ff8851d)
 release 1.2's from run grade-4 (commit ed4b75b) and release 1.3's from
-run spares-4 (commit 59979d2). Runs release-2 (commit ba9e588) and
-release-3 (commit bad46a1) gave the same figures at the release bars.
+run spares-4 (commit 59979d2). Runs release-2 (commit ba9e588), release-3
+(commit bad46a1) and release-4 (commit 59979d2) gave the same figures at
+the release bars.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 |
 |---|---|---|---|---|---|
@@ -73,10 +74,13 @@ release bars for both releases (run release-2).
 in a clean checkout, gave SIGNOFF PASS at the release bars in 107 minutes
 (run release-3).
 
-**Release 1.3 has passed sign-off** on commit 59979d2 (run spares-4,
-SIGNOFF PASS with every fault caught and the own checks passing, 21
-minutes). Its release run, `make signoff SIGNOFF_FLAGS=--release` over all
-four releases in a clean checkout of that commit, is run release-4.
+**Release 1.3 is signed off** on commit 59979d2. In a clean checkout of
+that commit, `make signoff SIGNOFF_FLAGS=--release` rebuilt all four
+releases byte for byte and gave SIGNOFF PASS at the release bars for each,
+with every fault caught and the own checks passing, the spare check and
+the fix-site margin among them. The whole target took 187 minutes, 109 of
+them for release 1.2 and 27 for release 1.3, and `make handoff` then
+wrote every release's views (run release-4).
 
 Closed are the RTL, reference model and testbench, the layout of every
 release with timing met in both modes at every corner, the project's own
