@@ -261,7 +261,7 @@ hold-classes: $(ROUTE_RESULTS)/6_final.def
 	    sed -n '/^hold_classes:/,/^total /p' $$log; \
 	done
 
-# Releases 1.0, 1.1, 1.2 and 1.3, each judged by the sign-off command and
+# Releases 1.0 to 1.4, each judged by the sign-off command and
 # then by the project's own checks on its layout. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv.
 #
@@ -269,15 +269,16 @@ hold-classes: $(ROUTE_RESULTS)/6_final.def
 # 1.2's took 107 minutes in run release-3, most of it in the timing audit
 # that its slow-clock fault repeats on a faulted and a clean copy.
 SIGNOFF_CONFIGS := signoff/$(DESIGN).toml signoff/$(DESIGN)_eco.toml signoff/$(DESIGN)_900.toml \
-                   signoff/$(DESIGN)_spares.toml
+                   signoff/$(DESIGN)_spares.toml signoff/$(DESIGN)_truncation.toml
 
-signoff: route eco grade spares
+signoff: route eco grade spares truncation
 	verdict=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    case $$config in \
-	        *_900.toml)    layout="GRADE=900";; \
-	        *_spares.toml) layout="GRADE=900 SPARES=1";; \
-	        *)             layout=;; \
+	        *_900.toml)        layout="GRADE=900";; \
+	        *_spares.toml)     layout="GRADE=900 SPARES=1";; \
+	        *_truncation.toml) layout="GRADE=900 SPARES=1";; \
+	        *)                 layout=;; \
 	    esac; \
 	    start=$$(date +%s); \
 	    $(SIGNOFF) run $$config $(SIGNOFF_FLAGS) || verdict=1; \
@@ -310,8 +311,16 @@ CHECK_DIR  := $(BUILD)/checks/$(basename $(notdir $(OWN_CONFIG)))
 KIT_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 GATE_FILES := $(CHECK_DIR)/netlist.v $(CHECK_DIR)/cells.v tb/models/fakeram_256x128.v
 
+# Release 1.4 is judged against release 1.3: its masks, rerouted nets and
+# clock arrival, and its spare check and scan check read the fix's list
+# of used spares. The fix has spent setup at its sites, so the fix-site
+# margin is release 1.3's check alone.
+TRUNC_CONFIG := signoff/$(DESIGN)_truncation.toml
+TRUNC_OWN    := $(filter $(TRUNC_CONFIG),$(OWN_CONFIG))
+TRUNC_CHECKS := check-masks check-rerouted check-clock-arrival
+
 OWN_CHECKS := check-scan check-reset check-vt check-layout check-reserved check-macros \
-              $(if $(SPARES),check-spares check-fix-sites)
+              $(if $(SPARES),check-spares $(if $(TRUNC_OWN),$(TRUNC_CHECKS),check-fix-sites))
 
 .PHONY: own-checks check-input check-netlist $(OWN_CHECKS)
 own-checks: $(OWN_CHECKS)
@@ -334,7 +343,7 @@ check-netlist: check-input
 
 check-scan: check-netlist
 	CHECK_DEF=$(CHECK_DEF) CHECK_DIR=$(CHECK_DIR) SCAN_CHAINS=$(call flow_value,SCAN_CHAINS) \
-	    SCAN_EXCLUDE='$(call flow_setting,SCAN_EXCLUDE)' \
+	    SCAN_EXCLUDE='$(call flow_setting,SCAN_EXCLUDE)' SCAN_USED='$(SPARES_USED)' \
 	    $(PNR_CHECK_RUN) scripts/scan_chains.tcl > $(CHECK_DIR)/scan_chains.log 2>&1 \
 	    || { grep '^FAIL' $(CHECK_DIR)/scan_chains.log || tail -5 $(CHECK_DIR)/scan_chains.log; exit 1; }
 	grep -E '^ok|^scan_chains:' $(CHECK_DIR)/scan_chains.log
@@ -352,13 +361,13 @@ check-vt: check-input
 
 # The floorplan check reads the layout before the flow's last step,
 # which deletes the track obstructions from the final one.
-PLACED_DEF  = $(if $(filter $(ECO_RESULTS)/%,$(CHECK_DEF)),$(ECO_RESULTS)/6_1_fill.def,$(RESULTS)/3_place.def)
+PLACED_DEF  = $(if $(filter $(ECO_RESULTS)/%,$(CHECK_DEF)),$(ECO_RESULTS)/6_1_fill.def,$(if $(TRUNC_OWN),$(TRUNC_RESULTS)/1_patch.def,$(RESULTS)/3_place.def))
 
 check-layout: check-input
 	test -s $(PLACED_DEF) || { echo "check-layout: FAIL, no placed layout at $(PLACED_DEF)"; exit 1; }
 	python3 scripts/check_floorplan.py --config flow/config.mk --lef $(CELL_LEFS) \
 	    --floorplan $(RESULTS)/2_floorplan.def --placed $(PLACED_DEF) --exclude '$(call flow_setting,SCAN_EXCLUDE)' \
-	    > $(CHECK_DIR)/floorplan.log \
+	    $(if $(SPARES_USED),--used $(SPARES_USED)) > $(CHECK_DIR)/floorplan.log \
 	    || { grep FAIL $(CHECK_DIR)/floorplan.log; exit 1; }
 	tail -1 $(CHECK_DIR)/floorplan.log
 
@@ -370,7 +379,7 @@ SPARE_GROUPS = $(dir $(CHECK_DEF))spare_groups.tsv
 
 check-spares: check-input
 	python3 scripts/check_spares.py --def $(CHECK_DEF) --lef $(CELL_LEFS) --groups $(SPARE_GROUPS) --reach 11 \
-	    > $(CHECK_DIR)/spares.log || { grep FAIL $(CHECK_DIR)/spares.log; exit 1; }
+	    $(if $(SPARES_USED),--used $(SPARES_USED)) > $(CHECK_DIR)/spares.log || { grep FAIL $(CHECK_DIR)/spares.log; exit 1; }
 	tail -1 $(CHECK_DIR)/spares.log
 
 # Setup margin for a metal-only fix, on the sign-off run of the layout
@@ -385,6 +394,75 @@ check-fix-sites: check-input
 check-macros: check-input
 	scripts/check_no_256x256.sh $(PLATFORM) $(sort $(CHECK_DEF) $(NETLIST) \
 	    $(wildcard $(CHECK_DIR)/netlist.v $(ECO_NETLIST) $(RESULTS)/*.def $(RESULTS)/*.v $(dir $(CHECK_DEF))*.def $(dir $(CHECK_DEF))*.v))
+
+# ----------------------------------------------------------------
+# Release 1.4 against release 1.3
+# ----------------------------------------------------------------
+KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
+
+FINAL_GDS     := $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(OWN_CONFIG)", "rb"))["files"]["gds"])' 2>/dev/null)
+CHECK_GDS      = $(or $(FINAL_GDS),$(error $(OWN_CONFIG) names no GDS))
+
+# The fix's records beside its layout; only release 1.4 has them
+SPARES_USED    = $(if $(TRUNC_OWN),$(dir $(CHECK_DEF))used_spares.txt)
+CHANGED_NETS   = $(dir $(CHECK_DEF))changed_nets.txt
+
+.PHONY: check-digests check-masks-unchanged $(TRUNC_CHECKS)
+
+# Rebuilt release 1.3 against the digests recorded from the released one
+check-digests:
+	$(KLAYOUT_PYTHON) scripts/layout_digests.py check --digests $(TRUNC_DIGESTS) \
+	    --def $(SPARES_RESULTS)/6_final.def --gds $(SPARES_RESULTS)/6_final.gds
+
+# Release 1.3's own GDS changes no mask
+check-masks-unchanged:
+	mkdir -p $(BUILD)/checks
+	$(KLAYOUT_PYTHON) scripts/layout_digests.py masks --digests $(TRUNC_DIGESTS) --gds $(SPARES_RESULTS)/6_final.gds \
+	    > $(BUILD)/checks/masks_unchanged.log || { cat $(BUILD)/checks/masks_unchanged.log; exit 1; }
+	grep 'ok    no layer differs' $(BUILD)/checks/masks_unchanged.log
+
+# Only M1 to M7 and V1 to V6 may differ from release 1.3's masks
+check-masks: check-input
+	$(KLAYOUT_PYTHON) scripts/layout_digests.py masks --digests $(TRUNC_DIGESTS) --gds $(CHECK_GDS) \
+	    --out $(CHECK_DIR)/changed_masks.tsv > $(CHECK_DIR)/masks.log \
+	    || { grep FAIL $(CHECK_DIR)/masks.log; exit 1; }
+	grep '^layout_digests: ok' $(CHECK_DIR)/masks.log
+
+# Rerouted nets are the fix's changed nets, and cells and power stay
+check-rerouted: check-input
+	python3 scripts/compare_routing.py --start $(SPARES_RESULTS)/6_final.def --final $(CHECK_DEF) \
+	    --changed $(CHANGED_NETS) --lef $(CELL_LEFS) --max-rerouted 60 > $(CHECK_DIR)/rerouted.log \
+	    || { grep FAIL $(CHECK_DIR)/rerouted.log; exit 1; }
+	sed -n '/^nets rerouted/,$$p' $(CHECK_DIR)/rerouted.log
+
+# Clock arrival at every sink within 2 ps of release 1.3's, at SS and FF,
+# on the sign-off runs of both releases
+CLOCK_OLD ?= $(BUILD)/signoff/$(DESIGN)_spares
+CLOCK_NEW ?= $(BUILD)/signoff/$(basename $(notdir $(OWN_CONFIG)))
+CLOCK_SDC ?= constraints/$(DESIGN)_900.sdc
+CLOCK_DIR ?= $(CHECK_DIR)/clock_arrival
+
+check-clock-arrival:
+	for run in $(CLOCK_OLD) $(CLOCK_NEW); do \
+	    test -f $$run/layout/final.odb || { echo "check-clock-arrival: FAIL, no sign-off run in $$run"; exit 1; }; \
+	done
+	rm -rf $(CLOCK_DIR)
+	mkdir -p $(CLOCK_DIR)/old $(CLOCK_DIR)/new
+	verdict=0; for corner in SS FF; do \
+	    for side in old new; do \
+	        run=$$(test $$side = old && echo $(CLOCK_OLD) || echo $(CLOCK_NEW)); \
+	        STUDY_SIGNOFF=$$run STUDY_DIR=$(CLOCK_DIR)/$$side STUDY_CORNER=$$corner STUDY_SDC=$(CLOCK_SDC) \
+	            $(STA_RUN) flow/clock_arrival.tcl > $(CLOCK_DIR)/$$side/clock_arrival_$$corner.log 2>&1 & \
+	    done; \
+	    wait; \
+	    for side in old new; do \
+	        test -s $(CLOCK_DIR)/$$side/clock_arrival_func_$$corner.tsv \
+	            || { tail -5 $(CLOCK_DIR)/$$side/clock_arrival_$$corner.log; echo "check-clock-arrival: FAIL, no $$side table at $$corner"; exit 1; }; \
+	    done; \
+	    python3 scripts/compare_clock_arrival.py --bound 2 --old $(CLOCK_DIR)/old/clock_arrival_func_$$corner.tsv \
+	        --new $(CLOCK_DIR)/new/clock_arrival_func_$$corner.tsv > $(CLOCK_DIR)/compare_$$corner.log || verdict=1; \
+	    grep -E '^FAIL|^compare_clock_arrival:' $(CLOCK_DIR)/compare_$$corner.log; \
+	done; exit $$verdict
 
 equivalence: $(RESULTS)/3_place.odb
 	$(EQUIV_RUN) DESIGN=$(DESIGN) RESULTS=$(RESULTS) RTL_FILES="$(RTL_FILES)"
@@ -623,6 +701,138 @@ spares: spares-source
 	    --lef $(filter-out %/asap7_tech_1x_201209.lef,$(CELL_LEFS))
 
 # ----------------------------------------------------------------
+# Release 1.4 sources: the truncated-event flag
+# ----------------------------------------------------------------
+# Release 1.4 changes release 1.3 by the patches in eco/truncation/,
+# applied to a copy of exactly the sources that release 1.3's design
+# description names, so the copy follows release 1.3's own recipe.
+TRUNC          := $(BUILD)/truncation
+TRUNC_PATCHES  := $(sort $(wildcard eco/truncation/*.patch))
+TRUNC_DESIGN   := $(TRUNC)/design.json
+TRUNC_RTL       = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TRUNC_DESIGN)"))["files"]))' 2>/dev/null)
+TRUNC_NETLIST  := $(TRUNC)/synth/$(DESIGN).v
+TRUNC_MONITORS := $(TRUNC)/tb/dr_latency_monitor.sv
+TRUNC_SDC      := constraints/$(DESIGN)_900.sdc
+
+INPUTS_truncation_source = $(INPUTS_eco_source) $(TRUNC_PATCHES) scripts/grade_design.py scripts/truncation_design.py
+
+.PHONY: truncation-source truncation-synth truncation-bench truncation-equivalence
+
+truncation-source: $(TRUNC_DESIGN)
+
+$(TRUNC_DESIGN): $(BUILD)/stamps/truncation_source.sum $(SPARES_DESIGN)
+	rm -rf $(TRUNC)/rtl $(TRUNC)/model $(TRUNC)/tb $@
+	mkdir -p $(TRUNC)
+	python3 scripts/truncation_design.py copy $(SPARES_DESIGN) $(TRUNC)
+	for patch in $(TRUNC_PATCHES); do \
+	    patch -d $(TRUNC) -p1 --no-backup-if-mismatch --quiet < $$patch || { echo "truncation: $$patch does not apply"; exit 1; }; \
+	done
+	python3 scripts/truncation_design.py design $(SPARES_DESIGN) $(TRUNC) flow/truncation.mk > $@.new
+	mv $@.new $@
+
+truncation-synth: $(TRUNC_NETLIST)
+
+# The patched copy synthesized as release 1.3's netlist was, at the grade's
+# constraints: the netlist that equivalence holds the fixed layout to
+$(TRUNC_NETLIST): $(TRUNC_DESIGN) $(BUILD)/stamps/synth_script.sum | $(PLATFORM)/.done
+	$(SYNTH_RUN) $(TRUNC)/synth $(PLATFORM) $(TRUNC_SDC) $(TRUNC_RTL) > $(TRUNC)/synth.log 2>&1 || { tail -20 $(TRUNC)/synth.log; exit 1; }
+	scripts/check_no_256x256.sh $@
+	cat $(TRUNC)/synth/unit_cells.txt
+
+INPUTS_synth_script = $(SYNTH_SCRIPT) flow/platform.sh $(TRUNC_SDC) constraints/$(DESIGN).sdc
+
+truncation-equivalence: $(TRUNC_NETLIST)
+	$(EQUIV_RUN) DESIGN=$(DESIGN) RTL_FILES="$(TRUNC_RTL)" NETLIST_FILE=$(abspath $(TRUNC_NETLIST)) \
+	    STAGES=$(TRUNC)/synth/stages WORK_NAME=truncation/equivalence
+
+# BENCH_RUNS=+test=truncation makes one run alone
+truncation-bench: $(TRUNC_DESIGN)
+	@verdict=0; for simulator in $(BENCH_SIMULATORS); do \
+	    BENCH_DESIGN=$(TRUNC_DESIGN) BENCH_WORK=$(TRUNC)/bench BENCH_START=$(BENCH_START) \
+	    BENCH_MONITORS="$(TRUNC_MONITORS)" $(BENCH_RUN) $$simulator $(BENCH_RUNS) || verdict=1; \
+	done; exit $$verdict
+
+# ----------------------------------------------------------------
+# Release 1.4, the truncated-event flag as a metal-only fix
+# ----------------------------------------------------------------
+# Starts from a copy of release 1.3's routed database, once the rebuilt
+# release 1.3 is seen to equal the released one by the recorded digests
+# of its DEF and of each GDS layer. The patch stage rewires spares, the
+# route stage routes the changed nets alone in a scratch session, and the
+# spliced layout is release 1.3's DEF with those nets replaced.
+TRUNC_WORK    := $(BUILD)/spares/flow_route
+TRUNC_RESULTS := $(TRUNC_WORK)/results/asap7/$(DESIGN)/truncation
+TRUNC_REPORTS := $(TRUNC_WORK)/reports/asap7/$(DESIGN)/truncation
+TRUNC_LOGS    := $(TRUNC_WORK)/logs/asap7/$(DESIGN)/truncation
+TRUNC_DIGESTS := flow/truncation/release_1_3.digests
+TRUNC_FROZEN  := signoff/$(DESIGN)_truncation.frozen.toml
+TRUNC_RUN      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/truncation.mk) \
+                 FLOW_VARIANT=truncation WORK_HOME=$(abspath $(TRUNC_WORK)) OPENROAD_EXE=$(OPENROAD_EXE)
+
+# A stage of flow/truncation/ must write its output, or it has failed
+define truncation_stage
+	rm -f $(2)
+	$(TRUNC_RUN) RUN_SCRIPT=$(abspath flow/truncation/$(1).tcl) RUN_LOG_NAME_STEM=truncation_$(1) run > /dev/null \
+	    || { tail -20 $(TRUNC_LOGS)/truncation_$(1).log; exit 1; }
+	test -s $(2) || { tail -20 $(TRUNC_LOGS)/truncation_$(1).log; exit 1; }
+	grep -E '^truncation $(1):' $(TRUNC_LOGS)/truncation_$(1).log
+endef
+
+INPUTS_truncation_start = $(foreach view,odb def sdc v gds,$(SPARES_RESULTS)/6_final.$(view)) \
+                          $(SPARES_RESULTS)/spare_groups.tsv $(TRUNC_DIGESTS) scripts/layout_digests.py
+INPUTS_truncation_patch = $(TRUNC_RESULTS)/0_start.odb flow/truncation/patch.tcl
+INPUTS_truncation_route = $(TRUNC_RESULTS)/1_patch.def flow/truncation/route.tcl
+INPUTS_truncation_final = $(TRUNC_RESULTS)/2_route.def scripts/splice_routing.py flow/truncation/final.tcl
+
+$(BUILD)/stamps/truncation_patch.sum: | $(TRUNC_RESULTS)/0_start.odb
+$(BUILD)/stamps/truncation_route.sum: | $(TRUNC_RESULTS)/1_patch.def
+$(BUILD)/stamps/truncation_final.sum: | $(TRUNC_RESULTS)/2_route.def
+
+.PHONY: truncation truncation-layout truncation-frozen
+
+$(TRUNC_RESULTS)/0_start.odb: $(BUILD)/stamps/truncation_start.sum
+	$(KLAYOUT_PYTHON) scripts/layout_digests.py check --digests $(TRUNC_DIGESTS) \
+	    --def $(SPARES_RESULTS)/6_final.def --gds $(SPARES_RESULTS)/6_final.gds
+	rm -rf $(TRUNC_RESULTS) $(TRUNC_REPORTS) $(TRUNC_LOGS)
+	mkdir -p $(TRUNC_RESULTS) $(TRUNC_REPORTS) $(TRUNC_LOGS)
+	for view in def sdc v; do cp $(SPARES_RESULTS)/6_final.$$view $(TRUNC_RESULTS)/0_start.$$view || exit 1; done
+	cp $(SPARES_RESULTS)/spare_groups.tsv $(TRUNC_RESULTS)/
+	cp $(SPARES_RESULTS)/6_final.odb $@
+
+$(TRUNC_RESULTS)/1_patch.def: $(BUILD)/stamps/truncation_patch.sum
+	$(call truncation_stage,patch,$@)
+
+$(TRUNC_RESULTS)/2_route.def: $(BUILD)/stamps/truncation_route.sum
+	$(call truncation_stage,route,$@)
+	grep -E 'Number of violations' $(TRUNC_LOGS)/truncation_route.log | tail -1 | grep -q ' = 0\.' \
+	    || { echo "truncation route: FAIL, the router left violations"; exit 1; }
+
+$(TRUNC_RESULTS)/6_final.def: $(BUILD)/stamps/truncation_final.sum
+	rm -f $@
+	python3 scripts/splice_routing.py --start $(TRUNC_RESULTS)/0_start.def --patched $(TRUNC_RESULTS)/1_patch.def \
+	    --routed $(TRUNC_RESULTS)/2_route.def --changed $(TRUNC_RESULTS)/changed_nets.txt --out $@.new
+	mv $@.new $@
+	cp $(TRUNC_RESULTS)/0_start.sdc $(TRUNC_RESULTS)/6_final.sdc
+	$(call truncation_stage,final,$(TRUNC_RESULTS)/6_final.odb)
+	scripts/check_no_256x256.sh $@
+
+$(TRUNC_RESULTS)/6_final.gds: $(TRUNC_RESULTS)/6_final.def
+	rm -f $@
+	$(TRUNC_RUN) do-gds > $(TRUNC_LOGS)/truncation_gds.log 2>&1 || { tail -20 $(TRUNC_LOGS)/truncation_gds.log; exit 1; }
+	STAGE_DEF=$(TRUNC_RESULTS)/6_final.def STAGE_PICTURE=$(TRUNC_REPORTS)/6_final.png \
+	    $(PICTURE_RUN) flow/final_picture.tcl
+
+truncation-layout: $(TRUNC_RESULTS)/6_final.gds
+	python3 scripts/truncation_frozen.py --check $(TRUNC_RESULTS)/used_spares.txt $(TRUNC_FROZEN)
+	cat $(TRUNC_RESULTS)/used_spares.txt
+
+truncation: spares truncation-synth
+	$(MAKE) truncation-layout
+
+truncation-frozen: $(TRUNC_RESULTS)/1_patch.def
+	python3 scripts/truncation_frozen.py $(TRUNC_RESULTS)/used_spares.txt $(TRUNC_FROZEN)
+
+# ----------------------------------------------------------------
 # Setup slack by unit
 # ----------------------------------------------------------------
 # Worst setup slack of every unit at SS in func and shift mode, on a
@@ -669,8 +879,8 @@ grade-study: $(ECO_RESULTS)/6_final.def
 # The bench with coverage and mutants, the unit benches, then the flow
 # through placement with its stage checks, equivalence and the early
 # sign-off run; then release 1.1's bench and the equivalence of its
-# synthesized netlist with its RTL, and the benches of releases 1.2 and
-# 1.3.
+# synthesized netlist with its RTL, and the benches of releases 1.2, 1.3
+# and 1.4.
 .PHONY: ci
 
 ci:
@@ -687,7 +897,9 @@ ci:
 	$(SIGNOFF) run signoff/$(DESIGN)_900.toml --only lock,design,bench --out $(BUILD)/signoff/grade_bench
 	$(MAKE) spares-source
 	$(SIGNOFF) run signoff/$(DESIGN)_spares.toml --only lock,design,bench --out $(BUILD)/signoff/spares_bench
-	@echo "ci: 12 passed, 0 failed"
+	$(MAKE) truncation-source
+	$(SIGNOFF) run signoff/$(DESIGN)_truncation.toml --only lock,design,bench --out $(BUILD)/signoff/truncation_bench
+	@echo "ci: 14 passed, 0 failed"
 
 # ----------------------------------------------------------------
 # Hand-off views
@@ -708,7 +920,7 @@ HANDOFF_ENV     = HANDOFF_DESIGN=$(DESIGN) HANDOFF_DIR=$(abspath $(HANDOFF)) \
                   RESERVED_LAYER=$(call flow_setting,RESERVED_LAYER) \
                   RESERVED_TRACK_STRIDE=$(call flow_setting,RESERVED_TRACK_STRIDE)
 
-.PHONY: handoff handoff-base handoff-eco handoff-grade handoff-spares
+.PHONY: handoff handoff-base handoff-eco handoff-grade handoff-spares handoff-truncation
 
 # Timing models of two releases, at the sampled arcs and in full
 HANDOFF_VIEWS := SS TT FF shift_SS shift_TT shift_FF
@@ -727,7 +939,7 @@ endef
 # layers M7 to M9 only. Its models are compared with release 1.1's, whose
 # function it has. Release 1.3 is laid out anew in the same slot too, and
 # its models are compared with release 1.2's.
-handoff: handoff-base handoff-eco handoff-grade handoff-spares
+handoff: handoff-base handoff-eco handoff-grade handoff-spares handoff-truncation
 	python3 scripts/compare_abstracts.py $(BUILD)/handoff/$(DESIGN).lef $(BUILD)/handoff_eco/$(DESIGN).lef \
 	    --kept M1 M7 M8 M9
 	$(call compare_releases,handoff,handoff_eco)
@@ -737,6 +949,9 @@ handoff: handoff-base handoff-eco handoff-grade handoff-spares
 	python3 scripts/compare_abstracts.py $(BUILD)/handoff/$(DESIGN).lef $(BUILD)/handoff_spares/$(DESIGN).lef \
 	    --kept M7 M8 M9
 	$(call compare_releases,handoff_900,handoff_spares)
+	python3 scripts/compare_abstracts.py $(BUILD)/handoff_spares/$(DESIGN).lef $(BUILD)/handoff_truncation/$(DESIGN).lef \
+	    --kept M1 M2 M3 M4 M5 M6 M7 M8 M9
+	$(call compare_releases,handoff_spares,handoff_truncation)
 
 handoff-base: HANDOFF      := $(BUILD)/handoff
 handoff-base: HANDOFF_FROM := $(ROUTE_RESULTS)
@@ -762,7 +977,12 @@ handoff-spares: HANDOFF_FROM := $(HANDOFF_SPARES_FROM)
 handoff-spares: HANDOFF_SDC  := constraints/$(DESIGN)_900.sdc
 handoff-spares: $(HANDOFF_SPARES_FROM)/6_final.gds $(HANDOFF_INPUTS) constraints/$(DESIGN)_900.sdc
 
-handoff-base handoff-eco handoff-grade handoff-spares:
+handoff-truncation: HANDOFF      := $(BUILD)/handoff_truncation
+handoff-truncation: HANDOFF_FROM := $(TRUNC_RESULTS)
+handoff-truncation: HANDOFF_SDC  := constraints/$(DESIGN)_900.sdc
+handoff-truncation: $(TRUNC_RESULTS)/6_final.gds $(HANDOFF_INPUTS) constraints/$(DESIGN)_900.sdc
+
+handoff-base handoff-eco handoff-grade handoff-spares handoff-truncation:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/work
 	cp $(HANDOFF_FROM)/6_final.gds $(HANDOFF)/$(DESIGN).gds

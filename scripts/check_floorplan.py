@@ -384,7 +384,7 @@ def pin_nets(placed, component):
     return placed.pin_index.get(component, [])
 
 
-def check_scan(placed, excluded=()):
+def check_scan(placed, excluded=(), used=()):
     placed.pin_index = collections.defaultdict(list)
     drivers = {}
     outputs = {"QN", "Q", "Y", "GCLK", "CON", "SN", "H", "L"}
@@ -395,7 +395,8 @@ def check_scan(placed, excluded=()):
                 if pin in outputs:
                     drivers[net] = (owner, pin)
     scan_flops = {n for n, c in placed.components.items()
-                  if c[0].startswith("SDFH") and not any(fnmatch.fnmatchcase(n, p) for p in excluded)}
+                  if c[0].startswith("SDFH")
+                  and (n in used or not any(fnmatch.fnmatchcase(n, p) for p in excluded))}
     plain_flops = {n for n, c in placed.components.items() if re.match(r"DFF", c[0])}
     synchronizers = [n for n in plain_flops
                      if any(fnmatch.fnmatchcase(level, "u_sync*") or fnmatch.fnmatchcase(level, "u_*reset*")
@@ -518,9 +519,15 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--exclude", nargs="*", default=[], help="flip-flops kept off the chains by name")
+    parser.add_argument("--used", help="list of spares that a fix put to use, which are not excluded")
     arguments = parser.parse_args()
 
     try:
+        used = set()
+        if arguments.used:
+            used = {line.split("\t")[0] for line in open(arguments.used) if line.strip() and not line.startswith("#")}
+            if not used:
+                raise ValueError(f"{arguments.used} names no spare")
         settings = read_config(arguments.config)
         sizes = read_lef_sizes(arguments.lef)
         floorplan = Def(arguments.floorplan)
@@ -535,7 +542,7 @@ def main():
     if len(macros) == 8:
         check_keepouts(floorplan, macros, settings)
     check_pins(placed)
-    check_scan(placed, arguments.exclude)
+    check_scan(placed, arguments.exclude, used)
     check_layers(floorplan, placed, settings, sizes)
 
     if failures:

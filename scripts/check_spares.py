@@ -176,6 +176,26 @@ class Layout:
             self.components[name] = (master, None, None, None)
 
 
+def read_used(path):
+    """Spares that a fix made functional: name, role and group on each line."""
+    used = {}
+    problems = []
+    for number, line in enumerate(open(path), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.rstrip("\n").split("\t")
+        where = f"{path} line {number}"
+        if len(fields) < 3:
+            raise ValueError(f"{where}: cannot read {line.strip()!r}, expected spare, role and group")
+        name, role, group = (f.strip() for f in fields[:3])
+        if name in used:
+            problems.append(f"{where}: {name} listed twice")
+        used[name] = (group, role)
+    if not used:
+        raise ValueError(f"{path} lists no spare")
+    return used, problems
+
+
 def read_table(path):
     groups = {}
     problems = []
@@ -309,7 +329,7 @@ def plain(name):
     return name.replace("\\", "")
 
 
-def check_connections(layout, cells, spares, findings):
+def check_connections(layout, cells, spares, used, findings):
     pin_nets = collections.defaultdict(dict)
     for net, connections in layout.nets.items():
         for owner, pin in connections:
@@ -325,7 +345,7 @@ def check_connections(layout, cells, spares, findings):
                 if SCAN_PORT.match(pin):
                     scan_pins[net].append(f"port {pin}")
                 continue
-            if owner in spares:
+            if owner in spares and (owner not in used or TIE_NET.match(net)):
                 continue
             master = layout.components.get(owner, (None,))[0]
             if master in cells and "SI" in cells[master]["inputs"]:
@@ -334,6 +354,8 @@ def check_connections(layout, cells, spares, findings):
                     enable_nets.add(net)
 
     for name, (group, role) in sorted(spares.items()):
+        if name in used:
+            continue
         master = layout.components[name][0]
         base = base_function(master)[0]
         inputs, outputs = cells[master]["inputs"], cells[master]["outputs"]
@@ -497,6 +519,16 @@ def check_reach(layout, cells, spares, boxes, reach, findings):
 # ----------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------
+def print_used(layout, used):
+    print(f"\nspares used as functional cells: {len(used)}")
+    roles = collections.Counter(role for _group, role in used.values())
+    print("  by role   " + "  ".join(f"{role} {count}" for role, count in sorted(roles.items())))
+    groups = collections.Counter(group for group, _role in used.values())
+    print("  by group  " + "  ".join(f"{group} {count}" for group, count in sorted(groups.items())))
+    for name, (group, role) in sorted(used.items()):
+        print(f"  {name:28} {layout.components[name][0]:28} {role:6} {group}")
+
+
 def print_counts(layout, spares, table, members, channels):
     masters = collections.Counter(layout.components[name][0] for name in spares)
     print("spares by master")
@@ -534,6 +566,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
     parser.add_argument("--groups", required=True, help="group table of the spare step (TSV)")
     parser.add_argument("--reach", type=float, default=11.0, help="um from every functional cell to a group")
+    parser.add_argument("--used", help="spares that a fix made functional (spare, role, group per line)")
     arguments = parser.parse_args()
 
     findings = Findings()
@@ -541,12 +574,15 @@ def main():
         cells = read_lef(arguments.lef)
         table, problems = read_table(arguments.groups)
         layout = Layout(arguments.layout)
+        listed, used_problems = read_used(arguments.used) if arguments.used else ({}, [])
     except (OSError, ValueError, IndexError, KeyError) as error:
         print(f"FAIL  input: {error}")
         print("check_spares: FAIL, inputs unreadable")
         return 1
     for problem in problems:
         findings.add("group table", problem)
+    for problem in used_problems:
+        findings.add("used list", problem)
 
     # Inputs complete
     if layout.units is None:
@@ -589,10 +625,25 @@ def main():
             findings.add("spare master", f"{name} is {master}, expected {base}*_{flavour}")
         spares[name] = match.groups()
 
+    # Spares of the used list, each under its own name, role and group
+    used = {}
+    for name, (group, role) in sorted(listed.items()):
+        if name not in spares:
+            kind = "a spare of unknown group or role" if name.startswith("spare_") and name in layout.components \
+                else "not a spare instance of the layout"
+            findings.add("used list", f"{name} is {kind}")
+        elif spares[name] != (group, role):
+            findings.add("used list", f"{name} is listed as role {role} of group {group}, "
+                                      f"its name gives role {spares[name][1]} of group {spares[name][0]}")
+        else:
+            used[name] = spares[name]
+
     channels = find_channels(layout, cells)
     members, boxes = check_groups(layout, cells, spares, table, channels, findings)
     print_counts(layout, spares, table, members, channels)
-    check_connections(layout, cells, spares, findings)
+    if arguments.used:
+        print_used(layout, used)
+    check_connections(layout, cells, spares, used, findings)
     farthest = check_reach(layout, cells, spares, boxes, arguments.reach, findings)
 
     print()
@@ -601,7 +652,8 @@ def main():
         total = sum(len(messages) for messages in findings.kinds.values())
         print(f"check_spares: FAIL, {total} finding{'s' * (total != 1)} ({', '.join(findings.kinds)})")
         return 1
-    print(f"check_spares: PASS, {len(spares)} spares in {len(members)} groups, "
+    in_use = f", {len(used)} of them used as functional cells" if arguments.used else ""
+    print(f"check_spares: PASS, {len(spares)} spares in {len(members)} groups{in_use}, "
           f"farthest functional cell {farthest[0]:.2f} um ({plain(farthest[1])})")
     return 0
 

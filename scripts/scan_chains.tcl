@@ -108,18 +108,46 @@ close $plusargs
 # ----------------------------------------------------------------
 # Flip-flops off the chains
 # ----------------------------------------------------------------
+# Spares that a fix made functional join the chains although their names
+# match SCAN_EXCLUDE, so the fix's list of them is read (SCAN_USED).
+set used [dict create]
+if {[info exists ::env(SCAN_USED)] && $::env(SCAN_USED) ne ""} {
+    if {[catch {open $::env(SCAN_USED)} listing]} {
+        puts "FAIL  cannot read the used spares in $::env(SCAN_USED)"
+        exit 1
+    }
+    foreach line [split [read $listing] \n] {
+        set name [lindex [split $line \t] 0]
+        if {$name eq "" || [string match #* $name]} continue
+        if {[$block findInst $name] eq "NULL"} {
+            puts "FAIL  used spare $name is not in the layout"
+            incr failures
+        }
+        dict set used $name 1
+    }
+    close $listing
+}
+
 set scan_flops 0
 set excluded 0
+set excluded_on_chain {}
+set used_on_chain 0
 set off_chain {}
 set synchronizers 0
 set plain {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master] && [scan_excluded [$inst getName]]} {
+    set name [$inst getName]
+    if {[string match SDFH* $master] && [scan_excluded $name] && ![dict exists $used $name]} {
         incr excluded
+        if {[dict exists $on_chain $name]} { lappend excluded_on_chain $name }
     } elseif {[string match SDFH* $master]} {
         incr scan_flops
-        if {![dict exists $on_chain [$inst getName]]} { lappend off_chain [$inst getName] }
+        if {![dict exists $on_chain $name]} {
+            lappend off_chain $name
+        } elseif {[dict exists $used $name]} {
+            incr used_on_chain
+        }
     } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
         if {[is_synchronizer [$inst getName]]} {
             incr synchronizers
@@ -134,8 +162,14 @@ if {[llength $off_chain]} {
 } else {
     puts "ok    all $scan_flops scan flip-flops on the chains"
 }
-if {$excluded} {
+if {[llength $excluded_on_chain]} {
+    puts "FAIL  [llength $excluded_on_chain] flip-flops excluded by name are on the chains, such as [lindex $excluded_on_chain 0]"
+    incr failures
+} elseif {$excluded} {
     puts "ok    $excluded spare flip-flops off the chains by name ($::env(SCAN_EXCLUDE))"
+}
+if {[dict size $used]} {
+    puts "ok    $used_on_chain used spare flip-flops on the chains, of [dict size $used] used spares listed"
 }
 if {[llength $plain]} {
     puts "FAIL  [llength $plain] plain flip-flops outside the synchronizers, such as [lindex $plain 0]"
