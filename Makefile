@@ -938,7 +938,9 @@ endef
 # anew in the same slot, so it must agree on outline, pins and the top's
 # layers M7 to M9 only. Its models are compared with release 1.1's, whose
 # function it has. Release 1.3 is laid out anew in the same slot too, and
-# its models are compared with release 1.2's.
+# its models are compared with release 1.2's. Release 1.4 is release 1.3
+# with new wires, so the two abstracts must agree everywhere but in the
+# obstructions of M3 to M6, where those wires lie.
 handoff: handoff-base handoff-eco handoff-grade handoff-spares handoff-truncation
 	python3 scripts/compare_abstracts.py $(BUILD)/handoff/$(DESIGN).lef $(BUILD)/handoff_eco/$(DESIGN).lef \
 	    --kept M1 M7 M8 M9
@@ -950,7 +952,7 @@ handoff: handoff-base handoff-eco handoff-grade handoff-spares handoff-truncatio
 	    --kept M7 M8 M9
 	$(call compare_releases,handoff_900,handoff_spares)
 	python3 scripts/compare_abstracts.py $(BUILD)/handoff_spares/$(DESIGN).lef $(BUILD)/handoff_truncation/$(DESIGN).lef \
-	    --kept M1 M2 M3 M4 M5 M6 M7 M8 M9
+	    --kept M1 M2 M7 M8 M9
 	$(call compare_releases,handoff_spares,handoff_truncation)
 
 handoff-base: HANDOFF      := $(BUILD)/handoff

@@ -25,7 +25,23 @@ def read_abstract(path):
             shapes.setdefault(layer, set())
         elif words[0] == "RECT":
             shapes[layer].add(tuple(words[1:5]))
-    return text[:start], shapes
+    return outline_and_pins(text[:start]), shapes
+
+
+def outline_and_pins(head):
+    """The macro's lines ahead of its first pin, and each pin's lines by
+    name. A layout read back from DEF lists its supply pins first, so the
+    order of the pins is not compared."""
+    lines = head.split("\n")
+    first_pin = next((i for i, line in enumerate(lines) if line.startswith("  PIN ")), len(lines))
+    pins, name = {}, None
+    for line in lines[first_pin:]:
+        if line.startswith("  PIN "):
+            name = line.split()[1]
+            pins[name] = []
+        pins[name].append(line)
+    lines = [line for line in lines[:first_pin] if not line.startswith("# generated-by")]
+    return lines, {name: "\n".join(text) for name, text in pins.items()}
 
 
 def main():
