@@ -510,7 +510,7 @@ ECO_RTL      = $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 ECO_NETLIST  := $(ECO)/synth/$(DESIGN).v
 ECO_MONITORS := $(ECO)/tb/dr_latency_monitor.sv
 
-INPUTS_eco_source = $(sort $(wildcard rtl/* model/* tb/*.sv tb/*/*)) $(ECO_PATCHES) design.json scripts/eco_design.py
+INPUTS_eco_source = $(sort $(wildcard rtl/* model/* tb/*.sv tb/*.rst tb/*/*)) $(ECO_PATCHES) design.json scripts/eco_design.py
 
 .PHONY: eco-source eco-synth eco-bench eco-equivalence
 

@@ -3,16 +3,16 @@ model, and the directed run adds the truncated-event cases.
 
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -314,3 +314,98 @@
- ``build/eco/design.json`` must be removed first. With the fault the
- directed run of ``make eco-bench`` fails in both simulators, while
- sign-off's own bench passes.
+@@ -313,3 +313,98 @@
+ plants it at a release: ``make eco-source`` then rebuilds the copy, and
+ the directed run of ``make eco-bench`` must fail. With the fault,
+ sign-off's own bench passes, because it cannot reach all ones.
 +
 +8. Release 1.4
 +--------------
 +
 +Release 1.4 sets bit 254 of a marker record whose event lost a candidate to
-+an overflow drop (Ulverston-DR architecture, section 14). ``eco/truncation/``
++an overflow drop (block specification, section 16). ``eco/truncation/``
 +holds the patches, which ``make truncation-source`` applies to a copy of
 +release 1.3's sources under ``build/truncation``, and ``make
 +truncation-bench`` makes every run of section 1 on that copy in both
