@@ -334,3 +334,89 @@ covers it.
      - The fault names the structure check and the spare check.
      - Faults ``spare_output_joined_structure`` and
        ``spare_output_joined`` of run spares-4
+
+5. Findings on release 1.4
+==========================
+
+The plan of the truncated-event flag as a metal-only fix (release 1.4) was
+reviewed against release 1.3's layout, its clock tree and the spare rules.
+The review found four serious faults and three minor ones, which the
+following table gives with the fix and the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - The core reset was a clear that a set overrides: a strobe loaded at
+       the reset's first edge sets the flag at the next one, so the flag
+       reads 1 inside reset and the no-meeting assertion fires.
+     - serious
+     - The reset clears both flags whatever else happens, a set wins over
+       ``clear_half`` only, and the assertion is disabled during reset.
+     - Directed cases ``t_e_reset_mid_event`` and
+       ``t_e_reset_falls_in_cycle_D-6`` to ``D+2`` (reset from six cycles
+       before to two after an overflow decision, each with a record
+       offered in the first cycle after reset); equivalence of the routed
+       netlist with the patched RTL. A reset held for several cycles
+       clears the flag again, so the ports alone cannot show the priority.
+   * - J2
+     - Frozen start and mask comparison both used release 1.3 as rebuilt
+       by make, so a rebuild that drifted would pass while the masks
+       already made differ.
+     - serious
+     - Digests of release 1.3's DEF and of each of its 47 GDS layers,
+       recorded from the released build with their generator; the fix
+       starts only when the rebuild matches them, and the mask list is
+       taken against them.
+     - ``make truncation`` (digest check before the patch stage),
+       ``make check-masks`` on release 1.4, fault
+       ``truncation_filler_moved``
+   * - J3
+     - Incremental routing moves neighbours and clock trunks, and a bank
+       clock branch 8 ps later at FF would take hundreds of SRAM inputs
+       under the hold goal, with no spare to mend it.
+     - serious
+     - Only the changed nets are routed, in a scratch session where every
+       other net is special wiring, and their wiring is spliced into
+       release 1.3's DEF. Each new flip-flop takes a leaf of its own, and
+       leaves are routed on M4 and M5 as in release 1.3.
+     - ``make check-rerouted`` (39 nets rerouted, all changed, three
+       leaves that gain one flip-flop each) and ``make
+       check-clock-arrival`` (largest change 1.39 ps at SS and 1.08 ps at
+       FF, run truncation-4; 5.8 ps in run truncation-2 and 2.3 ps in run
+       truncation-3 failed it)
+   * - J4
+     - Patches applied to sources other than release 1.3's would make
+       equivalence compare the layout with RTL it was never built from.
+     - serious
+     - The patches apply to a copy of exactly the files that release
+       1.3's design description names, made by ``make
+       truncation-source``, which stops on any file outside that copy.
+     - Sign-off ``equiv`` of release 1.4's routed netlist against the
+       resynthesized patched copy (run truncation-4)
+   * - J5
+     - A flag clocked from the head register's gated leaf fails the
+       gate-level bench only when a drop falls while that gate is shut.
+     - minor
+     - The fault names equivalence, which proves clock gates as enables.
+     - Fault ``truncation_flag_on_gated_leaf``
+   * - J6
+     - Leaving ``clock_tree`` out of [frozen] because the new flip-flops
+       become sinks also stops checking every other register's leaf.
+     - minor
+     - ``clock_tree`` is kept with the used spare flip-flops under
+       except, written by ``make truncation-frozen``.
+     - Sign-off ``frozen`` (12 of 12, run truncation-4)
+   * - J7
+     - Chains that gain flip-flops change length, and an odd number added
+       to a chain of SDFHx1 flips its polarity.
+     - minor
+     - The integration note gives each chain's length and polarity.
+     - Scan shift simulation on release 1.4 (chains 7, 9 and 10 gain one
+       flip-flop each and change polarity; integration note section 15)

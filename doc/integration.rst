@@ -660,3 +660,63 @@ release 1.3's. At SS the latest ``fwN_ready`` output arrives 40.6 ps
 later, the earliest ``out_data`` output 22.7 ps earlier, and ``out_ready``
 asks 53.6 ps more hold. Sign-off holds the block to the port budgets of
 section 7 (run spares-4).
+
+15. Release 1.4
+---------------
+
+Release 1.4 is release 1.3 with one change of function, made in the metal
+layers alone: bit 254 of a sent marker record is set when the event lost
+at least one candidate to an overflow drop (a seed with no free slot, the
+drops that OVERFLOW_DROPS counts). Releases 1.0 to 1.3 send zero in that
+bit, so a formatter that reads it must take it as zero from a block of an
+earlier release, or must know the release of each sector's block.
+Survivor records carry zero in bits 254 and 255 in every release (block
+specification, section 16, and interface specification, section 2.3).
+
+The sectors that run the core clock at 900 MHz, and those at 850 MHz that
+took release 1.3, can take release 1.4 in its place. Cells, placement,
+fill, clock tree buffers, pins, outline and the grid above M7 are release
+1.3's, so only the masks of the metal and via layers from M1 to M7 are
+made anew. ``make check-masks`` lists them against the digests recorded
+from release 1.3's GDS (run truncation-4):
+
+=====  ======  ===============  ==============
+Layer  GDS     Shapes, 1.3      Shapes, 1.4
+=====  ======  ===============  ==============
+M1     19/0    1,212,172        1,212,178
+V1     21/0    2,746,686        2,746,692
+M2     20/0    852,099          852,080
+V2     25/0    315,353          315,366
+M3     30/0    648,225          648,543
+V3     35/0    140,828          141,030
+M4     40/0    315,431          316,192
+V4     45/0    104,028          104,277
+M5     50/0    218,335          218,843
+V5     55/0    53,047           53,086
+M6     60/0    101,284          101,341
+V6     65/0    32,272           32,272
+M7     70/0    37,583           37,580
+=====  ======  ===============  ==============
+
+The 34 other layers, cell and fill layers, pin and label datatypes, V7,
+V8, M8 and M9 among them, are equal to release 1.3's.
+
+The fix puts 16 spares to use, three of them flip-flops, and the top must
+keep them as the other spares (section 14). Each new flip-flop joins a
+chain of ``clk``. Since SDFHx1 has only an inverted output, each of the
+three chains that gains one flip-flop changes its polarity. The top's
+test patterns must use the following lengths and polarities, which the
+scan shift simulation of run truncation-4 confirms.
+
+=====  ==========================  ==========================
+Chain  Release 1.3                 Release 1.4
+=====  ==========================  ==========================
+0      478, non-inverting          478, non-inverting
+1-6    479, inverting              479, inverting
+7      478, non-inverting          479, inverting
+8      479, inverting              479, inverting
+9      479, inverting              480, non-inverting
+10     479, inverting              480, non-inverting
+11-14  479, inverting              479, inverting
+15     83, inverting               83, inverting
+=====  ==========================  ==========================

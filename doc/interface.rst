@@ -73,7 +73,17 @@ rising edge at which ``out_valid`` and ``out_ready`` are both high. Once
 ``out_valid`` is high it stays high, with ``out_data`` unchanged, until the
 record is taken. ``out_ready`` may be held low for any time. The records of
 one event are sent in seed order, then slot order, and are followed by one
-marker record (bit 250 set, all other bits zero). Events are sent in order.
+marker record (bit 250 set, all other bits zero but bit 254). Events are
+sent in order.
+
+Bit 254 of a marker record flags a truncated event. From release 1.4 on it
+is set when at least one candidate of the event was dropped because its
+seed had no free slot, the drops that OVERFLOW_DROPS counts. Releases 1.0
+to 1.3 always send it as zero, so a formatter that reads it must take it as
+zero from a block of an earlier release. Survivor records carry zero in
+bits 254 and 255 in every release. The flag belongs to the event of the
+marker alone: an overflow in the next event, even one that falls while the
+marker waits at the port, sets the next marker's bit.
 
 2.4 Register port
 -----------------

@@ -12,8 +12,9 @@ duplicate_removal: release notes
 ``duplicate_removal`` is hardened as one flat level in ASAP7 at 850 MHz,
 with 48,212 synthesized standard cells, two compare lanes and a candidate
 store of eight ``fakeram_256x128`` macros. Release 1.2 is a 900 MHz grade
-of it in the same slot, and release 1.3 is release 1.2 with spare cells.
-The following table lists the releases.
+of it in the same slot, release 1.3 is release 1.2 with spare cells, and
+release 1.4 adds a truncated-event flag to release 1.3 in the metal layers
+alone. The following table lists the releases.
 
 =======  ==========================================  =======  ==================================
 Release  Content                                     Commit   Sign-off
@@ -27,6 +28,10 @@ Release  Content                                     Commit   Sign-off
          1.0's slot
 1.3      release 1.2 laid out again with 116 spare   59979d2  release-4: SIGNOFF PASS at the
          groups for metal-only fixes                          release bars
+1.4      bit 254 of a marker flags an event          2aea186  truncation-4: SIGNOFF PASS of its
+         truncated by an overflow drop, as a                  own configuration; no release run
+         metal-only fix of release 1.3 from 16                yet
+         spares
 =======  ==========================================  =======  ==================================
 
 Release 1.1 keeps release 1.0's placement, clock tree, scan chains, power
@@ -50,6 +55,17 @@ steps in ``flow/spares/``. It is judged by
 locked limits unchanged and keeps release 1.2's frozen table and hold
 goals (block specification, section 15).
 
+Release 1.4 is built by ``make truncation``, which rebuilds release 1.3,
+checks it against the digests recorded from the released layout, and runs
+the stages in ``flow/truncation/`` on a copy of its routed database. Its
+RTL, model and testbench changes are patches in ``eco/truncation/``,
+which make applies to a copy of release 1.3's sources under
+``build/truncation``. It is judged by
+``signoff/duplicate_removal_truncation.toml``, which includes the grade's
+locked limits unchanged and holds it to release 1.3's layout: ports, pins,
+pin order, outline, placement, base layers and clock tree, M8 and M9 and
+their vias (block specification, section 16).
+
 2. Figures
 ==========
 
@@ -70,6 +86,8 @@ Release  Figures from                      At commit    Same figures at the rele
          1.2
 1.3      spares-4, the sign-off of         59979d2      release-4 (59979d2)
          release 1.3
+1.4      truncation-4, the sign-off of     2aea186      none yet
+         release 1.4
 =======  ================================  ===========  ================================
 
 2.1 Cells and instances
@@ -201,6 +219,40 @@ on all four layouts (run release-4). It took 187 minutes 26 seconds: 20
 minutes for release 1.0, 20 for release 1.1, 109 for release 1.2, 27 for
 release 1.3 and the builds. ``make handoff`` then wrote and compared the
 views of all four releases in 10 minutes 17 seconds.
+
+3.5 Release 1.4
+---------------
+
+Release 1.4 is signed off by its own configuration on commit 2aea186
+(block specification, section 16). ``make truncation`` rebuilt release
+1.3, found its DEF and all 47 GDS layers equal to the digests recorded
+from the released layout, and rewired 16 spares of four groups: three
+flip-flops, each on an ungated leaf of its own and in a chain hop of that
+leaf, and 13 gates. 39 nets changed and only they were routed, in a
+scratch session where every other net was held as special wiring, and
+their wiring was spliced into release 1.3's DEF. Three runs before it
+decided the design: a select that missed the slew limit over 140 um of
+wire (run truncation-1), three flip-flops on one leaf that moved its
+other sinks by 5.8 ps (run truncation-2), and a leaf rerouted on M6 and
+M7 that moved them by 2.3 ps (run truncation-3).
+
+``signoff run signoff/duplicate_removal_truncation.toml`` passed every
+check but the record, for which release 1.4 had no rows yet, with the
+five faults that run outside a release caught (run truncation-4). The
+rows were then written by a run of the checks that give the main figures
+with ``--record``. No cell was added, removed, resized or moved, 39 nets
+were rerouted, setup is +42.3 ps at SS and hold +8.1 ps at FF in both
+modes, as in release 1.3, every existing clock sink moved by at most 1.39
+ps, and only M1 to M7 and V1 to V6 changed. The own checks passed, ten of
+them: scan, reset, threshold share, floorplan, reserved tracks, macros,
+spares with the used list, masks, rerouted nets and clock arrival.
+``make handoff-truncation`` wrote its views, whose models stand within
+1.04 ps of the block in func mode and 1.69 ps in shift mode (run
+handoff-7). ``make ci`` passed in a clean clone of 2aea186 with an empty
+HOME in 7 minutes 34 seconds.
+
+The release run of all five releases in one clean checkout has not been
+made yet.
 
 4. Closed work
 ==============
@@ -355,6 +407,34 @@ The following work is closed.
   made with them yet, and the spare check will need a list of used
   spares before one is.
 
+5.5 Release 1.4
+---------------
+
+* No release run of all five releases has been made in one clean
+  checkout yet, so release 1.4 is signed off by its own configuration
+  only (run truncation-4), and the RTL fault of its patch has not run.
+* The fix loads the register outputs of ``clear_half`` and
+  ``oldest_half``'s inverter directly. ``clear_half``'s SDFHx1 now drives
+  103 um of wire, and the drain's worst setup slack fell from 169.4 to
+  100.2 ps, the slot table's from 186.9 to 137.0 ps (run truncation-4).
+  Both keep the 60 ps that a later fix needs, but buffered copies of the
+  two nets would have cost nothing.
+* The abstract differs from release 1.3's in the obstructions of M3 to M6,
+  where the new wires lie. Outline, pins, M1, M2 and M7 to M9 are equal.
+* Release 1.4's views are written from a database read back from its DEF,
+  release 1.3's from the flow's own database. Read back from DEF, release
+  1.3's SS model moves by up to 14.8 ps at a port and 6.6 ps on the clock
+  path, and release 1.4 differs from that by at most 2.64 ps (run
+  handoff-7). Which extraction agrees better with sign-off's is not
+  established.
+* The set-over-reset priority (review finding J1) cannot be seen at the
+  ports, because a reset of several cycles clears the flag again. The
+  assertion in the RTL and equivalence carry it. No mutant of sign-off's
+  draw fell in the new logic, and directed changes stand in (run
+  checks-3).
+* The clock arrival check compares func mode only; shift mode has the
+  same tree.
+
 6. Make targets
 ===============
 
@@ -372,22 +452,33 @@ Target                     Action
                            runs release 1.1's patched bench under its sign-off
                            configuration and the equivalence check of its
                            synthesized netlist against its RTL, and release
-                           1.2's and 1.3's benches under their sign-off
+                           1.2's, 1.3's and 1.4's benches under their sign-off
                            configurations.
 ``make route``             Builds release 1.0's layout to GDS.
 ``make eco``               Builds release 1.1 from release 1.0's layout.
 ``make grade``             Builds release 1.2.
 ``make spares``            Builds release 1.3 and draws its spare groups.
-``make signoff``           Rebuilds all four releases from a clean checkout and
+``make truncation``        Builds release 1.4 from release 1.3's layout, after
+                           the digest check of the rebuilt release 1.3.
+``make truncation-bench``  Runs release 1.4's testbench in both simulators.
+``make signoff``           Rebuilds all five releases from a clean checkout and
                            runs the full sign-off of each configuration and the
                            project's own checks on each layout, one after the
                            other.
-``make handoff``           Writes the hand-off views of all four releases and
+``make handoff``           Writes the hand-off views of all five releases and
                            compares them.
 ``make check-spares``      The spare check on release 1.3's layout (with
                            ``OWN_CONFIG``, ``GRADE=900 SPARES=1``).
 ``make check-fix-sites``   The setup margin at the fix sites, on the sign-off
                            run's folder.
+``make check-masks``       The GDS layers of release 1.4 that differ from
+                           release 1.3's recorded digests, failing outside M1
+                           to M7 and V1 to V6.
+``make check-rerouted``    Every rerouted net of release 1.4 is one whose
+                           pins the fix changed.
+``check-clock-arrival``    Clock arrival at every sink of release 1.4 against
+                           release 1.3's, on their sign-off runs (a make
+                           target).
 ``make unit-slack``        Worst setup slack by unit on a sign-off run's folder
                            (``UNIT_SLACK_SIGNOFF``).
 ``make congestion``        Global-route overflow by floorplan region.
@@ -424,12 +515,15 @@ Folder              Content
 ``constraints/``    SDC of the func and shift modes and of the flow
 ``flow/``           flow settings and hooks for floorplan, pins, grid, scan,
                     clock tree, repair and hand-off, the ECO stages in
-                    ``flow/eco/``, and the grade's settings (``flow/grade.mk``)
-                    and steps in ``flow/grade/``
+                    ``flow/eco/``, the grade's settings (``flow/grade.mk``)
+                    and steps in ``flow/grade/``, release 1.3's in
+                    ``flow/spares/`` and release 1.4's fix in
+                    ``flow/truncation/``
 ``scripts/``        own checks and generators
-``signoff/``        sign-off configurations of the three releases with their
+``signoff/``        sign-off configurations of the five releases with their
                     faults, locked limits and open items
-``eco/``            release 1.1's patches to the RTL, model and testbench
+``eco/``            release 1.1's patches to the RTL, model and testbench, and
+                    release 1.4's in ``eco/truncation/``
 ``tests/faults/``   the planted faults of the sign-off configuration
 ``doc/``            specification, interface, design review, integration note,
                     release notes

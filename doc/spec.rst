@@ -120,7 +120,8 @@ Bits           Field                           Width  Name in this document
 249:244        seed number                     6      seed
 250            end-of-event marker             1      marker
 253:251        merge count                     3      count
-255:254        reserved                        2
+254            truncated event (markers)       1      truncated
+255            reserved                        1
 =============  ==============================  =====  ======================
 
 The r-phi block pairs (x0, x1) with weights (a11, a12, a22). The r-z block
@@ -129,7 +130,8 @@ means that the layer has no stub.
 
 A record whose marker bit is set is a marker record. It carries no candidate
 and closes the current event on its port. Its other bits are ignored on input.
-The block sends a marker record with bit 250 set and every other bit zero.
+The block sends a marker record with bit 250 set and every other bit zero,
+except bit 254 from release 1.4 on (section 16).
 
 The merge count and the reserved bits of an incoming candidate are ignored and
 set to zero at admission. Stored and sent records carry the merge count that
@@ -873,3 +875,103 @@ port input, 159.2 ps at a port output and 63.8 ps at a clock-gate enable
 (the control unit's), and the ``out_ready`` and ``fwN_valid`` enables of
 the drain and input buffers keep 89.7 ps or more (run spares-4).
 
+
+16. Release 1.4 and truncated events
+====================================
+
+The formatter cannot tell an event in which every candidate was kept or
+merged from one in which a seed ran out of slots. OVERFLOW_DROPS gives only
+a total over many events. Release 1.4 therefore sets bit 254 of a sent
+marker record when its event lost at least one candidate to an overflow
+drop (section 4.3). Every earlier release sends zero in that bit. Survivor
+records still carry zero in bits 254 and 255, the marker's other bits stay
+zero, and the reserved bits of an input record are still ignored. The
+change is made as a metal-only fix of release 1.3's layout under the rules
+of section 15.4. Limits, period and slot are release 1.3's.
+
+16.1 Truncated flags
+--------------------
+
+Each event half has a flag. The following table gives what changes it, in
+order of priority. A set comes one cycle after the overflow decision, from
+the registered overflow strobe that feeds OVERFLOW_DROPS and from a
+register that holds the decision's half for that cycle.
+
+=================================================  ===========
+Condition at a clock edge                          Flag of half h
+=================================================  ===========
+core reset asserted                                cleared
+overflow strobe for a candidate of half h          set
+``clear_half`` of the drain, for half h            cleared
+otherwise                                          kept
+=================================================  ===========
+
+The reset clears both flags whatever else happens, since a strobe can still
+be in flight when the reset is asserted. A set and a clear of one half
+never meet, because no candidate of a half's next event is admitted before
+the half is cleared. The RTL asserts this outside reset.
+
+The drain pushes a marker with the flag of the half being drained in bit
+254, into the head register or into the skid entry, and a marker that waits
+there while ``out_ready`` is low keeps it. The last overflow decision of an
+event comes before the event closes, and the drain then scans 64 seeds
+before it pushes the marker, so the flag is stable when it is read.
+
+16.2 Registers and logic
+------------------------
+
+The change adds three registers to ``dedup_control`` and one bit of
+selection to the drain's push data. The following table lists them with
+the spare cells that carry them in the layout.
+
+=====================  ========================================  ===================
+Register or signal     Function                                  Spares
+=====================  ========================================  ===================
+``overflow_half``      ``decision_half`` one cycle later         1 SDFH, 1 INV
+``truncated[1]``       flag of half 1                            1 SDFH, INV, OA21,
+                                                                 AOI22, NOR2
+``truncated[0]``       flag of half 0                            the same
+``drain_truncated``    flag of ``oldest_half``                   1 AOI22, 1 BUFx4
+push data bit 254      ``drain_truncated`` for a marker push,    1 INV, 1 AO21
+                       the read data's bit otherwise
+=====================  ========================================  ===================
+
+The set term is built from registers alone, so the decision logic, which
+keeps about 85 ps of setup at SS, gains no load. The selection of bit 254
+lies on the drain's push path into its head and skid registers.
+
+16.3 Metal-only fix
+-------------------
+
+``make truncation`` rebuilds release 1.3 and checks its DEF and every GDS
+layer against digests recorded from the released layout
+(``flow/truncation/release_1_3.digests``). It then rewires spares on a
+copy of release 1.3's routed database, taking for each function the
+nearest group with a free spare of the needed type. No cell is added,
+removed, moved or resized, fill included.
+
+* The three flip-flops take ungated leaves of ``clk``, as the overflow
+  strobe does. Each has a leaf of its own near the strobe, with a free
+  spare flip-flop within 1 um of one of the leaf's sinks, so that every
+  existing sink keeps its clock arrival within 2 ps.
+* Each joins a scan chain of ``clk`` at a hop whose two flip-flops are on
+  its leaf, and takes that hop's scan enable.
+* Inputs of used spares move from their group's tie nets to functional
+  nets. An input that must be high moves to the group's TIEHI net.
+* Only the changed nets are routed. In a scratch session every other net,
+  clock nets included, is held as special wiring, the changed nets are
+  routed with leaves on M4 and M5 as in release 1.3, and their wiring is
+  spliced into release 1.3's DEF. Every other net keeps its wiring exactly.
+
+The stage writes the list of used spares, which the spare check takes as
+functional cells, the changed nets and the new flip-flops with their leaves
+and hops.
+
+16.4 Figures
+------------
+
+The fix uses 16 spares in four groups (3 SDFHx1, 4 INVx1, 2 OA21, 3 AOI22,
+2 NOR2, 1 AO21 and 1 BUFx4), changes 39 nets and reroutes exactly those.
+The masks that change are the metal and via layers from M1 to M7 listed in
+the integration note. Setup and hold by mode and corner are those of the
+run record.

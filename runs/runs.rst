@@ -36,39 +36,48 @@ grade's netlist with spare groups added in layout. Runs spares-1 and
 spares-2 were judged by parts of sign-off, run spares-3 by the router's
 own timing, and their overflow is that of the first global route. The
 release-4 row gives release 1.3, and the figures of releases 1.0 to 1.2
-in that run are those of their records.
+in that run are those of their records. The truncation rows are release
+1.4, a metal-only fix of release 1.3's layout, whose netlist is the
+patched RTL's synthesis (which equivalence holds the layout to). They add
+no cell, so area and instances are release 1.3's, and they run no global
+route of the whole design. Runs truncation-1 to truncation-3 were judged
+by parts of sign-off.
 
-=========  =======  ==========  ============  ========  ============  ========  =====  ============  =================
-Run        Netlist  Stage       Setup (ps)    TNS (ps)  Hold (ps)     Overflow  DRC    Area (um2)    Instances
-=========  =======  ==========  ============  ========  ============  ========  =====  ============  =================
-place-1    47,666   placement   -74.5         -11,102   ideal         194       n/a    19,247        n/a
-place-2    47,666   placement   +6.8          0.0       ideal         114       n/a    19,230        n/a
-place-3    47,666   floorplan   n/a           n/a       n/a           n/a       n/a    n/a           n/a
-place-4    47,055   placement   not recorded  0.0       ideal         206       n/a    19,210        n/a
-cts-1      47,055   clock tree  +24.8         0.0       +3.3          n/a       n/a    n/a           n/a
-route-1    47,055   route       not run       not run   not run       228       0      19,911        not recorded
-cts-2      47,055   clock tree  +28.5         0.0       +10.0         n/a       n/a    19,286        n/a
-route-2    47,055   GDS         +29.2         0.0       +3.4          228       0      19,911        not recorded
-signoff-1  47,055   sign-off    +41.1         0.0       +1.9          228       185    19,911        not recorded
-route-3    47,055   GDS         +31.5         0.0       +8.7          126       0      20,138        not recorded
-signoff-2  47,055   sign-off    not run       not run   not run       126       0      20,138        not recorded
-signoff-3  47,055   sign-off    +46.5         0.0       -2.3          126       0      20,138        not recorded
-signoff-4  48,220   sign-off    +38.3         0.0       +8.4          18        0      19,725        not recorded
-pdn-1      48,220   GDS         +32.7         0.0       +9.1          73        0      19,764        not recorded
-hold-1     48,220   sign-off    +47.0         0.0       +6.3          48        0      19,468        150,060 / 56,708
-signoff-5  48,220   sign-off    +49.6         0.0       +6.8          46        0      19,468        150,120 / 56,692
-release-1  48,220   sign-off    +49.6         0.0       +6.8          46        0      19,468        150,120 / 56,692
-eco-1      48,216   sign-off    +49.5         0.0       +7.0          n/a       n/a    not recorded  not recorded
-eco-2      48,216   sign-off    +49.4         0.0       +7.2          n/a       0      19,499        150,466 / 56,937
-release-2  48,216   sign-off    +49.4         0.0       +7.2          n/a       0      19,499        150,466 / 56,937
-grade-1    49,376   sign-off    +48.4         0.0       -24.5         59        0      not recorded  not recorded
-grade-2    49,376   sign-off    +33.9         0.0       +8.7          96        0      19,676        153,733 / 59,063
-grade-3    49,376   sign-off    +42.3         0.0       +8.9          91        0      19,656        153,317 / 58,943
-grade-4    49,376   sign-off    +42.3         0.0       +8.9          91        0      19,656        153,317 / 58,943
-release-3  49,376   sign-off    +42.3         0.0       +8.9          91        0      19,656        153,317 / 58,943
-spares-1   49,376   sign-off    +30.0         0.0       +8.6          91        n/a    not recorded  not recorded
-spares-2   49,376   sign-off    not recorded  n/a       not recorded  72        n/a    not recorded  not recorded
-spares-3   49,376   GDS         +20.0         0.0       +7.7          69        n/a    not recorded  not recorded
-spares-4   49,376   sign-off    +42.3         0.0       +8.1          99        0      19,978        152,400 / 60,575
-release-4  49,376   sign-off    +42.3         0.0       +8.1          99        0      19,978        152,400 / 60,575
-=========  =======  ==========  ============  ========  ============  ========  =====  ============  =================
+============  =======  ==========  ============  ========  ============  ========  =====  ============  =================
+Run           Netlist  Stage       Setup (ps)    TNS (ps)  Hold (ps)     Overflow  DRC    Area (um2)    Instances
+============  =======  ==========  ============  ========  ============  ========  =====  ============  =================
+place-1       47,666   placement   -74.5         -11,102   ideal         194       n/a    19,247        n/a
+place-2       47,666   placement   +6.8          0.0       ideal         114       n/a    19,230        n/a
+place-3       47,666   floorplan   n/a           n/a       n/a           n/a       n/a    n/a           n/a
+place-4       47,055   placement   not recorded  0.0       ideal         206       n/a    19,210        n/a
+cts-1         47,055   clock tree  +24.8         0.0       +3.3          n/a       n/a    n/a           n/a
+route-1       47,055   route       not run       not run   not run       228       0      19,911        not recorded
+cts-2         47,055   clock tree  +28.5         0.0       +10.0         n/a       n/a    19,286        n/a
+route-2       47,055   GDS         +29.2         0.0       +3.4          228       0      19,911        not recorded
+signoff-1     47,055   sign-off    +41.1         0.0       +1.9          228       185    19,911        not recorded
+route-3       47,055   GDS         +31.5         0.0       +8.7          126       0      20,138        not recorded
+signoff-2     47,055   sign-off    not run       not run   not run       126       0      20,138        not recorded
+signoff-3     47,055   sign-off    +46.5         0.0       -2.3          126       0      20,138        not recorded
+signoff-4     48,220   sign-off    +38.3         0.0       +8.4          18        0      19,725        not recorded
+pdn-1         48,220   GDS         +32.7         0.0       +9.1          73        0      19,764        not recorded
+hold-1        48,220   sign-off    +47.0         0.0       +6.3          48        0      19,468        150,060 / 56,708
+signoff-5     48,220   sign-off    +49.6         0.0       +6.8          46        0      19,468        150,120 / 56,692
+release-1     48,220   sign-off    +49.6         0.0       +6.8          46        0      19,468        150,120 / 56,692
+eco-1         48,216   sign-off    +49.5         0.0       +7.0          n/a       n/a    not recorded  not recorded
+eco-2         48,216   sign-off    +49.4         0.0       +7.2          n/a       0      19,499        150,466 / 56,937
+release-2     48,216   sign-off    +49.4         0.0       +7.2          n/a       0      19,499        150,466 / 56,937
+grade-1       49,376   sign-off    +48.4         0.0       -24.5         59        0      not recorded  not recorded
+grade-2       49,376   sign-off    +33.9         0.0       +8.7          96        0      19,676        153,733 / 59,063
+grade-3       49,376   sign-off    +42.3         0.0       +8.9          91        0      19,656        153,317 / 58,943
+grade-4       49,376   sign-off    +42.3         0.0       +8.9          91        0      19,656        153,317 / 58,943
+release-3     49,376   sign-off    +42.3         0.0       +8.9          91        0      19,656        153,317 / 58,943
+spares-1      49,376   sign-off    +30.0         0.0       +8.6          91        n/a    not recorded  not recorded
+spares-2      49,376   sign-off    not recorded  n/a       not recorded  72        n/a    not recorded  not recorded
+spares-3      49,376   GDS         +20.0         0.0       +7.7          69        n/a    not recorded  not recorded
+spares-4      49,376   sign-off    +42.3         0.0       +8.1          99        0      19,978        152,400 / 60,575
+release-4     49,376   sign-off    +42.3         0.0       +8.1          99        0      19,978        152,400 / 60,575
+truncation-1  49,715   sign-off    +42.1         0.0       +7.3          n/a       0      19,978        152,400 / 60,575
+truncation-2  49,715   sign-off    +42.1         0.0       +7.3          n/a       n/a    19,978        152,400 / 60,575
+truncation-3  49,715   sign-off    +42.3         0.0       +8.1          n/a       n/a    19,978        152,400 / 60,575
+truncation-4  49,715   sign-off    +42.3         0.0       +8.1          n/a       0      19,978        152,400 / 60,575
+============  =======  ==========  ============  ========  ============  ========  =====  ============  =================

@@ -67,3 +67,20 @@ duplicate_removal_spares,setup_slack_ns,0.042299
 duplicate_removal_spares,synth_cells,49368
 duplicate_removal_spares,timed_endpoints,31916
 duplicate_removal_spares,wire_length_um,722810
+duplicate_removal_truncation,bench_admission_interval_cycles,4
+duplicate_removal_truncation,bench_cycles,52981
+duplicate_removal_truncation,bench_decision_latency_cycles,8
+duplicate_removal_truncation,bench_merge_latency_cycles,13
+duplicate_removal_truncation,cell_area_um2,8515.83
+duplicate_removal_truncation,core_area_um2,35719
+duplicate_removal_truncation,die_area_um2,37384.6
+duplicate_removal_truncation,excepted_endpoints,370
+duplicate_removal_truncation,exceptions,14
+duplicate_removal_truncation,hold_slack_ns,0.008061
+duplicate_removal_truncation,max_delays_ns,1.111
+duplicate_removal_truncation,period_ns,1.111
+duplicate_removal_truncation,power_mw,55.7555
+duplicate_removal_truncation,setup_slack_ns,0.042262
+duplicate_removal_truncation,synth_cells,49715
+duplicate_removal_truncation,timed_endpoints,31928
+duplicate_removal_truncation,wire_length_um,723485

@@ -13,8 +13,10 @@ survivors of each event to the track output formatter. The block is one
 flat hardened level in ASAP7 at 850 MHz, with two compare lanes and a
 candidate store of eight `fakeram_256x128` macros. No 256x256 macro is
 used. Release 1.1 makes the event counters saturate, release 1.2 is a
-900 MHz grade in the same slot, and release 1.3 is release 1.2 with
-groups of spare cells for fixes in the metal layers alone.
+900 MHz grade in the same slot, release 1.3 is release 1.2 with
+groups of spare cells for fixes in the metal layers alone, and release
+1.4 flags truncated events in bit 254 of the marker record, made from
+those spares in the metal layers alone.
 
 ![Spare groups of release 1.3](runs/spares-4-groups.png)
 
@@ -27,37 +29,39 @@ clock gate (run spares-4).
 The following table gives each target of the specification against the
 figure measured for each release. Release 1.0's figures come from run
 signoff-5 (commit 2088e07), release 1.1's from run eco-2 (commit ff8851d)
-release 1.2's from run grade-4 (commit ed4b75b) and release 1.3's from
-run spares-4 (commit 59979d2). Runs release-2 (commit ba9e588), release-3
-(commit bad46a1) and release-4 (commit 59979d2) gave the same figures at
-the release bars.
+release 1.2's from run grade-4 (commit ed4b75b), release 1.3's from
+run spares-4 (commit 59979d2) and release 1.4's from run truncation-4
+(commit 2aea186). Runs release-2 (commit ba9e588), release-3 (commit
+bad46a1) and release-4 (commit 59979d2) gave the same figures at the
+release bars.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 |
-|---|---|---|---|---|---|
-| Outline, fixed at RTL freeze | die at most 37,385 um2 | 170.100 x 219.780 um (37,385 um2) | the same, frozen | the same, frozen | the same, frozen |
-| Core clock period | 1.176 ns; 1.111 ns for releases 1.2 and 1.3 | 1.176 ns | 1.176 ns | 1.111 ns (900 MHz) | 1.111 ns (900 MHz) |
-| Setup at SS (func) | slack >= 0 | +49.6 ps | +49.4 ps | +42.3 ps | +42.3 ps |
-| Hold at FF, func and shift | slack >= 0 | +9.4 ps, +6.8 ps | +9.4 ps, +7.2 ps | +8.9 ps, +8.9 ps | +8.1 ps, +8.1 ps |
-| Setup and hold uncertainty, derates | 35 ps, 8 ps, 5% (10% on SRAM) | as limited | as limited | as limited | as limited |
-| Port budgets (fw, out, csr) | 470 ps, 590 ps, 4 ns | met | met | met | met |
-| Starting utilization | 52% | 52.2% | 52.2% (54.6% final) | 52.6% (55.0% final) | 52.6% (55.9% final) |
-| SLVT share of cells | at most 32% | 23.3% | 23.8% | 25.8% | 24.5% (25.2% without spares) |
-| Power at TT on the workload | none (estimate) | 54.0 mW | 54.0 mW | 55.6 mW | 55.8 mW |
-| Static IR drop per rail | within 3% | 0.48% | 0.48% | 0.51% | 0.58% |
-| Signal layers, power layers | M1 to M7, M8 and M9 | met | met, M8 and M9 frozen | met, M8 and M9 frozen | met, M8 and M9 frozen |
-| Every third M7 track free | no block wire or via | 0 on 886 tracks | 0 on 886 tracks | 0 on 886 tracks | 0 on 886 tracks |
-| 256x256 instances | none | none | none | none | none |
-| Decision latency | at most 8 cycles | 8 | 8 | 8 | 8 |
-| Merge latency | at most 14 cycles | 13 | 13 | 13 | 13 |
-| Admission interval, no merge pending | at most 4 cycles | 4 | 4 | 4 | 4 |
-| Router and DRC markers | 0 | 0 | 0 | 0 | 0 |
-| Scan chains | 16, one on reg_clk | 16, shift simulation passes | the same chains, shift simulation passes | 16 of its own, shift simulation passes | 16 of its own, spares off the chains, shift simulation passes |
-| Event counters | hold at all ones (release 1.1 on) | wrap | hold; directed saturation case passes | hold; directed saturation case passes | hold; directed saturation case passes |
-| Spare cells | about 100 groups of about 15 cells; every functional cell within 11 um | none | none | none | 1,769 in 116 groups; farthest cell 10.71 um |
-| Setup at SS at the fix sites (control, slot table, arbiter, drain, register bank) | at least 60 ps, release 1.3 | n/a | n/a | +83.6 ps | +85.0 ps |
-| ECO cells added, removed | 852 to 1,100; 764 | n/a | 1,009; 764 | n/a | n/a |
-| ECO cells resized, moved | none | n/a | 0, 0 | n/a | n/a |
-| ECO nets rerouted | at most 2,500 | n/a | 2,165 | n/a | n/a |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 |
+|---|---|---|---|---|---|---|
+| Outline, fixed at RTL freeze | die at most 37,385 um2 | 170.100 x 219.780 um (37,385 um2) | the same, frozen | the same, frozen | the same, frozen | the same, frozen |
+| Core clock period | 1.176 ns; 1.111 ns for releases 1.2 to 1.4 | 1.176 ns | 1.176 ns | 1.111 ns (900 MHz) | 1.111 ns (900 MHz) | 1.111 ns (900 MHz) |
+| Setup at SS (func) | slack >= 0 | +49.6 ps | +49.4 ps | +42.3 ps | +42.3 ps | +42.3 ps |
+| Hold at FF, func and shift | slack >= 0 | +9.4 ps, +6.8 ps | +9.4 ps, +7.2 ps | +8.9 ps, +8.9 ps | +8.1 ps, +8.1 ps | +8.1 ps, +8.1 ps |
+| Setup and hold uncertainty, derates | 35 ps, 8 ps, 5% (10% on SRAM) | as limited | as limited | as limited | as limited | as limited |
+| Port budgets (fw, out, csr) | 470 ps, 590 ps, 4 ns | met | met | met | met | met |
+| Starting utilization | 52% | 52.2% | 52.2% (54.6% final) | 52.6% (55.0% final) | 52.6% (55.9% final) | 52.6% (55.9% final, no cell added) |
+| SLVT share of cells | at most 32% | 23.3% | 23.8% | 25.8% | 24.5% (25.2% without spares) | 24.5% (25.2% without spares) |
+| Power at TT on the workload | none (estimate) | 54.0 mW | 54.0 mW | 55.6 mW | 55.8 mW | 55.8 mW |
+| Static IR drop per rail | within 3% | 0.48% | 0.48% | 0.51% | 0.58% | 0.58% |
+| Signal layers, power layers | M1 to M7, M8 and M9 | met | met, M8 and M9 frozen | met, M8 and M9 frozen | met, M8 and M9 frozen | met; only M1 to M7 and V1 to V6 changed |
+| Every third M7 track free | no block wire or via | 0 on 886 tracks | 0 on 886 tracks | 0 on 886 tracks | 0 on 886 tracks | 0 on 886 tracks |
+| 256x256 instances | none | none | none | none | none | none |
+| Decision latency | at most 8 cycles | 8 | 8 | 8 | 8 | 8 |
+| Merge latency | at most 14 cycles | 13 | 13 | 13 | 13 | 13 |
+| Admission interval, no merge pending | at most 4 cycles | 4 | 4 | 4 | 4 | 4 |
+| Router and DRC markers | 0 | 0 | 0 | 0 | 0 | 0 |
+| Scan chains | 16, one on reg_clk | 16, shift simulation passes | the same chains, shift simulation passes | 16 of its own, shift simulation passes | 16 of its own, spares off the chains, shift simulation passes | release 1.3's with chains 7, 9 and 10 one flip-flop longer, shift simulation passes |
+| Event counters | hold at all ones (release 1.1 on) | wrap | hold; directed saturation case passes | hold; directed saturation case passes | hold; directed saturation case passes | hold; directed saturation case passes |
+| Spare cells | about 100 groups of about 15 cells; every functional cell within 11 um | none | none | none | 1,769 in 116 groups; farthest cell 10.71 um | 16 used, 1,753 left |
+| Setup at SS at the fix sites (control, slot table, arbiter, drain, register bank) | at least 60 ps, release 1.3 | n/a | n/a | +83.6 ps | +85.0 ps | +84.8 ps |
+| ECO cells added, removed | 852 to 1,100 and 764 for release 1.1; none for release 1.4 | n/a | 1,009; 764 | n/a | n/a | 0; 0 |
+| ECO cells resized, moved | none | n/a | 0, 0 | n/a | n/a | 0, 0, fill included |
+| Truncated-event flag, bit 254 of a marker | release 1.4 | 0 | 0 | 0 | 0 | set on an overflow drop; directed cases pass |
+| ECO nets rerouted | at most 2,500 for release 1.1; 60 for release 1.4 | n/a | 2,165 | n/a | n/a | 39 |
 
 ## Status
 
