@@ -74,6 +74,15 @@ note, section 15).
 Result
 ------
 
+The picture shows the spare groups of release 1.3 (red, yellow with a
+clock gate) and the 16 spares that the fix uses (cyan): the flags and the
+half register with their logic in the groups by the register bank at the
+north, the select beside them, and the push logic in group g07_03 by the
+drain's head register. It was drawn by ``python3 scripts/spare_picture.py
+--def`` on the routed DEF with ``--used`` the fix's list.
+
+.. image:: truncation-4-spares.png
+
 The following table compares release 1.4 with release 1.3 (run
 spares-4). Slack is in ps at 1,111 ps.
 

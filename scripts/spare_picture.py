@@ -3,7 +3,8 @@
 # spare_picture.py : spare groups over the placed cells
 # ----------------------------------------------------------------
 """Draws the die with its macros, the functional cells in grey and the
-spare groups in red, the groups with a spare clock gate in yellow."""
+spare groups in red, the groups with a spare clock gate in yellow. With
+--used, the spares that a fix put to use are drawn in cyan over them."""
 
 import argparse
 import os
@@ -21,6 +22,7 @@ def main():
     parser.add_argument("--def", dest="layout", required=True, help="placed or routed DEF")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--width", type=int, default=480)
+    parser.add_argument("--used", help="list of spares that a fix uses, one name first on each line")
     parser.add_argument("picture")
     args = parser.parse_args()
 
@@ -54,8 +56,19 @@ def main():
         return 1
     for x0, y0, x1, y1, clock_gate in groups.values():
         box(x0 - 0.8, y0 - 0.8, x1 - x0 + 1.6, y1 - y0 + 1.6, (255, 220, 40) if clock_gate else (255, 60, 60))
+    used = []
+    if args.used:
+        used = [line.split()[0] for line in open(args.used) if line.strip() and not line.startswith("#")]
+        missing = [name for name in used if name not in cells]
+        if missing or not used:
+            print(f"spare_picture: FAIL, {args.used} names {len(used)} spares, {len(missing)} not in the layout")
+            return 1
+        for name in used:
+            master, x, y = cells[name]
+            box(x - 1.2, y - 1.2, 2.4, 2.4, (40, 230, 255))
     write_png(args.picture, image)
-    print(f"spare_picture: {len(groups)} groups, {sum(g[4] for g in groups.values())} with a clock gate, {args.picture}")
+    print(f"spare_picture: {len(groups)} groups, {sum(g[4] for g in groups.values())} with a clock gate, "
+          f"{len(used)} used spares, {args.picture}")
     return 0
 
 

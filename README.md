@@ -18,11 +18,12 @@ groups of spare cells for fixes in the metal layers alone, and release
 1.4 flags truncated events in bit 254 of the marker record, made from
 those spares in the metal layers alone.
 
-![Spare groups of release 1.3](runs/spares-4-groups.png)
+![Spare groups of release 1.3 and the spares that release 1.4 uses](runs/truncation-4-spares.png)
 
-The bank pairs stand in the corners, with the logic in grey and the 116
+The bank pairs stand in the corners, with the logic in grey, the 116
 spare groups of release 1.3 in red, yellow where a group holds a spare
-clock gate (run spares-4).
+clock gate, and the 16 spares that release 1.4 puts to use in cyan (run
+truncation-4).
 
 ## Targets and results
 
