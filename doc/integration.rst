@@ -720,3 +720,18 @@ Chain  Release 1.3                 Release 1.4
 11-14  479, inverting              479, inverting
 15     83, inverting               83, inverting
 =====  ==========================  ==========================
+
+``make handoff`` writes release 1.4's views into
+``build/handoff_truncation/`` with the read-back and model checks of the
+other releases. Each model stands within 1.04 ps of the block in func mode
+and 1.69 ps in shift mode (run handoff-7). The abstract has release 1.3's
+outline, pins and M1, M2 and M7 to M9 obstructions, and differs in M3 to
+M6 only where the new wires lie.
+
+The views of release 1.4 are written from a database read back from its
+DEF, and those of release 1.3 from the flow's own database. Read back from
+its DEF in the same way, release 1.3's SS model has a ``clk`` tree path of
+345.6 ps late against 339.0 ps, and port arcs up to 14.8 ps apart, while
+release 1.4 differs from that read-back by at most 2.64 ps at any port and
+0.3 ps on the tree path (run handoff-7). A top balanced to release 1.3's
+views must be timed again with release 1.4's.
