@@ -28,9 +28,9 @@ Release  Content                                     Commit   Sign-off
          1.0's slot
 1.3      release 1.2 laid out again with 116 spare   59979d2  release-4: SIGNOFF PASS at the
          groups for metal-only fixes                          release bars
-1.4      bit 254 of a marker flags an event          2aea186  truncation-4: SIGNOFF PASS of its
-         truncated by an overflow drop, as a                  own configuration; no release run
-         metal-only fix of release 1.3 from 16                yet
+1.4      bit 254 of a marker flags an event          948c366  release-5: SIGNOFF PASS at the
+         truncated by an overflow drop, as a                  release bars
+         metal-only fix of release 1.3 from 16
          spares
 =======  ==========================================  =======  ==================================
 
@@ -86,7 +86,7 @@ Release  Figures from                      At commit    Same figures at the rele
          1.2
 1.3      spares-4, the sign-off of         59979d2      release-4 (59979d2)
          release 1.3
-1.4      truncation-4, the sign-off of     2aea186      none yet
+1.4      truncation-4, the sign-off of     2aea186      release-5 (948c366)
          release 1.4
 =======  ================================  ===========  ================================
 
@@ -223,7 +223,7 @@ views of all four releases in 10 minutes 17 seconds.
 3.5 Release 1.4
 ---------------
 
-Release 1.4 is signed off by its own configuration on commit 2aea186
+Release 1.4 is signed off on commit 948c366, whose flow is that of 2aea186
 (block specification, section 16). ``make truncation`` rebuilt release
 1.3, found its DEF and all 47 GDS layers equal to the digests recorded
 from the released layout, and rewired 16 spares of four groups: three
@@ -251,8 +251,13 @@ spares with the used list, masks, rerouted nets and clock arrival.
 handoff-7). ``make ci`` passed in a clean clone of 2aea186 with an empty
 HOME in 7 minutes 34 seconds.
 
-The release run of all five releases in one clean checkout has not been
-made yet.
+In a clean checkout of 948c366, ``make signoff SIGNOFF_FLAGS=--release``
+rebuilt all five releases, each layout byte for byte that of its record,
+and gave SIGNOFF PASS at the release bars for each, with 6, 4, 6, 12 and 6
+faults caught, release 1.4's RTL fault among them, the figures held to the
+record and the own checks passing on all five layouts (run release-5).
+``make handoff`` wrote and compared the views of all five releases in 11
+minutes 59 seconds.
 
 4. Closed work
 ==============
@@ -410,9 +415,6 @@ The following work is closed.
 5.5 Release 1.4
 ---------------
 
-* No release run of all five releases has been made in one clean
-  checkout yet, so release 1.4 is signed off by its own configuration
-  only (run truncation-4), and the RTL fault of its patch has not run.
 * The fix loads the register outputs of ``clear_half`` and
   ``oldest_half``'s inverter directly. ``clear_half``'s SDFHx1 now drives
   103 um of wire, and the drain's worst setup slack fell from 169.4 to

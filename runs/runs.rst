@@ -41,7 +41,8 @@ in that run are those of their records. The truncation rows are release
 patched RTL's synthesis (which equivalence holds the layout to). They add
 no cell, so area and instances are release 1.3's, and they run no global
 route of the whole design. Runs truncation-1 to truncation-3 were judged
-by parts of sign-off.
+by parts of sign-off. The release-5 row gives release 1.4, and the
+figures of releases 1.0 to 1.3 in that run are those of their records.
 
 ============  =======  ==========  ============  ========  ============  ========  =====  ============  =================
 Run           Netlist  Stage       Setup (ps)    TNS (ps)  Hold (ps)     Overflow  DRC    Area (um2)    Instances
@@ -80,4 +81,5 @@ truncation-1  49,715   sign-off    +42.1         0.0       +7.3          n/a    
 truncation-2  49,715   sign-off    +42.1         0.0       +7.3          n/a       n/a    19,978        152,400 / 60,575
 truncation-3  49,715   sign-off    +42.3         0.0       +8.1          n/a       n/a    19,978        152,400 / 60,575
 truncation-4  49,715   sign-off    +42.3         0.0       +8.1          n/a       0      19,978        152,400 / 60,575
+release-5     49,715   sign-off    +42.3         0.0       +8.1          n/a       0      19,978        152,400 / 60,575
 ============  =======  ==========  ============  ========  ============  ========  =====  ============  =================

@@ -33,8 +33,8 @@ signoff-5 (commit 2088e07), release 1.1's from run eco-2 (commit ff8851d)
 release 1.2's from run grade-4 (commit ed4b75b), release 1.3's from
 run spares-4 (commit 59979d2) and release 1.4's from run truncation-4
 (commit 2aea186). Runs release-2 (commit ba9e588), release-3 (commit
-bad46a1) and release-4 (commit 59979d2) gave the same figures at the
-release bars.
+bad46a1), release-4 (commit 59979d2) and release-5 (commit 948c366) gave
+the same figures at the release bars.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 |
 |---|---|---|---|---|---|---|
@@ -87,6 +87,19 @@ the fix-site margin among them. The whole target took 187 minutes, 109 of
 them for release 1.2 and 27 for release 1.3, and `make handoff` then
 wrote every release's views (run release-4).
 
+**Release 1.4 is signed off** by its own configuration on commit 2aea186
+(run truncation-4), and at the release bars on commit 948c366: in a clean
+checkout of that commit, `make signoff SIGNOFF_FLAGS=--release` rebuilt
+all five releases byte for byte and gave SIGNOFF PASS at the release bars
+for each, with every fault caught and the own checks passing, and `make
+handoff` wrote every release's views (run release-5). `make signoff` took
+231 minutes, 119 of them for release 1.2 and 27 for release 1.4. It flags
+truncated events in bit
+254 of the marker record, built from 16 of release 1.3's spares in the
+metal layers alone: no cell added, removed, resized or moved, 39 nets
+rerouted, only M1 to M7 and V1 to V6 changed, every existing clock sink
+within 1.39 ps of release 1.3's, and setup and hold as in release 1.3.
+
 Closed are the RTL, reference model and testbench, the layout of every
 release with timing met in both modes at every corner, the project's own
 checks and the hand-off views, and release 1.3's spare groups with 60 ps
@@ -95,8 +108,11 @@ clock advances short of the 60 ps aimed at, power and SRAM timing that
 rest on an estimated SRAM model, a sign-off RTL comparison that is not a
 full proof, a DRC deck that reads part of the die, counter saturation
 checked only in RTL runs, 30 lane and merge endpoints of release 1.3
-under the fix-site margin, and abstracts that no top-level route has read
-yet.
+under the fix-site margin, abstracts that no top-level route has read
+yet, and for release 1.4 drain and slot-table margins reduced by loading
+two register outputs directly, and views written from a database read
+back from DEF, which moves the models by up to 14.8 ps against release
+1.3's for reasons not yet traced.
 
 The [release notes](doc/release_notes.rst) give each release's status in
 detail, every open and weak point and the make targets.
