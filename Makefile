@@ -907,18 +907,21 @@ ci:
 # GDS, abstract, netlist, constraints, parasitics of each corner, and
 # func-mode and shift-mode timing models of each corner, each corner and
 # mode in a session of its own, for release 1.0 (build/handoff), release
-# 1.1 (build/handoff_eco) and release 1.2 (build/handoff_900). Every
+# 1.1 (build/handoff_eco), release 1.2 (build/handoff_900), release 1.3
+# (build/handoff_spares) and release 1.4 (build/handoff_truncation). Every
 # session reads the same copy of the layout, which a layout run beside
-# them cannot change halfway. Each release names its constraints in
-# HANDOFF_SDC.
+# them cannot change halfway. Release 1.4's database is read back from its
+# DEF, and each session gives it the flow's layer resistance before use.
+# Each release names its constraints in HANDOFF_SDC.
 HANDOFF_STEPS  := SS FF TT shift-SS shift-FF shift-TT views sdc check \
                   compare-SS compare-FF compare-TT compare-shift-SS compare-shift-FF compare-shift-TT
-HANDOFF_INPUTS := flow/handoff.tcl flow/handoff_sdc.tcl scripts/compare_timing_model.tcl scripts/check_abstract.py \
-                  constraints/$(DESIGN).sdc
+HANDOFF_INPUTS := flow/handoff.tcl flow/handoff_sdc.tcl flow/final_rc.tcl scripts/compare_timing_model.tcl \
+                  scripts/check_abstract.py constraints/$(DESIGN).sdc
 HANDOFF_ENV     = HANDOFF_DESIGN=$(DESIGN) HANDOFF_DIR=$(abspath $(HANDOFF)) \
                   HANDOFF_DB=$(abspath $(HANDOFF))/work/6_final.odb HANDOFF_SDC=$(HANDOFF_SDC) \
                   RESERVED_LAYER=$(call flow_setting,RESERVED_LAYER) \
-                  RESERVED_TRACK_STRIDE=$(call flow_setting,RESERVED_TRACK_STRIDE)
+                  RESERVED_TRACK_STRIDE=$(call flow_setting,RESERVED_TRACK_STRIDE) \
+                  MAX_ROUTING_LAYER=$(call flow_value,MAX_ROUTING_LAYER)
 
 .PHONY: handoff handoff-base handoff-eco handoff-grade handoff-spares handoff-truncation
 
@@ -940,7 +943,9 @@ endef
 # function it has. Release 1.3 is laid out anew in the same slot too, and
 # its models are compared with release 1.2's. Release 1.4 is release 1.3
 # with new wires, so the two abstracts must agree everywhere but in the
-# obstructions of M3 to M6, where those wires lie.
+# obstructions of M3 to M6, where those wires lie, and the parasitics of
+# every net that the fix left alone must be release 1.3's. Only the
+# couplings to the new wires may move them, which leaves the median at 0.
 handoff: handoff-base handoff-eco handoff-grade handoff-spares handoff-truncation
 	python3 scripts/compare_abstracts.py $(BUILD)/handoff/$(DESIGN).lef $(BUILD)/handoff_eco/$(DESIGN).lef \
 	    --kept M1 M7 M8 M9
@@ -953,6 +958,9 @@ handoff: handoff-base handoff-eco handoff-grade handoff-spares handoff-truncatio
 	$(call compare_releases,handoff_900,handoff_spares)
 	python3 scripts/compare_abstracts.py $(BUILD)/handoff_spares/$(DESIGN).lef $(BUILD)/handoff_truncation/$(DESIGN).lef \
 	    --kept M1 M2 M7 M8 M9
+	python3 scripts/compare_parasitics.py $(BUILD)/handoff_spares/$(DESIGN)_SS.spef \
+	    $(BUILD)/handoff_truncation/$(DESIGN)_SS.spef --leave-out $(TRUNC_RESULTS)/changed_nets.txt \
+	    --median-limit 0.1 --worst 3
 	$(call compare_releases,handoff_spares,handoff_truncation)
 
 handoff-base: HANDOFF      := $(BUILD)/handoff

@@ -28,6 +28,40 @@ proc load_corner {corner} {
     source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
     read_corner_libs $corner
     read_db $::env(HANDOFF_DB)
+
+    # Layer resistance
+    # A database read back from DEF holds no layer or via resistance, and
+    # extraction then guesses it from the shapes, about a third high on
+    # release 1.3's nets. The flow's values are set again after the
+    # libraries, which give their unit, as every stage of the flow does.
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    source $::here/final_rc.tcl
+    check_layer_resistance
+}
+
+# Every routing layer up to the top signal layer, and every via below it,
+# must carry a resistance, or extraction guesses it. Pins lie on M1.
+proc check_layer_resistance {} {
+    set tech    [ord::get_db_tech]
+    set top     [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+    set missing {}
+    foreach layer [$tech getLayers] {
+        switch [$layer getType] {
+            ROUTING { set inside [expr {[$layer getRoutingLevel] <= $top}] }
+            CUT {
+                set below  [$layer getLowerLayer]
+                set level  [expr {$below eq "NULL" ? 0 : [$below getRoutingLevel]}]
+                set inside [expr {$level >= 1 && $level < $top}]
+            }
+            default { continue }
+        }
+        if {$inside && [$layer getResistance] <= 0} {
+            lappend missing [$layer getName]
+        }
+    }
+    if {[llength $missing]} {
+        error "handoff: no resistance on [join $missing { }], which extraction would guess"
+    }
 }
 
 # The project's constraints in one mode, after the tree. They are read at
