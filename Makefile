@@ -1013,3 +1013,66 @@ handoff-base handoff-eco handoff-grade handoff-spares handoff-truncation:
 	grep -h '^handoff:' $(foreach step,$(filter views sdc check compare-%,$(HANDOFF_STEPS)),$(HANDOFF)/work/$(step).log)
 	ls -l $(HANDOFF)
 	! test -e $(HANDOFF)/work/failed.txt || { echo "handoff: FAIL, models differ from the block in" $$(cat $(HANDOFF)/work/failed.txt); exit 1; }
+
+# ----------------------------------------------------------------
+# Release 1.5 sources
+# ----------------------------------------------------------------
+# Release 1.5 adds clock gates to register groups of release 1.4 that load
+# on few cycles, by the patches in eco/recovery/. They are applied to a
+# copy of release 1.4's patched copy, made as release 1.4's own copy was.
+# REC moves the copy to another folder under build/.
+REC           ?= $(BUILD)/recovery
+REC_PATCHES   := $(sort $(wildcard eco/recovery/*.patch))
+REC_DESIGN    := $(REC)/design.json
+REC_RTL        = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REC_DESIGN)"))["files"]))' 2>/dev/null)
+REC_NETLIST   := $(REC)/synth/$(DESIGN).v
+REC_MONITORS  := $(REC)/tb/dr_latency_monitor.sv
+REC_WORK_NAME := $(patsubst $(BUILD)/%,%,$(REC))
+
+INPUTS_recovery_source = $(INPUTS_truncation_source) $(REC_PATCHES)
+
+.PHONY: recovery-source recovery-synth recovery-bench recovery-equivalence recovery-rtl-equivalence
+
+recovery-source: $(REC_DESIGN)
+
+# The testbench and model stay release 1.4's, so a patch that reaches
+# them stops the copy.
+$(REC_DESIGN): $(BUILD)/stamps/recovery_source.sum $(TRUNC_DESIGN)
+	rm -rf $(REC)/rtl $(REC)/model $(REC)/tb $@
+	mkdir -p $(REC)
+	python3 scripts/truncation_design.py copy $(TRUNC_DESIGN) $(REC)
+	for patch in $(REC_PATCHES); do \
+	    patch -d $(REC) -p1 --no-backup-if-mismatch --quiet < $$patch || { echo "recovery: $$patch does not apply"; exit 1; }; \
+	done
+	diff -r -q $(TRUNC)/tb $(REC)/tb && diff -r -q $(TRUNC)/model $(REC)/model \
+	    || { echo "recovery: FAIL, the patches change release 1.4's testbench or model"; exit 1; }
+	python3 scripts/truncation_design.py design $(TRUNC_DESIGN) $(REC) flow/recovery.mk > $@.new
+	mv $@.new $@
+
+recovery-synth: $(REC_NETLIST)
+
+# make RECOVERY=1 synth builds the default copy's netlist by the same command
+ifneq ($(abspath $(REC_NETLIST)),$(abspath $(NETLIST)))
+$(REC_NETLIST): $(REC_DESIGN) $(BUILD)/stamps/synth_script.sum | $(PLATFORM)/.done
+	$(SYNTH_RUN) $(REC)/synth $(PLATFORM) $(TRUNC_SDC) $(REC_RTL) > $(REC)/synth.log 2>&1 || { tail -20 $(REC)/synth.log; exit 1; }
+	scripts/check_no_256x256.sh $@
+	cat $(REC)/synth/unit_cells.txt
+endif
+
+# BENCH_RUNS=+test=workload makes one run alone
+recovery-bench: $(REC_DESIGN)
+	@verdict=0; for simulator in $(BENCH_SIMULATORS); do \
+	    BENCH_DESIGN=$(REC_DESIGN) BENCH_WORK=$(REC)/bench BENCH_START=$(BENCH_START) \
+	    BENCH_MONITORS="$(REC_MONITORS)" $(BENCH_RUN) $$simulator $(BENCH_RUNS) || verdict=1; \
+	done; exit $$verdict
+
+recovery-equivalence: $(REC_NETLIST)
+	$(EQUIV_RUN) DESIGN=$(DESIGN) RTL_FILES="$(REC_RTL)" NETLIST_FILE=$(abspath $(REC_NETLIST)) \
+	    STAGES=$(REC)/synth/stages WORK_NAME=$(REC_WORK_NAME)/equivalence
+
+# Release 1.5's netlist against release 1.4's RTL. The new clock gates
+# are read as the kit's cells, so each gated clock must load exactly where
+# release 1.4's enable did.
+recovery-rtl-equivalence: $(REC_NETLIST) $(TRUNC_DESIGN)
+	$(EQUIV_RUN) DESIGN=$(DESIGN) RTL_FILES="$(TRUNC_RTL)" NETLIST_FILE=$(abspath $(REC_NETLIST)) \
+	    STAGES=$(REC)/synth/stages WORK_NAME=$(REC_WORK_NAME)/rtl_equivalence
