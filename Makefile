@@ -1076,3 +1076,76 @@ recovery-equivalence: $(REC_NETLIST)
 recovery-rtl-equivalence: $(REC_NETLIST) $(TRUNC_DESIGN)
 	$(EQUIV_RUN) DESIGN=$(DESIGN) RTL_FILES="$(TRUNC_RTL)" NETLIST_FILE=$(abspath $(REC_NETLIST)) \
 	    STAGES=$(REC)/synth/stages WORK_NAME=$(REC_WORK_NAME)/rtl_equivalence
+
+# ----------------------------------------------------------------
+# Release 1.5 breakdown and clock checks
+# ----------------------------------------------------------------
+# Any release: BREAKDOWN_SIGNOFF names its sign-off run and BREAKDOWN_DB
+# its flow database, which only the router reads.
+BREAKDOWN_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)_truncation
+BREAKDOWN_DB      ?= $(BUILD)/spares/flow_route/results/asap7/$(DESIGN)/truncation/6_final.odb
+BREAKDOWN_SDC     ?= constraints/$(DESIGN)_900.sdc
+BREAKDOWN_DIR     ?= $(BUILD)/breakdown/$(notdir $(BREAKDOWN_SIGNOFF))
+
+HOLD_CELL_BOUND   := 1200
+SRAM_ADVANCE_MIN  := 23
+LEAF_SLEW_MAX     := 60
+LEAF_EXTRA_CELL   := SDFHx1_ASAP7_75t_R
+LEAF_EXTRA_WIRE   := 11
+
+# One corner per timer session
+define clock_branches
+STUDY_SIGNOFF=$(BREAKDOWN_SIGNOFF) STUDY_DIR=$(BREAKDOWN_DIR) STUDY_CORNER=$(1) STUDY_SDC=$(BREAKDOWN_SDC) \
+    STUDY_EXTRA_CELL=$(LEAF_EXTRA_CELL) STUDY_EXTRA_WIRE=$(LEAF_EXTRA_WIRE) $(2) \
+    $(STA_RUN) flow/clock_branches.tcl > $(BREAKDOWN_DIR)/clock_branches_$(1).log 2>&1
+endef
+
+define hold_cells
+STAGE_DB=$(BREAKDOWN_DB) HOLD_TABLE=$(BREAKDOWN_DIR)/hold_cells.tsv $(1) \
+    $(PNR_CHECK_RUN) flow/hold_cells.tcl > $(BREAKDOWN_DIR)/hold_cells.log 2>&1
+endef
+
+.PHONY: breakdown breakdown-input check-hold-cells check-sram-advance check-leaf-slew
+
+breakdown-input:
+	test -f $(BREAKDOWN_SIGNOFF)/report.json || { echo "breakdown: FAIL, no sign-off run in $(BREAKDOWN_SIGNOFF)"; exit 1; }
+	test -f $(BREAKDOWN_DB) || { echo "breakdown: FAIL, no flow database $(BREAKDOWN_DB)"; exit 1; }
+	mkdir -p $(BREAKDOWN_DIR)
+
+# Tables of one release: power, area and cells by class at TT, hold
+# cells by class, clock branches at SS, FF and TT, SRAM advance and leaf
+# slew. The bounds are left to the checks below.
+breakdown: breakdown-input
+	rm -f $(BREAKDOWN_DIR)/*.tsv $(BREAKDOWN_DIR)/*.txt
+	$(call hold_cells,) || { grep -h FAIL $(BREAKDOWN_DIR)/hold_cells.log; exit 1; }
+	pids=; for corner in SS FF TT; do \
+	    $(call clock_branches,$$corner,) & pids="$$pids $$!"; \
+	done; \
+	verdict=0; for pid in $$pids; do wait $$pid || verdict=1; done; \
+	for corner in SS FF TT; do \
+	    grep -q "^clock_branches: done at $$corner" $(BREAKDOWN_DIR)/clock_branches_$$corner.log \
+	        || { tail -5 $(BREAKDOWN_DIR)/clock_branches_$$corner.log; echo "breakdown: FAIL, clock branches at $$corner"; exit 1; }; \
+	done; exit $$verdict
+	python3 scripts/power_breakdown.py --signoff $(BREAKDOWN_SIGNOFF) --lef $(CELL_LEFS) --liberty-dir $(PLATFORM)/lib/NLDM \
+	    --hold-cells $(BREAKDOWN_DIR)/hold_cells.tsv --table $(BREAKDOWN_DIR)/power_breakdown.txt \
+	    --tsv $(BREAKDOWN_DIR)/power_breakdown.tsv > $(BREAKDOWN_DIR)/power_breakdown.log \
+	    || { grep FAIL $(BREAKDOWN_DIR)/power_breakdown.log; exit 1; }
+	cat $(BREAKDOWN_DIR)/power_breakdown.txt
+	grep -E '^(hold_cells|class|sram_input)' $(BREAKDOWN_DIR)/hold_cells.log
+	grep -h -E '^(sram_advance|leaf_slew|check_clock_branches):' $(BREAKDOWN_DIR)/clock_branches_*.log
+
+check-hold-cells: breakdown-input
+	$(call hold_cells,HOLD_BOUND=$(HOLD_CELL_BOUND)) || { grep -h -E '^(class|hold_cells)' $(BREAKDOWN_DIR)/hold_cells.log; exit 1; }
+	grep -E '^(class|hold_cells)' $(BREAKDOWN_DIR)/hold_cells.log
+
+check-sram-advance: breakdown-input
+	$(call clock_branches,FF,STUDY_MIN_ADVANCE=$(SRAM_ADVANCE_MIN)) \
+	    || { grep -h -E '^(FAIL|sram_advance|Error)' $(BREAKDOWN_DIR)/clock_branches_FF.log; exit 1; }
+	grep '^clock_branches: done at FF' $(BREAKDOWN_DIR)/clock_branches_FF.log
+	grep '^sram_advance' $(BREAKDOWN_DIR)/clock_branches_FF.log
+
+check-leaf-slew: breakdown-input
+	$(call clock_branches,TT,STUDY_MAX_SLEW=$(LEAF_SLEW_MAX)) \
+	    || { grep -h -E '^(FAIL|leaf_slew|check_clock_branches|Error)' $(BREAKDOWN_DIR)/clock_branches_TT.log; exit 1; }
+	grep '^clock_branches: done at TT' $(BREAKDOWN_DIR)/clock_branches_TT.log
+	grep -E '^(leaf_slew|check_clock_branches)' $(BREAKDOWN_DIR)/clock_branches_TT.log

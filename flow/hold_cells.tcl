@@ -3,8 +3,17 @@
 # ----------------------------------------------------------------
 # Counts the cells that hold repair inserted in STAGE_DB (named hold*)
 # by the class of the pin at the end of their chain, and by master.
+# HOLD_TABLE names a table of every cell, HOLD_BOUND a most in all.
+if {![file readable $::env(STAGE_DB)]} {
+    puts "hold_cells: FAIL, cannot read $::env(STAGE_DB)"
+    exit 1
+}
 read_db $::env(STAGE_DB)
 set block [ord::get_db_block]
+if {$block eq "NULL" || ![llength [$block getInsts]]} {
+    puts "hold_cells: FAIL, no placed block in $::env(STAGE_DB)"
+    exit 1
+}
 
 proc is_hold_cell {inst} {
     string match hold* [$inst getName]
@@ -35,6 +44,8 @@ proc chain_source {inst} {
 
 set counts  {}
 set masters {}
+set banks   {}
+set rows    {}
 set total   0
 foreach inst [$block getInsts] {
     if {![is_hold_cell $inst]} continue
@@ -56,11 +67,13 @@ foreach inst [$block getInsts] {
         }
     }
     set class register_other
+    set bank  ""
     foreach load $loads {
         set pin    [[$load getMTerm] getName]
         set master [[[$load getInst] getMaster] getName]
         if {$master eq "fakeram_256x128"} {
             set class sram_[lindex [split $pin _] 0]
+            set bank  [lindex [split [[$load getInst] getName] .] 0]
         } elseif {$pin eq "SI"} {
             set class scan
         } elseif {$pin eq "SE"} {
@@ -70,6 +83,10 @@ foreach inst [$block getInsts] {
         }
     }
     dict incr counts $class
+    if {$bank ne ""} {
+        dict incr banks $bank
+    }
+    lappend rows [list [string map {\\ {}} [$inst getName]] [[$inst getMaster] getName] $class $bank]
 }
 
 puts "hold_cells: $total hold repair cells in [file tail $::env(STAGE_DB)]"
@@ -79,4 +96,58 @@ foreach class {scan port_input sram_addr sram_we sram_ce sram_wd reset_test regi
 }
 foreach master [lsort [dict keys $masters]] {
     puts [format "master %-24s %6d" $master [dict get $masters $master]]
+}
+
+# ----------------------------------------------------------------
+# Four classes of the recovery targets
+# ----------------------------------------------------------------
+# Chip-select, address and write-data cells all count as SRAM input, and
+# the scan-enable and reset cells as other.
+set groups {
+    port_input  {port_input}
+    scan_link   {scan}
+    sram_input  {sram_addr sram_we sram_ce sram_wd}
+    other       {reset_test register_other}
+}
+set grouped 0
+dict for {group members} $groups {
+    set count 0
+    foreach class $members {
+        if {[dict exists $counts $class]} {
+            incr count [dict get $counts $class]
+        }
+    }
+    incr grouped $count
+    puts [format "class %-18s %6d" $group $count]
+}
+foreach bank [lsort [dict keys $banks]] {
+    puts [format "sram_input %-13s %6d" $bank [dict get $banks $bank]]
+}
+if {$grouped != $total} {
+    puts "hold_cells: FAIL, the classes hold $grouped cells of $total"
+    exit 1
+}
+
+if {[info exists ::env(HOLD_TABLE)] && $::env(HOLD_TABLE) ne ""} {
+    set handle [open $::env(HOLD_TABLE) w]
+    puts $handle "# written by flow/hold_cells.tcl from $::env(STAGE_DB)"
+    puts $handle [join {instance master class bank} \t]
+    foreach row [lsort -index 0 $rows] {
+        set class [lindex $row 2]
+        dict for {group members} $groups {
+            if {$class in $members} {
+                lset row 2 $group
+            }
+        }
+        puts $handle [join $row \t]
+    }
+    close $handle
+}
+
+if {[info exists ::env(HOLD_BOUND)] && $::env(HOLD_BOUND) ne ""} {
+    if {$total > $::env(HOLD_BOUND)} {
+        puts "hold_cells: FAIL, $total hold repair cells, above the bound of $::env(HOLD_BOUND)"
+        exit 1
+    }
+    puts "hold_cells: ok, $total hold repair cells, at most $::env(HOLD_BOUND)"
 }
