@@ -13,14 +13,26 @@ PLATFORM   := $(BUILD)/platform
 # Release 1.0 by default. GRADE=900 lays out release 1.2, the 900 MHz
 # grade: release 1.1's patched RTL from a full flow of its own, under
 # build/grade, with its own constraints and settings.
-GRADE  ?=
-SPARES ?=
+GRADE    ?=
+SPARES   ?=
+RECOVERY ?=
+# Release 1.5 is the grade with spares, laid out anew
+ifneq ($(RECOVERY),)
+override GRADE  := 900
+override SPARES := 1
+endif
 ifneq ($(SPARES),)
 ifneq ($(GRADE),900)
 $(error SPARES=1 lays out release 1.3, which is the 900 MHz grade: set GRADE=900 too)
 endif
 endif
-ifeq ($(GRADE),)
+ifneq ($(RECOVERY),)
+FLOW_VARIANT := recovery
+FLOW_CONFIG  := flow/recovery.mk
+SDC          := constraints/$(DESIGN)_900.sdc
+VARIANT_DIR  := $(BUILD)/recovery
+RTL_DESIGN   := $(BUILD)/recovery/design.json
+else ifeq ($(GRADE),)
 FLOW_VARIANT := base
 FLOW_CONFIG  := flow/config.mk
 SDC          := constraints/$(DESIGN).sdc
@@ -181,8 +193,16 @@ ROUTE_LOGS    := $(ROUTE_WORK)/logs/asap7/$(DESIGN)/$(FLOW_VARIANT)
 ROUTE_RUN      = $(FLOW_RUN) WORK_HOME=$(abspath $(ROUTE_WORK))
 
 CTS_HOOKS     := $(FLOW_CONFIGS) flow/clock_tree.tcl flow/post_cts.tcl flow/sram_clock.tcl flow/scan_rules.tcl \
-                 flow/scan_reorder.tcl $(SDC_FILES)
-FINAL_HOOKS   := flow/final_rc.tcl flow/final_timing.tcl flow/sram_clock.tcl flow/check_reserved.tcl
+                 flow/scan_reorder.tcl $(SDC_FILES) $(if $(RECOVERY),$(wildcard flow/recovery/*.tcl))
+FINAL_HOOKS   := flow/final_rc.tcl flow/final_timing.tcl flow/sram_clock.tcl flow/check_reserved.tcl \
+                 $(if $(RECOVERY),flow/recovery/recover_routed.tcl)
+
+# Release 1.5 takes repair's SLVT overshoot back on the routed layout
+define recover_routed
+	$(ROUTE_RUN) RUN_SCRIPT=$(abspath flow/recovery/recover_routed.tcl) RUN_LOG_NAME_STEM=6_recover run > /dev/null \
+	    || { tail -20 $(ROUTE_LOGS)/6_recover.log; exit 1; }
+	grep '^recover_routed:' $(ROUTE_LOGS)/6_recover.log
+endef
 
 .PHONY: cts grt route signoff
 
@@ -214,6 +234,7 @@ $(ROUTE_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/5_1_grt.odb
 $(ROUTE_RESULTS)/6_final.def: $(ROUTE_RESULTS)/5_route.odb $(FINAL_HOOKS)
 	rm -f $(ROUTE_REPORTS)/6_final_timing.rpt
 	$(ROUTE_RUN) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(if $(RECOVERY),$(recover_routed))
 	STAGE_DB=$(ROUTE_RESULTS)/6_final.odb \
 	    RESERVED_LAYER=$(call flow_value,RESERVED_LAYER) \
 	    RESERVED_TRACK_STRIDE=$(call flow_value,RESERVED_TRACK_STRIDE) \
@@ -261,7 +282,7 @@ hold-classes: $(ROUTE_RESULTS)/6_final.def
 	    sed -n '/^hold_classes:/,/^total /p' $$log; \
 	done
 
-# Releases 1.0 to 1.4, each judged by the sign-off command and
+# Releases 1.0 to 1.5, each judged by the sign-off command and
 # then by the project's own checks on its layout. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv.
 #
@@ -269,15 +290,16 @@ hold-classes: $(ROUTE_RESULTS)/6_final.def
 # 1.2's took 107 minutes in run release-3, most of it in the timing audit
 # that its slow-clock fault repeats on a faulted and a clean copy.
 SIGNOFF_CONFIGS := signoff/$(DESIGN).toml signoff/$(DESIGN)_eco.toml signoff/$(DESIGN)_900.toml \
-                   signoff/$(DESIGN)_spares.toml signoff/$(DESIGN)_truncation.toml
+                   signoff/$(DESIGN)_spares.toml signoff/$(DESIGN)_truncation.toml signoff/$(DESIGN)_recovery.toml
 
-signoff: route eco grade spares truncation
+signoff: route eco grade spares truncation recovery
 	verdict=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    case $$config in \
 	        *_900.toml)        layout="GRADE=900";; \
 	        *_spares.toml)     layout="GRADE=900 SPARES=1";; \
 	        *_truncation.toml) layout="GRADE=900 SPARES=1";; \
+	        *_recovery.toml)   layout="RECOVERY=1";; \
 	        *)                 layout=;; \
 	    esac; \
 	    start=$$(date +%s); \
@@ -319,8 +341,19 @@ TRUNC_CONFIG := signoff/$(DESIGN)_truncation.toml
 TRUNC_OWN    := $(filter $(TRUNC_CONFIG),$(OWN_CONFIG))
 TRUNC_CHECKS := check-masks check-rerouted check-clock-arrival
 
+# Release 1.5 is judged against release 1.4's cells and power, and its
+# clock and hold-repair targets on its own sign-off run and database
+REC_CONFIG := signoff/$(DESIGN)_recovery.toml
+REC_OWN    := $(filter $(REC_CONFIG),$(OWN_CONFIG))
+REC_CHECKS := check-recovery check-overflow check-hold-cells check-sram-advance check-leaf-slew
+ifneq ($(REC_OWN),)
+BREAKDOWN_SIGNOFF = $(BUILD)/signoff/$(DESIGN)_recovery
+BREAKDOWN_DB      = $(BUILD)/recovery/flow_route/results/asap7/$(DESIGN)/recovery/6_final.odb
+endif
+
 OWN_CHECKS := check-scan check-reset check-vt check-layout check-reserved check-macros \
-              $(if $(SPARES),check-spares $(if $(TRUNC_OWN),$(TRUNC_CHECKS),check-fix-sites))
+              $(if $(SPARES),check-spares $(if $(TRUNC_OWN),$(TRUNC_CHECKS),check-fix-sites)) \
+              $(if $(REC_OWN),$(REC_CHECKS))
 
 .PHONY: own-checks check-input check-netlist $(OWN_CHECKS)
 own-checks: $(OWN_CHECKS)
@@ -833,6 +866,60 @@ truncation-frozen: $(TRUNC_RESULTS)/1_patch.def
 	python3 scripts/truncation_frozen.py $(TRUNC_RESULTS)/used_spares.txt $(TRUNC_FROZEN)
 
 # ----------------------------------------------------------------
+# Release 1.5, power and area recovery
+# ----------------------------------------------------------------
+# Release 1.4's function laid out anew in its slot, with release 1.3's
+# spare groups, its own clock tree and clock advances. make recovery runs
+# the stages with RECOVERY=1.
+RECOVERY_RESULTS := $(BUILD)/recovery/flow_route/results/asap7/$(DESIGN)/recovery
+RECOVERY_REPORTS := $(BUILD)/recovery/flow_route/reports/asap7/$(DESIGN)/recovery
+
+# Release 1.4's standard cells draw 6.902 mW at TT on the workload
+# (power_mw 55.755 less macro_power_mw 48.853, run release-5); release
+# 1.5 must draw 8% less. Cells are counted on release 1.4's layout.
+REC_BASE_POWER := 6.902
+
+.PHONY: recovery check-recovery check-overflow
+
+check-recovery: check-input
+	test -s $(TRUNC_RESULTS)/6_final.def || { echo "check-recovery: FAIL, no release 1.4 layout at $(TRUNC_RESULTS)"; exit 1; }
+	python3 scripts/check_recovery.py --def $(CHECK_DEF) --base $(TRUNC_RESULTS)/6_final.def --lef $(CELL_LEFS) \
+	    --report $(FIX_SITE_SIGNOFF)/report.json --base-power $(REC_BASE_POWER) > $(CHECK_DIR)/recovery.log \
+	    || { cat $(CHECK_DIR)/recovery.log; exit 1; }
+	cat $(CHECK_DIR)/recovery.log
+
+# Release 1.3's overflow after repair was 97 tracks (run spares-4)
+check-overflow: check-input
+	python3 scripts/check_overflow.py $(ROUTE_LOGS)/5_1_grt.log --max 97
+
+# Setup at SS and hold at FF at the block's pins by interface, at the
+# fit-worker buffers' gate enables and on the paths that leave the
+# fit-worker port registers, in both modes, on a sign-off run
+PORT_TIMING_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)_recovery
+PORT_TIMING_DIR     ?= $(BUILD)/port_timing/$(notdir $(PORT_TIMING_SIGNOFF))
+
+.PHONY: port-timing
+port-timing:
+	test -f $(PORT_TIMING_SIGNOFF)/layout/final.odb || { echo "port-timing: no sign-off run in $(PORT_TIMING_SIGNOFF)"; exit 1; }
+	rm -rf $(PORT_TIMING_DIR)
+	mkdir -p $(PORT_TIMING_DIR)
+	pids=; for mode in func shift; do for corner in SS FF; do \
+	    STUDY_SIGNOFF=$(PORT_TIMING_SIGNOFF) STUDY_DIR=$(PORT_TIMING_DIR) STUDY_CORNER=$$corner STUDY_MODE=$$mode \
+	        STUDY_SDC=constraints/$(DESIGN)_900.sdc $(STA_RUN) flow/port_timing.tcl \
+	        > $(PORT_TIMING_DIR)/port_timing_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; done; \
+	verdict=0; for pid in $$pids; do wait $$pid || verdict=1; done; exit $$verdict
+	for log in $(PORT_TIMING_DIR)/port_timing_*.log; do \
+	    grep -q '^port_timing: done' $$log || { tail -5 $$log; echo "port-timing: FAIL, $$log has no result"; exit 1; }; \
+	    grep '^port_timing:' $$log; \
+	done
+
+recovery: recovery-source
+	$(MAKE) RECOVERY=1 route
+	python3 scripts/spare_picture.py --def $(RECOVERY_RESULTS)/6_final.def $(RECOVERY_REPORTS)/6_final_spares.png \
+	    --lef $(filter-out %/asap7_tech_1x_201209.lef,$(CELL_LEFS))
+
+# ----------------------------------------------------------------
 # Setup slack by unit
 # ----------------------------------------------------------------
 # Worst setup slack of every unit at SS in func and shift mode, on a
@@ -879,8 +966,8 @@ grade-study: $(ECO_RESULTS)/6_final.def
 # The bench with coverage and mutants, the unit benches, then the flow
 # through placement with its stage checks, equivalence and the early
 # sign-off run; then release 1.1's bench and the equivalence of its
-# synthesized netlist with its RTL, and the benches of releases 1.2, 1.3
-# and 1.4.
+# synthesized netlist with its RTL, and the benches of releases 1.2 to
+# 1.5.
 .PHONY: ci
 
 ci:
@@ -899,7 +986,9 @@ ci:
 	$(SIGNOFF) run signoff/$(DESIGN)_spares.toml --only lock,design,bench --out $(BUILD)/signoff/spares_bench
 	$(MAKE) truncation-source
 	$(SIGNOFF) run signoff/$(DESIGN)_truncation.toml --only lock,design,bench --out $(BUILD)/signoff/truncation_bench
-	@echo "ci: 14 passed, 0 failed"
+	$(MAKE) recovery-source
+	$(SIGNOFF) run signoff/$(DESIGN)_recovery.toml --only lock,design,bench --out $(BUILD)/signoff/recovery_bench
+	@echo "ci: 16 passed, 0 failed"
 
 # ----------------------------------------------------------------
 # Hand-off views
@@ -923,7 +1012,7 @@ HANDOFF_ENV     = HANDOFF_DESIGN=$(DESIGN) HANDOFF_DIR=$(abspath $(HANDOFF)) \
                   RESERVED_TRACK_STRIDE=$(call flow_setting,RESERVED_TRACK_STRIDE) \
                   MAX_ROUTING_LAYER=$(call flow_value,MAX_ROUTING_LAYER)
 
-.PHONY: handoff handoff-base handoff-eco handoff-grade handoff-spares handoff-truncation
+.PHONY: handoff handoff-base handoff-eco handoff-grade handoff-spares handoff-truncation handoff-recovery
 
 # Timing models of two releases, at the sampled arcs and in full
 HANDOFF_VIEWS := SS TT FF shift_SS shift_TT shift_FF
@@ -946,7 +1035,9 @@ endef
 # obstructions of M3 to M6, where those wires lie, and the parasitics of
 # every net that the fix left alone must be release 1.3's. Only the
 # couplings to the new wires may move them, which leaves the median at 0.
-handoff: handoff-base handoff-eco handoff-grade handoff-spares handoff-truncation
+# Release 1.5 is release 1.4's function laid out anew in its slot, so the
+# two agree on outline, pins and M7 to M9, and their models are compared.
+handoff: handoff-base handoff-eco handoff-grade handoff-spares handoff-truncation handoff-recovery
 	python3 scripts/compare_abstracts.py $(BUILD)/handoff/$(DESIGN).lef $(BUILD)/handoff_eco/$(DESIGN).lef \
 	    --kept M1 M7 M8 M9
 	$(call compare_releases,handoff,handoff_eco)
@@ -962,6 +1053,9 @@ handoff: handoff-base handoff-eco handoff-grade handoff-spares handoff-truncatio
 	    $(BUILD)/handoff_truncation/$(DESIGN)_SS.spef --leave-out $(TRUNC_RESULTS)/changed_nets.txt \
 	    --median-limit 0.1 --worst 3
 	$(call compare_releases,handoff_spares,handoff_truncation)
+	python3 scripts/compare_abstracts.py $(BUILD)/handoff_truncation/$(DESIGN).lef $(BUILD)/handoff_recovery/$(DESIGN).lef \
+	    --kept M7 M8 M9
+	$(call compare_releases,handoff_truncation,handoff_recovery)
 
 handoff-base: HANDOFF      := $(BUILD)/handoff
 handoff-base: HANDOFF_FROM := $(ROUTE_RESULTS)
@@ -992,7 +1086,12 @@ handoff-truncation: HANDOFF_FROM := $(TRUNC_RESULTS)
 handoff-truncation: HANDOFF_SDC  := constraints/$(DESIGN)_900.sdc
 handoff-truncation: $(TRUNC_RESULTS)/6_final.gds $(HANDOFF_INPUTS) constraints/$(DESIGN)_900.sdc
 
-handoff-base handoff-eco handoff-grade handoff-spares handoff-truncation:
+handoff-recovery: HANDOFF      := $(BUILD)/handoff_recovery
+handoff-recovery: HANDOFF_FROM := $(RECOVERY_RESULTS)
+handoff-recovery: HANDOFF_SDC  := constraints/$(DESIGN)_900.sdc
+handoff-recovery: $(RECOVERY_RESULTS)/6_final.gds $(HANDOFF_INPUTS) constraints/$(DESIGN)_900.sdc
+
+handoff-base handoff-eco handoff-grade handoff-spares handoff-truncation handoff-recovery:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/work
 	cp $(HANDOFF_FROM)/6_final.gds $(HANDOFF)/$(DESIGN).gds

@@ -117,9 +117,31 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         }
         lappend groups [list $leaf [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]]
     }
+    # With ::scan_leaf_branch (leaf to its branch and the branch's clock
+    # arrival), the leaves of a branch are visited together and branches
+    # from the latest to the earliest, so that a hop between branches
+    # launches late and captures early.
+    if {[info exists ::scan_leaf_branch]} {
+        set branches {}
+        foreach group $groups {
+            lassign [dict get $::scan_leaf_branch [lindex $group 0]] branch arrival
+            dict lappend branches [list $arrival $branch] $group
+        }
+        set leaf_order {}
+        set here_leaf $start
+        foreach key [lsort -real -decreasing -index 0 [dict keys $branches]] {
+            set part [nearest_first [dict get $branches $key] $here_leaf]
+            foreach group [dict get $branches $key] {
+                if {[lindex $group 0] eq [lindex $part end]} { set here_leaf [lindex $group 1] }
+            }
+            lappend leaf_order {*}$part
+        }
+    } else {
+        set leaf_order [nearest_first $groups $start]
+    }
     set order {}
     set here  $start
-    foreach leaf [nearest_first $groups $start] {
+    foreach leaf $leaf_order {
         set members [lmap flop [dict get $leaves $leaf] { list $flop [centre $flop] }]
         set part [nearest_first $members $here]
         set here [centre [lindex $part end]]

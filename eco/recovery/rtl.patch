@@ -94,32 +94,6 @@
      if (rst) begin
        chi2_cut       <= RESET_CHI2_CUT;
        stub_threshold <= RESET_STUB_THRESHOLD;
-@@ -113,9 +122,24 @@
-   // the same cycle. A sum that carries out of 32 bits holds the counter at
-   // all ones, so a double increment clamps there.
-   for (genvar index = 0; index < NUM_COUNTERS; index++) begin : gen_counter
-+    logic counter_clk;
-+
-     assign count_sum[index] = {1'b0, counter[index]} + 33'(increment[index]);
- 
--    always_ff @(posedge clk) begin
-+    // STALL_CYCLES counts on most cycles of a run, so a gate would save
-+    // nothing there.
-+    if (index == STALL_CYCLES) begin : gen_free
-+      assign counter_clk = clk;
-+    end else begin : gen_gated
-+      clock_gate u_counter_gate (
-+        .clk         (clk),
-+        .enable      (rst || (write_access && address == COUNTER_ADDRESS[index]) || increment[index] != '0),
-+        .test_enable (scan_en),
-+        .gated_clk   (counter_clk)
-+      );
-+    end
-+
-+    always_ff @(posedge counter_clk) begin
-       if (rst)
-         counter[index] <= '0;
-       else if (write_access && address == COUNTER_ADDRESS[index])
 --- a/rtl/dedup_control.sv
 +++ b/rtl/dedup_control.sv
 @@ -174,6 +174,8 @@
@@ -131,51 +105,7 @@
  
    logic [NUM_LANES-1:0]         pair_usable;
    logic [NUM_LANES-1:0]         pair_match;
-@@ -354,12 +356,15 @@
-     logic this_squash;
-     logic this_decision;
-     logic this_written;
-+    logic this_load;
-+    logic load_clk;
- 
-     assign this_start    = (new_start || replay_start) && start_entry == 2'(entry);
-     assign this_squash   = merge_decided && ((read_valid && read_entry == 2'(entry)) ||
-                                              (fold_valid && fold_entry == 2'(entry)));
-     assign this_decision = decision_valid && decision_entry == 2'(entry);
-     assign this_written  = insertion_issue && insertion_entry == 2'(entry);
-+    assign this_load     = new_start && free_index == 2'(entry);
- 
-     always_ff @(posedge clk) begin
-       if (rst)
-@@ -389,14 +394,19 @@
-       end
-     end
- 
--    always_ff @(posedge clk) begin
--      if (new_start && free_index == 2'(entry)) begin
--        entry_half[entry]      <= start_half;
--        entry_seed[entry]      <= admit_seed;
--        entry_cut[entry]       <= chi2_cut;
--        entry_threshold[entry] <= stub_threshold;
--        entry_limit[entry]     <= merge_limit;
--      end
-+    clock_gate u_load_gate (
-+      .clk         (clk),
-+      .enable      (this_load),
-+      .test_enable (scan_en),
-+      .gated_clk   (load_clk)
-+    );
-+
-+    always_ff @(posedge load_clk) begin
-+      entry_half[entry]      <= start_half;
-+      entry_seed[entry]      <= admit_seed;
-+      entry_cut[entry]       <= chi2_cut;
-+      entry_threshold[entry] <= stub_threshold;
-+      entry_limit[entry]     <= merge_limit;
-     end
-   end
- 
-@@ -519,26 +529,39 @@
+@@ -519,26 +521,39 @@
      end
    end
  

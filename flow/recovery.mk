@@ -1,0 +1,58 @@
+# ----------------------------------------------------------------
+# recovery.mk : layout settings of release 1.5
+# ----------------------------------------------------------------
+# Release 1.5 lays release 1.4's function out anew in release 1.3's slot,
+# with release 1.3's spare groups, so release 1.3's settings stand unless
+# they are set again below.
+include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))spares.mk
+
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/recovery/synth/duplicate_removal.v
+
+# ----------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------
+# Gates at the centre of their registers, and a tree of large buffers
+# with leaves aimed at 45 ps at SS: about 34 ps at TT, which leaves room
+# under the 60 ps clock-pin limit for one more SDFHx1 and 11 um of wire
+# on any leaf.
+export PRE_CTS_TCL  = $(FLOW_DIR)recovery/clock_tree.tcl
+export CLOCK_GATES_AT_PORTS = u_port*.u_buffer_gate.u_icg u_output_drain.u_head_gate.u_icg \
+                              u_output_drain.u_skid_gate.u_icg
+export CTS_ARGS     = -max_slew 45 -root_buf BUFx24_ASAP7_75t_L -tree_buf BUFx24_ASAP7_75t_L \
+                      -buf_list {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+export POST_CTS_TCL = $(FLOW_DIR)recovery/post_cts.tcl
+
+# SRAM advance aimed at FF, where hold is decided. At least 23 ps is
+# needed on every bank; at 25 to 28 ps the SRAM inputs still took 429 hold
+# cells, and at 31 to 41 ps the read paths took more.
+export SRAM_CLOCK_SCENE     = fast
+export SRAM_CLOCK_ADVANCE   = 31
+export SRAM_CLOCK_TAP_TRIES = 16
+export SRAM_CLOCK_BUFFERS   = BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+                              BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+
+# Port registers clocked ahead of the mean at FF, from a branch of their
+# own: a trunk of two buffers from the clock pin to the port strip, the
+# gates sized up, and the net that feeds the trunk chosen for the advance.
+export PORT_CLOCK_GATES      = u_port*.u_buffer_gate.u_icg
+export PORT_CLOCK_GATE_CELL  = ICGx4_ASAP7_75t_L
+export PORT_CLOCK_TRUNK      = 2
+export PORT_CLOCK_TRUNK_CELL = BUFx24_ASAP7_75t_L
+export PORT_CLOCK_INSET      = 6
+export PORT_CLOCK_ADVANCE    = 30
+export PORT_CLOCK_TAP_REACH  = 300
+export PORT_CLOCK_TAP_TRIES  = 16
+
+# Fit-worker data inputs take the largest delay cell as their port buffer
+export PORT_INPUT_DELAYED     = fw*_data*
+export PORT_INPUT_BUFFER_CELL = HB4xp67_ASAP7_75t_R
+
+# ----------------------------------------------------------------
+# Routed layout
+# ----------------------------------------------------------------
+# SLVT cells go back to LVT where the extracted slack at SS keeps 60 ps
+# in the fix-site units and 20 ps elsewhere; the flow's timing reads
+# these paths up to 14 ps short of sign-off.
+export RECOVER_FIX_SITE_UNITS  = u_dedup_control u_slot_table u_arbiter u_output_drain u_csr_file
+export RECOVER_FIX_SITE_MARGIN = 60
+export RECOVER_ROUTED_MARGIN   = 20
