@@ -22,6 +22,11 @@ export CTS_ARGS     = -max_slew 45 -root_buf BUFx24_ASAP7_75t_L -tree_buf BUFx24
                       -buf_list {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 export POST_CTS_TCL = $(FLOW_DIR)recovery/post_cts.tcl
 
+# The two lanes' gates of a stage are brought within 10 ps of each other
+# at SS, the earlier one retarded by a buffer of the grade's list.
+export LANE_GATE_STAGES = stage1 stage2 stage3
+export LANE_GATE_GAP    = 10
+
 # SRAM advance aimed at FF, where hold is decided. At least 23 ps is
 # needed on every bank; at 25 to 28 ps the SRAM inputs still took 429 hold
 # cells, and at 31 to 41 ps the read paths took more.
@@ -50,9 +55,10 @@ export PORT_INPUT_BUFFER_CELL = HB4xp67_ASAP7_75t_R
 # ----------------------------------------------------------------
 # Routed layout
 # ----------------------------------------------------------------
-# SLVT cells go back to LVT where the extracted slack at SS keeps 60 ps
-# in the fix-site units and 20 ps elsewhere; the flow's timing reads
-# these paths up to 14 ps short of sign-off.
+# SLVT cells go back to LVT where the extracted slack at SS keeps 72 ps
+# on paths into the fix-site units and 20 ps elsewhere. Sign-off read a
+# path into the control unit 7 ps below the flow's figure after the swaps
+# (54.1 ps against 61), so the fix sites keep 12 ps over their 60.
 export RECOVER_FIX_SITE_UNITS  = u_dedup_control u_slot_table u_arbiter u_output_drain u_csr_file
-export RECOVER_FIX_SITE_MARGIN = 60
+export RECOVER_FIX_SITE_MARGIN = 72
 export RECOVER_ROUTED_MARGIN   = 20

@@ -42,6 +42,7 @@ foreach path_end [find_timing_paths -path_delay max -scene slow -group_path_coun
     if {![in_scope [get_full_name $end] $scopes]} continue
     set register [get_cells -of_objects $end]
     set capture_pin [get_pins -of_objects $register -filter "is_register_clock"]
+    if {[llength $capture_pin] != 1} continue
     set launch_pin  [$path_end startpoint]
     set early [expr {[clock_arrival $launch_pin slow] - [clock_arrival $capture_pin slow]}]
     if {$early < $lead} continue

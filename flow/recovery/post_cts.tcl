@@ -479,6 +479,46 @@ estimate_parasitics -placement
 report_sram_advance $banks
 
 # ----------------------------------------------------------------
+# Lane gates in step
+# ----------------------------------------------------------------
+# The two lanes' gates of one stage feed the same control registers, one
+# lane's late edge setting their setup and the other's early edge their
+# hold. Lane 0's stage 3 gate came 47 ps ahead of lane 1's at FF, and the
+# delay cell that hold then put at the control unit's data pins cost its
+# setup 54 ps. The earlier gate of each pair gets a buffer ahead of its
+# clock pin that brings it within reach of the later one.
+set balanced 0
+foreach stage $::env(LANE_GATE_STAGES) {
+    set pins {}
+    foreach lane {0 1} {
+        lappend pins [get_pins "gen_lane\[$lane\].u_lane.u_gate_$stage.u_icg/GCLK"]
+    }
+    set arrivals [lmap pin $pins {clock_arrival $pin slow}]
+    set gap [expr {abs([lindex $arrivals 0] - [lindex $arrivals 1])}]
+    if {$gap < $::env(LANE_GATE_GAP)} continue
+    set early [expr {[lindex $arrivals 0] < [lindex $arrivals 1] ? 0 : 1}]
+    set gate  "gen_lane\[$early\].u_lane.u_gate_$stage.u_icg"
+    set clock_pin [get_pins $gate/CLK]
+    set before [clock_arrival $clock_pin slow]
+    set buffer [insert_buffer -load_pins $clock_pin -buffer_cell [lindex [get_lib_cells */[lindex $::env(RETARD_CELLS) 0]] 0] \
+                    -buffer_name lane_gate_step -net_name lane_gate_step_net]
+    set best {}
+    foreach size $::env(RETARD_CELLS) {
+        replace_cell [get_cells [get_full_name $buffer]] [lindex [get_lib_cells */$size] 0]
+        estimate_parasitics -placement
+        set error [expr {abs([clock_arrival $clock_pin slow] - $before - $gap)}]
+        if {![llength $best] || $error < [lindex $best 0]} { set best [list $error $size] }
+    }
+    replace_cell [get_cells [get_full_name $buffer]] [lindex [get_lib_cells */[lindex $best 1]] 0]
+    set_dont_touch [get_cells [get_full_name $buffer]]
+    estimate_parasitics -placement
+    puts [format "post_cts: lane gates of %s %5.1f ps apart at SS, lane %d's retarded by %s, %5.1f ps off" \
+        $stage $gap $early [lindex $best 1] [lindex $best 0]]
+    incr balanced
+}
+puts "post_cts: $balanced lane gate pairs brought into step"
+
+# ----------------------------------------------------------------
 # Constraints on the built tree
 # ----------------------------------------------------------------
 set ::clock_tree_built 1
@@ -514,3 +554,4 @@ report_clock_skew -scenes fast
 source $recovery_dir/../spares/port_buffers.tcl
 source $recovery_dir/../grade/retard_gates.tcl
 source $recovery_dir/../spares/recover_vt.tcl
+

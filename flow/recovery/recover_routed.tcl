@@ -4,8 +4,9 @@
 # Timing repair sizes up and moves cells to SLVT on paths that have slack
 # once the layout is routed. A combinational SLVT cell goes back to its LVT
 # twin, which has the same footprint and pins, when every path through it
-# keeps the margin on the extracted parasitics: 60 ps in the fix-site
-# units, where a later metal-only fix spends setup, and less elsewhere.
+# keeps the margin on the extracted parasitics: 60 ps on paths into the
+# fix-site units, where a later metal-only fix spends setup, and less
+# elsewhere.
 # Spares, clock cells and cells under dont_touch stay.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -30,10 +31,23 @@ proc worst_slack_of {inst_name} {
     return $worst
 }
 
-proc margin_of {name} {
-    foreach unit $::fix_units {
-        if {[string match $unit.* $name]} { return $::fix_margin }
+# Cells that drive a register of a fix-site unit keep that unit's margin,
+# wherever they stand: lane cells on the paths into the control unit took
+# its setup from 85 to 32.5 ps when the margin went by the cell's own unit.
+set fix_data_pins {}
+foreach pin [all_registers -data_pins] {
+    foreach unit $fix_units {
+        if {[string match $unit.* [get_full_name $pin]]} { lappend fix_data_pins $pin }
     }
+}
+set ::fix_cone {}
+foreach cell [get_fanin -to $fix_data_pins -only_cells -flat] {
+    dict set ::fix_cone [get_full_name $cell] 1
+}
+puts "recover_routed: [dict size $::fix_cone] cells drive the fix-site units' registers"
+
+proc margin_of {name} {
+    if {[dict exists $::fix_cone $name]} { return $::fix_margin }
     return $::margin
 }
 
