@@ -420,3 +420,75 @@ following table gives with the fix and the run or test that covers it.
      - The integration note gives each chain's length and polarity.
      - Scan shift simulation on release 1.4 (chains 7, 9 and 10 gain one
        flip-flop each and change polarity; integration note section 15)
+
+
+6. Findings on release 1.5
+==========================
+
+The plan of the power and area recovery (release 1.5) was reviewed against
+release 1.4's layout, its clock tree and its hold repair. The review found
+four serious faults and one minor one, which the following table gives
+with the fix and the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The port-register advance was capped by the port data's setup slack,
+       but the fit-worker buffers' gates are clocked with their registers,
+       so their ``fwN_valid`` enables lose the advance first.
+     - serious
+     - The advance is measured at FF on the branch that carries it and is
+       bounded by the setup at SS of the gate enables and the port data,
+       and by the hold at FF of the paths that leave the advanced
+       registers, in both modes.
+     - ``make port-timing`` on release 1.5's sign-off run against release
+       1.4's (run recovery-6): advance about 42 ps at SS and 28 ps at
+       FF, gate enables 196.6 ps of setup at SS (193.3 in release 1.4),
+       paths that leave the advanced registers 12.6 ps of hold at FF
+       (10.9).
+   * - K2
+     - A hop from an advanced register to an unadvanced one loses the
+       whole advance, so capping the advance by scan links leaves it
+       worthless.
+     - serious
+     - The advanced registers form one run at the end of each chain that
+       holds them, so only the hop to the scan output loses the advance;
+       chains visit clock branches from the latest to the earliest.
+     - Hold cells by class (scan links 143 against 441 in release 1.4)
+       and the scan shift simulation through all 16 chains (own checks,
+       run recovery-6)
+   * - K3
+     - An SRAM advance stated at SS gave 15 to 18 ps at FF, and banks 1
+       and 3 took 205 and 148 SRAM-input hold cells in earlier releases.
+     - serious
+     - The advance is aimed at FF and must be at least 23 ps there on
+       every bank.
+     - ``make check-sram-advance`` (24.4 to 36.5 ps at FF, run recovery-6).
+       At 25 to 32 ps the SRAM inputs still took 196 hold cells,
+       so the floor alone does not keep write data free of delay cells in
+       this layout (run recovery-5).
+   * - K4
+     - Leaf nets built to the 60 ps clock-pin limit at TT leave no room for
+       the spare flip-flop and wire that a metal-only fix adds.
+     - serious
+     - Leaves are aimed at 45 ps at SS, and every leaf must stay under
+       60 ps at TT with one more SDFHx1 and 11 um of wire.
+     - ``make check-leaf-slew`` (run recovery-6): register clock pins
+       keep 35.8 ps with the load, but three nets that feed a clock gate
+       or an SRAM tap read 60.4 to 110.0 ps, so the check fails on
+       release 1.5 (release 1.4 read 67.2 ps at a gate's leaf).
+   * - K5
+     - An SLVT share target works against the cell cut, since cutting hold
+       cells that are not SLVT raises the share.
+     - minor
+     - The target is the SLVT cell count, not above release 1.4's, and
+       the 32% limit on the share stands.
+     - ``make check-recovery`` and ``check-vt`` (3,523 SLVT cells against
+       14,821, run recovery-6)

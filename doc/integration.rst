@@ -729,9 +729,65 @@ outline, pins and M1, M2 and M7 to M9 obstructions, and differs in M3 to
 M6 only where the new wires lie.
 
 The views of release 1.4 are written from a database read back from its
-DEF, and those of release 1.3 from the flow's own database. Read back from
-its DEF in the same way, release 1.3's SS model has a ``clk`` tree path of
-345.6 ps late against 339.0 ps, and port arcs up to 14.8 ps apart, while
-release 1.4 differs from that read-back by at most 2.64 ps at any port and
-0.3 ps on the tree path (run handoff-7). A top balanced to release 1.3's
-views must be timed again with release 1.4's.
+DEF, which carries no layer or via resistance. The hand-off step sets the
+flow's values on every database it reads, so release 1.4's views agree with
+release 1.3's as far as the fix allows: its ``clk`` tree path is 339.1 ps
+late against 339.0 ps, and its port arcs move by at most 2.64 ps (run
+handoff-8). Every net that the fix left alone has release 1.3's
+parasitics.
+
+
+16. Release 1.5
+---------------
+
+Release 1.5 is release 1.4's function laid out anew in release 1.4's
+slot, with clock gates on register groups that load on few cycles
+(block specification, section 17). Its outline, supply and signal pins,
+pin order, macro places and M7 to M9 are release 1.4's, and its abstract
+has the same outline, pins and M1, M7, M8 and M9 obstructions. Cells,
+placement, clock tree and scan chains are its own, so a sector that takes
+release 1.5 takes a full mask set. Any sector that runs release 1.4 can
+take it.
+
+The fit-worker buffer registers are clocked about 28 ps ahead of the mean
+at FF (42 ps at SS) from a branch of their own, and the fit-worker data
+inputs have delay cells as their port buffers. The pins' timing against
+release 1.4 is given in the following table: worst setup slack at SS and
+hold slack at FF in func mode, in ps (run recovery-6). The top must time
+the block again with release 1.5's views.
+
+==============================  ===============  ===============
+Pins                            1.4 setup, hold  1.5 setup, hold
+==============================  ===============  ===============
+``fwN_data`` inputs             248.3, 9.5       168.1, 30.5
+``fwN_valid`` inputs            193.3, 28.4      196.6, 32.2
+Register-port inputs            5624.5, 9.0      5643.2, 9.1
+``out_ready``                   89.1, 18.2       50.5, 34.9
+``fwN_ready`` outputs           256.2, 73.8      237.0, 73.0
+``out_valid``, ``out_data``     159.8, 52.9      144.4, 68.2
+Register-port outputs           5682.0, 67.5     5672.2, 68.3
+==============================  ===============  ===============
+
+The chains keep their ports, and their lengths and polarities change as
+the following table gives. The scan shift simulation of run recovery-6
+confirms them.
+
+=====  ==========================  ==========================
+Chain  Release 1.4                 Release 1.5
+=====  ==========================  ==========================
+0      478, non-inverting          479, inverting
+1-6    479, inverting              479, inverting
+7      479, inverting              479, inverting
+8      479, inverting              479, inverting
+9      480, non-inverting          479, inverting
+10     480, non-inverting          479, inverting
+11-13  479, inverting              479, inverting
+14     479, inverting              480, non-inverting
+15     83, inverting               83, inverting
+=====  ==========================  ==========================
+
+The spares are those of release 1.3, placed again by the same step, and
+the top must keep them as section 14 says. ``make handoff`` writes release
+1.5's views into ``build/handoff_recovery/``; every model stands within
+1.50 ps of the block in func mode and 1.64 ps in shift mode (run
+recovery-6).

@@ -32,6 +32,9 @@ Release  Content                                     Commit   Sign-off
          truncated by an overflow drop, as a                  release bars
          metal-only fix of release 1.3 from 16
          spares
+1.5      release 1.4's function with clock gates     @COMMIT@  recovery-6: SIGNOFF PASS by its
+         on rarely loaded registers, laid out anew            own configuration; no release run
+         in release 1.4's slot for power and area             yet
 =======  ==========================================  =======  ==================================
 
 Release 1.1 keeps release 1.0's placement, clock tree, scan chains, power
@@ -66,6 +69,14 @@ locked limits unchanged and holds it to release 1.3's layout: ports, pins,
 pin order, outline, placement, base layers and clock tree, M8 and M9 and
 their vias (block specification, section 16).
 
+Release 1.5 is built by ``make recovery`` (``RECOVERY=1``), which applies
+``eco/recovery/rtl.patch`` to a copy of release 1.4's sources under
+``build/recovery`` and runs release 1.3's flow with the settings
+``flow/recovery.mk`` and the steps in ``flow/recovery/``. It is judged by
+``signoff/duplicate_removal_recovery.toml``, which includes the grade's
+locked limits unchanged and holds it to release 1.4's ports, pins, pin
+order, outline and M8 and M9 grid (block specification, section 17).
+
 2. Figures
 ==========
 
@@ -88,6 +99,8 @@ Release  Figures from                      At commit    Same figures at the rele
          release 1.3
 1.4      truncation-4, the sign-off of     2aea186      release-5 (948c366)
          release 1.4
+1.5      recovery-6, the sign-off of       @COMMIT@     not yet made
+         release 1.5
 =======  ================================  ===========  ================================
 
 2.1 Cells and instances
@@ -259,6 +272,31 @@ record and the own checks passing on all five layouts (run release-5).
 ``make handoff`` wrote and compared the views of all five releases in 11
 minutes 59 seconds.
 
+3.6 Release 1.5
+---------------
+
+Release 1.5 is signed off by its own configuration on commit 198e3e7 (run
+recovery-6); no release run has been made yet. ``make recovery`` applied
+the clock gates of ``eco/recovery/rtl.patch`` (20 gates on 1,201
+registers), synthesized the copy afresh (49,490 cells) and laid it out in
+release 1.4's slot with its own tree, clock advances, scan order and
+routed threshold recovery (block specification, section 17). The locked
+testbench passed on the gated RTL in both simulators, and the gated
+netlist is proved equal to release 1.4's RTL (``make
+recovery-rtl-equivalence``, 4 minutes 11 seconds). Runs recovery-1 to
+recovery-5 record the breakdown and the layouts that decided the design.
+
+``signoff run signoff/duplicate_removal_recovery.toml --record`` gave
+SIGNOFF PASS in 23 minutes with all ten faults caught, and wrote release
+1.5's rows. Standard-cell power is 4.86 mW at TT against 6.90 mW, hold
+repair cells 701 against 3,453, standard cells 56,206 against 58,798 with
+less area, SLVT cells 3,523 against 14,821, setup +26.6 ps at SS and hold
++7.8 ps at FF in both modes, and every fix site keeps 60 ps. Twelve of
+the thirteen own checks pass; the leaf-slew check fails (section 5.6), so
+``make signoff`` does not pass for release 1.5 yet. ``make
+handoff-recovery`` wrote its views, within 1.50 ps of the block in func
+mode and 1.64 ps in shift mode.
+
 4. Closed work
 ==============
 
@@ -423,12 +461,12 @@ The following work is closed.
   two nets would have cost nothing.
 * The abstract differs from release 1.3's in the obstructions of M3 to M6,
   where the new wires lie. Outline, pins, M1, M2 and M7 to M9 are equal.
-* Release 1.4's views are written from a database read back from its DEF,
-  release 1.3's from the flow's own database. Read back from DEF, release
-  1.3's SS model moves by up to 14.8 ps at a port and 6.6 ps on the clock
-  path, and release 1.4 differs from that by at most 2.64 ps (run
-  handoff-7). Which extraction agrees better with sign-off's is not
-  established.
+* The views of every release are extracted by the router's extractor,
+  whose capacitance is about 8% above sign-off's in total. Clock arrival
+  reads about 4 ps late and early outputs up to 14 ps late at SS against
+  sign-off's own timing of the same layout (run handoff-8). A database
+  read back from DEF, as release 1.4's is, lacked the layers' resistance
+  and read 10.6 ps late; the hand-off step now sets it.
 * The set-over-reset priority (review finding J1) cannot be seen at the
   ports, because a reset of several cycles clears the flag again. The
   assertion in the RTL and equivalence carry it. No mutant of sign-off's
@@ -436,6 +474,34 @@ The following work is closed.
   checks-3).
 * The clock arrival check compares func mode only; shift mode has the
   same tree.
+
+5.6 Release 1.5
+---------------
+
+* The leaf-slew check (review finding K4) fails: with one SDFHx1 and 11 um
+  of wire added, the net that feeds the output drain's head gate and two
+  SRAM taps reads 110.0 ps at TT (104.8 ps as built), lane 1's stage-3
+  gate net 70.0 ps and bank 3's SRAM tap 60.4 ps. Register clock pins
+  keep 35.8 ps. A buffer beside every far gate took the hold repair from
+  701 to 2,304 cells and was dropped (run recovery-6).
+* SRAM-input hold cells are 196 against 148 in release 1.4, although
+  every bank has 24.4 to 36.5 ps of advance at FF: the 23 ps floor of
+  finding K3 does not by itself keep the write data free of delay cells,
+  and a larger advance costs the read paths as much (run recovery-5).
+* The fit-worker registers reached about 28 ps of advance at FF at
+  sign-off, where the flow's estimate gave 13 to 14 ps; the tap search
+  aims at 30 ps on placement estimates and cannot reach it (run
+  recovery-3).
+* Setup at SS is +26.6 ps against +42.3 ps, at a lane endpoint, and 508
+  lane and merge endpoints are under 60 ps against 30 in release 1.3.
+  ``out_ready`` to the head gate's enable keeps 50.5 ps against 89.1 ps.
+* The hold count depends on the tree's particular result: settings that
+  differ little gave 528 to 1,138 cells (run recovery-5). The own check
+  holds it, no margin does.
+* The gates of the event counters and the dedup entries were left out,
+  because gating each element of a register array made memories that
+  sign-off's reading of the RTL refuses, and the testbench deposits into
+  the counter array.
 
 6. Make targets
 ===============
@@ -453,9 +519,9 @@ Target                     Action
                            against the RTL and the early sign-off run. It then
                            runs release 1.1's patched bench under its sign-off
                            configuration and the equivalence check of its
-                           synthesized netlist against its RTL, and release
-                           1.2's, 1.3's and 1.4's benches under their sign-off
-                           configurations.
+                           synthesized netlist against its RTL, and the
+                           benches of releases 1.2 to 1.5 under their
+                           sign-off configurations.
 ``make route``             Builds release 1.0's layout to GDS.
 ``make eco``               Builds release 1.1 from release 1.0's layout.
 ``make grade``             Builds release 1.2.
@@ -463,11 +529,22 @@ Target                     Action
 ``make truncation``        Builds release 1.4 from release 1.3's layout, after
                            the digest check of the rebuilt release 1.3.
 ``make truncation-bench``  Runs release 1.4's testbench in both simulators.
-``make signoff``           Rebuilds all five releases from a clean checkout and
+``make recovery``          Builds release 1.5 from release 1.4's sources with
+                           its clock gates, and draws its spare groups.
+``make recovery-bench``    Runs release 1.5's testbench in both simulators;
+                           ``recovery-equivalence`` and
+                           ``recovery-rtl-equivalence`` prove its netlist
+                           against its own RTL and release 1.4's.
+``make breakdown``         Power, cells and area by class, hold cells by
+                           class and clock branches of a sign-off run
+                           (``BREAKDOWN_SIGNOFF``, ``BREAKDOWN_DB``).
+``make port-timing``       Setup and hold at the block's pins by interface,
+                           on a sign-off run (``PORT_TIMING_SIGNOFF``).
+``make signoff``           Rebuilds all six releases from a clean checkout and
                            runs the full sign-off of each configuration and the
                            project's own checks on each layout, one after the
                            other.
-``make handoff``           Writes the hand-off views of all five releases and
+``make handoff``           Writes the hand-off views of all six releases and
                            compares them.
 ``make check-spares``      The spare check on release 1.3's layout (with
                            ``OWN_CONFIG``, ``GRADE=900 SPARES=1``).

@@ -975,3 +975,104 @@ The fix uses 16 spares in four groups (3 SDFHx1, 4 INVx1, 2 OA21, 3 AOI22,
 The masks that change are the metal and via layers from M1 to M7 listed in
 the integration note. Setup and hold by mode and corner are those of the
 run record.
+
+
+17. Release 1.5 and power recovery
+==================================
+
+Release 1.5 is release 1.4's function laid out anew in release 1.4's slot:
+the same ports, pin places and order, outline, macro places and
+orientations, M8 and M9 grid and reserved M7 tracks. Cells, placement,
+clock tree and scan chains are its own, so every mask is new. The spare
+groups of section 15 are placed again by the same step and to the same
+rules. Limits and period are release 1.2's.
+
+17.1 Clock gates
+----------------
+
+Release 1.4 clocked 1,878 registers without a gate, and they drew about
+2.1 of the 6.9 mW that its standard cells draw at TT on the workload.
+Release 1.5 adds clock gates to the groups of them that load on few cycles
+of the workload. The enable of each gate holds every term that can change
+one of its registers, the synchronous reset included, and its test enable
+is ``scan_en``, as for the block's other gates. The following table lists
+the gates with the share of workload cycles on which each enable is
+asserted.
+
+========================================  =====  =========  ===========
+Gate                                      Gates  Registers  Enable duty
+========================================  =====  =========  ===========
+``u_slot_table`` valid bits, per half     16     64 each    0.6% at most
+and eighth of the seeds
+``u_csr_file.u_config_gate``              1      38         0.16%
+``u_dedup_control.u_fold_gate``           1      58         12.3%
+``u_csr_bridge.u_access_gate``            1      49         0.09%
+``u_csr_bridge.u_hold_gate``              1      32         0.09%
+========================================  =====  =========  ===========
+
+The event counters and the fields of the dedup entries keep their enables,
+since a gate for each of them made an array of registers with several
+clocks, which the reading of the RTL for sign-off takes as a memory. The
+register names and every function stay release 1.4's.
+
+17.2 Clock tree
+---------------
+
+The tree is built from large buffers (BUFx24 at the root and in the trunk)
+with register leaves aimed at 45 ps of slew at SS, about 34 ps at TT. That
+leaves room under the 60 ps clock-pin limit at TT for one more SDFHx1 and
+11 um of wire on any leaf, which a later metal-only fix may add but cannot
+resize for. Before the tree is built each clock gate is moved to the
+centre of its registers, except the gates that placement puts beside the
+ports of their enables (the fit-worker buffers and the output drain).
+
+The two lanes' clock gates of one stage feed the same control registers,
+so after the tree the earlier gate of each pair is retarded by a buffer
+ahead of its clock pin until the two are within about 10 ps at SS. Left
+apart, the early lane's hold repair at the control unit's data pins costs
+the late lane's setup there.
+
+The SRAM clock advance over the registers that write and read a bank is
+set at FF, where hold is decided, and must be at least 23 ps on every
+bank. The taps are aimed at 31 ps at FF, from any net of the tree but the
+root buffer's, since a tap's wire there slows the whole tree.
+
+The registers of the four fit-worker buffers (1,004 of about 7,300) are
+clocked ahead of the mean from a branch of their own. Two BUFx24, the first
+beside the clock pin, carry the clock to the port strip, where it drives
+the four gates directly. Each gate is sized to ICGx4 and drives its leaf
+buffers without the level that the tree put between them. The
+fit-worker data inputs take the largest delay cell (HB4xp67) as their
+port buffer, in place of the smallest, since they keep about 150 ps of
+setup at SS and would otherwise take hold cells. The valid inputs keep
+their buffers for the gate enables.
+
+17.3 Scan chains
+----------------
+
+Each chain keeps its flip-flops. The chain visits the leaves of one clock
+branch together, branches from the latest clock arrival at FF to the
+earliest, so that a hop from one branch to another launches late and
+captures early. The fit-worker registers make one branch that comes last
+in every chain that holds them, so that they stand as one run before the
+chain's scan output, and only the hop to that output loses their advance.
+
+17.4 Repair and recovery
+------------------------
+
+Setup is repaired after the tree and at global route as for release 1.3.
+On the routed layout, a combinational SLVT cell goes back to its LVT twin,
+which has the same footprint, where every path through it keeps 72 ps of
+setup at SS on the flow's extracted parasitics if the cell drives a
+register of a fix-site unit (section 15.5), and 20 ps otherwise. The 12 ps
+over the fix sites' 60 ps cover the difference between the flow's timing
+and sign-off's. Spares, clock cells and cells under dont_touch stay.
+
+17.5 Figures
+------------
+
+Release 1.5's standard cells draw 4.86 mW at TT on the workload against
+6.90 mW in release 1.4, with 701 hold repair cells against 3,453, 56,206
+standard cells against 58,798 (spares aside) and 3,523 SLVT cells against
+14,821. Setup, hold, the fix sites and the pins are given in run
+recovery-6, and the figures by class in the integration note.

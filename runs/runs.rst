@@ -22,8 +22,8 @@ router's markers, or the deck's at sign-off. Instances counts the routed
 layout's instances with fill, tap and decap cells and macros, and after
 the slash without fill, tap and decap cells. The table lists the runs in
 the order in which they were made. The records of runs that built no
-layout (checks-1, checks-2, equivalence-1, bench-1, faults-1, handoff-1
-to handoff-6 and study-1) have no row. The eco rows are release 1.1, an ECO
+layout (checks-1 to checks-4, equivalence-1, bench-1, faults-1,
+handoff-1 to handoff-8, study-1 and recovery-1) have no row. The eco rows are release 1.1, an ECO
 on release 1.0's layout, whose netlist is the patched RTL's synthesis.
 The release-2 row gives release 1.1, and release 1.0's figures in that
 run are those of release-1. The grade rows are release 1.2, whose
@@ -43,6 +43,13 @@ no cell, so area and instances are release 1.3's, and they run no global
 route of the whole design. Runs truncation-1 to truncation-3 were judged
 by parts of sign-off. The release-5 row gives release 1.4, and the
 figures of releases 1.0 to 1.3 in that run are those of their records.
+The recovery rows are release 1.5, release 1.4's function with its clock
+gates laid out anew; their netlist is that of the gated RTL (49,173 cells
+with the first set of gates, 49,490 with the final one). Run recovery-1
+broke release 1.4 down and built no layout. Runs recovery-2, recovery-3
+and recovery-5 were judged by the flow's own timing, run recovery-4 by a
+sign-off run whose figures were not kept, and each gives its decisive
+layout.
 
 ============  =======  ==========  ============  ========  ============  ========  =====  ============  =================
 Run           Netlist  Stage       Setup (ps)    TNS (ps)  Hold (ps)     Overflow  DRC    Area (um2)    Instances
@@ -82,4 +89,9 @@ truncation-2  49,715   sign-off    +42.1         0.0       +7.3          n/a    
 truncation-3  49,715   sign-off    +42.3         0.0       +8.1          n/a       n/a    19,978        152,400 / 60,575
 truncation-4  49,715   sign-off    +42.3         0.0       +8.1          n/a       0      19,978        152,400 / 60,575
 release-5     49,715   sign-off    +42.3         0.0       +8.1          n/a       0      19,978        152,400 / 60,575
+recovery-2    49,173   GDS         +34.1         0.0       +9.8          not rec.  n/a    not recorded  not recorded
+recovery-3    49,173   GDS         not recorded  n/a       not recorded  not rec.  n/a    not recorded  not recorded
+recovery-4    49,173   sign-off    not recorded  0.0       not recorded  94        0      not recorded  not recorded
+recovery-5    49,490   GDS         not recorded  n/a       not recorded  79        n/a    not recorded  not recorded
+recovery-6    49,490   sign-off    +26.6         0.0       +7.8          62        0      19,732        149,383 / 57,983
 ============  =======  ==========  ============  ========  ============  ========  =====  ============  =================
