@@ -27,14 +27,20 @@ export POST_CTS_TCL = $(FLOW_DIR)recovery/post_cts.tcl
 export LANE_GATE_STAGES = stage1 stage2 stage3
 export LANE_GATE_GAP    = 10
 
+# A clock gate whose clock pin is slower than 60.5 ps at SS on placement
+# estimates gets a buffer beside it (the head gate, 125 ps, and lane 1's
+# stage-3 gate, 61 ps, which read 105 and 62 ps at TT at sign-off)
+export CLOCK_GATE_SLEW   = 60.5
+export CLOCK_GATE_BUFFER = BUFx8_ASAP7_75t_L
+
 # SRAM advance aimed at FF, where hold is decided. At least 23 ps is
 # needed on every bank; at 25 to 28 ps the SRAM inputs still took 429 hold
-# cells, and at 31 to 41 ps the read paths took more.
+# cells, and at 31 to 41 ps the read paths took more. A BUFx6f tap left
+# bank 3's clock pins at 58 ps of slew at TT, so taps start at BUFx8.
 export SRAM_CLOCK_SCENE     = fast
 export SRAM_CLOCK_ADVANCE   = 31
 export SRAM_CLOCK_TAP_TRIES = 16
-export SRAM_CLOCK_BUFFERS   = BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
-                              BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export SRAM_CLOCK_BUFFERS   = BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 
 # Port registers clocked ahead of the mean at FF, from a branch of their
 # own: a trunk of two buffers from the clock pin to the port strip, the

@@ -479,6 +479,32 @@ estimate_parasitics -placement
 report_sram_advance $banks
 
 # ----------------------------------------------------------------
+# Slow clock gates
+# ----------------------------------------------------------------
+# A gate at the far end of a loaded net sees its slowest edge: the output
+# drain's head gate, placed by its port on a net that also feeds two SRAM
+# taps, read 105 ps at TT, and a metal-only fix could not add a flip-flop
+# to that net. Each gate whose clock pin is slower than the limit gets a
+# buffer of its own beside it; the lanes' gates are balanced after this.
+set slow_gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    set name [string map {\\ {}} [$inst getName]]
+    if {[get_property [get_pins $name/CLK] slew_max] <= $::env(CLOCK_GATE_SLEW)} continue
+    set buffer [insert_buffer -load_pins [get_pins $name/CLK] -buffer_cell [get_lib_cells */$::env(CLOCK_GATE_BUFFER)] \
+                    -buffer_name slow_gate_clock -net_name slow_gate_clock_net]
+    set inserted [$block findInst [get_full_name $buffer]]
+    $inserted setLocation {*}[$inst getLocation]
+    $inserted setPlacementStatus PLACED
+    [[$inserted findITerm Y] getNet] setSigType CLOCK
+    set_dont_touch [get_cells [get_full_name $buffer]]
+    puts "post_cts: $name gets a clock buffer of its own"
+    incr slow_gates
+}
+estimate_parasitics -placement
+puts "post_cts: $slow_gates clock gates over $::env(CLOCK_GATE_SLEW) ps at SS got a buffer"
+
+# ----------------------------------------------------------------
 # Lane gates in step
 # ----------------------------------------------------------------
 # The two lanes' gates of one stage feed the same control registers, one
