@@ -449,9 +449,9 @@ with the fix and the run or test that covers it.
        and by the hold at FF of the paths that leave the advanced
        registers, in both modes.
      - ``make port-timing`` on release 1.5's sign-off run against release
-       1.4's (run recovery-6): advance about 42 ps at SS and 28 ps at
+       1.4's (run recovery-6): advance about 46 ps at SS and 31 ps at
        FF, gate enables 196.6 ps of setup at SS (193.3 in release 1.4),
-       paths that leave the advanced registers 12.6 ps of hold at FF
+       paths that leave the advanced registers 12.7 ps of hold at FF
        (10.9).
    * - K2
      - A hop from an advanced register to an unadvanced one loses the
@@ -461,7 +461,7 @@ with the fix and the run or test that covers it.
      - The advanced registers form one run at the end of each chain that
        holds them, so only the hop to the scan output loses the advance;
        chains visit clock branches from the latest to the earliest.
-     - Hold cells by class (scan links 143 against 441 in release 1.4)
+     - Hold cells by class (scan links 142 against 441 in release 1.4)
        and the scan shift simulation through all 16 chains (own checks,
        run recovery-6)
    * - K3
@@ -470,25 +470,25 @@ with the fix and the run or test that covers it.
      - serious
      - The advance is aimed at FF and must be at least 23 ps there on
        every bank.
-     - ``make check-sram-advance`` (24.4 to 36.5 ps at FF, run recovery-6).
-       At 25 to 32 ps the SRAM inputs still took 196 hold cells,
+     - ``make check-sram-advance`` (29.8 to 37.2 ps at FF, run recovery-6).
+       At 25 to 37 ps the SRAM inputs still took 89 to 429 hold cells,
        so the floor alone does not keep write data free of delay cells in
-       this layout (run recovery-5).
+       this layout (runs recovery-5 and recovery-6).
    * - K4
      - Leaf nets built to the 60 ps clock-pin limit at TT leave no room for
        the spare flip-flop and wire that a metal-only fix adds.
      - serious
      - Leaves are aimed at 45 ps at SS, and every leaf must stay under
        60 ps at TT with one more SDFHx1 and 11 um of wire.
-     - ``make check-leaf-slew`` (run recovery-6): register clock pins
-       keep 35.8 ps with the load, but three nets that feed a clock gate
-       or an SRAM tap read 60.4 to 110.0 ps, so the check fails on
-       release 1.5 (release 1.4 read 67.2 ps at a gate's leaf).
+     - ``make check-leaf-slew`` (57.0 ps with the load, 35.0 ps at
+       register clock pins, run recovery-6; release 1.4 read 67.2 ps at a
+       gate's leaf). Two gates at the far end of loaded nets needed a
+       buffer of their own for it.
    * - K5
      - An SLVT share target works against the cell cut, since cutting hold
        cells that are not SLVT raises the share.
      - minor
      - The target is the SLVT cell count, not above release 1.4's, and
        the 32% limit on the share stands.
-     - ``make check-recovery`` and ``check-vt`` (3,523 SLVT cells against
+     - ``make check-recovery`` and ``check-vt`` (3,829 SLVT cells against
        14,821, run recovery-6)

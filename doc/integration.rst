@@ -749,8 +749,8 @@ placement, clock tree and scan chains are its own, so a sector that takes
 release 1.5 takes a full mask set. Any sector that runs release 1.4 can
 take it.
 
-The fit-worker buffer registers are clocked about 28 ps ahead of the mean
-at FF (42 ps at SS) from a branch of their own, and the fit-worker data
+The fit-worker buffer registers are clocked about 31 ps ahead of the mean
+at FF (46 ps at SS) from a branch of their own, and the fit-worker data
 inputs have delay cells as their port buffers. The pins' timing against
 release 1.4 is given in the following table: worst setup slack at SS and
 hold slack at FF in func mode, in ps (run recovery-6). The top must time
@@ -759,13 +759,13 @@ the block again with release 1.5's views.
 ==============================  ===============  ===============
 Pins                            1.4 setup, hold  1.5 setup, hold
 ==============================  ===============  ===============
-``fwN_data`` inputs             248.3, 9.5       168.1, 30.5
-``fwN_valid`` inputs            193.3, 28.4      196.6, 32.2
-Register-port inputs            5624.5, 9.0      5643.2, 9.1
-``out_ready``                   89.1, 18.2       50.5, 34.9
-``fwN_ready`` outputs           256.2, 73.8      237.0, 73.0
-``out_valid``, ``out_data``     159.8, 52.9      144.4, 68.2
-Register-port outputs           5682.0, 67.5     5672.2, 68.3
+``fwN_data`` inputs             248.3, 9.5       179.8, 31.8
+``fwN_valid`` inputs            193.3, 28.4      196.6, 31.2
+Register-port inputs            5624.5, 9.0      5649.0, 10.1
+``out_ready``                   89.1, 18.2       111.9, 26.9
+``fwN_ready`` outputs           256.2, 73.8      250.0, 72.6
+``out_valid``, ``out_data``     159.8, 52.9      139.1, 89.8
+Register-port outputs           5682.0, 67.5     5676.8, 69.0
 ==============================  ===============  ===============
 
 The chains keep their ports, and their lengths and polarities change as
@@ -789,5 +789,5 @@ Chain  Release 1.4                 Release 1.5
 The spares are those of release 1.3, placed again by the same step, and
 the top must keep them as section 14 says. ``make handoff`` writes release
 1.5's views into ``build/handoff_recovery/``; every model stands within
-1.50 ps of the block in func mode and 1.64 ps in shift mode (run
+1.75 ps of the block in func mode and 1.89 ps in shift mode (run
 recovery-6).

@@ -32,7 +32,7 @@ Release  Content                                     Commit   Sign-off
          truncated by an overflow drop, as a                  release bars
          metal-only fix of release 1.3 from 16
          spares
-1.5      release 1.4's function with clock gates     @COMMIT@  recovery-6: SIGNOFF PASS by its
+1.5      release 1.4's function with clock gates     900d9ee  recovery-6: SIGNOFF PASS by its
          on rarely loaded registers, laid out anew            own configuration; no release run
          in release 1.4's slot for power and area             yet
 =======  ==========================================  =======  ==================================
@@ -99,7 +99,7 @@ Release  Figures from                      At commit    Same figures at the rele
          release 1.3
 1.4      truncation-4, the sign-off of     2aea186      release-5 (948c366)
          release 1.4
-1.5      recovery-6, the sign-off of       @COMMIT@     not yet made
+1.5      recovery-6, the sign-off of       900d9ee      not yet made
          release 1.5
 =======  ================================  ===========  ================================
 
@@ -275,7 +275,7 @@ minutes 59 seconds.
 3.6 Release 1.5
 ---------------
 
-Release 1.5 is signed off by its own configuration on commit 198e3e7 (run
+Release 1.5 is signed off by its own configuration on commit 900d9ee (run
 recovery-6); no release run has been made yet. ``make recovery`` applied
 the clock gates of ``eco/recovery/rtl.patch`` (20 gates on 1,201
 registers), synthesized the copy afresh (49,490 cells) and laid it out in
@@ -287,15 +287,14 @@ recovery-rtl-equivalence``, 4 minutes 11 seconds). Runs recovery-1 to
 recovery-5 record the breakdown and the layouts that decided the design.
 
 ``signoff run signoff/duplicate_removal_recovery.toml --record`` gave
-SIGNOFF PASS in 23 minutes with all ten faults caught, and wrote release
-1.5's rows. Standard-cell power is 4.86 mW at TT against 6.90 mW, hold
-repair cells 701 against 3,453, standard cells 56,206 against 58,798 with
-less area, SLVT cells 3,523 against 14,821, setup +26.6 ps at SS and hold
-+7.8 ps at FF in both modes, and every fix site keeps 60 ps. Twelve of
-the thirteen own checks pass; the leaf-slew check fails (section 5.6), so
-``make signoff`` does not pass for release 1.5 yet. ``make
-handoff-recovery`` wrote its views, within 1.50 ps of the block in func
-mode and 1.64 ps in shift mode.
+SIGNOFF PASS in 21 minutes with all ten faults caught, and wrote release
+1.5's rows. Standard-cell power is 4.90 mW at TT against 6.90 mW, hold
+repair cells 992 against 3,453, standard cells 56,443 against 58,798 with
+less area, SLVT cells 3,829 against 14,821, setup +21.7 ps at SS and hold
++8.1 ps at FF in both modes, and every fix site keeps 84.4 ps or more.
+All thirteen own checks pass, the leaf slew with room for a spare
+flip-flop among them. ``make handoff-recovery`` wrote its views, within
+1.75 ps of the block in func mode and 1.89 ps in shift mode.
 
 4. Closed work
 ==============
@@ -478,25 +477,22 @@ The following work is closed.
 5.6 Release 1.5
 ---------------
 
-* The leaf-slew check (review finding K4) fails: with one SDFHx1 and 11 um
-  of wire added, the net that feeds the output drain's head gate and two
-  SRAM taps reads 110.0 ps at TT (104.8 ps as built), lane 1's stage-3
-  gate net 70.0 ps and bank 3's SRAM tap 60.4 ps. Register clock pins
-  keep 35.8 ps. A buffer beside every far gate took the hold repair from
-  701 to 2,304 cells and was dropped (run recovery-6).
-* SRAM-input hold cells are 196 against 148 in release 1.4, although
-  every bank has 24.4 to 36.5 ps of advance at FF: the 23 ps floor of
-  finding K3 does not by itself keep the write data free of delay cells,
-  and a larger advance costs the read paths as much (run recovery-5).
-* The fit-worker registers reached about 28 ps of advance at FF at
-  sign-off, where the flow's estimate gave 13 to 14 ps; the tap search
-  aims at 30 ps on placement estimates and cannot reach it (run
-  recovery-3).
-* Setup at SS is +26.6 ps against +42.3 ps, at a lane endpoint, and 508
+* The leaf-slew check (review finding K4) passes because two clock gates
+  at the far end of loaded nets have a buffer of their own; that step
+  took hold repair from 701 to 992 cells (run recovery-6).
+* SRAM-input hold cells are 89, with 29.8 to 37.2 ps of advance at FF on
+  every bank: the 23 ps floor of finding K3 does not by itself keep the
+  write data free of delay cells, and a larger advance costs the read
+  paths as much (run recovery-5). The largest class of hold cells (754)
+  sits at the output drain's data registers and the slot table's
+  entries.
+* The fit-worker registers reached about 31 ps of advance at FF at
+  sign-off, where the flow's estimate gave 14 ps; the tap search aims at
+  30 ps on placement estimates and cannot reach it (run recovery-3).
+* Setup at SS is +21.7 ps against +42.3 ps, at a lane endpoint, and 518
   lane and merge endpoints are under 60 ps against 30 in release 1.3.
-  ``out_ready`` to the head gate's enable keeps 50.5 ps against 89.1 ps.
 * The hold count depends on the tree's particular result: settings that
-  differ little gave 528 to 1,138 cells (run recovery-5). The own check
+  differ little gave 528 to 1,138 cells (runs recovery-5 and recovery-6). The own check
   holds it, no margin does.
 * The gates of the event counters and the dedup entries were left out,
   because gating each element of a register array made memories that

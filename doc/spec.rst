@@ -1026,6 +1026,12 @@ resize for. Before the tree is built each clock gate is moved to the
 centre of its registers, except the gates that placement puts beside the
 ports of their enables (the fit-worker buffers and the output drain).
 
+A clock gate whose clock pin reads over 60.5 ps at SS on placement
+estimates gets a buffer of its own beside it, since a metal-only fix could
+not join a spare flip-flop to a net that slow. The output drain's head
+gate, placed by its port at the far end of a loaded net, and lane 1's
+stage-3 gate take one.
+
 The two lanes' clock gates of one stage feed the same control registers,
 so after the tree the earlier gate of each pair is retarded by a buffer
 ahead of its clock pin until the two are within about 10 ps at SS. Left
@@ -1035,7 +1041,8 @@ the late lane's setup there.
 The SRAM clock advance over the registers that write and read a bank is
 set at FF, where hold is decided, and must be at least 23 ps on every
 bank. The taps are aimed at 31 ps at FF, from any net of the tree but the
-root buffer's, since a tap's wire there slows the whole tree.
+root buffer's, since a tap's wire there slows the whole tree, and are
+BUFx8 or larger.
 
 The registers of the four fit-worker buffers (1,004 of about 7,300) are
 clocked ahead of the mean from a branch of their own. Two BUFx24, the first
@@ -1071,8 +1078,8 @@ and sign-off's. Spares, clock cells and cells under dont_touch stay.
 17.5 Figures
 ------------
 
-Release 1.5's standard cells draw 4.86 mW at TT on the workload against
-6.90 mW in release 1.4, with 701 hold repair cells against 3,453, 56,206
-standard cells against 58,798 (spares aside) and 3,523 SLVT cells against
+Release 1.5's standard cells draw 4.90 mW at TT on the workload against
+6.90 mW in release 1.4, with 992 hold repair cells against 3,453, 56,443
+standard cells against 58,798 (spares aside) and 3,829 SLVT cells against
 14,821. Setup, hold, the fix sites and the pins are given in run
 recovery-6, and the figures by class in the integration note.

@@ -46,7 +46,8 @@ costs the read paths as much. Barring SLVT at global route made the repair
 insert 1,291 buffers in place of 852, which cost the cell target (G, H
 and J miss it by 64 to 494 cells), while the routed recovery stage brings
 the SLVT count to under 4,300 either way. Layout K has release 1.5's
-settings; run recovery-6 adds the changes for the fix-site margin.
+settings; run recovery-6 adds the changes for the fix-site margin
+and the leaf slew.
 
 Not run
 -------

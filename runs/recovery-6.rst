@@ -4,10 +4,11 @@ Run recovery-6: release 1.5 laid out and signed off
 What was run
 ------------
 
-``make recovery`` with the flow of commit 198e3e7 (6.5 minutes), after two
-changes to layout K of run recovery-5 for the fix-site margin (below).
+``make recovery`` with the flow of commit 900d9ee (6.5 minutes), after
+changes to layout K of run recovery-5 for the fix-site margin and the
+leaf slew (below).
 ``signoff run signoff/duplicate_removal_recovery.toml --record`` judged it
-in 23 minutes and wrote release 1.5's rows of ``runs/signoff.csv``. ``make
+in 21 minutes and wrote release 1.5's rows of ``runs/signoff.csv``. ``make
 own-checks OWN_CONFIG=signoff/duplicate_removal_recovery.toml RECOVERY=1``
 ran the project's checks, ``make breakdown`` and ``make port-timing`` read
 the sign-off run, and ``make handoff-recovery`` wrote the views.
@@ -16,18 +17,18 @@ Key report lines::
 
     post_cts: 330 leaves in 80 branches order the scan chains
     post_cts: 1004 input port buffers made HB4xp67_ASAP7_75t_R
-    post_cts: lane gates of stage3  21.2 ps apart at SS, lane 0's retarded by BUFx3_ASAP7_75t_L,   0.9 ps off
-    [INFO RSZ-0032] Inserted 701 hold buffers.
-    recover_routed: 15373 cells drive the fix-site units' registers
-    recover_routed: 11643 of 14198 SLVT cells back to LVT, 2555 kept
+    post_cts: 2 clock gates over 60.5 ps at SS got a buffer
+    post_cts: lane gates of stage3  50.6 ps apart at SS, lane 0's retarded by HB1xp67_ASAP7_75t_L,  17.9 ps off
+    [INFO RSZ-0032] Inserted 982 hold buffers.
+    recover_routed: 15744 cells drive the fix-site units' registers
+    recover_routed: 12594 of 15464 SLVT cells back to LVT, 2870 kept
     SIGNOFF PASS duplicate_removal_recovery: 30 passed; not applicable: antenna, rebuilt, levels, record
-    hold_cells: ok, 701 hold repair cells, at most 1200
+    hold_cells: ok, 992 hold repair cells, at most 1200
     check_recovery: PASS
-    check_overflow: PASS, 62 tracks over capacity on 62 edges after repair, at most 97
-    FAIL leaf_slew: 3 leaf nets above 60 ps with the added load
+    check_overflow: PASS, 64 tracks over capacity on 62 edges after repair, at most 97
+    leaf_slew: ok, every leaf at most 60 ps with the added load
 
-All ten faults were caught. Twelve of the thirteen own checks passed; the
-leaf-slew check, the last of them, failed (see Open).
+All ten faults were caught, and all thirteen own checks passed.
 
 Fix-site margin
 ---------------
@@ -44,7 +45,17 @@ Three changes were tried:
    later capture put two hold cells on the same data pins.
 3. Retarding the earlier lane gate of each stage pair: 69.9 ps.
 
-The third stands, with the first.
+The third stands, with the first. That layout (701 hold cells) failed the
+leaf-slew check on three nets at TT with one SDFHx1 and 11 um added: the
+net of the output drain's head gate, placed by its port at the far end of
+a net that also feeds two SRAM taps (104.8 ps as built, 110.0 ps loaded),
+lane 1's stage-3 gate net (62.0, 70.0 ps) and bank 3's SRAM tap, a BUFx6f
+(57.9, 60.4 ps). A buffer beside every gate more than 40 um from its
+driver put 17 buffers into gated branches and took hold repair to 2,304
+cells. A buffer beside each gate whose clock pin is over 60.5 ps at SS on
+placement estimates, two gates, with SRAM taps from BUFx8 up, passed the
+check, kept the fix sites at 84.4 ps or more, and took hold repair from
+701 to 992 cells. That is release 1.5.
 
 Results against release 1.4
 ---------------------------
@@ -55,45 +66,45 @@ truncation-4 and the breakdown of run recovery-1).
 ===================================  =============  =============
 Figure                               Release 1.4    Release 1.5
 ===================================  =============  =============
-Standard-cell power, TT (mW)         6.902          4.860 (-29.6%)
- clock tree and gates                0.946          0.720
+Standard-cell power, TT (mW)         6.902          4.900 (-29.0%)
+ clock tree and gates                0.946          0.729
  clock pins of registers and SRAMs   0.534          0.283
- registers                           2.715          1.428
- combinational logic                 2.684          2.413
- hold repair cells                   0.018          0.015
- leakage, all standard cells         0.222          0.100
-Total power, TT (mW)                 55.756         53.710
-Hold repair cells                    3,453          701
- port input                          2,754          41
- scan link                           441            143
- SRAM input                          148            196
- other                               110            321
-Standard cells without spares        58,798         56,206
-Their area (um2)                     8,279.9        8,033.9
-SLVT cells without spares            14,821         3,523 (6.3%)
-Clock insertion, SS / FF (ps)        314.2 / 178.5  270.8 / 175.7
-Skew, SS / FF (ps)                   36.9 / 35.3    84.4 / 58.2
-Fit-worker registers ahead, SS / FF  none           42 / 28 ps
-SRAM advance at FF, banks 0 to 3     27.0 to 27.5,  24.4 to 25.2,
-(ps)                                 17.1 to 18.7,  32.0 to 34.0,
-                                     16.9 to 18.3,  29.8 to 29.9,
-                                     14.5 to 15.0   36.1 to 36.5
-Worst register clock-pin slew, TT    27.3 ps        32.3 ps (35.8 with
-                                                    the load of K4)
-Setup, func SS / TT / FF (ps)        +42.3 / +204.7 +26.6 / +170.8
-                                     / +268.0       / +239.9
-Hold FF, func and shift (ps)         +8.1, +8.1     +7.8, +7.8
-Fix sites: control, slot table,      84.8, 137.0,   69.9, 126.5,
-arbiter, drain, register bank (ps)   418.8, 100.2,  328.3, 120.1,
-                                     138.5          91.8
-Overflow after repair (tracks)       97 (1.3)       62
-IR drop                              0.58%          0.53%
+ registers                           2.715          1.429
+ combinational logic                 2.684          2.426
+ hold repair cells                   0.018          0.032
+ leakage, all standard cells         0.222          0.103
+Total power, TT (mW)                 55.756         53.750
+Hold repair cells                    3,453          992
+ port input                          2,754          7
+ scan link                           441            142
+ SRAM input                          148            89
+ other                               110            754
+Standard cells without spares        58,798         56,443
+Their area (um2)                     8,279.9        8,046.3
+SLVT cells without spares            14,821         3,829 (6.8%)
+Clock insertion, SS / FF (ps)        314.2 / 178.5  272.4 / 176.8
+Skew, SS / FF (ps)                   36.9 / 35.3    104.0 / 73.9
+Fit-worker registers ahead, SS / FF  none           46 / 31 ps
+SRAM advance at FF, banks 0 to 3     27.0 to 27.5,  29.8 to 30.5,
+(ps)                                 17.1 to 18.7,  33.3 to 34.7,
+                                     16.9 to 18.3,  34.5 to 34.7,
+                                     14.5 to 15.0   36.5 to 37.2
+Worst leaf clock-pin slew, TT, with  67.2 ps        57.0 ps (registers
+one more SDFHx1 and 11 um                           alone 35.0 ps)
+Setup, func SS / TT / FF (ps)        +42.3 / +204.7 +21.7 / +226.8
+                                     / +268.0       / +287.2
+Hold FF, func and shift (ps)         +8.1, +8.1     +8.1, +8.1
+Fix sites: control, slot table,      84.8, 137.0,   84.4, 86.9,
+arbiter, drain, register bank (ps)   418.8, 100.2,  308.8, 146.0,
+                                     138.5          175.5
+Overflow after repair (tracks)       97 (1.3)       64
+IR drop                              0.58%          0.57%
 Router and DRC markers               0              0
 ===================================  =============  =============
 
 Skew includes the 1,004 fit-worker registers, which are clocked apart on
 purpose and listed under ``[[timing.offset]]``; the skew between registers
-on port paths is 34.4 ps at SS. Release 1.4's SRAM advance is that of the
+on port paths is 51.2 ps at SS. Release 1.4's SRAM advance is that of the
 breakdown of run recovery-1.
 
 Pins (review finding K1)
@@ -106,43 +117,41 @@ releases' sign-off runs. Shift mode gives the same hold figures.
 ==============================  ===============  ===============
 Pins                            1.4 setup, hold  1.5 setup, hold
 ==============================  ===============  ===============
-``fwN_data`` inputs             248.3, 9.5       168.1, 30.5
-``fwN_valid`` inputs            193.3, 28.4      196.6, 32.2
-Register-port inputs            5624.5, 9.0      5643.2, 9.1
-``out_ready``                   89.1, 18.2       50.5, 34.9
-``fwN_ready`` outputs           256.2, 73.8      237.0, 73.0
-``out_valid``, ``out_data``     159.8, 52.9      144.4, 68.2
-Register-port outputs           5682.0, 67.5     5672.2, 68.3
-Fit-worker gate enables         193.3, 82.9      196.6, 113.5
-Paths from the port registers   111.0, 10.9      93.5, 12.6
+``fwN_data`` inputs             248.3, 9.5       179.8, 31.8
+``fwN_valid`` inputs            193.3, 28.4      196.6, 31.2
+Register-port inputs            5624.5, 9.0      5649.0, 10.1
+``out_ready``                   89.1, 18.2       111.9, 26.9
+``fwN_ready`` outputs           256.2, 73.8      250.0, 72.6
+``out_valid``, ``out_data``     159.8, 52.9      139.1, 89.8
+Register-port outputs           5682.0, 67.5     5676.8, 69.0
+Fit-worker gate enables         193.3, 82.9      196.6, 119.4
+Paths from the port registers   111.0, 10.9      86.9, 12.7
 ==============================  ===============  ===============
 
 The ``out_ready`` setup is that of the output drain's head-gate enable,
-which lost 38.6 ps to the new tree; it keeps 50.5 ps.
+which gains from the buffer ahead of the gate.
 
 Views
 -----
 
-``make handoff-recovery`` wrote release 1.5's views in 3 minutes 40
-seconds. Every model is within 1.50 ps of the block in func mode and 1.64
-ps in shift mode. The abstract has release 1.4's outline, supply and
+``make handoff-recovery`` wrote release 1.5's views in about 4 minutes.
+Every model is within 1.75 ps of the block in func mode and 1.89 ps in
+shift mode. The abstract has release 1.4's outline, supply and
 signal pins and M1, M7, M8 and M9 obstructions; the cell and threshold
 layers differ, as every mask is new.
 
 Open
 ----
 
-- ``check-leaf-slew`` fails on three nets at TT with one SDFHx1 and 11 um
-  added: the net that feeds the output drain's head gate (104.8 ps as
-  built, 110.0 ps loaded; it also carries two SRAM taps), the net of lane
-  1's stage-3 gate (62.0, 70.0 ps) and bank 3's SRAM tap (57.9, 60.4 ps).
-  Register clock pins keep 35.8 ps with the load. A buffer beside every
-  gate over 40 um from its driver, with SRAM taps from BUFx8 up, put 17
-  buffers into gated branches and took the hold repair to 2,304 cells, so
-  it was dropped. This check is a miss of release 1.5.
-- SRAM-input hold cells (196) are above release 1.4's (148) although
-  every bank has at least 24.4 ps of advance at FF (finding K3).
-- The setup at SS is +26.6 ps against release 1.4's +42.3 ps, at a lane 1
-  endpoint outside the fix sites, and 508 lane and merge endpoints are
+- SRAM-input hold cells (89) are fewer than release 1.4's (148) but not
+  none, although every bank has at least 29.8 ps of advance at FF
+  (finding K3), and the other class (754) is the largest: hold repair at
+  the output drain's data registers and the slot table's entries, which
+  moves by hundreds of cells with small changes of the tree (run
+  recovery-5).
+- The setup at SS is +21.7 ps against release 1.4's +42.3 ps, at a lane 1
+  endpoint outside the fix sites, and 518 lane and merge endpoints are
   under 60 ps (30 in release 1.3), so a metal-only fix in the lanes or the
   merge unit has less room than before.
+- The fit-worker advance reached 31 ps at FF at sign-off, where the flow's
+  estimate gave 14 ps.

@@ -93,5 +93,5 @@ recovery-2    49,173   GDS         +34.1         0.0       +9.8          not rec
 recovery-3    49,173   GDS         not recorded  n/a       not recorded  not rec.  n/a    not recorded  not recorded
 recovery-4    49,173   sign-off    not recorded  0.0       not recorded  94        0      not recorded  not recorded
 recovery-5    49,490   GDS         not recorded  n/a       not recorded  79        n/a    not recorded  not recorded
-recovery-6    49,490   sign-off    +26.6         0.0       +7.8          62        0      19,732        149,383 / 57,983
+recovery-6    49,490   sign-off    +21.7         0.0       +8.1          64        0      19,745        149,771 / 58,220
 ============  =======  ==========  ============  ========  ============  ========  =====  ============  =================

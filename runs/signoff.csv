@@ -54,19 +54,19 @@ duplicate_removal_recovery,bench_admission_interval_cycles,4
 duplicate_removal_recovery,bench_cycles,52981
 duplicate_removal_recovery,bench_decision_latency_cycles,8
 duplicate_removal_recovery,bench_merge_latency_cycles,13
-duplicate_removal_recovery,cell_area_um2,8269.81
+duplicate_removal_recovery,cell_area_um2,8282.2
 duplicate_removal_recovery,core_area_um2,35719
 duplicate_removal_recovery,die_area_um2,37384.6
 duplicate_removal_recovery,excepted_endpoints,370
 duplicate_removal_recovery,exceptions,14
-duplicate_removal_recovery,hold_slack_ns,0.007784
+duplicate_removal_recovery,hold_slack_ns,0.008066
 duplicate_removal_recovery,max_delays_ns,1.111
 duplicate_removal_recovery,period_ns,1.111
-duplicate_removal_recovery,power_mw,53.7096
-duplicate_removal_recovery,setup_slack_ns,0.026559
+duplicate_removal_recovery,power_mw,53.7496
+duplicate_removal_recovery,setup_slack_ns,0.021665
 duplicate_removal_recovery,synth_cells,49490
 duplicate_removal_recovery,timed_endpoints,31968
-duplicate_removal_recovery,wire_length_um,723596
+duplicate_removal_recovery,wire_length_um,721593
 duplicate_removal_spares,bench_admission_interval_cycles,4
 duplicate_removal_spares,bench_cycles,52981
 duplicate_removal_spares,bench_decision_latency_cycles,8

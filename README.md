@@ -37,7 +37,7 @@ signoff-5 (commit 2088e07), release 1.1's from run eco-2 (commit ff8851d)
 release 1.2's from run grade-4 (commit ed4b75b), release 1.3's from
 run spares-4 (commit 59979d2), release 1.4's from run truncation-4
 (commit 2aea186) and release 1.5's from run recovery-6 (commit
-198e3e7). Runs release-2 (commit ba9e588), release-3 (commit
+900d9ee). Runs release-2 (commit ba9e588), release-3 (commit
 bad46a1), release-4 (commit 59979d2) and release-5 (commit 948c366) gave
 the same figures at the release bars.
 
@@ -45,14 +45,14 @@ the same figures at the release bars.
 |---|---|---|---|---|---|---|
 | Outline, fixed at RTL freeze | die at most 37,385 um2 | 170.100 x 219.780 um (37,385 um2) | the same, frozen | the same, frozen | the same, frozen | the same, frozen | the same, frozen |
 | Core clock period | 1.176 ns; 1.111 ns for releases 1.2 to 1.5 | 1.176 ns | 1.176 ns | 1.111 ns (900 MHz) | 1.111 ns (900 MHz) | 1.111 ns (900 MHz) | 1.111 ns (900 MHz) |
-| Setup at SS (func) | slack >= 0 | +49.6 ps | +49.4 ps | +42.3 ps | +42.3 ps | +42.3 ps | +26.6 ps |
-| Hold at FF, func and shift | slack >= 0 | +9.4 ps, +6.8 ps | +9.4 ps, +7.2 ps | +8.9 ps, +8.9 ps | +8.1 ps, +8.1 ps | +8.1 ps, +8.1 ps | +7.8 ps, +7.8 ps |
+| Setup at SS (func) | slack >= 0 | +49.6 ps | +49.4 ps | +42.3 ps | +42.3 ps | +42.3 ps | +21.7 ps |
+| Hold at FF, func and shift | slack >= 0 | +9.4 ps, +6.8 ps | +9.4 ps, +7.2 ps | +8.9 ps, +8.9 ps | +8.1 ps, +8.1 ps | +8.1 ps, +8.1 ps | +8.1 ps, +8.1 ps |
 | Setup and hold uncertainty, derates | 35 ps, 8 ps, 5% (10% on SRAM) | as limited | as limited | as limited | as limited | as limited | as limited |
 | Port budgets (fw, out, csr) | 470 ps, 590 ps, 4 ns | met | met | met | met | met | met |
-| Starting utilization | 52% | 52.2% | 52.2% (54.6% final) | 52.6% (55.0% final) | 52.6% (55.9% final) | 52.6% (55.9% final, no cell added) | 52.4% (55.2% final) |
-| SLVT share of cells | at most 32% | 23.3% | 23.8% | 25.8% | 24.5% (25.2% without spares) | 24.5% (25.2% without spares) | 6.1% (6.3% without spares) |
+| Starting utilization | 52% | 52.2% | 52.2% (54.6% final) | 52.6% (55.0% final) | 52.6% (55.9% final) | 52.6% (55.9% final, no cell added) | 52.4% (55.3% final) |
+| SLVT share of cells | at most 32% | 23.3% | 23.8% | 25.8% | 24.5% (25.2% without spares) | 24.5% (25.2% without spares) | 6.6% (6.8% without spares) |
 | Power at TT on the workload | none (estimate) | 54.0 mW | 54.0 mW | 55.6 mW | 55.8 mW | 55.8 mW | 53.7 mW |
-| Static IR drop per rail | within 3% | 0.48% | 0.48% | 0.51% | 0.58% | 0.58% | 0.53% |
+| Static IR drop per rail | within 3% | 0.48% | 0.48% | 0.51% | 0.58% | 0.58% | 0.57% |
 | Signal layers, power layers | M1 to M7, M8 and M9 | met | met, M8 and M9 frozen | met, M8 and M9 frozen | met, M8 and M9 frozen | met; only M1 to M7 and V1 to V6 changed | met, M8 and M9 frozen |
 | Every third M7 track free | no block wire or via | 0 on 886 tracks | 0 on 886 tracks | 0 on 886 tracks | 0 on 886 tracks | 0 on 886 tracks | 0 on 886 tracks |
 | 256x256 instances | none | none | none | none | none | none | none |
@@ -63,17 +63,17 @@ the same figures at the release bars.
 | Scan chains | 16, one on reg_clk | 16, shift simulation passes | the same chains, shift simulation passes | 16 of its own, shift simulation passes | 16 of its own, spares off the chains, shift simulation passes | release 1.3's with chains 7, 9 and 10 one flip-flop longer, shift simulation passes | 16 of its own, ordered by clock branch, shift simulation passes |
 | Event counters | hold at all ones (release 1.1 on) | wrap | hold; directed saturation case passes | hold; directed saturation case passes | hold; directed saturation case passes | hold; directed saturation case passes | hold; directed saturation case passes |
 | Spare cells | about 100 groups of about 15 cells; every functional cell within 11 um | none | none | none | 1,769 in 116 groups; farthest cell 10.71 um | 16 used, 1,753 left | 1,769 in 116 groups, placed again; farthest cell 10.73 um |
-| Setup at SS at the fix sites (control, slot table, arbiter, drain, register bank) | at least 60 ps, release 1.3 | n/a | n/a | +83.6 ps | +85.0 ps | +84.8 ps | +69.9 ps |
+| Setup at SS at the fix sites (control, slot table, arbiter, drain, register bank) | at least 60 ps, release 1.3 | n/a | n/a | +83.6 ps | +85.0 ps | +84.8 ps | +84.4 ps |
 | ECO cells added, removed | 852 to 1,100 and 764 for release 1.1; none for release 1.4 | n/a | 1,009; 764 | n/a | n/a | 0; 0 | n/a |
 | ECO cells resized, moved | none | n/a | 0, 0 | n/a | n/a | 0, 0, fill included | n/a |
 | Truncated-event flag, bit 254 of a marker | release 1.4 | 0 | 0 | 0 | 0 | set on an overflow drop; directed cases pass | as release 1.4; directed cases pass |
 | ECO nets rerouted | at most 2,500 for release 1.1; 60 for release 1.4 | n/a | 2,165 | n/a | n/a | 39 | n/a |
-| Standard-cell power at TT (release 1.5 against 1.4) | at least 8% below 6.90 mW | n/a | n/a | n/a | 6.90 mW | 6.90 mW | 4.86 mW (-29.6%) |
-| Hold repair cells | at most 1,200 for release 1.5 | 3,837 | 3,834 | 4,094 | 3,453 | 3,453 | 701 |
-| Standard cells without spares, their area | 1,500 fewer than release 1.4, area not above | n/a | n/a | n/a | 58,798, 8,279.9 um2 | 58,798, 8,279.9 um2 | 56,206, 8,033.9 um2 |
-| SLVT cells without spares | not above release 1.4's | n/a | n/a | n/a | 14,821 | 14,821 | 3,523 |
-| SRAM clock advance at FF | at least 23 ps a bank, release 1.5 | n/a | n/a | n/a | 14.5 to 27.5 ps | 14.5 to 27.5 ps | 24.4 to 36.5 ps |
-| Leaf clock slew at TT with one more SDFHx1 and 11 um | at most 60 ps, release 1.5 | n/a | n/a | n/a | 67.2 ps | 67.2 ps | 110.0 ps, missed (registers alone 35.8 ps) |
+| Standard-cell power at TT (release 1.5 against 1.4) | at least 8% below 6.90 mW | n/a | n/a | n/a | 6.90 mW | 6.90 mW | 4.90 mW (-29.0%) |
+| Hold repair cells | at most 1,200 for release 1.5 | 3,837 | 3,834 | 4,094 | 3,453 | 3,453 | 992 |
+| Standard cells without spares, their area | 1,500 fewer than release 1.4, area not above | n/a | n/a | n/a | 58,798, 8,279.9 um2 | 58,798, 8,279.9 um2 | 56,443, 8,046.3 um2 |
+| SLVT cells without spares | not above release 1.4's | n/a | n/a | n/a | 14,821 | 14,821 | 3,829 |
+| SRAM clock advance at FF | at least 23 ps a bank, release 1.5 | n/a | n/a | n/a | 14.5 to 27.5 ps | 14.5 to 27.5 ps | 29.8 to 37.2 ps |
+| Leaf clock slew at TT with one more SDFHx1 and 11 um | at most 60 ps, release 1.5 | n/a | n/a | n/a | 67.2 ps | 67.2 ps | 57.0 ps (registers alone 35.0 ps) |
 
 ## Status
 
@@ -111,14 +111,13 @@ metal layers alone: no cell added, removed, resized or moved, 39 nets
 rerouted, only M1 to M7 and V1 to V6 changed, every existing clock sink
 within 1.39 ps of release 1.3's, and setup and hold as in release 1.3.
 
-**Release 1.5 is signed off by its own configuration** on commit 198e3e7
-(run recovery-6): SIGNOFF PASS with every fault caught, standard-cell
-power 4.86 mW against release 1.4's 6.90 mW, 701 hold repair cells
-against 3,453, 56,206 standard cells against 58,798 with less area, and
-3,523 SLVT cells against 14,821, at the same function, period and slot.
-Twelve of its thirteen own checks pass; the leaf clock-slew check fails
-on three nets that feed clock gates and SRAM taps, so `make signoff` does
-not yet pass for it, and no release run has been made.
+**Release 1.5 is signed off by its own configuration** on commit 900d9ee
+(run recovery-6): SIGNOFF PASS with every fault caught and all thirteen
+own checks passing, standard-cell power 4.90 mW against release 1.4's
+6.90 mW, 992 hold repair cells against 3,453, 56,443 standard cells
+against 58,798 with less area, and 3,829 SLVT cells against 14,821, at
+the same function, period and slot. No release run of all six releases
+has been made yet.
 
 Closed are the RTL, reference model and testbench, the layout of every
 release with timing met in both modes at every corner, the project's own
@@ -131,9 +130,9 @@ full proof, a DRC deck that reads part of the die, counter saturation
 checked only in RTL runs, 30 lane and merge endpoints of release 1.3
 under the fix-site margin, abstracts that no top-level route has read
 yet, for release 1.4 drain and slot-table margins reduced by loading
-two register outputs directly, and for release 1.5 the leaf clock-slew
-check, the release run, SRAM-input hold cells above release 1.4's, and
-508 lane and merge endpoints under 60 ps.
+two register outputs directly, and for release 1.5 the release run, a
+hold count that moves by hundreds of cells with small changes of the
+tree, and 518 lane and merge endpoints under 60 ps.
 
 The [release notes](doc/release_notes.rst) give each release's status in
 detail, every open and weak point and the make targets.
