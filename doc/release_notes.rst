@@ -592,13 +592,15 @@ Folder              Content
                     clock tree, repair and hand-off, the ECO stages in
                     ``flow/eco/``, the grade's settings (``flow/grade.mk``)
                     and steps in ``flow/grade/``, release 1.3's in
-                    ``flow/spares/`` and release 1.4's fix in
-                    ``flow/truncation/``
+                    ``flow/spares/``, release 1.4's fix in
+                    ``flow/truncation/`` and release 1.5's settings
+                    (``flow/recovery.mk``) and steps in ``flow/recovery/``
 ``scripts/``        own checks and generators
-``signoff/``        sign-off configurations of the five releases with their
+``signoff/``        sign-off configurations of the six releases with their
                     faults, locked limits and open items
 ``eco/``            release 1.1's patches to the RTL, model and testbench, and
-                    release 1.4's in ``eco/truncation/``
+                    release 1.4's in ``eco/truncation/`` and release 1.5's
+                    RTL patch in ``eco/recovery/``
 ``tests/faults/``   the planted faults of the sign-off configuration
 ``doc/``            specification, interface, design review, integration note,
                     release notes
