@@ -63,7 +63,8 @@ and enable
 Reset chain input  1, +5.7                         1, +3.7
 Total              1,950                           1,307
 =================  ==============================  ==============================
- In the old flow the
+
+In the old flow the
 global route stage found 314 further endpoints in func mode and 722 in
 shift mode a fraction of a ps under the margin, most of them already
 repaired once on placement estimates.

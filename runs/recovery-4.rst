@@ -1,5 +1,5 @@
 Run recovery-4: SLVT held back, and the first sign-off
-=====================================================
+======================================================
 
 What was run
 ------------

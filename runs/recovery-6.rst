@@ -63,44 +63,44 @@ Results against release 1.4
 The following table gives release 1.5 against release 1.4 (run
 truncation-4 and the breakdown of run recovery-1).
 
-===================================  =============  =============
-Figure                               Release 1.4    Release 1.5
-===================================  =============  =============
-Standard-cell power, TT (mW)         6.902          4.900 (-29.0%)
- clock tree and gates                0.946          0.729
- clock pins of registers and SRAMs   0.534          0.283
- registers                           2.715          1.429
- combinational logic                 2.684          2.426
- hold repair cells                   0.018          0.032
- leakage, all standard cells         0.222          0.103
-Total power, TT (mW)                 55.756         53.750
-Hold repair cells                    3,453          992
- port input                          2,754          7
- scan link                           441            142
- SRAM input                          148            89
- other                               110            754
-Standard cells without spares        58,798         56,443
-Their area (um2)                     8,279.9        8,046.3
-SLVT cells without spares            14,821         3,829 (6.8%)
-Clock insertion, SS / FF (ps)        314.2 / 178.5  272.4 / 176.8
-Skew, SS / FF (ps)                   36.9 / 35.3    104.0 / 73.9
-Fit-worker registers ahead, SS / FF  none           46 / 31 ps
-SRAM advance at FF, banks 0 to 3     27.0 to 27.5,  29.8 to 30.5,
-(ps)                                 17.1 to 18.7,  33.3 to 34.7,
-                                     16.9 to 18.3,  34.5 to 34.7,
-                                     14.5 to 15.0   36.5 to 37.2
-Worst leaf clock-pin slew, TT, with  67.2 ps        57.0 ps (registers
-one more SDFHx1 and 11 um                           alone 35.0 ps)
-Setup, func SS / TT / FF (ps)        +42.3 / +204.7 +21.7 / +226.8
-                                     / +268.0       / +287.2
-Hold FF, func and shift (ps)         +8.1, +8.1     +8.1, +8.1
-Fix sites: control, slot table,      84.8, 137.0,   84.4, 86.9,
-arbiter, drain, register bank (ps)   418.8, 100.2,  308.8, 146.0,
-                                     138.5          175.5
-Overflow after repair (tracks)       97 (1.3)       64
-IR drop                              0.58%          0.57%
-Router and DRC markers               0              0
-===================================  =============  =============
+===================================  ================  ================
+Figure                               Release 1.4       Release 1.5
+===================================  ================  ================
+Standard-cell power, TT (mW)         6.902             4.900 (-29.0%)
+ clock tree and gates                0.946             0.729
+ clock pins of registers and SRAMs   0.534             0.283
+ registers                           2.715             1.429
+ combinational logic                 2.684             2.426
+ hold repair cells                   0.018             0.032
+ leakage, all standard cells         0.222             0.103
+Total power, TT (mW)                 55.756            53.750
+Hold repair cells                    3,453             992
+ port input                          2,754             7
+ scan link                           441               142
+ SRAM input                          148               89
+ other                               110               754
+Standard cells without spares        58,798            56,443
+Their area (um2)                     8,279.9           8,046.3
+SLVT cells without spares            14,821            3,829 (6.8%)
+Clock insertion, SS / FF (ps)        314.2 / 178.5     272.4 / 176.8
+Skew, SS / FF (ps)                   36.9 / 35.3       104.0 / 73.9
+Fit-worker registers ahead, SS / FF  none              46 / 31 ps
+SRAM advance at FF, banks 0 to 3     27.0 to 27.5,     29.8 to 30.5,
+(ps)                                 17.1 to 18.7,     33.3 to 34.7,
+                                     16.9 to 18.3,     34.5 to 34.7,
+                                     14.5 to 15.0      36.5 to 37.2
+Worst leaf clock-pin slew, TT, with  67.2 ps           57.0 ps (registers
+one more SDFHx1 and 11 um                              alone 35.0 ps)
+Setup, func SS / TT / FF (ps)        +42.3 / +204.7    +21.7 / +226.8
+                                     / +268.0          / +287.2
+Hold FF, func and shift (ps)         +8.1, +8.1        +8.1, +8.1
+Fix sites: control, slot table,      84.8, 137.0,      84.4, 86.9,
+arbiter, drain, register bank (ps)   418.8, 100.2,     308.8, 146.0,
+                                     138.5             175.5
+Overflow after repair (tracks)       97 (1.3)          64
+IR drop                              0.58%             0.57%
+Router and DRC markers               0                 0
+===================================  ================  ================
 
 Skew includes the 1,004 fit-worker registers, which are clocked apart on
 purpose and listed under ``[[timing.offset]]``; the skew between registers

@@ -42,7 +42,7 @@ bad46a1), release-4 (commit 59979d2) and release-5 (commit 948c366) gave
 the same figures at the release bars.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 | Release 1.5 |
-|---|---|---|---|---|---|---|
+|---|---|---|---|---|---|---|---|
 | Outline, fixed at RTL freeze | die at most 37,385 um2 | 170.100 x 219.780 um (37,385 um2) | the same, frozen | the same, frozen | the same, frozen | the same, frozen | the same, frozen |
 | Core clock period | 1.176 ns; 1.111 ns for releases 1.2 to 1.5 | 1.176 ns | 1.176 ns | 1.111 ns (900 MHz) | 1.111 ns (900 MHz) | 1.111 ns (900 MHz) | 1.111 ns (900 MHz) |
 | Setup at SS (func) | slack >= 0 | +49.6 ps | +49.4 ps | +42.3 ps | +42.3 ps | +42.3 ps | +21.7 ps |
