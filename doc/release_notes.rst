@@ -32,9 +32,9 @@ Release  Content                                     Commit   Sign-off
          truncated by an overflow drop, as a                  release bars
          metal-only fix of release 1.3 from 16
          spares
-1.5      release 1.4's function with clock gates     900d9ee  recovery-6: SIGNOFF PASS by its
-         on rarely loaded registers, laid out anew            own configuration; no release run
-         in release 1.4's slot for power and area             yet
+1.5      release 1.4's function with clock gates     47e3235  release-6: SIGNOFF PASS at the
+         on rarely loaded registers, laid out anew            release bars
+         in release 1.4's slot for power and area
 =======  ==========================================  =======  ==================================
 
 Release 1.1 keeps release 1.0's placement, clock tree, scan chains, power
@@ -99,7 +99,7 @@ Release  Figures from                      At commit    Same figures at the rele
          release 1.3
 1.4      truncation-4, the sign-off of     2aea186      release-5 (948c366)
          release 1.4
-1.5      recovery-6, the sign-off of       900d9ee      not yet made
+1.5      recovery-6, the sign-off of       900d9ee      release-6 (47e3235)
          release 1.5
 =======  ================================  ===========  ================================
 
@@ -276,7 +276,8 @@ minutes 59 seconds.
 ---------------
 
 Release 1.5 is signed off by its own configuration on commit 900d9ee (run
-recovery-6); no release run has been made yet. ``make recovery`` applied
+recovery-6) and at the release bars on commit 47e3235 (run release-6).
+``make recovery`` applied
 the clock gates of ``eco/recovery/rtl.patch`` (20 gates on 1,201
 registers), synthesized the copy afresh (49,490 cells) and laid it out in
 release 1.4's slot with its own tree, clock advances, scan order and
@@ -295,6 +296,14 @@ less area, SLVT cells 3,829 against 14,821, setup +21.7 ps at SS and hold
 All thirteen own checks pass, the leaf slew with room for a spare
 flip-flop among them. ``make handoff-recovery`` wrote its views, within
 1.75 ps of the block in func mode and 1.89 ps in shift mode.
+
+In a clean checkout of 47e3235, ``make signoff SIGNOFF_FLAGS=--release``
+rebuilt all six releases, each layout byte for byte that of its record,
+and gave SIGNOFF PASS at the release bars for each, with 6, 4, 6, 12, 6
+and 10 faults caught, the figures held to the record and the own checks
+passing on all six layouts (run release-6). The whole target took 251
+minutes, 112 of them for release 1.2. ``make handoff`` wrote and compared
+the views of all six releases in 15 minutes 15 seconds.
 
 4. Closed work
 ==============
@@ -341,6 +350,14 @@ The following work is closed.
   margin, with the rules for a metal-only fix in the block specification,
   section 15 (runs spares-4, checks-2, handoff-6). The integration note,
   section 14, says what the top must keep.
+* Release 1.4's truncated-event flag as a metal-only fix from 16 spares,
+  with no cell added, removed, resized or moved and only M1 to M7 and V1
+  to V6 changed (runs truncation-4, release-5). The integration note,
+  section 15, gives the changed masks and chains.
+* Release 1.5's cuts in standard-cell power, cells, hold repair and SLVT
+  against release 1.4, in release 1.4's slot and function (runs
+  recovery-6, release-6). The integration note, section 16, gives its pin
+  timing and chains.
 
 5. Open and weak points
 =======================

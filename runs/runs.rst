@@ -49,7 +49,8 @@ with the first set of gates, 49,490 with the final one). Run recovery-1
 broke release 1.4 down and built no layout. Runs recovery-2, recovery-3
 and recovery-5 were judged by the flow's own timing, run recovery-4 by a
 sign-off run whose figures were not kept, and each gives its decisive
-layout.
+layout. The release-6 row gives release 1.5, and the figures of releases
+1.0 to 1.4 in that run are those of their records.
 
 ============  =======  ==========  ============  ========  ============  ========  =====  ============  =================
 Run           Netlist  Stage       Setup (ps)    TNS (ps)  Hold (ps)     Overflow  DRC    Area (um2)    Instances
@@ -94,4 +95,5 @@ recovery-3    49,173   GDS         not recorded  n/a       not recorded  not rec
 recovery-4    49,173   sign-off    not recorded  0.0       not recorded  94        0      not recorded  not recorded
 recovery-5    49,490   GDS         not recorded  n/a       not recorded  79        n/a    not recorded  not recorded
 recovery-6    49,490   sign-off    +21.7         0.0       +8.1          64        0      19,745        149,771 / 58,220
+release-6     49,490   sign-off    +21.7         0.0       +8.1          64        0      19,745        149,771 / 58,220
 ============  =======  ==========  ============  ========  ============  ========  =====  ============  =================

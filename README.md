@@ -38,8 +38,8 @@ release 1.2's from run grade-4 (commit ed4b75b), release 1.3's from
 run spares-4 (commit 59979d2), release 1.4's from run truncation-4
 (commit 2aea186) and release 1.5's from run recovery-6 (commit
 900d9ee). Runs release-2 (commit ba9e588), release-3 (commit
-bad46a1), release-4 (commit 59979d2) and release-5 (commit 948c366) gave
-the same figures at the release bars.
+bad46a1), release-4 (commit 59979d2), release-5 (commit 948c366) and
+release-6 (commit 47e3235) gave the same figures at the release bars.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 | Release 1.5 |
 |---|---|---|---|---|---|---|---|
@@ -111,13 +111,17 @@ metal layers alone: no cell added, removed, resized or moved, 39 nets
 rerouted, only M1 to M7 and V1 to V6 changed, every existing clock sink
 within 1.39 ps of release 1.3's, and setup and hold as in release 1.3.
 
-**Release 1.5 is signed off by its own configuration** on commit 900d9ee
-(run recovery-6): SIGNOFF PASS with every fault caught and all thirteen
-own checks passing, standard-cell power 4.90 mW against release 1.4's
-6.90 mW, 992 hold repair cells against 3,453, 56,443 standard cells
-against 58,798 with less area, and 3,829 SLVT cells against 14,821, at
-the same function, period and slot. No release run of all six releases
-has been made yet.
+**Release 1.5 is signed off** by its own configuration on commit 900d9ee
+(run recovery-6), and at the release bars on commit 47e3235: in a clean
+checkout of that commit, `make signoff SIGNOFF_FLAGS=--release` rebuilt
+all six releases byte for byte and gave SIGNOFF PASS at the release bars
+for each, with every fault caught and the own checks passing, and `make
+handoff` wrote every release's views (run release-6). `make signoff` took
+251 minutes, 112 of them for release 1.2 and 27 for release 1.5. Release
+1.5 has standard-cell power of 4.90 mW against release 1.4's 6.90 mW, 992
+hold repair cells against 3,453, 56,443 standard cells against 58,798
+with less area, and 3,829 SLVT cells against 14,821, at the same
+function, period and slot, with all thirteen own checks passing.
 
 Closed are the RTL, reference model and testbench, the layout of every
 release with timing met in both modes at every corner, the project's own
@@ -130,7 +134,7 @@ full proof, a DRC deck that reads part of the die, counter saturation
 checked only in RTL runs, 30 lane and merge endpoints of release 1.3
 under the fix-site margin, abstracts that no top-level route has read
 yet, for release 1.4 drain and slot-table margins reduced by loading
-two register outputs directly, and for release 1.5 the release run, a
+two register outputs directly, and for release 1.5 a
 hold count that moves by hundreds of cells with small changes of the
 tree, and 518 lane and merge endpoints under 60 ps.
 
