@@ -2,11 +2,16 @@
 # synth.tcl : gatesyn synthesis of duplicate_removal
 # ----------------------------------------------------------------
 # gatesyn tools/synth.tcl OUT_DIR PLATFORM_DIR SDC RTL_FILES..
+# SRAM_MACRO names the store's macro (fakeram_256x128 unless set).
 
 lassign $argv out_dir platform_dir sdc_file
 set rtl_files [lrange $argv 3 end]
 set lib_dir   $platform_dir/lib/NLDM
 set lef_dir   $platform_dir/lef
+set sram_macro fakeram_256x128
+if {[info exists ::env(SRAM_MACRO)]} {
+    set sram_macro $::env(SRAM_MACRO)
+}
 
 set_thread_count 8
 
@@ -22,14 +27,14 @@ foreach vt {LVT RVT SLVT} {
         $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
         $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz]
 }
-read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/$sram_macro.lib
 
 read_lef [list \
     $lef_dir/asap7_tech_1x_201209.lef \
     $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
     $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
     $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef \
-    $lef_dir/fakeram_256x128.lef]
+    $lef_dir/$sram_macro.lef]
 flow_source $platform_dir/setRC.tcl
 
 # ----------------------------------------------------------------
@@ -90,7 +95,7 @@ set cells {}
 set areas {}
 set flavours {L 0 R 0 SL 0}
 while {[gets $netlist line] >= 0} {
-    if {![regexp {^\s*(\S+_ASAP7_75t_(L|R|SL)|fakeram_256x128)\s+\\?(\S+)} $line -> master flavour name]} continue
+    if {![regexp "^\\s*(\\S+_ASAP7_75t_(L|R|SL)|$sram_macro)\\s+\\\\?(\\S+)" $line -> master flavour name]} continue
     set unit top
     set path [string map {\\ ""} $name]
     foreach pattern $unit_patterns {
