@@ -7,8 +7,10 @@ description names them, and writes the design description of the copy.
 
   copy   SOURCE COPY         copy the folders that hold every file SOURCE
                              names (RTL, bench, model) into COPY
-  design SOURCE COPY CONFIG  print SOURCE with those files moved to COPY
-                             and the layout settings CONFIG
+  design SOURCE COPY CONFIG [MACRO]
+                             print SOURCE with those files moved to COPY,
+                             the layout settings CONFIG and, if given, the
+                             store's macro MACRO
 
 Release 1.3's files must all lie in one patched copy (rtl/, model/, tb/
 under one folder); any other file stops the script, so the patches of
@@ -70,6 +72,8 @@ def main():
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
     design["model"] = moved(design["model"])
     design["flow"]["config"] = config
+    if len(sys.argv) > 5:
+        design["macros"] = [sys.argv[5]]
     json.dump(design, sys.stdout, indent=2)
     print()
 
