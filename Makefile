@@ -16,6 +16,11 @@ PLATFORM   := $(BUILD)/platform
 GRADE    ?=
 SPARES   ?=
 RECOVERY ?=
+X64      ?=
+# Release 1.6 is release 1.5's flow on the 256x64 store
+ifneq ($(X64),)
+override RECOVERY := 1
+endif
 # Release 1.5 is the grade with spares, laid out anew
 ifneq ($(RECOVERY),)
 override GRADE  := 900
@@ -26,7 +31,18 @@ ifneq ($(GRADE),900)
 $(error SPARES=1 lays out release 1.3, which is the 900 MHz grade: set GRADE=900 too)
 endif
 endif
-ifneq ($(RECOVERY),)
+SRAM_MACRO          := fakeram_256x128
+PLATFORM_WITHDRAWN  := fakeram7_256x256
+ifneq ($(X64),)
+FLOW_VARIANT := x64
+FLOW_CONFIG  := flow/x64.mk
+SDC          := constraints/$(DESIGN)_900.sdc
+VARIANT_DIR  := $(BUILD)/x64
+RTL_DESIGN   := $(BUILD)/x64/design.json
+PLATFORM     := $(BUILD)/platform_x64
+SRAM_MACRO   := fakeram_256x64
+PLATFORM_WITHDRAWN += fakeram_256x128
+else ifneq ($(RECOVERY),)
 FLOW_VARIANT := recovery
 FLOW_CONFIG  := flow/recovery.mk
 SDC          := constraints/$(DESIGN)_900.sdc
@@ -67,7 +83,8 @@ REPORTS    := $(FLOW_WORK)/reports/asap7/$(DESIGN)/$(FLOW_VARIANT)
 RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RTL_DESIGN)"))["files"]))' 2>/dev/null)
 
 FLOW_CONFIGS    := $(sort flow/config.mk $(FLOW_CONFIG) $(if $(GRADE),flow/grade.mk $(wildcard flow/grade/*.tcl)) \
-                          $(if $(SPARES),$(wildcard flow/spares/*.tcl)))
+                          $(if $(SPARES),flow/spares.mk $(wildcard flow/spares/*.tcl)) $(if $(RECOVERY),flow/recovery.mk) \
+                          $(if $(X64),$(wildcard flow/x64/*.tcl)))
 FLOORPLAN_HOOKS := $(FLOW_CONFIGS) flow/check_stage.tcl flow/outline.tcl flow/scan_rules.tcl flow/scan_swap.tcl \
                    flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/reserve_tracks.tcl
 PLACE_HOOKS     := $(FLOW_CONFIGS) flow/scan_rules.tcl flow/scan_stitch.tcl flow/post_place.tcl flow/check_stage.tcl \
@@ -77,6 +94,7 @@ PLACE_HOOKS     := $(FLOW_CONFIGS) flow/scan_rules.tcl flow/scan_stitch.tcl flow
 FLOW_SYNTH := -o $(abspath $(RESULTS)/1_2_yosys.v) -o $(abspath $(RESULTS)/1_2_yosys.sdc)
 
 export PLATFORM_DIR := $(abspath $(PLATFORM))
+export SRAM_MACRO
 
 # A setting of the flow, as the flow scripts resolve it; an empty one
 # stops the build
@@ -110,11 +128,14 @@ endef
 $(STAMPS)/%.sum: FORCE
 	$(stamp)
 
-# The platform copy serves every release, so its stamp is the block's
+# The platform copy serves every release but 1.6, which has its own, so
+# their stamps are the block's
 $(BUILD)/stamps/%.sum: FORCE
 	$(stamp)
 
+PLATFORM_STAMP  := $(BUILD)/stamps/$(notdir $(PLATFORM)).sum
 INPUTS_platform  = flow/platform.sh
+INPUTS_platform_x64 = flow/platform.sh
 INPUTS_synth     = $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) flow/platform.sh
 INPUTS_floorplan = $(NETLIST) $(SDC_FILES) $(FLOORPLAN_HOOKS)
 INPUTS_place     = $(RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
@@ -127,8 +148,8 @@ $(STAMPS)/place.sum: | $(RESULTS)/2_floorplan.odb
 # ----------------------------------------------------------------
 platform: $(PLATFORM)/.done
 
-$(PLATFORM)/.done: $(BUILD)/stamps/platform.sum
-	flow/platform.sh $(PLATFORM)
+$(PLATFORM)/.done: $(PLATFORM_STAMP)
+	flow/platform.sh $(PLATFORM) $(PLATFORM_WITHDRAWN)
 	scripts/check_no_256x256.sh $(PLATFORM)
 	touch $@
 
@@ -256,7 +277,8 @@ route: $(ROUTE_RESULTS)/6_final.gds
 # over the macros, elsewhere
 .PHONY: congestion
 congestion: $(ROUTE_RESULTS)/5_1_grt.odb
-	python3 scripts/congestion_regions.py --def $(RESULTS)/3_place.def --lef $(PLATFORM)/lef/fakeram_256x128.lef \
+	python3 scripts/congestion_regions.py --def $(RESULTS)/3_place.def --lef $(PLATFORM)/lef/$(SRAM_MACRO).lef \
+	    --macro $(SRAM_MACRO) $(if $(X64),--stacks) \
 	    $(ROUTE_REPORTS)/congestion.rpt
 
 # Hold endpoints by class before and after the global route stage's
@@ -282,7 +304,7 @@ hold-classes: $(ROUTE_RESULTS)/6_final.def
 	    sed -n '/^hold_classes:/,/^total /p' $$log; \
 	done
 
-# Releases 1.0 to 1.5, each judged by the sign-off command and
+# Releases 1.0 to 1.6, each judged by the sign-off command and
 # then by the project's own checks on its layout. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv.
 #
@@ -290,9 +312,10 @@ hold-classes: $(ROUTE_RESULTS)/6_final.def
 # 1.2's took 107 minutes in run release-3, most of it in the timing audit
 # that its slow-clock fault repeats on a faulted and a clean copy.
 SIGNOFF_CONFIGS := signoff/$(DESIGN).toml signoff/$(DESIGN)_eco.toml signoff/$(DESIGN)_900.toml \
-                   signoff/$(DESIGN)_spares.toml signoff/$(DESIGN)_truncation.toml signoff/$(DESIGN)_recovery.toml
+                   signoff/$(DESIGN)_spares.toml signoff/$(DESIGN)_truncation.toml signoff/$(DESIGN)_recovery.toml \
+                   signoff/$(DESIGN)_x64.toml
 
-signoff: route eco grade spares truncation recovery
+signoff: route eco grade spares truncation recovery x64
 	verdict=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    case $$config in \
@@ -300,6 +323,7 @@ signoff: route eco grade spares truncation recovery
 	        *_spares.toml)     layout="GRADE=900 SPARES=1";; \
 	        *_truncation.toml) layout="GRADE=900 SPARES=1";; \
 	        *_recovery.toml)   layout="RECOVERY=1";; \
+	        *_x64.toml)        layout="X64=1";; \
 	        *)                 layout=;; \
 	    esac; \
 	    start=$$(date +%s); \
@@ -314,11 +338,14 @@ signoff: route eco grade spares truncation recovery
 # ----------------------------------------------------------------
 CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
              $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-             $(PLATFORM)/lef/fakeram_256x128.lef
+             $(PLATFORM)/lef/$(SRAM_MACRO).lef
+
+# Release 1.6 stacks two 256x64 macros in each of release 1.5's columns
+STACK_CHECK = $(if $(X64),--stacks $(SRAM_MACRO) --reference $(BUILD)/recovery/flow/results/asap7/$(DESIGN)/recovery/3_place.def)
 
 check-floorplan: $(RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py --config flow/config.mk --lef $(CELL_LEFS) \
-	    --floorplan $(RESULTS)/2_floorplan.def --placed $(RESULTS)/3_place.def
+	    --floorplan $(RESULTS)/2_floorplan.def --placed $(RESULTS)/3_place.def $(STACK_CHECK)
 
 # ----------------------------------------------------------------
 # Own checks
@@ -331,7 +358,7 @@ FINAL_DEF  := $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(OWN
 CHECK_DEF   = $(or $(FINAL_DEF),$(error $(OWN_CONFIG) names no final layout))
 CHECK_DIR  := $(BUILD)/checks/$(basename $(notdir $(OWN_CONFIG)))
 KIT_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
-GATE_FILES := $(CHECK_DIR)/netlist.v $(CHECK_DIR)/cells.v tb/models/fakeram_256x128.v
+GATE_FILES := $(CHECK_DIR)/netlist.v $(CHECK_DIR)/cells.v tb/models/$(SRAM_MACRO).v
 
 # Release 1.4 is judged against release 1.3: its masks, rerouted nets and
 # clock arrival, and its spare check and scan check read the fix's list
@@ -351,9 +378,19 @@ BREAKDOWN_SIGNOFF = $(BUILD)/signoff/$(DESIGN)_recovery
 BREAKDOWN_DB      = $(BUILD)/recovery/flow_route/results/asap7/$(DESIGN)/recovery/6_final.odb
 endif
 
+# Release 1.6 is held to release 1.5's clock and hold-repair targets and
+# to bounds on its cells and power above release 1.5's, and its macro
+# census is read from the netlist and layouts' text.
+X64_CONFIG := signoff/$(DESIGN)_x64.toml
+X64_OWN    := $(filter $(X64_CONFIG),$(OWN_CONFIG))
+ifneq ($(X64_OWN),)
+BREAKDOWN_SIGNOFF = $(BUILD)/signoff/$(DESIGN)_x64
+BREAKDOWN_DB      = $(BUILD)/x64/flow_route/results/asap7/$(DESIGN)/x64/6_final.odb
+endif
+
 OWN_CHECKS := check-scan check-reset check-vt check-layout check-reserved check-macros \
               $(if $(SPARES),check-spares $(if $(TRUNC_OWN),$(TRUNC_CHECKS),check-fix-sites)) \
-              $(if $(REC_OWN),$(REC_CHECKS))
+              $(if $(REC_OWN)$(X64_OWN),$(REC_CHECKS)) $(if $(X64_OWN),check-census)
 
 .PHONY: own-checks check-input check-netlist $(OWN_CHECKS)
 own-checks: $(OWN_CHECKS)
@@ -390,7 +427,7 @@ check-reset: check-netlist
 	grep 'reset_x: PASS' $(CHECK_DIR)/reset_x.log
 
 check-vt: check-input
-	python3 scripts/check_vt_share.py $(CHECK_DEF)
+	python3 scripts/check_vt_share.py --macro $(SRAM_MACRO) $(CHECK_DEF)
 
 # The floorplan check reads the layout before the flow's last step,
 # which deletes the track obstructions from the final one.
@@ -400,7 +437,7 @@ check-layout: check-input
 	test -s $(PLACED_DEF) || { echo "check-layout: FAIL, no placed layout at $(PLACED_DEF)"; exit 1; }
 	python3 scripts/check_floorplan.py --config flow/config.mk --lef $(CELL_LEFS) \
 	    --floorplan $(RESULTS)/2_floorplan.def --placed $(PLACED_DEF) --exclude '$(call flow_setting,SCAN_EXCLUDE)' \
-	    $(if $(SPARES_USED),--used $(SPARES_USED)) > $(CHECK_DIR)/floorplan.log \
+	    $(if $(SPARES_USED),--used $(SPARES_USED)) $(STACK_CHECK) > $(CHECK_DIR)/floorplan.log \
 	    || { grep FAIL $(CHECK_DIR)/floorplan.log; exit 1; }
 	tail -1 $(CHECK_DIR)/floorplan.log
 
@@ -412,6 +449,7 @@ SPARE_GROUPS = $(dir $(CHECK_DEF))spare_groups.tsv
 
 check-spares: check-input
 	python3 scripts/check_spares.py --def $(CHECK_DEF) --lef $(CELL_LEFS) --groups $(SPARE_GROUPS) --reach 11 \
+	    --macro $(SRAM_MACRO) $(if $(X64),--stacks) \
 	    $(if $(SPARES_USED),--used $(SPARES_USED)) > $(CHECK_DIR)/spares.log || { grep FAIL $(CHECK_DIR)/spares.log; exit 1; }
 	tail -1 $(CHECK_DIR)/spares.log
 
@@ -881,10 +919,19 @@ REC_BASE_POWER := 6.902
 
 .PHONY: recovery check-recovery check-overflow
 
+# Release 1.6 is held to release 1.5's layout instead: 56,443 standard
+# cells, 1% more at most; 4,300 SLVT cells at most; and 4.900 mW of
+# standard-cell power (power_mw 53.750 less macro_power_mw 48.850, run
+# release-6), 5% more at most.
+X64_BASE_POWER := 4.900
+CHECK_BASE      = $(if $(X64_OWN),$(RECOVERY_RESULTS),$(TRUNC_RESULTS))
+CHECK_BOUNDS    = $(if $(X64_OWN),--base-power $(X64_BASE_POWER) --more-pct 1 --slvt-max 4300 --rise-pct 5,\
+                      --base-power $(REC_BASE_POWER))
+
 check-recovery: check-input
-	test -s $(TRUNC_RESULTS)/6_final.def || { echo "check-recovery: FAIL, no release 1.4 layout at $(TRUNC_RESULTS)"; exit 1; }
-	python3 scripts/check_recovery.py --def $(CHECK_DEF) --base $(TRUNC_RESULTS)/6_final.def --lef $(CELL_LEFS) \
-	    --report $(FIX_SITE_SIGNOFF)/report.json --base-power $(REC_BASE_POWER) > $(CHECK_DIR)/recovery.log \
+	test -s $(CHECK_BASE)/6_final.def || { echo "check-recovery: FAIL, no base layout at $(CHECK_BASE)"; exit 1; }
+	python3 scripts/check_recovery.py --def $(CHECK_DEF) --base $(CHECK_BASE)/6_final.def --lef $(CELL_LEFS) \
+	    --report $(FIX_SITE_SIGNOFF)/report.json $(CHECK_BOUNDS) > $(CHECK_DIR)/recovery.log \
 	    || { cat $(CHECK_DIR)/recovery.log; exit 1; }
 	cat $(CHECK_DIR)/recovery.log
 
@@ -988,7 +1035,14 @@ ci:
 	$(SIGNOFF) run signoff/$(DESIGN)_truncation.toml --only lock,design,bench --out $(BUILD)/signoff/truncation_bench
 	$(MAKE) recovery-source
 	$(SIGNOFF) run signoff/$(DESIGN)_recovery.toml --only lock,design,bench --out $(BUILD)/signoff/recovery_bench
-	@echo "ci: 16 passed, 0 failed"
+	$(MAKE) x64-source
+	$(SIGNOFF) run signoff/$(DESIGN)_x64.toml --only lock,design,bench --out $(BUILD)/signoff/x64_bench
+	$(MAKE) x64-unit-bench
+	@echo "ci: 20 steps passed"
+
+# Release 1.6's layout, which the hand-off and the checks below read
+X64_RESULTS := $(BUILD)/x64/flow_route/results/asap7/$(DESIGN)/x64
+X64_REPORTS := $(BUILD)/x64/flow_route/reports/asap7/$(DESIGN)/x64
 
 # ----------------------------------------------------------------
 # Hand-off views
@@ -1012,7 +1066,7 @@ HANDOFF_ENV     = HANDOFF_DESIGN=$(DESIGN) HANDOFF_DIR=$(abspath $(HANDOFF)) \
                   RESERVED_TRACK_STRIDE=$(call flow_setting,RESERVED_TRACK_STRIDE) \
                   MAX_ROUTING_LAYER=$(call flow_value,MAX_ROUTING_LAYER)
 
-.PHONY: handoff handoff-base handoff-eco handoff-grade handoff-spares handoff-truncation handoff-recovery
+.PHONY: handoff handoff-base handoff-eco handoff-grade handoff-spares handoff-truncation handoff-recovery handoff-x64
 
 # Timing models of two releases, at the sampled arcs and in full
 HANDOFF_VIEWS := SS TT FF shift_SS shift_TT shift_FF
@@ -1037,7 +1091,10 @@ endef
 # couplings to the new wires may move them, which leaves the median at 0.
 # Release 1.5 is release 1.4's function laid out anew in its slot, so the
 # two agree on outline, pins and M7 to M9, and their models are compared.
-handoff: handoff-base handoff-eco handoff-grade handoff-spares handoff-truncation handoff-recovery
+# Release 1.6 is release 1.5's function on another store in the same slot,
+# and is compared with release 1.5 in the same way. Its views are written
+# from its own platform copy, which has no 256x128 macro.
+handoff: handoff-base handoff-eco handoff-grade handoff-spares handoff-truncation handoff-recovery handoff-x64
 	python3 scripts/compare_abstracts.py $(BUILD)/handoff/$(DESIGN).lef $(BUILD)/handoff_eco/$(DESIGN).lef \
 	    --kept M1 M7 M8 M9
 	$(call compare_releases,handoff,handoff_eco)
@@ -1056,6 +1113,9 @@ handoff: handoff-base handoff-eco handoff-grade handoff-spares handoff-truncatio
 	python3 scripts/compare_abstracts.py $(BUILD)/handoff_truncation/$(DESIGN).lef $(BUILD)/handoff_recovery/$(DESIGN).lef \
 	    --kept M7 M8 M9
 	$(call compare_releases,handoff_truncation,handoff_recovery)
+	python3 scripts/compare_abstracts.py $(BUILD)/handoff_recovery/$(DESIGN).lef $(BUILD)/handoff_x64/$(DESIGN).lef \
+	    --kept M7 M8 M9
+	$(call compare_releases,handoff_recovery,handoff_x64)
 
 handoff-base: HANDOFF      := $(BUILD)/handoff
 handoff-base: HANDOFF_FROM := $(ROUTE_RESULTS)
@@ -1091,7 +1151,14 @@ handoff-recovery: HANDOFF_FROM := $(RECOVERY_RESULTS)
 handoff-recovery: HANDOFF_SDC  := constraints/$(DESIGN)_900.sdc
 handoff-recovery: $(RECOVERY_RESULTS)/6_final.gds $(HANDOFF_INPUTS) constraints/$(DESIGN)_900.sdc
 
-handoff-base handoff-eco handoff-grade handoff-spares handoff-truncation handoff-recovery:
+handoff-x64: HANDOFF      := $(BUILD)/handoff_x64
+handoff-x64: HANDOFF_FROM := $(X64_RESULTS)
+handoff-x64: HANDOFF_SDC  := constraints/$(DESIGN)_900.sdc
+handoff-x64: $(X64_RESULTS)/6_final.gds $(HANDOFF_INPUTS) constraints/$(DESIGN)_900.sdc
+	$(MAKE) X64=1 handoff-views HANDOFF=$(HANDOFF) HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_SDC=$(HANDOFF_SDC)
+
+.PHONY: handoff-views
+handoff-base handoff-eco handoff-grade handoff-spares handoff-truncation handoff-recovery handoff-views:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/work
 	cp $(HANDOFF_FROM)/6_final.gds $(HANDOFF)/$(DESIGN).gds
@@ -1225,7 +1292,7 @@ breakdown: breakdown-input
 	    grep -q "^clock_branches: done at $$corner" $(BREAKDOWN_DIR)/clock_branches_$$corner.log \
 	        || { tail -5 $(BREAKDOWN_DIR)/clock_branches_$$corner.log; echo "breakdown: FAIL, clock branches at $$corner"; exit 1; }; \
 	done; exit $$verdict
-	python3 scripts/power_breakdown.py --signoff $(BREAKDOWN_SIGNOFF) --lef $(CELL_LEFS) --liberty-dir $(PLATFORM)/lib/NLDM \
+	python3 scripts/power_breakdown.py --signoff $(BREAKDOWN_SIGNOFF) --lef $(CELL_LEFS) --liberty-dir $(PLATFORM)/lib/NLDM --macro $(SRAM_MACRO) \
 	    --hold-cells $(BREAKDOWN_DIR)/hold_cells.tsv --table $(BREAKDOWN_DIR)/power_breakdown.txt \
 	    --tsv $(BREAKDOWN_DIR)/power_breakdown.tsv > $(BREAKDOWN_DIR)/power_breakdown.log \
 	    || { grep FAIL $(BREAKDOWN_DIR)/power_breakdown.log; exit 1; }
@@ -1248,3 +1315,103 @@ check-leaf-slew: breakdown-input
 	    || { grep -h -E '^(FAIL|leaf_slew|check_clock_branches|Error)' $(BREAKDOWN_DIR)/clock_branches_TT.log; exit 1; }
 	grep '^clock_branches: done at TT' $(BREAKDOWN_DIR)/clock_branches_TT.log
 	grep -E '^(leaf_slew|check_clock_branches)' $(BREAKDOWN_DIR)/clock_branches_TT.log
+
+# ----------------------------------------------------------------
+# Release 1.6 sources: the 256x64 store
+# ----------------------------------------------------------------
+# Release 1.6 builds each store word from two 256x64 macros, by the
+# patches in eco/x64/. They are applied to a copy of release 1.5's patched
+# copy, made as release 1.5's own copy was, and may change nothing but
+# the RTL.
+X64_DIR      ?= $(BUILD)/x64
+X64_MACRO    := fakeram_256x64
+X64_PATCHES  := $(sort $(wildcard eco/x64/*.patch))
+X64_DESIGN   := $(X64_DIR)/design.json
+X64_RTL       = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(X64_DESIGN)"))["files"]))' 2>/dev/null)
+X64_NETLIST  := $(X64_DIR)/synth/$(DESIGN).v
+X64_MONITORS := $(X64_DIR)/tb/dr_latency_monitor.sv
+
+INPUTS_x64_source = $(INPUTS_recovery_source) $(X64_PATCHES)
+
+.PHONY: x64-source x64-bench
+
+x64-source: $(X64_DESIGN)
+
+$(X64_DESIGN): $(BUILD)/stamps/x64_source.sum $(REC_DESIGN)
+	rm -rf $(X64_DIR)/rtl $(X64_DIR)/model $(X64_DIR)/tb $@
+	mkdir -p $(X64_DIR)
+	python3 scripts/truncation_design.py copy $(REC_DESIGN) $(X64_DIR)
+	for patch in $(X64_PATCHES); do \
+	    patch -d $(X64_DIR) -p1 --no-backup-if-mismatch --quiet < $$patch || { echo "x64: $$patch does not apply"; exit 1; }; \
+	done
+	diff -r -q $(REC)/tb $(X64_DIR)/tb && diff -r -q $(REC)/model $(X64_DIR)/model \
+	    || { echo "x64: FAIL, the patches change release 1.5's testbench or model"; exit 1; }
+	python3 scripts/truncation_design.py design $(REC_DESIGN) $(X64_DIR) flow/x64.mk $(X64_MACRO) > $@.new
+	mv $@.new $@
+
+# BENCH_RUNS=+test=workload makes one run alone
+x64-bench: $(X64_DESIGN)
+	@verdict=0; for simulator in $(BENCH_SIMULATORS); do \
+	    BENCH_DESIGN=$(X64_DESIGN) BENCH_WORK=$(X64_DIR)/bench BENCH_START=$(BENCH_START) \
+	    BENCH_MONITORS="$(X64_MONITORS)" $(BENCH_RUN) $$simulator $(BENCH_RUNS) || verdict=1; \
+	done; exit $$verdict
+
+# ----------------------------------------------------------------
+# Release 1.6, the 256x64 store
+# ----------------------------------------------------------------
+# Release 1.5's function and flow on sixteen 256x64 macros, in release
+# 1.5's slot. make x64 runs the stages with X64=1.
+.PHONY: x64 x64-synth
+
+x64-synth: x64-source
+	$(MAKE) X64=1 synth
+
+x64: x64-source
+	$(MAKE) X64=1 route
+	python3 scripts/spare_picture.py --def $(X64_RESULTS)/6_final.def $(X64_REPORTS)/6_final_spares.png \
+	    --lef $(filter-out %/asap7_tech_1x_201209.lef,$(CELL_LEFS))
+
+# The wrapper's own bench, on the patched copy
+X64_UNIT_BENCHES := tb/unit/sram_256x128_x64.f
+
+.PHONY: x64-unit-bench check-census
+
+x64-unit-bench: $(X64_DESIGN)
+	@verdict=0; for simulator in $(BENCH_SIMULATORS); do \
+	    BENCH_WORK=$(X64_DIR)/unit_bench $(BENCH_RUN) $$simulator --unit $(X64_UNIT_BENCHES) || verdict=1; \
+	done; exit $$verdict
+
+# Sixteen 256x64 macros and no other in the synthesized netlist, the
+# placed design and the final layout, read as text
+check-census: check-input
+	python3 scripts/check_macro_census.py --expect $(SRAM_MACRO)=16 --forbid fakeram7_256x256 --forbid fakeram_256x128 \
+	    $(NETLIST) $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def $(CHECK_DEF) $(CHECK_DEF:.def=.v) \
+	    > $(CHECK_DIR)/census.log || { cat $(CHECK_DIR)/census.log; exit 1; }
+	tail -1 $(CHECK_DIR)/census.log
+
+# ----------------------------------------------------------------
+# Release 1.6 equivalence
+# ----------------------------------------------------------------
+.PHONY: x64-equivalence x64-rtl-equivalence x64-wrapper-equivalence
+
+# Release 1.6's netlist against its RTL, with the macros at their pins
+x64-equivalence: x64-synth
+	$(MAKE) X64=1 x64-netlist-equivalence
+
+.PHONY: x64-netlist-equivalence
+x64-netlist-equivalence:
+	$(EQUIV_RUN) DESIGN=$(DESIGN) RTL_FILES="$(X64_RTL)" NETLIST_FILE=$(abspath $(X64_NETLIST)) \
+	    EQUIV_PLATFORM=$(PLATFORM) MACRO_LIBERTY=$(SRAM_MACRO).lib \
+	    STAGES=$(X64_DIR)/synth/stages WORK_NAME=x64/equivalence
+
+# Release 1.6's RTL against release 1.5's, with the store wrapper as a
+# black box of the same ports in both
+x64-rtl-equivalence: $(X64_DESIGN) $(REC_DESIGN) | $(PLATFORM)/.done
+	$(EQUIV_RUN) x64-rtl DESIGN=$(DESIGN) EQUIV_PLATFORM=$(PLATFORM) GOLDEN_RTL="$(REC_RTL)" CANDIDATE_RTL="$(X64_RTL)" \
+	    || { echo "x64-rtl-equivalence: FAIL, release 1.6's RTL outside the store wrapper is not proved equal to release 1.5's"; exit 1; }
+
+# Release 1.6's store wrapper against release 1.5's, with the macros cut
+# at their pins and then on the macro models
+x64-wrapper-equivalence: $(X64_DESIGN) $(REC_DESIGN) tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v | $(PLATFORM)/.done
+	$(EQUIV_RUN) x64-wrapper DESIGN=$(DESIGN) EQUIV_PLATFORM=$(PLATFORM) GOLDEN_RTL="$(REC_RTL)" CANDIDATE_RTL="$(X64_RTL)" \
+	    || { echo "x64-wrapper-equivalence: FAIL, release 1.6's store wrapper is not proved equal to release 1.5's"; exit 1; }

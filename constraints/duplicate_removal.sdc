@@ -48,9 +48,10 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM has a typical view only, so it carries 10% at every corner.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+# The store's SRAM macro (256x128, or 256x64 in release 1.6) has a
+# typical view only, so it carries 10% at every corner.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x*]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x*]
 
 # ----------------------------------------------------------------
 # Test controls

@@ -11,7 +11,7 @@ foreach vt {LVT RVT SLVT} {
         read_liberty $lib_dir/asap7sc7p5t_[format $family $vt]
     }
 }
-read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/$::env(SRAM_MACRO).lib
 
 read_db $::env(STAGE_DB)
 read_sdc $::env(STAGE_SDC)

@@ -36,7 +36,7 @@ foreach vt {LVT RVT SLVT} {
     }
     read_liberty $sequential
 }
-read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/$::env(SRAM_MACRO).lib
 
 read_db $signoff_dir/layout/final.odb
 read_spef $signoff_dir/parasitics/$corner.spef
@@ -137,7 +137,7 @@ foreach clock {clk reg_clk} {
         }
         dict lappend leaf_nets [get_full_name $net] $pin
         set branch [net_branch $net]
-        if {$master eq "fakeram_256x128"} {
+        if {$master eq $::env(SRAM_MACRO)} {
             set branch "SRAM taps"
         } elseif {$clock eq "reg_clk"} {
             set branch "reg_clk [expr {$branch eq {root} ? {ungated} : $branch}]"
@@ -347,7 +347,7 @@ if {$corner eq "TT"} {
             set master [master_of [get_cells -of_objects $sink]]
             if {[string match ICG* $master]} {
                 dict set kinds gate 1
-            } elseif {$master eq "fakeram_256x128"} {
+            } elseif {$master eq $::env(SRAM_MACRO)} {
                 dict set kinds sram 1
             } else {
                 dict set kinds register 1

@@ -16,8 +16,11 @@ export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/duplicate_removal.v
 export SDC_FILE            = $(PROJECT_DIR)/constraints/duplicate_removal.sdc
 export BLOCK_SDC_FILE      = $(SDC_FILE)
 
-export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+# The store's macro, a column of SRAM_STACK of them for each store word
+export SRAM_MACRO          = fakeram_256x128
+export SRAM_STACK          = 1
+export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/$(SRAM_MACRO).lef
+export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MACRO).lib
 
 # ----------------------------------------------------------------
 # Libraries and corners

@@ -10,23 +10,29 @@ set core_y0 [expr {double([$core yMin]) / $dbu}]
 set core_x1 [expr {double([$core xMax]) / $dbu}]
 set core_y1 [expr {double([$core yMax]) / $dbu}]
 
-set master       [[ord::get_db] findMaster fakeram_256x128]
+set sram_macro   $::env(SRAM_MACRO)
+set stack        $::env(SRAM_STACK)
+set master       [[ord::get_db] findMaster $sram_macro]
 set macro_width  [expr {double([$master getWidth]) / $dbu}]
 set macro_height [expr {double([$master getHeight]) / $dbu}]
+set column_height [expr {$stack * $macro_height}]
 set channel      $::env(BANK_CHANNEL_WIDTH)
 set pair_width   [expr {2 * $macro_width + $channel}]
 
 # ----------------------------------------------------------------
 # Bank pairs
 # ----------------------------------------------------------------
-# The macro's pins lie on its west edge, read data in the 37 um nearest
-# its origin. The low macro is mirrored about y so that the pins of both
-# face the channel, and the south pairs are flipped about x so that the
-# read data of every pair faces the band between the rows.
+# The macro's pins lie on its west edge, read data nearest its origin.
+# The low column is mirrored about y so that the pins of both face the
+# channel, and the south pairs are flipped about x so that the read data
+# of every pair faces the band between the rows. A column of stacked
+# macros keeps one orientation, its bits 63:0 macro next to the band and
+# the next one abutting it further out.
 set west_x [expr {$core_x0 + $::env(WEST_STRIP_WIDTH)}]
 set east_x [expr {$core_x1 - $::env(EAST_STRIP_WIDTH) - $pair_width}]
-set north_y [expr {$core_y1 - $macro_height}]
+set north_y [expr {$core_y1 - $column_height}]
 set south_y $core_y0
+set levels {{} 0 _lo 0 _hi 1}
 
 set pairs {
     0 {west north}
@@ -49,10 +55,14 @@ set pin_y     [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
 set placed 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    if {[[$inst getMaster] getName] ne $sram_macro} continue
     set name [$inst getName]
-    if {![regexp {u_bank([0-3])[./]u_sram_(low|high)[./]u_macro$} $name -> bank half]} {
+    if {![regexp {u_bank([0-3])[./]u_sram_(low|high)[./]u_macro(_lo|_hi)?$} $name -> bank half part]} {
         error "floorplan: $name is no bank macro"
+    }
+    set level [dict get $levels $part]
+    if {$level >= $stack} {
+        error "floorplan: $name lies outside a column of $stack"
     }
     lassign [dict get $pairs $bank] side row
     set x [expr {$side eq "west" ? $west_x : $east_x}]
@@ -60,7 +70,11 @@ foreach inst [$block getInsts] {
         set x [expr {$x + $macro_width + $channel}]
     }
     set orientation [dict get $orientations $row,$half]
-    set y [expr {round(($row eq "north" ? $north_y : $south_y) * $dbu)}]
+    if {$row eq "north"} {
+        set y [expr {round(($north_y + $level * $macro_height) * $dbu)}]
+    } else {
+        set y [expr {round(($south_y + ($stack - 1 - $level) * $macro_height) * $dbu)}]
+    }
     if {$orientation in {R0 MY}} {
         set pin [expr {$y + $pin_y}]
     } else {
@@ -76,8 +90,8 @@ foreach inst [$block getInsts] {
         -orientation $orientation -exact
     incr placed
 }
-if {$placed != 8} {
-    error "floorplan: placed $placed bank macros, expected 8"
+if {$placed != 8 * $stack} {
+    error "floorplan: placed $placed bank macros, expected [expr {8 * $stack}]"
 }
 
 # ----------------------------------------------------------------
@@ -95,15 +109,31 @@ set end_cap    [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
 set site_width [[$end_cap getSite] getWidth]
 set row_height [$end_cap getHeight]
 set halo       [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+proc column_box {block bank half} {
+    set box {}
+    foreach inst [$block getInsts] {
+        if {![regexp "u_bank$bank\[./\]u_sram_$half\[./\]u_macro" [$inst getName]]} continue
+        set edge [$inst getBBox]
+        if {![llength $box]} {
+            set box [list [$edge xMin] [$edge yMin] [$edge xMax] [$edge yMax]]
+            continue
+        }
+        lassign $box x0 y0 x1 y1
+        set box [list [expr {min($x0, [$edge xMin])}] [expr {min($y0, [$edge yMin])}] \
+                      [expr {max($x1, [$edge xMax])}] [expr {max($y1, [$edge yMax])}]]
+    }
+    return $box
+}
+
 set channels {}
 foreach inst [$block getInsts] {
-    if {![string match *u_sram_low* [$inst getName]]} continue
-    set low  [$inst getBBox]
-    set high [[$block findInst [string map {u_sram_low u_sram_high} [$inst getName]]] getBBox]
-    set row_x0 [expr {[$core xMin] + int(ceil(double([$low xMax] + $halo - [$core xMin]) / $site_width)) * $site_width}]
-    set row_x1 [expr {[$core xMin] + int(floor(double([$high xMin] - $halo - [$core xMin]) / $site_width)) * $site_width}]
-    set row_y0 [expr {[$core yMin] + int(ceil(double([$low yMin] - [$core yMin]) / $row_height)) * $row_height}]
-    set row_y1 [expr {[$core yMin] + int(floor(double([$low yMax] - [$core yMin]) / $row_height)) * $row_height}]
+    if {![regexp {u_bank([0-3])[./]u_sram_low[./]u_macro(_lo)?$} [$inst getName] -> bank]} continue
+    lassign [column_box $block $bank low] low_x0 low_y0 low_x1 low_y1
+    lassign [column_box $block $bank high] high_x0
+    set row_x0 [expr {[$core xMin] + int(ceil(double($low_x1 + $halo - [$core xMin]) / $site_width)) * $site_width}]
+    set row_x1 [expr {[$core xMin] + int(floor(double($high_x0 - $halo - [$core xMin]) / $site_width)) * $site_width}]
+    set row_y0 [expr {[$core yMin] + int(ceil(double($low_y0 - [$core yMin]) / $row_height)) * $row_height}]
+    set row_y1 [expr {[$core yMin] + int(floor(double($low_y1 - [$core yMin]) / $row_height)) * $row_height}]
     lappend channels [list [expr {$row_x0 + [$end_cap getWidth]}] $row_y0 [expr {$row_x1 - [$end_cap getWidth]}] $row_y1]
 }
 foreach channel_box $channels {
@@ -111,4 +141,4 @@ foreach channel_box $channels {
     $blockage setMaxDensity $::env(CHANNEL_MAX_DENSITY)
 }
 
-puts [format "floorplan: 8 macros, %d pin channels at %d%% density" [llength $channels] $::env(CHANNEL_MAX_DENSITY)]
+puts [format "floorplan: %d macros, %d pin channels at %d%% density" $placed [llength $channels] $::env(CHANNEL_MAX_DENSITY)]

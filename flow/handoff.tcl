@@ -20,7 +20,7 @@ proc read_corner_libs {corner} {
         }
     }
     # The SRAM has a typical view only, which serves every corner.
-    read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
+    read_liberty -corner $corner $lib_dir/$::env(SRAM_MACRO).lib
 }
 
 proc load_corner {corner} {

@@ -42,11 +42,45 @@ proc chain_source {inst} {
     }
 }
 
+# The cell that drives the head of a chain
+proc chain_driver {inst} {
+    while {1} {
+        set driver [driver_inst [[$inst findITerm A] getNet]]
+        if {$driver eq "" || ![is_hold_cell $driver]} { return $driver }
+        set inst $driver
+    }
+}
+
+# Clock branch of a register: the clock gate above its clock pin, or the
+# clock port where no gate is
+proc clock_branch {inst} {
+    if {$inst eq ""} { return - }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return - }
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [driver_inst $net]
+        if {$driver eq ""} { return - }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [string map {\\ {}} [$driver getName]]
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return - }
+        set net [$input getNet]
+    }
+    return -
+}
+
 set counts  {}
 set masters {}
 set banks   {}
 set rows    {}
 set total   0
+set other_branches {}
 foreach inst [$block getInsts] {
     if {![is_hold_cell $inst]} continue
     incr total
@@ -71,7 +105,7 @@ foreach inst [$block getInsts] {
     foreach load $loads {
         set pin    [[$load getMTerm] getName]
         set master [[[$load getInst] getMaster] getName]
-        if {$master eq "fakeram_256x128"} {
+        if {$master eq $::env(SRAM_MACRO)} {
             set class sram_[lindex [split $pin _] 0]
             set bank  [lindex [split [[$load getInst] getName] .] 0]
         } elseif {$pin eq "SI"} {
@@ -86,7 +120,18 @@ foreach inst [$block getInsts] {
     if {$bank ne ""} {
         dict incr banks $bank
     }
-    lappend rows [list [string map {\\ {}} [$inst getName]] [[$inst getMaster] getName] $class $bank]
+    set launch   [chain_driver $inst]
+    set capture  [expr {[llength $loads] ? [[lindex $loads 0] getInst] : ""}]
+    set branches [list [clock_branch $launch] [clock_branch $capture]]
+    if {$class in {reset_test register_other}} {
+        dict incr other_branches $branches
+    }
+    set names {}
+    foreach cell [list $launch $capture] {
+        lappend names [expr {$cell eq "" ? "-" : [string map {\\ {}} [$cell getName]]}]
+    }
+    lappend rows [list [string map {\\ {}} [$inst getName]] [[$inst getMaster] getName] $class $bank \
+        [lindex $names 0] [lindex $branches 0] [lindex $names 1] [lindex $branches 1]]
 }
 
 puts "hold_cells: $total hold repair cells in [file tail $::env(STAGE_DB)]"
@@ -123,6 +168,16 @@ dict for {group members} $groups {
 foreach bank [lsort [dict keys $banks]] {
     puts [format "sram_input %-13s %6d" $bank [dict get $banks $bank]]
 }
+
+# The other class by the clock branches that launch and capture
+set ranked {}
+dict for {branches count} $other_branches {
+    lappend ranked [list $count {*}$branches]
+}
+foreach entry [lrange [lsort -integer -decreasing -index 0 $ranked] 0 11] {
+    lassign $entry count launch capture
+    puts [format "other_branch %-40s -> %-40s %6d" $launch $capture $count]
+}
 if {$grouped != $total} {
     puts "hold_cells: FAIL, the classes hold $grouped cells of $total"
     exit 1
@@ -131,7 +186,7 @@ if {$grouped != $total} {
 if {[info exists ::env(HOLD_TABLE)] && $::env(HOLD_TABLE) ne ""} {
     set handle [open $::env(HOLD_TABLE) w]
     puts $handle "# written by flow/hold_cells.tcl from $::env(STAGE_DB)"
-    puts $handle [join {instance master class bank} \t]
+    puts $handle [join {instance master class bank launch launch_branch capture capture_branch} \t]
     foreach row [lsort -index 0 $rows] {
         set class [lindex $row 2]
         dict for {group members} $groups {

@@ -17,7 +17,7 @@ foreach vt {LVT RVT SLVT} {
         read_liberty $lib_dir/asap7sc7p5t_[format $family $vt $corner]
     }
 }
-read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/$::env(SRAM_MACRO).lib
 read_db $::env(STAGE_DB)
 
 set ::clock_tree_built 1
@@ -70,7 +70,7 @@ proc hold_class {start_pin end_pin logic_cells} {
     set start [get_full_name $start_pin]
     set end   [get_full_name $end_pin]
     set end_cell [get_property [get_cells -of_objects $end_pin] ref_name]
-    if {$end_cell eq "fakeram_256x128"} {
+    if {$end_cell eq $::env(SRAM_MACRO)} {
         switch -glob [get_property $end_pin lib_pin_name] {
             addr_in* { return sram_address }
             we_in    { return sram_write_enable }

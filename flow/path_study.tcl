@@ -15,7 +15,7 @@ proc instance_of {pin} {
 
 proc is_macro {pin} {
     set cell [instance_of $pin]
-    expr {$cell ne "" && [get_property $cell ref_name] eq "fakeram_256x128"}
+    expr {$cell ne "" && [get_property $cell ref_name] eq $::env(SRAM_MACRO)}
 }
 
 proc plain_name {object} {
@@ -219,7 +219,7 @@ foreach row $rows {
 
 # An SRAM read is seldom a lane endpoint's worst path, so the worst read
 # into the lanes is found by a search of its own.
-set macros [get_cells -filter "ref_name == fakeram_256x128" *]
+set macros [get_cells -filter "ref_name == $::env(SRAM_MACRO)" *]
 foreach end [find_timing_paths -path_delay max -from $macros -group_path_count 10000000 -endpoint_path_count 1] {
     set pin [get_property $end endpoint]
     set slack [get_property $end slack]

@@ -84,7 +84,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------
 # The SRAM supply pins are M4 rails across the macro, met by the M5 straps
 # that pass over it.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128} -halo {1.0 1.0 1.0 1.0}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells [list $::env(SRAM_MACRO)] -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid sram -layers {M4 M5}
 
 puts [format "pdn: M5 straps at %.3f um pitch from offset %.3f, centred on free %s tracks" \

@@ -6,7 +6,7 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform_dir/lef/fakeram_256x128.lef
+read_lef $platform_dir/lef/$::env(SRAM_MACRO).lef
 read_def $::env(STAGE_DEF)
 
 # Cells, macros, blockages and pins, without the supply grid

@@ -74,7 +74,7 @@ place_row [lreverse $east] {M4 M6} east $core_y0 $core_y1
 # ----------------------------------------------------------------
 # North and south: over the centre column
 # ----------------------------------------------------------------
-set macro_width [expr {double([[[ord::get_db] findMaster fakeram_256x128] getWidth]) / $dbu}]
+set macro_width [expr {double([[[ord::get_db] findMaster $::env(SRAM_MACRO)] getWidth]) / $dbu}]
 set pair_width  [expr {2 * $macro_width + $::env(BANK_CHANNEL_WIDTH)}]
 set column_x0   [expr {$core_x0 + $::env(WEST_STRIP_WIDTH) + $pair_width}]
 set column_x1   [expr {$core_x1 - $::env(EAST_STRIP_WIDTH) - $pair_width}]

@@ -40,7 +40,7 @@ foreach vt {LVT RVT SLVT} {
     }
     read_liberty $sequential
 }
-read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/$::env(SRAM_MACRO).lib
 
 read_db $signoff_dir/layout/final.odb
 read_spef $signoff_dir/parasitics/$corner.spef

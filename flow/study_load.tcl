@@ -20,7 +20,7 @@ foreach vt {LVT RVT SLVT} {
     }
     read_liberty $sequential
 }
-read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/$::env(SRAM_MACRO).lib
 
 # Layout and parasitics of the sign-off run
 read_db $signoff_dir/layout/final.odb

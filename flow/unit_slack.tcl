@@ -51,7 +51,7 @@ set core_names     {}
 set unit_registers {}
 foreach cell [all_registers -cells] {
     set master [get_property $cell ref_name]
-    if {$master eq "fakeram_256x128" || [string match ICG* $master]} {
+    if {$master eq $::env(SRAM_MACRO) || [string match ICG* $master]} {
         continue
     }
     lappend core_registers $cell
@@ -71,7 +71,7 @@ proc is_core_register {pin} {
 
 proc is_macro {pin} {
     set cell [instance_of $pin]
-    expr {$cell ne "" && [get_property $cell ref_name] eq "fakeram_256x128"}
+    expr {$cell ne "" && [get_property $cell ref_name] eq $::env(SRAM_MACRO)}
 }
 
 # An endpoint's worst path takes the first class that fits. An output

@@ -67,11 +67,13 @@ def read_config(path):
 
 
 def read_lef_sizes(paths):
-    """Cell sizes, the centre height of each macro's first read-data pin,
-    and the shapes of the technology's vias."""
+    """Cell sizes, the centre height of each macro's first read-data pin
+    and of every signal pin of a block, and the shapes of the technology's
+    vias."""
     sizes = {}
     for path in paths:
         macro = pin = via = layer = None
+        block = False
         for line in open(path):
             words = line.split()
             if words[:1] == ["VIA"] and len(words) > 1:
@@ -84,13 +86,22 @@ def read_lef_sizes(paths):
             elif words[:1] == ["END"] and via and words[1:2] == [via]:
                 via = None
             if words[:1] == ["MACRO"]:
-                macro = words[1]
+                macro, pin, block = words[1], None, False
             elif macro and words[:1] == ["SIZE"]:
                 sizes[macro] = (float(words[1]), float(words[3]))
+            elif macro and words[:2] == ["CLASS", "BLOCK"]:
+                block = True
             elif words[:1] == ["PIN"]:
                 pin = words[1]
-            elif pin == "rd_out[0]" and words[:1] == ["RECT"] and f"{macro}:{pin}" not in sizes:
+            elif words[:1] == ["OBS"]:
+                pin = None
+            elif block and pin and words[:1] == ["USE"] and words[1] in ("POWER", "GROUND"):
+                sizes.get(f"{macro}:pins", {}).pop(pin, None)
+                pin = None
+            if pin == "rd_out[0]" and words[:1] == ["RECT"] and f"{macro}:{pin}" not in sizes:
                 sizes[f"{macro}:{pin}"] = (float(words[2]) + float(words[4])) / 2
+            if block and pin and words[:1] == ["RECT"]:
+                sizes.setdefault(f"{macro}:pins", {}).setdefault(pin, (float(words[2]) + float(words[4])) / 2)
     return sizes
 
 
@@ -311,6 +322,96 @@ def check_macros(placed, sizes, core, settings):
     return macros
 
 
+def check_stacks(placed, sizes, core, settings, master, reference=None):
+    """Each bank column as a stack of two macros in the column's
+    orientation, bits 63:0 (u_macro_lo) next to the band and bits 127:64
+    (u_macro_hi) abutting it further out."""
+    die_x = (placed.die[0] + placed.die[2]) / 2
+    die_y = (placed.die[1] + placed.die[3]) / 2
+    if master not in sizes or f"{master}:pins" not in sizes:
+        check(False, f"no LEF size or pins for {master}")
+        return {}
+    width, height = (round(v * placed.units) for v in sizes[master])
+    origin, _count, step = placed.tracks[("M4", "Y")]
+    pins = sizes[f"{master}:pins"]
+    stacks = collections.defaultdict(dict)
+    for name, (cell, x, y, orientation) in placed.components.items():
+        if "256x256" in cell:
+            check(False, f"{name} is a {cell}")
+        if cell != master:
+            if cell.startswith("fakeram"):
+                check(False, f"{name} is a {cell}, expected {master}")
+            continue
+        match = re.search(r"u_bank([0-3])[./]u_sram_(low|high)[./]u_macro_(lo|hi)$", name)
+        if not match:
+            check(False, f"macro {name} belongs to no stack")
+            continue
+        if x is None:
+            check(False, f"macro {name} is not placed")
+            continue
+        bank, half, level = int(match.group(1)), match.group(2), match.group(3)
+        side, row = BANK_PLACES[bank]
+        box = (x, y, x + width, y + height)
+        stacks[(bank, half)][level] = (name, box, orientation)
+        where_ok = (x < die_x) == (side == "west") and (y > die_y) == (row == "north")
+        check(where_ok, f"{name} stands in the {row}-{side} corner")
+        check(orientation == ORIENTATIONS[(row, half)],
+              f"{name} orientation {orientation}, expected {ORIENTATIONS[(row, half)]}")
+        inside = core[0] <= box[0] and box[2] <= core[2] and core[1] <= box[1] and box[3] <= core[3]
+        check(inside, f"{name} lies inside the core")
+        centres = [y + round(offset * placed.units) if orientation in ("N", "FN")
+                   else y + height - round(offset * placed.units) for offset in pins.values()]
+        off = sum(1 for centre in centres if (centre - origin) % step)
+        check(off == 0, f"{name} pins on the M4 tracks ({len(centres)} pins, {off} off)")
+    placed_count = sum(len(levels) for levels in stacks.values())
+    if placed_count != 16 or len(stacks) != 8:
+        check(False, f"{placed_count} stacked macros in {len(stacks)} columns, expected 16 in 8")
+        return {}
+
+    columns = {}
+    for (bank, half), levels in sorted(stacks.items()):
+        _side, row = BANK_PLACES[bank]
+        inner, outer = levels["lo"][1], levels["hi"][1]
+        rise = height if row == "north" else -height
+        check(outer[0] == inner[0] and outer[1] - inner[1] == rise,
+              f"bank {bank} {half} stack: u_macro_hi origin {placed.microns(outer[0] - inner[0]):+.3f} um in x and "
+              f"{placed.microns(outer[1] - inner[1]):+.3f} um in y from u_macro_lo, expected 0 and "
+              f"{placed.microns(rise):+.3f}")
+        edge_ok = (outer[3] >= core[3] - placed.units) if row == "north" else (outer[1] <= core[1] + placed.units)
+        check(edge_ok, f"bank {bank} {half} stack stands against the {row} edge")
+        columns[(bank, half)] = (min(inner[0], outer[0]), min(inner[1], outer[1]),
+                                 max(inner[2], outer[2]), max(inner[3], outer[3]))
+
+    if reference:
+        for (bank, half), box in sorted(columns.items()):
+            orientation = stacks[(bank, half)]["lo"][2]
+            here = (box[0], box[1], orientation)
+            there = reference.get((bank, half))
+            check(here == there, f"bank {bank} {half} stack origin ({placed.microns(box[0]):.3f}, "
+                                 f"{placed.microns(box[1]):.3f}) um in {orientation}, reference column "
+                                 + (f"({placed.microns(there[0]):.3f}, {placed.microns(there[1]):.3f}) um in {there[2]}"
+                                    if there else "missing"))
+    channel = round(float(settings["BANK_CHANNEL_WIDTH"]) * placed.units)
+    for bank in range(4):
+        low, high = columns[(bank, "low")], columns[(bank, "high")]
+        check(high[0] - low[2] == channel, f"bank {bank} pin channel {placed.microns(high[0] - low[2]):.2f} um")
+    return columns
+
+
+def reference_columns(path):
+    """Origin and orientation of each bank macro of a layout with one macro
+    a column."""
+    layout = Def(path)
+    columns = {}
+    for name, (_master, x, y, orientation) in layout.components.items():
+        match = re.search(r"u_bank([0-3])[./]u_sram_(low|high)[./]u_macro$", name)
+        if match and x is not None:
+            columns[(int(match.group(1)), match.group(2))] = (x, y, orientation)
+    if len(columns) != 8:
+        raise ValueError(f"{path} holds {len(columns)} placed bank macros, expected 8")
+    return columns
+
+
 def check_keepouts(floorplan, macros, settings):
     halo = round(float(settings["MACRO_ROWS_HALO_X"]) * floorplan.units)
     near = 0
@@ -520,6 +621,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--exclude", nargs="*", default=[], help="flip-flops kept off the chains by name")
     parser.add_argument("--used", help="list of spares that a fix put to use, which are not excluded")
+    parser.add_argument("--stacks", metavar="MACRO", help="each bank column is a stack of two MACRO macros")
+    parser.add_argument("--reference", help="placed DEF with one macro a column, whose origins the stacks keep")
     arguments = parser.parse_args()
 
     try:
@@ -532,13 +635,19 @@ def main():
         sizes = read_lef_sizes(arguments.lef)
         floorplan = Def(arguments.floorplan)
         placed = Def(arguments.placed)
+        if arguments.reference and not arguments.stacks:
+            raise ValueError("--reference serves --stacks only")
+        reference = reference_columns(arguments.reference) if arguments.reference else None
     except (OSError, ValueError, IndexError, KeyError) as error:
         print(f"FAIL  cannot read the inputs: {error}")
         return 1
 
     floorplan.row_height = round(sizes["TAPCELL_ASAP7_75t_L"][1] * floorplan.units)
     core = check_utilization(floorplan, sizes)
-    macros = check_macros(placed, sizes, core, settings)
+    if arguments.stacks:
+        macros = check_stacks(placed, sizes, core, settings, arguments.stacks, reference)
+    else:
+        macros = check_macros(placed, sizes, core, settings)
     if len(macros) == 8:
         check_keepouts(floorplan, macros, settings)
     check_pins(placed)

@@ -5,12 +5,18 @@
 """Compares a layout with the release it recovers from.
 
   check_recovery.py --def NEW.def --base OLD.def --lef LEF.. [--report report.json --base-power MW]
+  check_recovery.py ... --more-pct P --slvt-max N [--rise-pct P]
 
 Standard cells are all components but macros, tap, fill and decap cells
 and spares (spare_*). The layout passes when it has at least --fewer
 standard cells less than the base, no more standard-cell area, and no
 more SLVT cells; with --report, when its standard-cell power
 (power_mw - macro_power_mw) is at least --cut percent below --base-power.
+
+A derivative of the base is held to bounds above it instead: at most
+--more-pct percent more standard cells, at most --slvt-max SLVT cells,
+and with --report a standard-cell power at most --rise-pct percent above
+--base-power. Its area is reported without a bound.
 """
 
 import argparse
@@ -73,7 +79,14 @@ def main():
     parser.add_argument("--report")
     parser.add_argument("--base-power", type=float)
     parser.add_argument("--cut", type=float, default=8.0)
+    parser.add_argument("--more-pct", type=float)
+    parser.add_argument("--slvt-max", type=int)
+    parser.add_argument("--rise-pct", type=float)
     args = parser.parse_args()
+    derivative = args.more_pct is not None
+    if derivative and (args.slvt_max is None or (args.report and args.rise_pct is None)):
+        print("check_recovery: FAIL, --more-pct needs --slvt-max, and --rise-pct with --report")
+        return 1
 
     try:
         sizes = macro_sizes(args.lef)
@@ -84,9 +97,15 @@ def main():
         return 1
 
     failed = False
-    rows = [("standard cells", new[0], old[0], new[0] <= old[0] - args.fewer, f"at least {args.fewer} fewer"),
-            ("standard-cell area (um2)", round(new[1], 1), round(old[1], 1), new[1] <= old[1], "not above"),
-            ("SLVT cells", new[2], old[2], new[2] <= old[2], "not above")]
+    if derivative:
+        most = int(old[0] * (1 + args.more_pct / 100))
+        rows = [("standard cells", new[0], old[0], new[0] <= most, f"at most {most} ({args.more_pct:g}% above)"),
+                ("standard-cell area (um2)", round(new[1], 1), round(old[1], 1), True, "reported"),
+                ("SLVT cells", new[2], old[2], new[2] <= args.slvt_max, f"at most {args.slvt_max}")]
+    else:
+        rows = [("standard cells", new[0], old[0], new[0] <= old[0] - args.fewer, f"at least {args.fewer} fewer"),
+                ("standard-cell area (um2)", round(new[1], 1), round(old[1], 1), new[1] <= old[1], "not above"),
+                ("SLVT cells", new[2], old[2], new[2] <= old[2], "not above")]
 
     if args.report:
         try:
@@ -98,9 +117,13 @@ def main():
         if args.base_power is None:
             print("check_recovery: FAIL, --report needs --base-power")
             return 1
-        bound = args.base_power * (1 - args.cut / 100)
-        rows.append(("standard-cell power (mW)", round(power, 3), args.base_power, power <= bound,
-                     f"at most {bound:.3f} ({args.cut:g}% below)"))
+        if derivative:
+            bound = args.base_power * (1 + args.rise_pct / 100)
+            rule = f"at most {bound:.3f} ({args.rise_pct:g}% above)"
+        else:
+            bound = args.base_power * (1 - args.cut / 100)
+            rule = f"at most {bound:.3f} ({args.cut:g}% below)"
+        rows.append(("standard-cell power (mW)", round(power, 3), args.base_power, power <= bound, rule))
 
     print(f"{'figure':28s} {'layout':>12s} {'base':>12s}  bound")
     for figure, value, base, ok, bound in rows:

@@ -43,9 +43,13 @@ LOW_ONLY_PINS = {
 }
 FLIP_FLOP = "SDFH"
 
-GROUP = r"g\d\d_\d\d|[we]\d\d|b[0-3][aw]"
-SPARE_NAME = re.compile(rf"spare_({GROUP})_(\w+)$")
-TIE_NET = re.compile(rf"spare_({GROUP})_(lo|hi)$")
+# A channel between stacked macros holds a write-data group (w) and a
+# control group (a) for each macro of the stack, 0 the inner and 1 the
+# outer one. Each stands within 2 um of the span of the pins it serves.
+CHANNEL_GROUP = r"b[0-3][aw]"
+STACKED_CHANNEL_GROUP = r"b[0-3][aw][01]"
+STACK_LEVELS = {"0": "lo", "1": "hi"}
+STACK_SLACK_UM = 2.0
 REGIONS = {"g": "grid", "w": "west", "e": "east", "b": "channel"}
 TABLE_COLUMNS = ["group", "region", "bank", "x0_um", "y0_um", "x1_um", "y1_um", "cells", "clock_gate"]
 
@@ -54,6 +58,13 @@ PHYSICAL_CLASSES = ("ENDCAP", "CORE WELLTAP", "CORE SPACER")
 CHANNEL_MACRO = "fakeram_256x128"
 SCAN_PORT = re.compile(r"scan_(in|out)\b")
 REPORTED_PER_KIND = 12
+
+
+class GroupNames:
+    def __init__(self, stacked=False):
+        self.group = rf"g\d\d_\d\d|[we]\d\d|{STACKED_CHANNEL_GROUP if stacked else CHANNEL_GROUP}"
+        self.spare = re.compile(rf"spare_({self.group})_(\w+)$")
+        self.tie = re.compile(rf"spare_({self.group})_(lo|hi)$")
 
 
 def base_function(master):
@@ -84,7 +95,7 @@ def read_lef(paths):
                 continue
             if words[0] == "MACRO" and len(words) > 1:
                 macro = words[1]
-                cells[macro] = {"class": "", "size": None, "inputs": set(), "outputs": set()}
+                cells[macro] = {"class": "", "size": None, "inputs": set(), "outputs": set(), "heights": {}}
                 pin = None
             elif macro is None:
                 continue
@@ -99,8 +110,12 @@ def read_lef(paths):
                 direction = words[1]
             elif pin and words[0] == "USE":
                 use = words[1]
+            elif pin and words[0] == "RECT" and cells[macro]["class"] == "BLOCK":
+                cells[macro]["heights"].setdefault(pin, (float(words[2]) + float(words[4])) / 2)
             elif words[0] == "END" and pin and words[1:2] == [pin]:
-                if use not in ("POWER", "GROUND"):
+                if use in ("POWER", "GROUND"):
+                    cells[macro]["heights"].pop(pin, None)
+                else:
                     if direction == "INPUT":
                         cells[macro]["inputs"].add(pin)
                     elif direction == "OUTPUT":
@@ -196,7 +211,7 @@ def read_used(path):
     return used, problems
 
 
-def read_table(path):
+def read_table(path, names):
     groups = {}
     problems = []
     header = None
@@ -214,7 +229,7 @@ def read_table(path):
         where = f"{path} line {number}"
         try:
             group = row["group"]
-            if len(fields) != len(header) or not re.fullmatch(GROUP, group):
+            if len(fields) != len(header) or not re.fullmatch(names.group, group):
                 raise ValueError
             region = REGIONS[group[0]]
             bank = int(group[1]) if region == "channel" else None
@@ -282,10 +297,22 @@ class BoxIndex:
         return best
 
 
-def find_channels(layout, cells):
-    """Gap between the two facing macros of each bank pair, in microns."""
+def find_channels(layout, cells, macro, stacked=False):
+    """Gap between the two facing macros of each bank pair, in microns. A
+    stack of abutting macros counts as one column."""
     macros = sorted((placed_box(c, cells, layout.units), name) for name, c in layout.components.items()
-                    if c[0] == CHANNEL_MACRO and c[1] is not None)
+                    if c[0] == macro and c[1] is not None)
+    if stacked:
+        columns = []
+        for box, name in sorted(macros, key=lambda item: (item[0][0], item[0][2], item[0][1])):
+            last = columns[-1] if columns else None
+            if last and last[0][0] == box[0] and last[0][2] == box[2] and last[0][3] == box[1]:
+                last[0][3] = box[3]
+                last[2].append(name)
+            else:
+                columns.append([list(box), name, [name]])
+        macros = sorted((tuple(box), name) for box, name, _members in columns)
+        members = {name: stack for _box, name, stack in columns}
     rows = collections.defaultdict(list)
     for box, name in macros:
         rows[(box[1], box[3])].append((box, name))
@@ -303,6 +330,8 @@ def find_channels(layout, cells):
                                                            right[0], min(left[3], right[3]))],
                 "macros": (left_name, right_name),
             })
+            if stacked:
+                channels[-1]["stacks"] = (members[left_name], members[right_name])
             del row[k:k + 2]
     return sorted(channels, key=lambda c: (c["bank"] is None, c["bank"] or 0, c["box"]))
 
@@ -329,7 +358,7 @@ def plain(name):
     return name.replace("\\", "")
 
 
-def check_connections(layout, cells, spares, used, findings):
+def check_connections(layout, cells, spares, used, findings, names):
     pin_nets = collections.defaultdict(dict)
     for net, connections in layout.nets.items():
         for owner, pin in connections:
@@ -345,7 +374,7 @@ def check_connections(layout, cells, spares, used, findings):
                 if SCAN_PORT.match(pin):
                     scan_pins[net].append(f"port {pin}")
                 continue
-            if owner in spares and (owner not in used or TIE_NET.match(net)):
+            if owner in spares and (owner not in used or names.tie.match(net)):
                 continue
             master = layout.components.get(owner, (None,))[0]
             if master in cells and "SI" in cells[master]["inputs"]:
@@ -407,7 +436,7 @@ def check_connections(layout, cells, spares, used, findings):
 
     # Tie nets reach only their own group
     for net, connections in layout.nets.items():
-        match = TIE_NET.match(net)
+        match = names.tie.match(net)
         if not match:
             continue
         group, level = match.groups()
@@ -420,7 +449,7 @@ def check_connections(layout, cells, spares, used, findings):
             findings.add("tie net", f"{net} is not driven by {driver[0]} {driver[1]}")
 
 
-def check_groups(layout, cells, spares, table, channels, findings):
+def check_groups(layout, cells, spares, table, channels, findings, macro, stacked=False):
     members = collections.defaultdict(dict)
     for name, (group, role) in spares.items():
         members[group][role] = name
@@ -447,19 +476,23 @@ def check_groups(layout, cells, spares, table, channels, findings):
         boxes[group] = [microns(v, layout.units) for v in (min(p[0] for p in parts), min(p[1] for p in parts),
                                                            max(p[2] for p in parts), max(p[3] for p in parts))]
 
-    # Two groups in every pin channel
+    # Two groups in every pin channel, four between stacks
+    needed = 4 if stacked else 2
     if len(channels) != 4:
-        findings.add("pin channel", f"found {len(channels)} pin channels between {CHANNEL_MACRO} pairs, expected 4")
+        kind = "stacks" if stacked else "pairs"
+        findings.add("pin channel", f"found {len(channels)} pin channels between {macro} {kind}, expected 4")
     for channel in channels:
         x0, y0, x1, y1 = channel["box"]
         inside = sorted(g for g, b in boxes.items()
                         if x0 <= (b[0] + b[2]) / 2 <= x1 and y0 <= (b[1] + b[3]) / 2 <= y1)
         channel["groups"] = inside
-        if len(inside) < 2:
+        if len(inside) < needed:
             plural = "s" * (len(inside) != 1)
             findings.add("pin channel", f"bank {channel['bank']} channel (x {x0:.2f} to {x1:.2f} um, "
                                         f"y {y0:.2f} to {y1:.2f} um) holds {len(inside)} group{plural} "
-                                        f"({', '.join(inside) or 'none'}), needs 2")
+                                        f"({', '.join(inside) or 'none'}), needs {needed}")
+        if stacked:
+            check_stacked_channel(layout, cells, channel, boxes, findings)
         for group in inside:
             if channel["bank"] is not None and table.get(group, {}).get("bank") not in (None, channel["bank"]):
                 findings.add("group table", f"{group} is listed in bank {table[group]['bank']} "
@@ -469,6 +502,50 @@ def check_groups(layout, cells, spares, table, channels, findings):
                 and not any(group in c["groups"] for c in channels):
             findings.add("group table", f"{group} is listed in a pin channel but stands in none")
     return members, boxes
+
+
+def pin_span(layout, cells, name, pins):
+    """Lowest and highest centre in microns of the named pins of a placed
+    macro that is not turned."""
+    master, _x, y, orientation = layout.components[name]
+    height = cells[master]["size"][1]
+    base = microns(y, layout.units)
+    heights = [base + (offset if orientation in ("N", "FN") else height - offset)
+               for pin, offset in cells[master]["heights"].items() if pin in pins]
+    return (min(heights), max(heights)) if heights else None
+
+
+def check_stacked_channel(layout, cells, channel, boxes, findings):
+    """Groups b<bank>w0 and b<bank>a0 beside the inner macro's write-data and
+    control pins, w1 and a1 beside the outer macro's."""
+    bank = channel["bank"]
+    expected = {f"b{bank}{kind}{level}" for kind in "wa" for level in STACK_LEVELS}
+    inside = set(channel["groups"])
+    if inside != expected:
+        findings.add("pin channel", f"bank {bank} channel holds {' '.join(sorted(inside)) or 'no group'}, "
+                                    f"expected {' '.join(sorted(expected))}")
+    by_level = {}
+    for stack in channel["stacks"]:
+        for name in stack:
+            level = re.search(r"u_macro_(lo|hi)$", plain(name))
+            if level:
+                by_level.setdefault(level.group(1), name)
+    for group in sorted(expected & inside):
+        kind, level = group[2], group[3]
+        name = by_level.get(STACK_LEVELS[level])
+        if name is None:
+            findings.add("pin channel", f"bank {bank} channel has no u_macro_{STACK_LEVELS[level]} for {group}")
+            continue
+        master = layout.components[name][0]
+        pins = {pin for pin in cells[master]["inputs"] if pin.startswith("wd_in") == (kind == "w")}
+        span = pin_span(layout, cells, name, pins)
+        centre = (boxes[group][1] + boxes[group][3]) / 2
+        if span is None:
+            findings.add("input", f"no {'write-data' if kind == 'w' else 'control'} pins of {master} in the LEF")
+        elif not span[0] - STACK_SLACK_UM <= centre <= span[1] + STACK_SLACK_UM:
+            findings.add("pin channel", f"{group} at y {centre:.2f} um is not beside the "
+                                        f"{'write-data' if kind == 'w' else 'control'} pins of {plain(name)} "
+                                        f"(y {span[0]:.2f} to {span[1]:.2f} um)")
 
 
 def check_reach(layout, cells, spares, boxes, reach, findings):
@@ -567,12 +644,16 @@ def main():
     parser.add_argument("--groups", required=True, help="group table of the spare step (TSV)")
     parser.add_argument("--reach", type=float, default=11.0, help="um from every functional cell to a group")
     parser.add_argument("--used", help="spares that a fix made functional (spare, role, group per line)")
+    parser.add_argument("--macro", default=CHANNEL_MACRO, help="master of the macros that bound the pin channels")
+    parser.add_argument("--stacks", action="store_true",
+                        help="the channels lie between stacks of two macros, with four groups each")
     arguments = parser.parse_args()
+    names = GroupNames(arguments.stacks)
 
     findings = Findings()
     try:
         cells = read_lef(arguments.lef)
-        table, problems = read_table(arguments.groups)
+        table, problems = read_table(arguments.groups, names)
         layout = Layout(arguments.layout)
         listed, used_problems = read_used(arguments.used) if arguments.used else ({}, [])
     except (OSError, ValueError, IndexError, KeyError) as error:
@@ -616,7 +697,7 @@ def main():
     for name, (master, *_place) in layout.components.items():
         if not name.startswith("spare_"):
             continue
-        match = SPARE_NAME.match(name)
+        match = names.spare.match(name)
         if not match or match.group(2) not in roles:
             findings.add("spare name", f"{name} ({master}) fits no group and role")
             continue
@@ -638,12 +719,12 @@ def main():
         else:
             used[name] = spares[name]
 
-    channels = find_channels(layout, cells)
-    members, boxes = check_groups(layout, cells, spares, table, channels, findings)
+    channels = find_channels(layout, cells, arguments.macro, arguments.stacks)
+    members, boxes = check_groups(layout, cells, spares, table, channels, findings, arguments.macro, arguments.stacks)
     print_counts(layout, spares, table, members, channels)
     if arguments.used:
         print_used(layout, used)
-    check_connections(layout, cells, spares, used, findings)
+    check_connections(layout, cells, spares, used, findings, names)
     farthest = check_reach(layout, cells, spares, boxes, arguments.reach, findings)
 
     print()

@@ -2,6 +2,7 @@
 # ----------------------------------------------------------------
 # check_vt_share.py : threshold flavour shares of a layout
 # ----------------------------------------------------------------
+import argparse
 import re
 import sys
 
@@ -13,10 +14,13 @@ SPARE = re.compile(r"spare_\w+")
 
 
 def main():
-    if len(sys.argv) != 2:
-        print("usage: check_vt_share.py LAYOUT.def")
-        return 1
-    path = sys.argv[1]
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--macro", action="append",
+                        help=f"macro master left out of the count ({MACROS[0]} unless given)")
+    parser.add_argument("layout", help="DEF of the layout")
+    arguments = parser.parse_args()
+    path = arguments.layout
+    macro_masters = tuple(arguments.macro or MACROS)
 
     counts = {flavour: 0 for flavour in FLAVOURS}
     spares = {flavour: 0 for flavour in FLAVOURS}
@@ -35,7 +39,7 @@ def main():
                 parsed += 1
                 master = words[2]
                 match = re.fullmatch(r"\w+_ASAP7_75t_(L|R|SL)", master)
-                if master in MACROS:
+                if master in macro_masters:
                     macros += 1
                 elif match and PHYSICAL.match(master):
                     physical += 1

@@ -13,6 +13,7 @@ from pathlib import Path
 
 TREE_MASTERS = re.compile(r"^(BUF|INV|HB|CKINV)")
 CLOCK_PORTS = ("clk", "reg_clk")
+SRAM_MACRO = "fakeram_256x128"
 
 ROWS = [
     ("clock_tree_ungated",    "Clock tree, ungated"),
@@ -204,6 +205,8 @@ def main():
     parser.add_argument("--signoff", required=True, help="sign-off run folder")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty-dir", required=True, help="kit Liberty folder, TT files are read")
+    parser.add_argument("--macro", action="append",
+                        help=f"SRAM macro whose Liberty gives its clock pin load ({SRAM_MACRO} unless given)")
     parser.add_argument("--hold-cells", help="instance table written by hold_cells.tcl")
     parser.add_argument("--tolerance", type=float, default=1.0, help="percent")
     parser.add_argument("--table", required=True)
@@ -220,7 +223,10 @@ def main():
             fail(f"report.json has no figure {key}")
 
     cells = read_instances(run / "power/instances.tsv")
-    areas = lef_areas(args.lef)
+    try:
+        areas = lef_areas(args.lef)
+    except OSError as error:
+        fail(f"cannot read the LEF files: {error}")
     instances = read_netlist(run / "layout/final.v")
     if not instances:
         fail("no instance parsed from the netlist")
@@ -269,7 +275,11 @@ def main():
     load_masters = {instances[name][0] for name in list(tree) + list(sinks)}
     lib_files = [path for family in ("INVBUF", "SEQ", "DFFHQN*")
                  for path in sorted(glob.glob(f"{args.liberty_dir}/asap7sc7p5t_{family}_*VT_TT_*.lib*"))]
-    pin_caps = liberty_pin_caps(lib_files + [f"{args.liberty_dir}/fakeram_256x128.lib"], load_masters)
+    macro_libs = [f"{args.liberty_dir}/{macro}.lib" for macro in args.macro or [SRAM_MACRO]]
+    for path in macro_libs:
+        if not Path(path).is_file():
+            fail(f"no Liberty {path}")
+    pin_caps = liberty_pin_caps(lib_files + macro_libs, load_masters)
 
     drivers = {}
     net_loads = defaultdict(list)

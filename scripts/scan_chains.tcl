@@ -8,7 +8,11 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform_dir/lef/fakeram_256x128.lef
+set sram_macro fakeram_256x128
+if {[info exists ::env(SRAM_MACRO)]} {
+    set sram_macro $::env(SRAM_MACRO)
+}
+read_lef $platform_dir/lef/$sram_macro.lef
 read_def $::env(CHECK_DEF)
 
 set block [ord::get_db_block]

@@ -215,6 +215,28 @@ estimate_parasitics -placement
 puts "post_cts: $delayed input port buffers made $::env(PORT_INPUT_BUFFER_CELL)"
 
 # ----------------------------------------------------------------
+# Store write gates
+# ----------------------------------------------------------------
+# Beside stacked macros a bank's write registers spread along both
+# macros' write-data pins, about 60 um, and its gate sat in the pin
+# channel. Its GCLK took 41 ps at FF to drive the subtree, and the
+# registers caught the merge unit's results 78 ps after their launch,
+# which took 539 hold cells in one bank (run x64-2). The gates are sized
+# up where the settings name them.
+if {[info exists ::env(SIZED_CLOCK_GATES)]} {
+    set sized 0
+    foreach inst [$block getInsts] {
+        foreach pattern $::env(SIZED_CLOCK_GATES) {
+            if {![string match $pattern [$inst getName]]} continue
+            replace_cell [get_cells [string map {\\ {}} [$inst getName]]] [get_lib_cells */$::env(SIZED_CLOCK_GATE_CELL)]
+            incr sized
+        }
+    }
+    estimate_parasitics -placement
+    puts "post_cts: $sized clock gates sized to $::env(SIZED_CLOCK_GATE_CELL)"
+}
+
+# ----------------------------------------------------------------
 # Port register advance
 # ----------------------------------------------------------------
 # The advanced gates hang on a branch of their own: a trunk of buffers
@@ -381,6 +403,13 @@ set reach   [expr {round($::env(SRAM_CLOCK_TAP_REACH) * $dbu)}]
 set sizes   $::env(SRAM_CLOCK_BUFFERS)
 set banks   [sram_banks]
 
+# A tap stands 1 um inside the channel from its clock pins unless the
+# settings give another distance (um)
+set inset $dbu
+if {[info exists ::env(SRAM_CLOCK_TAP_INSET)]} {
+    set inset [expr {round($::env(SRAM_CLOCK_TAP_INSET) * $dbu)}]
+}
+
 set sram_taps {}
 dict for {bank macros} $banks {
     set pin_x   0
@@ -400,16 +429,29 @@ dict for {bank macros} $banks {
     make_clock_net $tap_net
     make_instance $tap_name [get_lib_cells */[lindex $sizes 0]]
     connect_pin   $tap_net $tap_name/Y
+    set tap_inst [$block findInst $tap_name]
+    $tap_inst setLocation [expr {round($pin_x)}] [expr {round($pin_y + $outward * $inset)}]
+    $tap_inst setPlacementStatus PLACED
+
     foreach name $macros {
         connect_pin $tap_net $name/clk
     }
-    set tap_inst [$block findInst $tap_name]
-    $tap_inst setLocation [expr {round($pin_x)}] [expr {round($pin_y + $outward * $dbu)}]
-    $tap_inst setPlacementStatus PLACED
 
     set nets [candidates_near $pin_x $pin_y $reach $scene]
     if {![dict size $nets]} { error "post_cts: no clk tree net within reach of $bank" }
     lappend sram_taps $bank $tap_name [lindex $macros 0]/clk [sram_registers $macros] $nets {}
+}
+
+# Where the settings ask, the taps are legalized and held before they are
+# tuned. Beside stacked macros the inner taps stand at the crowded joint
+# of each stack, and later legalization moved them after tuning, which
+# left the inner macros 20 ps short of their advance (run x64-4).
+if {[info exists ::env(SRAM_CLOCK_TAP_FIRM)]} {
+    detailed_placement
+    foreach {bank tap_name pin_name clock_pins arrivals current} $sram_taps {
+        [$block findInst $tap_name] setPlacementStatus FIRM
+    }
+    estimate_parasitics -placement
 }
 
 # Three rounds, since each tap loads the tree that the others hang on

@@ -49,14 +49,23 @@ set core_y0 [um [$core yMin]]
 set core_x1 [um [$core xMax]]
 set core_y1 [um [$core yMax]]
 
+# A column of stacked macros counts as one, and its macros are kept in
+# order from the band outwards.
 set macros {}
+set stacked {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
-    if {![regexp {u_bank([0-3])[./]u_sram_(low|high)} [$inst getName] -> bank half]} {
+    if {[[$inst getMaster] getName] ne $::env(SRAM_MACRO)} continue
+    if {![regexp {u_bank([0-3])[./]u_sram_(low|high)[./]u_macro(_lo|_hi)?$} [$inst getName] -> bank half part]} {
         error "place_spares: [$inst getName] is no bank macro"
     }
-    set box [$inst getBBox]
-    dict set macros $bank $half [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] $inst]
+    set box [list [um [[$inst getBBox] xMin]] [um [[$inst getBBox] yMin]] [um [[$inst getBBox] xMax]] [um [[$inst getBBox] yMax]]]
+    if {[dict exists $macros $bank $half]} {
+        lassign [dict get $macros $bank $half] x0 y0 x1 y1
+        lassign $box bx0 by0 bx1 by1
+        set box [list [expr {min($x0, $bx0)}] [expr {min($y0, $by0)}] [expr {max($x1, $bx1)}] [expr {max($y1, $by1)}]]
+    }
+    dict set macros $bank $half [concat $box [list $inst]]
+    dict set stacked $bank $half [expr {$part eq "_hi" ? 1 : 0}] $inst
 }
 if {[llength [dict keys $macros]] != 4} {
     error "place_spares: found bank pairs [dict keys $macros], expected 0 to 3"
@@ -161,16 +170,21 @@ proc pin_span {inst pattern} {
 
 # Fill is not placed in the channels, so a channel group stands against
 # the tap cells at the channel's west end, through which its wells reach
-# a tap.
+# a tap. A channel beside stacked macros gets the two groups for each
+# macro of the stack, numbered from the band outwards.
 foreach bank {0 1 2 3} {
     lassign [dict get $channels $bank] cx0 cy0 cx1 cy1
     set x $cx0
-    set inst [lindex [dict get $macros $bank low] 4]
-    lassign [pin_span $inst {addr_in*}] a0 a1
-    lassign [pin_span $inst {ce_in}] c0 c1
-    lassign [pin_span $inst {wd_in*}] w0 w1
-    lappend sites [list b${bank}a channel $bank $x [expr {(min($a0, $c0) + max($a1, $c1)) / 2}]]
-    lappend sites [list b${bank}w channel $bank $x [expr {($w0 + $w1) / 2}]]
+    set levels [lsort -integer [dict keys [dict get $stacked $bank low]]]
+    foreach level $levels {
+        set inst [dict get $stacked $bank low $level]
+        set group_level [expr {[llength $levels] > 1 ? $level : ""}]
+        lassign [pin_span $inst {addr_in*}] a0 a1
+        lassign [pin_span $inst {ce_in}] c0 c1
+        lassign [pin_span $inst {wd_in*}] w0 w1
+        lappend sites [list b${bank}a$group_level channel $bank $x [expr {(min($a0, $c0) + max($a1, $c1)) / 2}]]
+        lappend sites [list b${bank}w$group_level channel $bank $x [expr {($w0 + $w1) / 2}]]
+    }
 }
 
 # ----------------------------------------------------------------
