@@ -1367,7 +1367,10 @@ x64-synth: x64-source
 	$(MAKE) X64=1 synth
 
 x64: x64-source
-	$(MAKE) X64=1 route
+	$(MAKE) X64=1 route x64-picture
+
+.PHONY: x64-picture
+x64-picture:
 	python3 scripts/spare_picture.py --def $(X64_RESULTS)/6_final.def $(X64_REPORTS)/6_final_spares.png \
 	    --lef $(filter-out %/asap7_tech_1x_201209.lef,$(CELL_LEFS))
 

@@ -42,7 +42,7 @@ def main():
     for name, (master, x, y) in cells.items():
         if physical.match(master):
             continue
-        match = re.match(r"spare_(g\d\d_\d\d|[we]\d\d|b\d[aw])_(\w+)$", name)
+        match = re.match(r"spare_(g\d\d_\d\d|[we]\d\d|b\d[aw]\d?)_(\w+)$", name)
         if match:
             group = groups.setdefault(match.group(1), [x, y, x, y, False])
             group[0], group[1] = min(group[0], x), min(group[1], y)
