@@ -251,6 +251,8 @@ $(ROUTE_RESULTS)/5_route.odb: $(ROUTE_RESULTS)/5_1_grt.odb
 	$(ROUTE_RUN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	grep -E 'Number of violations|ANT-0002' $(ROUTE_LOGS)/5_2_route.log > $(ROUTE_REPORTS)/5_2_route_counts.txt
 	tail -2 $(ROUTE_REPORTS)/5_2_route_counts.txt
+	grep 'Number of violations' $(ROUTE_LOGS)/5_2_route.log | tail -1 | grep -q ' = 0\.' \
+	    || { echo "route: FAIL, the router left violations"; exit 1; }
 
 $(ROUTE_RESULTS)/6_final.def: $(ROUTE_RESULTS)/5_route.odb $(FINAL_HOOKS)
 	rm -f $(ROUTE_REPORTS)/6_final_timing.rpt
@@ -278,7 +280,7 @@ route: $(ROUTE_RESULTS)/6_final.gds
 .PHONY: congestion
 congestion: $(ROUTE_RESULTS)/5_1_grt.odb
 	python3 scripts/congestion_regions.py --def $(RESULTS)/3_place.def --lef $(PLATFORM)/lef/$(SRAM_MACRO).lef \
-	    --macro $(SRAM_MACRO) $(if $(X64),--stacks) \
+	    --macro $(SRAM_MACRO) $(if $(X64),--stacks $(STACK_GAP)) \
 	    $(ROUTE_REPORTS)/congestion.rpt
 
 # Hold endpoints by class before and after the global route stage's
@@ -315,7 +317,7 @@ SIGNOFF_CONFIGS := signoff/$(DESIGN).toml signoff/$(DESIGN)_eco.toml signoff/$(D
                    signoff/$(DESIGN)_spares.toml signoff/$(DESIGN)_truncation.toml signoff/$(DESIGN)_recovery.toml \
                    signoff/$(DESIGN)_x64.toml
 
-signoff: route eco grade spares truncation recovery x64
+signoff: route eco grade spares truncation recovery x64 x64-slot
 	verdict=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    case $$config in \
@@ -341,7 +343,8 @@ CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
              $(PLATFORM)/lef/$(SRAM_MACRO).lef
 
 # Release 1.6 stacks two 256x64 macros in each of release 1.5's columns
-STACK_CHECK = $(if $(X64),--stacks $(SRAM_MACRO) --reference $(BUILD)/recovery/flow/results/asap7/$(DESIGN)/recovery/3_place.def)
+STACK_GAP   = $(if $(X64),--stack-gap $(call flow_value,SRAM_STACK_GAP))
+STACK_CHECK = $(if $(X64),--stacks $(SRAM_MACRO) $(STACK_GAP) --reference $(BUILD)/recovery/flow/results/asap7/$(DESIGN)/recovery/3_place.def)
 
 check-floorplan: $(RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py --config flow/config.mk --lef $(CELL_LEFS) \
@@ -449,7 +452,7 @@ SPARE_GROUPS = $(dir $(CHECK_DEF))spare_groups.tsv
 
 check-spares: check-input
 	python3 scripts/check_spares.py --def $(CHECK_DEF) --lef $(CELL_LEFS) --groups $(SPARE_GROUPS) --reach 11 \
-	    --macro $(SRAM_MACRO) $(if $(X64),--stacks) \
+	    --macro $(SRAM_MACRO) $(if $(X64),--stacks $(STACK_GAP)) \
 	    $(if $(SPARES_USED),--used $(SPARES_USED)) > $(CHECK_DIR)/spares.log || { grep FAIL $(CHECK_DIR)/spares.log; exit 1; }
 	tail -1 $(CHECK_DIR)/spares.log
 
@@ -1368,6 +1371,18 @@ x64-synth: x64-source
 
 x64: x64-source
 	$(MAKE) X64=1 route x64-picture
+
+# Release 1.5's slot, which release 1.6's sign-off holds it to: release
+# 1.5's layout without its cells, since the 256x128 macro cannot be linked
+# where release 1.6 is judged
+X64_SLOT := $(BUILD)/x64/release_1_5_slot.def
+
+.PHONY: x64-slot
+x64-slot: $(X64_SLOT)
+
+$(X64_SLOT): $(RECOVERY_RESULTS)/6_final.def scripts/slot_def.py
+	mkdir -p $(@D)
+	python3 scripts/slot_def.py $< $@
 
 .PHONY: x64-picture
 x64-picture:

@@ -15,7 +15,9 @@ set stack        $::env(SRAM_STACK)
 set master       [[ord::get_db] findMaster $sram_macro]
 set macro_width  [expr {double([$master getWidth]) / $dbu}]
 set macro_height [expr {double([$master getHeight]) / $dbu}]
-set column_height [expr {$stack * $macro_height}]
+set stack_gap    [expr {[info exists ::env(SRAM_STACK_GAP)] ? $::env(SRAM_STACK_GAP) : 0.0}]
+set level_pitch  [expr {$macro_height + $stack_gap}]
+set column_height [expr {$stack * $macro_height + ($stack - 1) * $stack_gap}]
 set channel      $::env(BANK_CHANNEL_WIDTH)
 set pair_width   [expr {2 * $macro_width + $channel}]
 
@@ -27,7 +29,7 @@ set pair_width   [expr {2 * $macro_width + $channel}]
 # channel, and the south pairs are flipped about x so that the read data
 # of every pair faces the band between the rows. A column of stacked
 # macros keeps one orientation, its bits 63:0 macro next to the band and
-# the next one abutting it further out.
+# the next one SRAM_STACK_GAP (um) further out.
 set west_x [expr {$core_x0 + $::env(WEST_STRIP_WIDTH)}]
 set east_x [expr {$core_x1 - $::env(EAST_STRIP_WIDTH) - $pair_width}]
 set north_y [expr {$core_y1 - $column_height}]
@@ -71,9 +73,9 @@ foreach inst [$block getInsts] {
     }
     set orientation [dict get $orientations $row,$half]
     if {$row eq "north"} {
-        set y [expr {round(($north_y + $level * $macro_height) * $dbu)}]
+        set y [expr {round(($north_y + $level * $level_pitch) * $dbu)}]
     } else {
-        set y [expr {round(($south_y + ($stack - 1 - $level) * $macro_height) * $dbu)}]
+        set y [expr {round(($south_y + ($stack - 1 - $level) * $level_pitch) * $dbu)}]
     }
     if {$orientation in {R0 MY}} {
         set pin [expr {$y + $pin_y}]
@@ -92,6 +94,26 @@ foreach inst [$block getInsts] {
 }
 if {$placed != 8 * $stack} {
     error "floorplan: placed $placed bank macros, expected [expr {8 * $stack}]"
+}
+
+# The space between stacked macros is there for the spacing of their M4
+# obstructions alone, and carries no wire of M1 to M3. An M4 obstruction
+# there stood as close to the outer macros' pins as the inner macro's had
+# (run x64-11).
+set gaps 0
+if {$stack_gap > 0} {
+    foreach inst [$block getInsts] {
+        if {![regexp {u_macro_lo$} [$inst getName]]} continue
+        set inner [$inst getBBox]
+        set outer [[$block findInst [string map {u_macro_lo u_macro_hi} [$inst getName]]] getBBox]
+        set y0 [expr {min([$inner yMax], [$outer yMax])}]
+        set y1 [expr {max([$inner yMin], [$outer yMin])}]
+        foreach layer {M1 M2 M3} {
+            odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+                [$inner xMin] $y0 [$inner xMax] $y1
+        }
+        incr gaps
+    }
 }
 
 # ----------------------------------------------------------------
@@ -141,4 +163,5 @@ foreach channel_box $channels {
     $blockage setMaxDensity $::env(CHANNEL_MAX_DENSITY)
 }
 
-puts [format "floorplan: %d macros, %d pin channels at %d%% density" $placed [llength $channels] $::env(CHANNEL_MAX_DENSITY)]
+puts [format "floorplan: %d macros, %d pin channels at %d%% density, %d stack gaps closed to M1 to M3" \
+    $placed [llength $channels] $::env(CHANNEL_MAX_DENSITY) $gaps]

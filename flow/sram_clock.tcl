@@ -44,20 +44,13 @@ proc sram_registers {macros} {
     return $clock_pins
 }
 
-# Macros of each bank, by the instance name above the macro wrappers. In
-# a bank of stacked macros each level of the stacks is a group of its
-# own: one net along a whole stack was 57 ps slower at its far end (run
-# x64-1), and a buffer for each level behind one bank tap was moved out
-# of the crowded channel by legalization (run x64-3).
+# Macros of each bank, by the instance name above the macro wrappers
 proc sram_banks {} {
     set banks {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set group [lindex [split [$inst getName] .] 0]
-        if {[regexp {u_macro(_lo|_hi)$} [$inst getName] -> level]} {
-            append group $level
+        if {[[$inst getMaster] isBlock]} {
+            dict lappend banks [lindex [split [$inst getName] .] 0] [$inst getName]
         }
-        dict lappend banks $group [$inst getName]
     }
     return $banks
 }

@@ -18,18 +18,32 @@ export PLATFORM_DIR        = $(PROJECT_DIR)/build/platform_x64
 export SRAM_MACRO          = fakeram_256x64
 export SRAM_STACK          = 2
 
+# Abutting macros failed sign-off's routing check (run x64-8): each outer
+# macro's rd_out[0] pin lies 48 nm from its edge, and so from the inner
+# macro's M4 obstruction, where the kit asks 72 nm beside wide metal. One
+# M4 pitch left the two obstructions 48 nm apart (run x64-9), so the
+# macros stand two pitches apart, which keeps the pins on the tracks.
+export SRAM_STACK_GAP      = 0.096
+
 # ----------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------
+# Each bank has one tap on the tree, as in release 1.5, beside a buffer
+# for each level of its stacks. That is one buffer more than a tap for
+# each level, and the north banks' taps came 15 to 17 ps late from the
+# earliest net that release 1.5 allows (run x64-12), so the root buffer's
+# net may feed them too.
+export SRAM_CLOCK_LEVEL_BUFFER = BUFx8_ASAP7_75t_L
+export SRAM_CLOCK_TAP_ROOT     = 1
+
 # The store's write gates drive registers along both macros of a stack,
 # so they are sized up after the tree
 export SIZED_CLOCK_GATES     = u_bank*.u_write_gate.u_icg
 export SIZED_CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 
-# SRAM taps are legalized and held in place before they are tuned. The
-# inner taps stand 4 um from their pins: at 1 um, in the full rows at the
-# joint of a stack, legalization put two of them 18 um away beyond the
-# macros, and their advance fell to 3 ps (run x64-6).
+# SRAM taps and level buffers are legalized and held in place before the
+# taps are tuned, 4 um from their pins and the taps 8 um, in room cut from
+# the channel's blockage (runs x64-6 and x64-7).
 export SRAM_CLOCK_TAP_FIRM   = 1
 export SRAM_CLOCK_TAP_INSET  = 4
 

@@ -322,10 +322,10 @@ def check_macros(placed, sizes, core, settings):
     return macros
 
 
-def check_stacks(placed, sizes, core, settings, master, reference=None):
+def check_stacks(placed, sizes, core, settings, master, reference=None, gap=0.0):
     """Each bank column as a stack of two macros in the column's
     orientation, bits 63:0 (u_macro_lo) next to the band and bits 127:64
-    (u_macro_hi) abutting it further out."""
+    (u_macro_hi) gap microns further out."""
     die_x = (placed.die[0] + placed.die[2]) / 2
     die_y = (placed.die[1] + placed.die[3]) / 2
     if master not in sizes or f"{master}:pins" not in sizes:
@@ -372,7 +372,8 @@ def check_stacks(placed, sizes, core, settings, master, reference=None):
     for (bank, half), levels in sorted(stacks.items()):
         _side, row = BANK_PLACES[bank]
         inner, outer = levels["lo"][1], levels["hi"][1]
-        rise = height if row == "north" else -height
+        rise = height + round(gap * placed.units)
+        rise = rise if row == "north" else -rise
         check(outer[0] == inner[0] and outer[1] - inner[1] == rise,
               f"bank {bank} {half} stack: u_macro_hi origin {placed.microns(outer[0] - inner[0]):+.3f} um in x and "
               f"{placed.microns(outer[1] - inner[1]):+.3f} um in y from u_macro_lo, expected 0 and "
@@ -382,13 +383,19 @@ def check_stacks(placed, sizes, core, settings, master, reference=None):
         columns[(bank, half)] = (min(inner[0], outer[0]), min(inner[1], outer[1]),
                                  max(inner[2], outer[2]), max(inner[3], outer[3]))
 
+    # A stack keeps the corner of release 1.5's column at the core's edge;
+    # that column was two macro heights tall.
     if reference:
         for (bank, half), box in sorted(columns.items()):
+            _side, row = BANK_PLACES[bank]
             orientation = stacks[(bank, half)]["lo"][2]
-            here = (box[0], box[1], orientation)
+            edge = box[3] if row == "north" else box[1]
+            here = (box[0], edge, orientation)
             there = reference.get((bank, half))
-            check(here == there, f"bank {bank} {half} stack origin ({placed.microns(box[0]):.3f}, "
-                                 f"{placed.microns(box[1]):.3f}) um in {orientation}, reference column "
+            if there:
+                there = (there[0], there[1] + 2 * height if row == "north" else there[1], there[2])
+            check(here == there, f"bank {bank} {half} stack corner ({placed.microns(box[0]):.3f}, "
+                                 f"{placed.microns(edge):.3f}) um in {orientation}, reference column "
                                  + (f"({placed.microns(there[0]):.3f}, {placed.microns(there[1]):.3f}) um in {there[2]}"
                                     if there else "missing"))
     channel = round(float(settings["BANK_CHANNEL_WIDTH"]) * placed.units)
@@ -623,6 +630,8 @@ def main():
     parser.add_argument("--used", help="list of spares that a fix put to use, which are not excluded")
     parser.add_argument("--stacks", metavar="MACRO", help="each bank column is a stack of two MACRO macros")
     parser.add_argument("--reference", help="placed DEF with one macro a column, whose origins the stacks keep")
+    parser.add_argument("--stack-gap", type=float, default=0.0, metavar="UM",
+                        help="space between the two macros of a stack (default 0, abutting)")
     arguments = parser.parse_args()
 
     try:
@@ -645,7 +654,7 @@ def main():
     floorplan.row_height = round(sizes["TAPCELL_ASAP7_75t_L"][1] * floorplan.units)
     core = check_utilization(floorplan, sizes)
     if arguments.stacks:
-        macros = check_stacks(placed, sizes, core, settings, arguments.stacks, reference)
+        macros = check_stacks(placed, sizes, core, settings, arguments.stacks, reference, arguments.stack_gap)
     else:
         macros = check_macros(placed, sizes, core, settings)
     if len(macros) == 8:

@@ -297,16 +297,17 @@ class BoxIndex:
         return best
 
 
-def find_channels(layout, cells, macro, stacked=False):
+def find_channels(layout, cells, macro, stacked=False, stack_gap=0.0):
     """Gap between the two facing macros of each bank pair, in microns. A
-    stack of abutting macros counts as one column."""
+    stack of macros stack_gap microns apart counts as one column."""
     macros = sorted((placed_box(c, cells, layout.units), name) for name, c in layout.components.items()
                     if c[0] == macro and c[1] is not None)
     if stacked:
         columns = []
         for box, name in sorted(macros, key=lambda item: (item[0][0], item[0][2], item[0][1])):
             last = columns[-1] if columns else None
-            if last and last[0][0] == box[0] and last[0][2] == box[2] and last[0][3] == box[1]:
+            if last and last[0][0] == box[0] and last[0][2] == box[2] \
+                    and box[1] - last[0][3] == round(stack_gap * layout.units):
                 last[0][3] = box[3]
                 last[2].append(name)
             else:
@@ -647,6 +648,8 @@ def main():
     parser.add_argument("--macro", default=CHANNEL_MACRO, help="master of the macros that bound the pin channels")
     parser.add_argument("--stacks", action="store_true",
                         help="the channels lie between stacks of two macros, with four groups each")
+    parser.add_argument("--stack-gap", type=float, default=0.0, metavar="UM",
+                        help="space between the two macros of a stack (default 0, abutting)")
     arguments = parser.parse_args()
     names = GroupNames(arguments.stacks)
 
@@ -719,7 +722,7 @@ def main():
         else:
             used[name] = spares[name]
 
-    channels = find_channels(layout, cells, arguments.macro, arguments.stacks)
+    channels = find_channels(layout, cells, arguments.macro, arguments.stacks, arguments.stack_gap)
     members, boxes = check_groups(layout, cells, spares, table, channels, findings, arguments.macro, arguments.stacks)
     print_counts(layout, spares, table, members, channels)
     if arguments.used:

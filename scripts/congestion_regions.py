@@ -45,9 +45,9 @@ def read_macros(def_path, lef_path, macro=MACRO, expected=8):
     return boxes
 
 
-def stack_columns(boxes):
-    """One box, named without _lo or _hi, for each stack of two abutting
-    macros."""
+def stack_columns(boxes, gap=0.0):
+    """One box, named without _lo or _hi, for each stack of two macros
+    gap microns apart."""
     stacks = {}
     for name, x0, y0, x1, y1 in boxes:
         match = re.fullmatch(r"(.*u_macro)_(lo|hi)", name.replace("\\", ""))
@@ -57,7 +57,7 @@ def stack_columns(boxes):
     columns = []
     for name, parts in sorted(stacks.items()):
         a, b = sorted(parts, key=lambda part: part[1]) if len(parts) == 2 else (None, None)
-        if a is None or a[0] != b[0] or a[2] != b[2] or abs(a[3] - b[1]) > 1e-6:
+        if a is None or a[0] != b[0] or a[2] != b[2] or abs(b[1] - a[3] - gap) > 1e-6:
             raise ValueError(f"{name}_lo and _hi do not form one column")
         columns.append((name, a[0], a[1], b[2], b[3]))
     return columns
@@ -101,13 +101,15 @@ def main():
     parser.add_argument("--macro", default=MACRO, help="the bank macro's master")
     parser.add_argument("--stacks", action="store_true",
                         help="each column is a stack of two macros (u_macro_lo and u_macro_hi), read as one")
+    parser.add_argument("--stack-gap", type=float, default=0.0, metavar="UM",
+                        help="space between the two macros of a stack (default 0, abutting)")
     parser.add_argument("report", help="the global router's congestion report")
     arguments = parser.parse_args()
 
     try:
         boxes = read_macros(arguments.def_path, arguments.lef, arguments.macro, 16 if arguments.stacks else 8)
         if arguments.stacks:
-            boxes = stack_columns(boxes)
+            boxes = stack_columns(boxes, arguments.stack_gap)
         text = open(arguments.report).read()
         channels = regions(boxes)
     except (OSError, ValueError, StopIteration) as error:

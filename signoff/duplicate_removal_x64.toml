@@ -86,9 +86,11 @@ reason = "the fit-worker port registers are clocked ahead of the mean from a bra
 # ----------------------------------------------------------------
 # The top takes release 1.6 with release 1.5's abstract outline and pins.
 # The macro places and orientations are held by the project's floorplan
-# check, and the macro list by its census.
+# check, and the macro list by its census. Release 1.5's layout is read as
+# its slot (make x64-slot), without its cells, since the 256x128 macro
+# cannot be linked here.
 [frozen]
-start  = "build/recovery/flow_route/results/asap7/duplicate_removal/recovery/6_final.def"
+start  = "build/x64/release_1_5_slot.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 layers = ["M8", "M9", "V7", "V8"]
 reason = "release 1.6 drops into release 1.5's slot: same ports, pin places and order, outline and M8 and M9 grid with its vias"
@@ -148,7 +150,7 @@ says    = "check_reserved_tracks: FAIL"
 
 [[fault]]
 name    = "x64_bank_256x256_in_layout"
-build   = "sed -i '0,/ fakeram_256x128 + /s// fakeram7_256x256 + /' build/x64/flow_route/results/asap7/duplicate_removal/x64/6_final.def"
+build   = "sed -i '0,/ fakeram_256x64 + /s// fakeram7_256x256 + /' build/x64/flow_route/results/asap7/duplicate_removal/x64/6_final.def"
 command = "make check-macros OWN_CONFIG=signoff/duplicate_removal_x64.toml X64=1"
 says    = "check_no_256x256: FAIL"
 needs   = ["build/x64/synth/duplicate_removal.v"]
@@ -208,7 +210,9 @@ name    = "x64_stack_256x128_in_layout"
 build   = "sed -i '0,/ fakeram_256x64 + /s// fakeram_256x128 + /' build/x64/flow_route/results/asap7/duplicate_removal/x64/6_final.def"
 command = "make check-census OWN_CONFIG=signoff/duplicate_removal_x64.toml X64=1"
 says    = "check_macro_census: FAIL"
-needs   = ["build/x64/synth/duplicate_removal.v", "build/x64/flow/results/asap7/duplicate_removal/x64/3_place.def"]
+needs   = ["build/x64/synth/duplicate_removal.v", "build/x64/flow/results/asap7/duplicate_removal/x64/2_floorplan.def",
+           "build/x64/flow/results/asap7/duplicate_removal/x64/3_place.def",
+           "build/x64/flow_route/results/asap7/duplicate_removal/x64/6_final.v"]
 
 # The wrapper patch itself is patched to send each half of the write
 # data to the other macro, and the copy made again.

@@ -174,10 +174,10 @@ foreach iterm [[$block findNet clk] getITerms] {
     }
 }
 
-proc candidates_near {x y reach scene} {
+proc candidates_near {x y reach scene {with_root 0}} {
     set found {}
     foreach {net driver tap_x tap_y} $::taps {
-        if {$net eq $::root_net} continue
+        if {$net eq $::root_net && !$with_root} continue
         if {abs($tap_x - $x) + abs($tap_y - $y) <= $reach} {
             dict set found $net [clock_arrival [get_pins [string map {\\ {}} $driver]] $scene]
         }
@@ -411,6 +411,7 @@ if {[info exists ::env(SRAM_CLOCK_TAP_INSET)]} {
 }
 
 set sram_taps {}
+set sram_level_buffers {}
 dict for {bank macros} $banks {
     set pin_x   0
     set pin_y   0
@@ -430,14 +431,52 @@ dict for {bank macros} $banks {
     make_instance $tap_name [get_lib_cells */[lindex $sizes 0]]
     connect_pin   $tap_net $tap_name/Y
     set tap_inst [$block findInst $tap_name]
-    $tap_inst setLocation [expr {round($pin_x)}] [expr {round($pin_y + $outward * $inset)}]
+
+    # A bank of stacked macros gets a buffer for each level of its stacks
+    # beside that level's clock pins, and its tap beside the inner level's
+    # buffer. One net along a whole stack was 57 ps slower at its far end
+    # (run x64-1), and a tap for each level put eight long branches on the
+    # tree, whose ungated part then drew 0.25 mW more (run x64-8).
+    set levels {}
+    foreach name $macros {
+        regexp {u_macro(_lo|_hi)?$} $name -> level
+        dict lappend levels $level $name
+    }
+    if {[dict size $levels] == 1} {
+        foreach name $macros {
+            connect_pin $tap_net $name/clk
+        }
+        $tap_inst setLocation [expr {round($pin_x)}] [expr {round($pin_y + $outward * $inset)}]
+    } else {
+        dict for {level names} $levels {
+            set level_name ${bank}${level}_sram_clock_buffer
+            make_clock_net ${bank}${level}_sram_clock
+            make_instance $level_name [get_lib_cells */$::env(SRAM_CLOCK_LEVEL_BUFFER)]
+            connect_pin   $tap_net $level_name/A
+            connect_pin   ${bank}${level}_sram_clock $level_name/Y
+            set level_x 0
+            set level_y 0
+            foreach name $names {
+                connect_pin ${bank}${level}_sram_clock $name/clk
+                set box [[[$block findInst $name] findITerm clk] getBBox]
+                set level_x [expr {$level_x + ([$box xMin] + [$box xMax]) / 2 / [llength $names]}]
+                set level_y [expr {$level_y + ([$box yMin] + [$box yMax]) / 2 / [llength $names]}]
+            }
+            set macro_box [[$block findInst [lindex $names 0]] getBBox]
+            set level_out [expr {$level_y > ([$macro_box yMin] + [$macro_box yMax]) / 2 ? -1 : 1}]
+            set level_inst [$block findInst $level_name]
+            $level_inst setLocation [expr {round($level_x)}] [expr {round($level_y + $level_out * $inset)}]
+            $level_inst setPlacementStatus PLACED
+            set_dont_touch [get_cells $level_name]
+            lappend sram_level_buffers $level_inst
+            if {$level eq "_lo"} {
+                $tap_inst setLocation [expr {round($level_x)}] [expr {round($level_y + 2 * $level_out * $inset)}]
+            }
+        }
+    }
     $tap_inst setPlacementStatus PLACED
 
-    foreach name $macros {
-        connect_pin $tap_net $name/clk
-    }
-
-    set nets [candidates_near $pin_x $pin_y $reach $scene]
+    set nets [candidates_near $pin_x $pin_y $reach $scene [info exists ::env(SRAM_CLOCK_TAP_ROOT)]]
     if {![dict size $nets]} { error "post_cts: no clk tree net within reach of $bank" }
     lappend sram_taps $bank $tap_name [lindex $macros 0]/clk [sram_registers $macros] $nets {}
 }
@@ -450,6 +489,9 @@ if {[info exists ::env(SRAM_CLOCK_TAP_FIRM)]} {
     detailed_placement
     foreach {bank tap_name pin_name clock_pins arrivals current} $sram_taps {
         [$block findInst $tap_name] setPlacementStatus FIRM
+    }
+    foreach level_inst $sram_level_buffers {
+        $level_inst setPlacementStatus FIRM
     }
     estimate_parasitics -placement
 }
@@ -516,6 +558,14 @@ for {set round 0} {$round < 3} {incr round} {
 }
 foreach {bank tap_name pin_name clock_pins arrivals current} $sram_taps {
     set_dont_touch [get_cells $tap_name]
+}
+
+# A held tap that its tuning sized up may overlap a neighbour, so the taps
+# are free again for the next legalization, which moves them least.
+if {[info exists ::env(SRAM_CLOCK_TAP_FIRM)]} {
+    foreach {bank tap_name pin_name clock_pins arrivals current} $sram_taps {
+        [$block findInst $tap_name] setPlacementStatus PLACED
+    }
 }
 estimate_parasitics -placement
 report_sram_advance $banks

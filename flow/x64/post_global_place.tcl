@@ -58,8 +58,8 @@ puts "post_global_place: $moved address and enable registers moved into the pin 
 # The legalizer keeps a clock tap out of a channel's partial blockage, and
 # the inner taps, which must stand at the joint of each stack, ended 18 um
 # away beyond the macros (runs x64-4 to x64-7). Each channel blockage is
-# cut 6 um below the inner clock pins, where the taps go.
-set tap_room [expr {round(6.0 * $dbu)}]
+# cut 10 um inwards of the inner clock pins, where the taps go.
+set tap_room [expr {round(10.0 * $dbu)}]
 set holes {}
 foreach bank {0 1 2 3} {
     set low  [[$block findInst u_bank$bank.u_sram_low.u_macro_lo] findITerm clk]
