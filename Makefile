@@ -1373,8 +1373,8 @@ x64: x64-source
 	$(MAKE) X64=1 route x64-picture
 
 # Release 1.5's slot, which release 1.6's sign-off holds it to: release
-# 1.5's layout without its cells, since the 256x128 macro cannot be linked
-# where release 1.6 is judged
+# 1.5's layout without its 256x128 macros, which cannot be linked where
+# release 1.6 is judged
 X64_SLOT := $(BUILD)/x64/release_1_5_slot.def
 
 .PHONY: x64-slot
@@ -1382,7 +1382,7 @@ x64-slot: $(X64_SLOT)
 
 $(X64_SLOT): $(RECOVERY_RESULTS)/6_final.def scripts/slot_def.py
 	mkdir -p $(@D)
-	python3 scripts/slot_def.py $< $@
+	python3 scripts/slot_def.py $< $@ fakeram_256x128
 
 .PHONY: x64-picture
 x64-picture:

@@ -2,71 +2,67 @@
 # ----------------------------------------------------------------
 # slot_def.py : a routed layout's slot without its cells
 # ----------------------------------------------------------------
-"""Writes the slot of a routed DEF: outline, rows, tracks, pins, blockages
-and supply wiring as they are, with no component and with each signal net
-reduced to its block pins.
+"""Writes a routed DEF without the instances of one master, and without
+their pins in every net, so that a later release whose kit lacks that
+macro can be held to the layout's ports, pins and supply grid.
 
-  slot_def.py LAYOUT.def SLOT.def
-
-A later release whose kit lacks one of the layout's macros can then be
-held to the layout's ports, pins and supply grid without linking it.
+  slot_def.py LAYOUT.def SLOT.def MASTER
 """
 
 import re
 import sys
 
 
-def statements(lines):
-    """Net statements of a NETS section, each as its list of lines."""
-    current = []
-    for line in lines:
-        current.append(line)
-        if line.rstrip().endswith(";"):
-            yield current
-            current = []
-    if current:
-        raise ValueError("a net statement has no closing ';'")
+def section(lines, name):
+    """First and last line of a DEF section."""
+    for index, line in enumerate(lines):
+        if line.startswith(f"{name} "):
+            if f"END {name}" not in lines[index:]:
+                raise ValueError(f"section {name} has no end")
+            return index, lines.index(f"END {name}", index)
+    raise ValueError(f"no {name} section")
 
 
 def main():
-    source, target = sys.argv[1], sys.argv[2]
+    source, target, master = sys.argv[1], sys.argv[2], sys.argv[3]
     lines = open(source).read().splitlines()
-    out = []
-    index = 0
-    components = nets = 0
-    while index < len(lines):
-        line = lines[index]
-        if line.startswith("COMPONENTS "):
-            end = lines.index("END COMPONENTS", index)
-            components = int(line.split()[1])
-            out += ["COMPONENTS 0 ;", "END COMPONENTS"]
-            index = end + 1
+
+    # Components of the master
+    first, last = section(lines, "COMPONENTS")
+    dropped = set()
+    components = []
+    for line in lines[first + 1:last]:
+        words = line.split()
+        if words[:1] == ["-"] and words[2] == master:
+            dropped.add(words[1])
             continue
-        if line.startswith("NETS "):
-            end = lines.index("END NETS", index)
-            kept = []
-            for statement in statements(lines[index + 1:end]):
-                text = " ".join(part.strip() for part in statement)
-                name = re.match(r"- (\S+)", text)
-                pins = re.findall(r"\( PIN (\S+) \)", text)
-                if not name:
-                    raise ValueError(f"unread net statement: {text[:80]}")
-                nets += 1
-                if pins:
-                    kept.append(f"    - {name.group(1)} " + " ".join(f"( PIN {pin} )" for pin in pins)
-                                + (" + USE SIGNAL" if "+ USE SIGNAL" in text else "") + " ;")
-            if nets != int(line.split()[1]):
-                raise ValueError(f"{nets} nets read, {line.split()[1]} declared")
-            out += [f"NETS {len(kept)} ;"] + kept + ["END NETS"]
-            index = end + 1
+        components.append(line)
+    kept_components = sum(1 for line in components if line.split()[:1] == ["-"])
+    if not dropped:
+        raise ValueError(f"{source} has no instance of {master}")
+    lines[first:last + 1] = [f"COMPONENTS {kept_components} ;"] + components + ["END COMPONENTS"]
+
+    # Their pins in the nets; the wiring stays
+    first, last = section(lines, "NETS")
+    connection = re.compile(r"\( (\S+) (\S+) \)")
+    removed = 0
+    body = []
+    for line in lines[first + 1:last]:
+        if line.lstrip().startswith(("+", "NEW")):
+            body.append(line)
             continue
-        out.append(line)
-        index += 1
-    if not components or not nets:
-        raise ValueError(f"{source} has no COMPONENTS or NETS section")
-    open(target, "w").write("\n".join(out) + "\n")
-    print(f"slot_def: {target} holds {source} without its {components} components, "
-          f"and {nets} nets reduced to their pins")
+        def keep(match):
+            nonlocal removed
+            if match.group(1) in dropped:
+                removed += 1
+                return ""
+            return match.group(0)
+        body.append(connection.sub(keep, line))
+    lines[first + 1:last] = body
+
+    open(target, "w").write("\n".join(lines) + "\n")
+    print(f"slot_def: {target} holds {source} without its {len(dropped)} {master} instances "
+          f"and their {removed} net pins")
 
 
 if __name__ == "__main__":

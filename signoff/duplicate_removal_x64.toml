@@ -86,9 +86,8 @@ reason = "the fit-worker port registers are clocked ahead of the mean from a bra
 # ----------------------------------------------------------------
 # The top takes release 1.6 with release 1.5's abstract outline and pins.
 # The macro places and orientations are held by the project's floorplan
-# check, and the macro list by its census. Release 1.5's layout is read as
-# its slot (make x64-slot), without its cells, since the 256x128 macro
-# cannot be linked here.
+# check, and the macro list by its census. Release 1.5's layout is read
+# without its 256x128 macros (make x64-slot), which cannot be linked here.
 [frozen]
 start  = "build/x64/release_1_5_slot.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
@@ -175,7 +174,7 @@ fails = "structure:drivers"
 
 [[fault]]
 name    = "x64_spare_group_removed"
-build   = "python3 tests/faults/spare_group_removed.py build/x64/flow_route/results/asap7/duplicate_removal/x64/6_final.def"
+build   = "python3 tests/faults/spare_group_removed.py --group b2w0 build/x64/flow_route/results/asap7/duplicate_removal/x64/6_final.def"
 command = "make check-spares OWN_CONFIG=signoff/duplicate_removal_x64.toml X64=1"
 says    = "FAIL  missing group"
 

@@ -14,7 +14,7 @@ import re
 import sys
 
 REACH_UM = 11.0
-GROUP = re.compile(r"spare_(g\d\d_\d\d|[we]\d\d|b[0-3][aw])_\w+$")
+GROUP = re.compile(r"spare_(g\d\d_\d\d|[we]\d\d|b[0-3][aw]\d?)_\w+$")
 # Group boxes are taken from the cell origins and grown by the widest
 # spare (the flip-flop), so the distance printed is a lower bound. The
 # cell moved is an inverter, whose centre lies within 0.3 um of its origin.
