@@ -42,13 +42,26 @@ proc chain_source {inst} {
     }
 }
 
-# The cell that drives the head of a chain
+# The register nearest the head of a chain, searched back through the
+# logic that feeds it, level by level: the launch of its shortest path
 proc chain_driver {inst} {
-    while {1} {
-        set driver [driver_inst [[$inst findITerm A] getNet]]
-        if {$driver eq "" || ![is_hold_cell $driver]} { return $driver }
-        set inst $driver
+    set nets [list [[$inst findITerm A] getNet]]
+    set seen {}
+    for {set level 0} {$level < 8 && [llength $nets]} {incr level} {
+        set next {}
+        foreach net $nets {
+            if {[dict exists $seen $net]} continue
+            dict set seen $net 1
+            set driver [driver_inst $net]
+            if {$driver eq ""} continue
+            if {[[$driver getMaster] isSequential]} { return $driver }
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend next [$iterm getNet] }
+            }
+        }
+        set nets $next
     }
+    return ""
 }
 
 # Clock branch of a register: the clock gate above its clock pin, or the

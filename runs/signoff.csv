@@ -101,3 +101,20 @@ duplicate_removal_truncation,setup_slack_ns,0.042262
 duplicate_removal_truncation,synth_cells,49715
 duplicate_removal_truncation,timed_endpoints,31928
 duplicate_removal_truncation,wire_length_um,723485
+duplicate_removal_x64,bench_admission_interval_cycles,4
+duplicate_removal_x64,bench_cycles,52981
+duplicate_removal_x64,bench_decision_latency_cycles,8
+duplicate_removal_x64,bench_merge_latency_cycles,13
+duplicate_removal_x64,cell_area_um2,8318.98
+duplicate_removal_x64,core_area_um2,35719
+duplicate_removal_x64,die_area_um2,37384.6
+duplicate_removal_x64,excepted_endpoints,370
+duplicate_removal_x64,exceptions,14
+duplicate_removal_x64,hold_slack_ns,0.009069
+duplicate_removal_x64,max_delays_ns,1.111
+duplicate_removal_x64,period_ns,1.111
+duplicate_removal_x64,power_mw,102.585
+duplicate_removal_x64,setup_slack_ns,0.026904
+duplicate_removal_x64,synth_cells,49490
+duplicate_removal_x64,timed_endpoints,32128
+duplicate_removal_x64,wire_length_um,737231
