@@ -492,3 +492,93 @@ with the fix and the run or test that covers it.
        the 32% limit on the share stands.
      - ``make check-recovery`` and ``check-vt`` (3,829 SLVT cells against
        14,821, run recovery-6)
+
+
+7. Findings on release 1.6
+==========================
+
+The plan of the derivative with the 256x64 store (release 1.6) was
+reviewed against release 1.5's floorplan, its spare groups and its
+run-time platform. The review found two serious faults and three minor
+ones, which the following table gives with the fix and the run or check
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - With two 42 um macros stacked, a channel's cells run from the
+       inner write-data pins, about 19 um from the band, to the outer
+       clock pins at about 84 um. Two groups per channel reach at most
+       44 um of that span, and a write register beside the inner
+       ``wd_in[0]`` is about 30 um from the nearest group.
+     - serious
+     - Four groups in each channel, at the middle of each macro's
+       write-data pins and beside each macro's control pins, numbered from
+       the band outwards, and the address and enable registers placed
+       between the two control-pin sets, within reach of a group.
+     - ``make check-spares`` on run x64-15: 124 groups, four in each
+       channel, farthest functional cell 10.56 um, and the spare faults
+       caught by sign-off in that run. Removing one channel group left no
+       cell beyond 11 um, so only the four-group rule finds it (run
+       checks-5).
+   * - L2
+     - Release 1.5's flow names the 256x128 LEF and Liberty. A build of
+       release 1.6 that still reads them passes synthesis, layout, an
+       instance census and sign-off, and then fails on a memory set
+       without that macro. A census fault that places a 256x128 macro
+       then stops at linking, and a crash is no catch.
+     - serious
+     - Release 1.6's run-time platform copy withdraws the 256x128 views
+       (LEF, Liberty and Verilog, since the kit ships no GDS for it), and
+       the census reads the netlists and DEF files as text, so that its
+       fault can name a 256x128 macro in the DEF.
+     - Release 1.6's build from its own platform copy (runs x64-1 to
+       x64-14). ``make check-census`` passed on run x64-15's netlist and
+       layouts and caught the fault ``x64_stack_256x128_in_layout``. The
+       frozen check reads release 1.5's layout without its 256x128
+       macros (``make x64-slot``), since the full layout cannot be linked
+       (run x64-8).
+   * - L3
+     - SLVT cells at 25% above release 1.5's 3,829 allow about 960 more,
+       which the power bound does not see, while the change needs about
+       100 cells and no SLVT: the outer macros' read data adds about 6 ps
+       against 90 to 100 ps of setup on the SRAM read paths.
+     - minor
+     - SLVT cells at most 4,300, and standard cells at most 1% above
+       release 1.5's 56,443 (specification 18.7).
+     - ``make check-recovery`` and ``check-vt`` on run x64-15:
+       56,252 standard cells and 3,610 SLVT cells (6.4%).
+   * - L4
+     - A 2 um halo between the two macros of a stack makes it 86 um tall
+       against 84 um, and with the corners fixed the band loses 4 um.
+     - minor
+     - The rows' halo surrounds the stack only, and the outer macro's
+       origin lies a whole number of M4 pitches from the inner one's, so
+       its pins stay on the tracks. Abutting at 42.000 um put each outer
+       ``rd_out[0]`` pin 48 nm from the inner macro's M4 obstruction, so
+       the macros stand two M4 pitches (96 nm) apart, at 42.096 um, with
+       the space closed to M1 to M3. The band is 0.192 um shorter.
+     - ``make check-layout`` (stack spacing, orientations, corners and
+       pins on the M4 tracks, all met in run x64-15) and sign-off
+       ``routing`` (eight M4 markers with the macros abutting in run
+       x64-8, none in run x64-15). The plan's 42.000 um is not kept.
+   * - L5
+     - The macro has 139 signal pins on its channel edge and its supplies
+       are M4 stripes across its width, so each side of a channel carries
+       278 signal pins against 267, not 13 more.
+     - minor
+     - The counts in the plan.
+     - None as a check. The congestion at the mouths was judged at global
+       placement of run x64-1: trial overflow 84 tracks against 72 for
+       release 1.5, the tightest area at the mouth of bank 0's channel
+       (110%), and 77 tracks after repair. In run x64-15 the mouths
+       held 5 tracks of overflow against 6 in release 1.5, and overflow
+       after repair was 98 tracks, one over the bound, mostly on M6 over
+       the south macros near the joints of the stacks.

@@ -791,3 +791,97 @@ the top must keep them as section 14 says. ``make handoff`` writes release
 1.5's views into ``build/handoff_recovery/``; every model stands within
 1.75 ps of the block in func mode and 1.89 ps in shift mode (run
 recovery-6).
+
+
+17. Release 1.6
+---------------
+
+Release 1.6 is release 1.5's function with a store of sixteen
+``fakeram_256x64`` macros in place of eight ``fakeram_256x128`` (block
+specification, section 18), for a memory set that does not offer the
+256x128 macro. Release 1.5 stays the release for the 256x128 store. The
+outline, supply and signal pins, pin order, M8 and M9 grid and reserved
+M7 tracks are release 1.5's, so release 1.6 fits the same slot. Macros,
+cells, placement, clock tree and scan chains are its own, so a sector
+that takes release 1.6 takes a full mask set. Sign-off passes on its
+layout (run x64-15), but two of its own targets are missed and it is not
+released; the block specification, section 18.8, gives what is open.
+
+The block holds the macros in the following table, two in each of
+release 1.5's columns, with their origins in the layout of run x64-14
+and the share of the 256-bit record that each holds. Each is taken at
+3.5 mW for the power estimate, the specification's figure for an SRAM.
+
+======================================  ===========  ================  ===========  ========
+Instance                                Record bits  Origin (um)       Orientation  Estimate
+======================================  ===========  ================  ===========  ========
+``u_bank0.u_sram_low.u_macro_lo``       63:0         14.160, 133.488   FN           3.5 mW
+``u_bank0.u_sram_low.u_macro_hi``       127:64       14.160, 175.584   FN           3.5 mW
+``u_bank0.u_sram_high.u_macro_lo``      191:128      42.880, 133.488   N            3.5 mW
+``u_bank0.u_sram_high.u_macro_hi``      255:192      42.880, 175.584   N            3.5 mW
+``u_bank1.u_sram_low.u_macro_lo``       63:0         116.500, 133.488  FN           3.5 mW
+``u_bank1.u_sram_low.u_macro_hi``       127:64       116.500, 175.584  FN           3.5 mW
+``u_bank1.u_sram_high.u_macro_lo``      191:128      145.220, 133.488  N            3.5 mW
+``u_bank1.u_sram_high.u_macro_hi``      255:192      145.220, 175.584  N            3.5 mW
+``u_bank2.u_sram_low.u_macro_lo``       63:0         14.160, 44.280    S            3.5 mW
+``u_bank2.u_sram_low.u_macro_hi``       127:64       14.160, 2.184     S            3.5 mW
+``u_bank2.u_sram_high.u_macro_lo``      191:128      42.880, 44.280    FS           3.5 mW
+``u_bank2.u_sram_high.u_macro_hi``      255:192      42.880, 2.184     FS           3.5 mW
+``u_bank3.u_sram_low.u_macro_lo``       63:0         116.500, 44.280   S            3.5 mW
+``u_bank3.u_sram_low.u_macro_hi``       127:64       116.500, 2.184    S            3.5 mW
+``u_bank3.u_sram_high.u_macro_lo``      191:128      145.220, 44.280   FS           3.5 mW
+``u_bank3.u_sram_high.u_macro_hi``      255:192      145.220, 2.184    FS           3.5 mW
+======================================  ===========  ================  ===========  ========
+
+The estimate for the store is therefore 56 mW against 8 x 3.5 = 28 mW
+for release 1.5's. Sign-off adds the same 3.5 mW to each macro's model
+power, which is per instance, so the macro power that it reads about
+doubles, to 97.31 mW against 48.85 mW, and the static drop in the block
+reads 0.79% (5.54 mV) against 0.57% (runs x64-15 and recovery-6). The
+standard cells draw 5.27 mW at TT on the workload against 4.90 mW.
+Every macro figure rests on the typical-only model and is an estimate.
+
+The following table gives the worst slack at the block's pins by
+interface, in func mode, setup at SS and hold at FF, against release
+1.5's (``make port-timing`` on the sign-off runs x64-15 and recovery-6).
+
+======================================  =================  =================
+Interface                               Release 1.5        Release 1.6
+======================================  =================  =================
+Fit-worker data, setup / hold           179.8 / 31.8 ps    239.4 / 52.5 ps
+Fit-worker valid, setup / hold          196.6 / 31.2 ps    179.0 / 30.9 ps
+Fit-worker ready, setup / hold          250.0 / 72.6 ps    190.8 / 79.7 ps
+Output data, setup / hold               139.1 / 89.8 ps    172.0 / 63.8 ps
+Output ready, setup / hold              111.9 / 26.9 ps    81.4 / 32.7 ps
+Register port inputs, hold              10.1 ps            9.5 ps
+Register port outputs, hold             69.0 ps            64.3 ps
+Fit-worker gate enables, setup          196.6 ps           179.0 ps
+Paths from the port registers, hold     12.7 ps            14.7 ps
+======================================  =================  =================
+
+Every pin keeps its budget in both releases. The block's clock latency
+is longer than release 1.5's (late 369.7 against 316.4 ps at SS in the
+models), so a top that balances its tree to the block must take release
+1.6's views.
+
+The chains keep their ports, and each keeps release 1.5's length and
+polarity (section 16), as the following table gives. The scan shift
+simulation of run x64-15 confirms them.
+
+=====  ==========================  ==========================
+Chain  Release 1.5                 Release 1.6
+=====  ==========================  ==========================
+0-13   479, inverting              479, inverting
+14     480, non-inverting          480, non-inverting
+15     83, inverting               83, inverting
+=====  ==========================  ==========================
+
+The spares are placed again by release 1.3's step with four groups in
+each pin channel, 124 groups in all, and the top must keep them as
+section 14 says. ``make handoff`` writes release 1.6's views into
+``build/handoff_x64/`` (run handoff-9, the layout of run x64-14). Their
+abstract has release 1.5's outline, supply pins and signal pins and its
+M7, M8 and M9 obstructions, and differs below M7 and in the implant
+layers, as a new layout must. Every model stands within 0.97 ps of the
+block in func mode and 1.98 ps in shift mode, against the bound of
+2.0 ps.

@@ -35,6 +35,8 @@ Release  Content                                     Commit   Sign-off
 1.5      release 1.4's function with clock gates     47e3235  release-6: SIGNOFF PASS at the
          on rarely loaded registers, laid out anew            release bars
          in release 1.4's slot for power and area
+1.6      release 1.5 with a store of sixteen         6c9af7d  x64-15: not signed off, two own
+         256x64 macros, in release 1.5's slot                 targets missed (section 3.7)
 =======  ==========================================  =======  ==================================
 
 Release 1.1 keeps release 1.0's placement, clock tree, scan chains, power
@@ -77,14 +79,25 @@ Release 1.5 is built by ``make recovery`` (``RECOVERY=1``), which applies
 locked limits unchanged and holds it to release 1.4's ports, pins, pin
 order, outline and M8 and M9 grid (block specification, section 17).
 
+Release 1.6 is built by ``make x64`` (``X64=1``), which applies
+``eco/x64/rtl.patch`` to a copy of release 1.5's sources under
+``build/x64`` and runs release 1.5's flow from its own platform copy,
+``build/platform_x64``, without the 256x128 and 256x256 macros, with the
+settings ``flow/x64.mk`` and the step in ``flow/x64/``. It is judged by
+``signoff/duplicate_removal_x64.toml``, which includes the locked limits
+of the 256x64 store unchanged and holds it to release 1.5's ports, pins,
+pin order, outline and M8 and M9 grid, read from release 1.5's layout
+without its macros (``make x64-slot``; block specification, section 18).
+
 2. Figures
 ==========
 
 The targets and each release's measured figures are tabulated in the
 overview, section Targets and results. The following table gives the run
 and commit that each release's figures come from. Each of these runs gave
-SIGNOFF PASS with the project's own checks passing, and the release runs
-in the last column gave the same figures at the release bars.
+SIGNOFF PASS with the project's own checks passing, but x64-15, where two
+own checks fail (section 3.7), and the release runs in the last column
+gave the same figures at the release bars.
 
 =======  ================================  ===========  ================================
 Release  Figures from                      At commit    Same figures at the release bars
@@ -101,6 +114,8 @@ Release  Figures from                      At commit    Same figures at the rele
          release 1.4
 1.5      recovery-6, the sign-off of       900d9ee      release-6 (47e3235)
          release 1.5
+1.6      x64-15, the sign-off of run       6c9af7d      no release run yet
+         x64-14's layout
 =======  ================================  ===========  ================================
 
 2.1 Cells and instances
@@ -305,6 +320,49 @@ passing on all six layouts (run release-6). The whole target took 251
 minutes, 112 of them for release 1.2. ``make handoff`` wrote and compared
 the views of all six releases in 15 minutes 15 seconds.
 
+3.7 Release 1.6
+---------------
+
+Release 1.6 is not signed off. ``make x64`` applied the wrapper patch of
+``eco/x64/rtl.patch``, synthesized the copy afresh from its own platform
+copy and laid it out in release 1.5's slot with release 1.5's flow, two
+256x64 macros in each of release 1.5's columns (block specification,
+section 18). The locked testbench passed on its RTL in both simulators
+(all nine runs, decision 8, merge 13 and admission every 4 cycles), the
+wrapper's own bench (``make x64-unit-bench``) passed 11,789 checks that
+cover every bit of both macros and failed on a wrapper with the write
+halves swapped, and the equivalence checks passed: the netlist against
+its RTL (``make x64-equivalence``, 27 s), the RTL outside the wrapper
+against release 1.5's (``make x64-rtl-equivalence``, registers paired
+one to one, every input free) and the wrapper against release 1.5's,
+with the macros cut at their pins and on the macro models (``make
+x64-wrapper-equivalence``). Tools, section 4, and ``tools/eqcheck/x64.rst``
+say what each proof leaves out.
+
+Runs x64-1 to x64-14 record the layouts that decided the design, and run
+x64-15 its sign-off. ``signoff run signoff/duplicate_removal_x64.toml
+--record`` gave SIGNOFF PASS in 24 minutes with all twelve faults caught,
+and wrote release 1.6's rows. Setup is +26.9 ps at SS and hold +9.1 ps
+at FF in both modes, static IR drop 0.79% with each of the sixteen macros
+at 3.5 mW, and the routed layout has no router or deck marker. Twelve of
+the fourteen own checks pass, among them the census of sixteen 256x64
+macros and no other, the floorplan of the stacks, the spare reach
+(10.56 um), the fix sites (70.0 ps or more), 1,171 hold repair cells,
+29.8 to 48.9 ps of SRAM advance at FF on every macro and a leaf slew of
+54.5 ps. Two fail:
+
+* Standard-cell power is 5.274 mW at TT on the workload, 7.6% above
+  release 1.5's 4.900 mW, where the target allows 5%. The ungated clock
+  tree draws 0.731 mW against 0.541 mW and the sixteen SRAM clock pins
+  0.176 mW against 0.088 mW; the rest is within 0.1 mW of release 1.5.
+* Global-route overflow after repair is 98 tracks against release 1.3's
+  97. It moved between 59 and 101 tracks among close layouts (runs x64-10
+  to x64-14), most of it on M6 over the south macros near the joints of
+  the stacks.
+
+``make handoff-x64`` wrote its views (run handoff-9). The release run of
+all seven releases has not been made.
+
 4. Closed work
 ==============
 
@@ -358,6 +416,13 @@ The following work is closed.
   against release 1.4, in release 1.4's slot and function (runs
   recovery-6, release-6). The integration note, section 16, gives its pin
   timing and chains.
+* Release 1.6's sources, layout, sign-off configuration and checks: the
+  wrapper patch, the 256x64 macro's model and the wrapper's bench, the
+  three equivalence proofs against release 1.5, the platform copy without
+  the 256x128 views, the stacked floorplan with four spare groups in each
+  channel, the macro census, and a sign-off that passes every check of
+  the sign-off command (runs x64-14 and x64-15). Two of its targets are
+  still open (section 5.7).
 
 5. Open and weak points
 =======================
@@ -516,6 +581,35 @@ The following work is closed.
   sign-off's reading of the RTL refuses, and the testbench deposits into
   the counter array.
 
+5.7 Release 1.6
+---------------
+
+* Standard-cell power misses its target: 5.274 mW against at most
+  5.145 mW (run x64-15). The target was derived from about 100 more cells
+  and did not count the eight more SRAM clock pins (0.088 mW) nor the
+  taps that reach the sixteen pins. One tap for each stack level drew
+  5.332 mW (run x64-8), one tap a bank with a buffer for each level
+  5.274 mW (run x64-15).
+* Global-route overflow after repair misses its bound by one track (98
+  against 97). Close layouts gave 59 to 101 tracks without a change of
+  floorplan, and the own check holds the figure, no margin does.
+* The stacked macros stand 96 nm apart, not abutting as planned: each
+  outer macro's ``rd_out[0]`` pin lies 48 nm from its edge, and abutting
+  macros broke the spacing that the kit asks beside wide metal (runs
+  x64-8 and x64-9). Each stack is 84.096 um tall, and the band between
+  the rows 0.192 um shorter than release 1.5's.
+* The north banks' SRAM taps take the root buffer's net, which release
+  1.5 left free. Their macros lead their registers by 43.2 to 48.9 ps at
+  FF, more than the 31 ps aimed at, which costs the read paths setup.
+* The hold count still depends on the tree: 748 to 1,990 cells among
+  close layouts (runs x64-2 to x64-14). The lanes' stage-2 registers take
+  the largest share of the other class (runs x64-4 to x64-6), behind the
+  buffer that brings the two lanes' stage-2 gates into step.
+* The views and the equivalence of the wrapper rest on the typical-only
+  macro model. The wrapper proof on the models holds with registers free
+  and reads the models' unknown-value branches as never taken
+  (``tools/eqcheck/x64.rst``).
+
 6. Make targets
 ===============
 
@@ -532,9 +626,10 @@ Target                     Action
                            against the RTL and the early sign-off run. It then
                            runs release 1.1's patched bench under its sign-off
                            configuration and the equivalence check of its
-                           synthesized netlist against its RTL, and the
-                           benches of releases 1.2 to 1.5 under their
-                           sign-off configurations.
+                           synthesized netlist against its RTL, the
+                           benches of releases 1.2 to 1.6 under their
+                           sign-off configurations, and release 1.6's
+                           wrapper bench.
 ``make route``             Builds release 1.0's layout to GDS.
 ``make eco``               Builds release 1.1 from release 1.0's layout.
 ``make grade``             Builds release 1.2.
@@ -548,16 +643,30 @@ Target                     Action
                            ``recovery-equivalence`` and
                            ``recovery-rtl-equivalence`` prove its netlist
                            against its own RTL and release 1.4's.
+``make x64``               Builds release 1.6 from release 1.5's sources
+                           with the 256x64 store, from its own platform
+                           copy, and draws its spare groups.
+``make x64-bench``         Runs release 1.6's testbench in both simulators;
+                           ``x64-unit-bench`` runs its wrapper's bench.
+``make x64-equivalence``   Proves release 1.6's netlist against its RTL;
+                           ``x64-rtl-equivalence`` and
+                           ``x64-wrapper-equivalence`` prove its RTL
+                           outside the wrapper, and its wrapper, against
+                           release 1.5's.
+``make x64-slot``          Writes release 1.5's layout without its 256x128
+                           macros, which release 1.6's sign-off reads.
+``make check-census``      The macro census of release 1.6's netlist and
+                           layouts (with ``OWN_CONFIG``, ``X64=1``).
 ``make breakdown``         Power, cells and area by class, hold cells by
                            class and clock branches of a sign-off run
                            (``BREAKDOWN_SIGNOFF``, ``BREAKDOWN_DB``).
 ``make port-timing``       Setup and hold at the block's pins by interface,
                            on a sign-off run (``PORT_TIMING_SIGNOFF``).
-``make signoff``           Rebuilds all six releases from a clean checkout and
+``make signoff``           Rebuilds all seven releases from a clean checkout and
                            runs the full sign-off of each configuration and the
                            project's own checks on each layout, one after the
                            other.
-``make handoff``           Writes the hand-off views of all six releases and
+``make handoff``           Writes the hand-off views of all seven releases and
                            compares them.
 ``make check-spares``      The spare check on release 1.3's layout (with
                            ``OWN_CONFIG``, ``GRADE=900 SPARES=1``).
@@ -597,30 +706,35 @@ and the sign-off crossing and timing checks cover those (Tools, section
 
 The following table gives the content of each folder.
 
-==================  ==============================================================
-Folder              Content
-==================  ==============================================================
-``rtl/``            SystemVerilog of the block, one module per file
-``model/``          bit-exact reference model
-``tb/``             top-level testbench, latency monitors, unit benches and
-                    gate-level benches
-``constraints/``    SDC of the func and shift modes and of the flow
-``flow/``           flow settings and hooks for floorplan, pins, grid, scan,
-                    clock tree, repair and hand-off, the ECO stages in
-                    ``flow/eco/``, the grade's settings (``flow/grade.mk``)
-                    and steps in ``flow/grade/``, release 1.3's in
-                    ``flow/spares/``, release 1.4's fix in
-                    ``flow/truncation/`` and release 1.5's settings
-                    (``flow/recovery.mk``) and steps in ``flow/recovery/``
-``scripts/``        own checks and generators
-``signoff/``        sign-off configurations of the six releases with their
-                    faults, locked limits and open items
-``eco/``            release 1.1's patches to the RTL, model and testbench, and
-                    release 1.4's in ``eco/truncation/`` and release 1.5's
-                    RTL patch in ``eco/recovery/``
-``tests/faults/``   the planted faults of the sign-off configuration
-``doc/``            specification, interface, design review, integration note,
-                    release notes
-``runs/``           run table and records
-``tools/``          everything that names a tool
-==================  ==============================================================
+======================  ==============================================================
+Folder                  Content
+======================  ==============================================================
+``rtl/``                SystemVerilog of the block, one module per file
+``model/``              bit-exact reference model
+``tb/``                 top-level testbench, latency monitors, unit benches and
+                        gate-level benches
+``constraints/``        SDC of the func and shift modes and of the flow
+``flow/``               flow settings and hooks for floorplan, pins, grid, scan,
+                        clock tree, repair and hand-off, the ECO stages in
+                        ``flow/eco/``, the grade's settings (``flow/grade.mk``)
+                        and steps in ``flow/grade/``, release 1.3's in
+                        ``flow/spares/``, release 1.4's fix in
+                        ``flow/truncation/``, release 1.5's settings
+                        (``flow/recovery.mk``) and steps in ``flow/recovery/``
+                        and release 1.6's settings (``flow/x64.mk``) and step
+                        in ``flow/x64/``
+``scripts/``            own checks and generators
+``signoff/``            sign-off configurations of the seven releases with their
+                        faults, locked limits and open items
+``eco/``                release 1.1's patches to the RTL, model and testbench, and
+                        release 1.4's in ``eco/truncation/``, release 1.5's
+                        RTL patch in ``eco/recovery/`` and release 1.6's in
+                        ``eco/x64/``
+``tests/faults/``       the planted faults of the sign-off configuration
+``tests/equivalence/``  the split 256x128 macro that release 1.6's wrapper
+                        proof reads
+``doc/``                specification, interface, design review, integration note,
+                        release notes
+``runs/``               run table and records
+``tools/``              everything that names a tool
+======================  ==============================================================

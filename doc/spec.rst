@@ -1083,3 +1083,301 @@ Release 1.5's standard cells draw 4.90 mW at TT on the workload against
 standard cells against 58,798 (spares aside) and 3,829 SLVT cells against
 14,821. Setup, hold, the fix sites and the pins are given in run
 recovery-6, and the figures by class in the integration note.
+
+
+18. Release 1.6 and the 256x64 store
+====================================
+
+Release 1.6 is release 1.5's function and flow with a candidate store
+built from the kit's ``fakeram_256x64`` macro, so that the block can be
+built from a memory set that does not offer the 256x128 macro. Release
+1.5 stays the release for the 256x128 store. Ports, pin places and
+order, outline, the M8 and M9 grid with its vias, the reserved M7
+tracks, period and limits are release 1.5's, so release 1.6 takes
+release 1.5's slot. Cells, macros, placement, clock tree and scan chains
+are its own, and every mask is new.
+
+18.1 Store
+----------
+
+Each ``sram_256x128`` wrapper holds two ``fakeram_256x64`` macros with
+address, enables and clock shared, and keeps the one-cycle read of
+section 9. The wrapper's module name and ports and the wrappers'
+instance names are unchanged, so ``store_bank`` and every other unit are
+release 1.5's, and the testbench, which is unchanged, binds its eight
+SRAM monitors to the wrappers as before. A bank is four macros and the block holds sixteen. The following
+table gives the macros of bank B and the record bits that each holds.
+
+====================================  ===========  ==========================
+Instance                              Record bits  Place in its column
+====================================  ===========  ==========================
+``u_bankB.u_sram_low.u_macro_lo``     63:0         inner, next to the band
+``u_bankB.u_sram_low.u_macro_hi``     127:64       outer
+``u_bankB.u_sram_high.u_macro_lo``    191:128      inner, next to the band
+``u_bankB.u_sram_high.u_macro_hi``    255:192      outer
+====================================  ===========  ==========================
+
+The change is one patch, ``eco/x64/rtl.patch``, applied to a copy of
+release 1.5's patched copy, which make derives from release 1.5's own
+recipe (``make x64-source``). The step stops if the result differs from
+release 1.5's copy in its testbench or model. The macro's simulation
+model is ``tb/models/fakeram_256x64.v``. Like the 256x128 model, it
+replaces the word on a write, returns the old word to a read of the same
+address in the same cycle, holds ``rd_out`` while ``ce_in`` is low, and
+makes every word unknown on an unknown enable or address.
+
+The macro is 16.72 um wide and 42.0 um tall. Its 139 signal pins lie on
+its west edge on M4: read data in the 18.2 um nearest its origin, write
+data above it, then address and enables, and the clock at 41.7 um. Its
+supplies are M4 stripes across its width. Its Liberty equals the 256x128
+macro's in clock-to-output, setup, hold and pin capacitance and is
+typical only, so it is derated as in section 9 and every SRAM timing
+figure remains an estimate.
+
+18.2 Platform and macro census
+------------------------------
+
+Release 1.6 is built from a run-time copy of the kit's platform of its
+own, ``build/platform_x64``, which ``flow/platform.sh`` writes without
+the 256x256 and 256x128 macros. The kit ships no GDS for either, so
+what is withdrawn is their LEF, Liberty and Verilog views, with any line
+of the kit's lists that names them. The script fails if the copy differs
+from the kit in anything else. A step of release 1.6 that still names the
+256x128 macro therefore stops, as it would on a memory set without it.
+Synthesis, layout and checks take the store's macro from one setting,
+``SRAM_MACRO`` in ``flow/x64.mk``.
+
+``make check-census`` reads the synthesized netlist, the floorplan, the
+placed and final DEF files and the final netlist as text, without linking
+any library. It fails unless each holds exactly sixteen
+``fakeram_256x64`` instances and no other macro, so a 256x128 macro named
+in a DEF is found although its views cannot be read. For the same reason
+sign-off holds release 1.6 to release 1.5's slot as read from release
+1.5's layout without its eight 256x128 macros and their pins (``make
+x64-slot``), since release 1.5's DEF cannot be linked against release
+1.6's platform.
+
+18.3 Floorplan
+--------------
+
+The corners, pin channels and band of section 11.2 stay. Each of release
+1.5's 84 um columns holds a stack of two macros in the orientation that
+the column had, so that every macro's pins face the channel and its read
+data lies at its end nearer the band. ``u_macro_lo`` stands next to the
+band and ``u_macro_hi`` further out, with its outer edge where release
+1.5's column ended at the core's edge. The inner macro's read data sits
+where the column's did, 96 nm nearer the band, and 64 read bits of every
+wrapper travel about 42 um further, on M5 to M7 over the inner macro.
+
+The two macros of a stack stand 96 nm apart, two M4 pitches, so the
+outer macro's origin lies 42.096 um from the inner one's (877 pitches)
+and its pins stay on the M4 tracks (``SRAM_STACK_GAP`` in
+``flow/x64.mk``, read by ``flow/floorplan.tcl``). Each outer macro's
+``rd_out[0]`` pin lies 48 nm from its edge. With the macros abutting
+(42.000 um, 875 pitches), that pin stood 48 nm from the inner macro's M4
+obstruction where the kit asks 72 nm beside wide metal, and sign-off's
+routing check found one marker at every stack (run x64-8). One pitch left the two obstructions 48 nm apart (run x64-9). The
+space carries no wire and is closed to M1 to M3 by routing obstructions.
+An M4 obstruction there stood as close to the outer pins as the inner
+macro's (run x64-11).
+
+The rows are cut back by the 1 um halo around every macro, and no row
+fits in the 96 nm between two stacked macros, so the halo surrounds the
+stack only. A stack is 84.096 um tall against release 1.5's 84 um column,
+and the band between the rows is 0.192 um shorter. The channel's partial
+blockage covers the channel beside the whole stack. The following table
+gives the macro origins of run x64-14 in um, with the orientations in DEF
+terms.
+
+======  ===========  ============  ===========  ===========
+Bank    Low column   High column   Inner y      Outer y
+======  ===========  ============  ===========  ===========
+0       14.160, FN   42.880, N     133.488      175.584
+1       116.500, FN  145.220, N    133.488      175.584
+2       14.160, S    42.880, FS    44.280       2.184
+3       116.500, S   145.220, FS   44.280       2.184
+======  ===========  ============  ===========  ===========
+
+Each side of a channel carries 278 signal pins against 267 in release
+1.5. At global placement of run x64-1 the trial route overflowed by 84
+tracks against 72 for release 1.5, with its tightest area at the mouth
+of bank 0's channel.
+
+18.4 Pin channels
+-----------------
+
+The channel's cells run from the inner write-data pins, about 19 um
+from the band, to the outer control pins at about 84 um, which two spare
+groups cannot cover within 11 um. Each channel therefore holds four
+groups (``flow/spares/place_spares.tcl``), one at the middle of each
+macro's write-data pins and one beside each macro's address and enable
+pins, numbered from the band outwards. The rest of section 15.2 stands.
+The following table gives the channel groups of bank 0 in run x64-14,
+with the distance of each group's centre from the inner macro's edge at
+the band.
+
+=====  ===========================  ========
+Group  Site                         Distance
+=====  ===========================  ========
+b0w0   inner macro, write data      28.1 um
+b0a0   inner macro, address         39.7 um
+b0w1   outer macro, write data      70.2 um
+b0a1   outer macro, address         81.8 um
+=====  ===========================  ========
+
+The block holds 124 groups of 1,891 cells, 31 of them with a clock gate:
+84 in the grid, 12 in each port strip and 16 in the channels.
+
+Each bank's address and enable registers (``address_q``,
+``chip_enable``, ``write_enable``) drive the control pins of four
+macros, which lie at the joint of each stack and at its outer end. After
+global placement ``flow/x64/post_global_place.tcl`` moves them to the
+middle of the channel, halfway between the lowest and the highest of
+those pins, so that no macro is far from them and they lie within reach
+of a channel group. Legalization and repair follow.
+
+The legalizer keeps clock buffers out of the channel's partial blockage.
+The inner macros' clock pins face each other at the joint of each stack,
+and the taps meant for them were legalized up to 18 um away beyond the
+high column (runs x64-6 and x64-7). The same step therefore cuts each
+channel's blockage over the 10 um on the band side of the inner clock
+pins, across the channel.
+
+18.5 Clock tree
+---------------
+
+The sixteen SRAM clock pins hang on the tree of section 17.2 through
+one tap per bank, as in release 1.5, each driving a BUFx8 for each level
+of the bank's stacks (``flow/recovery/post_cts.tcl``, with the banks
+found by ``flow/sram_clock.tcl``). A level buffer drives the two clock
+pins of its level, which face each other across the channel. It is
+placed 4 um from them on the band side, and the bank's tap 8 um from the
+inner pins, before legalization. One net for all four pins of a bank
+reached the inner pins 57 ps later than the outer ones at SS (run
+x64-1), and a tap on the tree for each level put eight long branches on
+the ungated tree, which drew 0.25 mW more than release 1.5's (run
+x64-8).
+
+The taps and level buffers are legalized and held before the taps are
+tuned, so that tuning measures each tap where it will stay. Legalization
+after tuning had moved the inner taps out of the crowded joint of each
+stack and cost them up to 27 ps of advance (run x64-4). The tuning then
+moves each tap's input among the tree nets within reach and sizes it
+from BUFx8 up, in three rounds, aiming at 31 ps ahead of the mean of the
+bank's registers at FF, as section 17.2 sets. A tap of this form is one
+buffer longer than release 1.5's, and from the nets that release 1.5
+allows the north banks' taps came 15 to 17 ps late (run x64-12), so the
+root buffer's net may feed them as well. After tuning the taps are freed
+for the last legalization, since a tap sized up may overlap its held
+level buffer.
+
+The store's write gates (``u_bankB.u_write_gate.u_icg``) are sized from
+ICGx1 to ICGx4 after the tree (``flow/x64.mk``). A bank's write registers
+now lie along the write-data pins of both macros of a stack, about
+60 um, and bank 2's ICGx1 took 41 ps at FF to drive them, which left 539
+hold cells at its write registers (run x64-2).
+
+18.6 Power
+----------
+
+The M5 and M6 straps over the macros reach each macro's M4 supply
+stripes, and M8, M9 and their vias are release 1.5's. Static IR drop is
+analysed with each of the sixteen macros at 3.5 mW, the specification's
+figure for an SRAM, which doubles release 1.5's estimate for the store
+and errs high. The macro model's own power is per instance, so the macro
+power that sign-off reads about doubles with it. This is a property of
+the typical-only model, and the targets below are on standard-cell power
+(``power_mw - macro_power_mw``).
+
+18.7 Targets
+------------
+
+Every target of the specification holds unchanged. Release 1.6 is also
+held to release 1.5's layout by the targets in the following table,
+which sign-off's configuration ``duplicate_removal_x64`` and the own
+checks (``make own-checks OWN_CONFIG=signoff/duplicate_removal_x64.toml
+X64=1``) apply. Each is taken against release 1.5's figure from the same
+kind of run (run recovery-6).
+
+=======================================  ==========================================
+Target                                   Bound
+=======================================  ==========================================
+Setup at SS, both modes, 1.111 ns        at least 0
+Hold at FF, both modes                   at least +6 ps
+Standard cells, spares excluded          at most 57,007 (1% above 56,443)
+SLVT cells                               at most 4,300, and at most 32%
+Standard-cell power, TT, workload        at most 5.145 mW (5% above 4.90 mW)
+Hold repair cells                        at most 1,200
+SRAM clock advance at FF                 at least 23 ps on each of the sixteen
+                                         macros
+Leaf slew at TT, one more SDFHx1 and     at most 60 ps
+11 um of wire
+Setup at SS at the fix sites             at least 60 ps (section 15.5)
+Functional cell to nearest spare group   at most 11 um
+Global-route overflow after repair       at most 97 tracks (release 1.3's)
+Static IR drop                           at most 3% per rail
+Latencies, admission interval            8 and 13 cycles, every 4 cycles
+Macros in netlist and layouts            sixteen ``fakeram_256x64``, no other
+Equivalence                              routed netlist with synthesized netlist,
+                                         RTL outside the wrappers with release
+                                         1.5's, wrapper with release 1.5's on the
+                                         macro models
+=======================================  ==========================================
+
+The cell bound follows from the change. Each bank has ten address and
+enable nets that now load four macro pins instead of two, and the store
+has extra clock buffers for the stack levels, about 100 cells together.
+Hold repair may rise from release 1.5's 992 cells to its bound of 1,200,
+208 more, and repair buffering moved by a few hundred cells between
+close layouts of release 1.5. Together these make about 1%, 564 cells.
+
+The change needs no SLVT cell. The outer macros' read data adds about
+42 um of M5, about 6 ps with the macro's output slew, against 90 to
+100 ps of setup at SS on the SRAM read paths (run spares-4). The routed
+recovery of section 17.4 brought every close layout of release 1.5 under
+4,300 SLVT cells, so a higher count would give back part of release
+1.5's recovery. A power bound alone would not see such cells, since
+their leakage is a few uW.
+
+The power bound is on the standard cells alone, since the macro power
+of sign-off doubles with the macro count and is an estimate of the
+typical-only model (section 18.6).
+
+18.8 Figures
+------------
+
+Run x64-15 signed off the layout of run x64-14 with SIGNOFF PASS. The
+following table gives its figures against release 1.5's (run
+recovery-6).
+
+========================================  ===============  ================
+Figure                                    Release 1.5      Release 1.6
+========================================  ===============  ================
+Setup at SS, func mode                    +21.7 ps         +26.9 ps
+Setup at SS, shift mode                   +871.5 ps        +882.9 ps
+Hold at FF, both modes                    +8.1 ps          +9.1 ps
+Standard cells, spares excluded           56,443           56,252
+Standard-cell area                        8,046.3 um2      8,066.8 um2
+SLVT cells                                3,829            3,610
+Standard-cell power, TT, workload         4.90 mW          5.27 mW
+Macro power in sign-off                   48.85 mW         97.31 mW
+Static IR drop                            0.57%            0.79%
+Hold repair cells                         992              1,171
+SRAM clock advance at FF                  29.8 to 37.2 ps  29.8 to 48.9 ps
+Leaf slew at TT with the added load       57.0 ps          54.5 ps
+Overflow after repair                     64 tracks        98 tracks
+Worst fix site, setup at SS               84.4 ps          70.0 ps
+Farthest functional cell from a group     10.73 um         10.56 um
+Spare groups, spare cells                 116, 1,769       124, 1,891
+Router and DRC markers                    0, 0             0, 0
+Latencies, admission interval (cycles)    8, 13, 4         8, 13, 4
+========================================  ===============  ================
+
+Two targets of section 18.7 are missed, and twelve of the fourteen own
+checks pass. Standard-cell power is 7.6% above release 1.5's against the
+5% allowed: the ungated clock tree draws 0.731 mW against 0.541 mW and
+the sixteen SRAM clock pins 0.176 mW against 0.088 mW, load that the
+cell-count derivation of the bound left out. Global-route overflow after
+repair is one track over release 1.3's 97, and close layouts gave 59 to
+101 tracks with no change of floorplan (runs x64-10 to x64-14). Release
+1.6 is therefore not released.

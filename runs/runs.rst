@@ -50,7 +50,13 @@ broke release 1.4 down and built no layout. Runs recovery-2, recovery-3
 and recovery-5 were judged by the flow's own timing, run recovery-4 by a
 sign-off run whose figures were not kept, and each gives its decisive
 layout. The release-6 row gives release 1.5, and the figures of releases
-1.0 to 1.4 in that run are those of their records.
+1.0 to 1.4 in that run are those of their records. The x64 rows are
+release 1.6, release 1.5's RTL on sixteen 256x64 macros, whose netlist
+(49,506 cells) counts the sixteen macros. Runs x64-1 to x64-14 were
+judged by the flow's own timing, and their DRC column gives the router's
+markers; runs x64-9 to x64-11 and x64-13 were laid out in a checkout of
+their own. Run x64-8 also holds that layout's first sign-off, and run
+x64-15 is the sign-off of run x64-14's layout.
 
 ============  =======  ==========  ============  ========  ============  ========  =====  ============  =================
 Run           Netlist  Stage       Setup (ps)    TNS (ps)  Hold (ps)     Overflow  DRC    Area (um2)    Instances
@@ -96,4 +102,19 @@ recovery-4    49,173   sign-off    not recorded  0.0       not recorded  94     
 recovery-5    49,490   GDS         not recorded  n/a       not recorded  79        n/a    not recorded  not recorded
 recovery-6    49,490   sign-off    +21.7         0.0       +8.1          64        0      19,745        149,771 / 58,220
 release-6     49,490   sign-off    +21.7         0.0       +8.1          64        0      19,745        149,771 / 58,220
+x64-1         49,506   GDS         +39.1         0.0       +7.6          77        8      not recorded  not recorded
+x64-2         49,506   GDS         +27.0         0.0       +9.6          75        n/a    not recorded  not recorded
+x64-3         49,506   GDS         +11.1         0.0       +9.6          74        n/a    not recorded  not recorded
+x64-4         49,506   GDS         +17.0         0.0       +9.1          77        n/a    not recorded  not recorded
+x64-5         49,506   GDS         +26.9         0.0       +9.5          79        n/a    not recorded  not recorded
+x64-6         49,506   GDS         +15.8         0.0       +9.6          81        n/a    not recorded  not recorded
+x64-7         49,506   GDS         +35.2         0.0       +9.4          79        n/a    not recorded  not recorded
+x64-8         49,506   sign-off    +27.1         0.0       +8.4          96        8      19,588        not recorded
+x64-9         49,506   GDS         not recorded  n/a       not recorded  113       8      not recorded  not recorded
+x64-10        49,506   GDS         +37.4         0.0       +8.5          101       0      not recorded  not recorded
+x64-11        49,506   GDS         +19.6         0.0       +9.8          90        8      not recorded  not recorded
+x64-12        49,506   GDS         +26.8         0.0       +9.0          59        0      not recorded  not recorded
+x64-13        49,506   route       not run       not run   not run       not rec.  2      not recorded  not recorded
+x64-14        49,506   GDS         +41.2         0.0       +9.2          98        0      not recorded  not recorded
+x64-15        49,506   sign-off    +26.9         0.0       +9.1          98        0      19,555        150,762 / 58,159
 ============  =======  ==========  ============  ========  ============  ========  =====  ============  =================
