@@ -576,6 +576,12 @@ The following work is closed.
 * The hold count depends on the tree's particular result: settings that
   differ little gave 528 to 1,138 cells (runs recovery-5 and recovery-6). The own check
   holds it, no margin does.
+* The 992 hold repair cells do not count the 1,004 fit-worker data port
+  buffers, which are HB4xp67 delay cells and carry the port-input hold
+  that repair would otherwise add (run recovery-3). With them, release
+  1.5 holds 1,996 cells that serve hold, against 3,453 repair cells in
+  release 1.4, whose port buffers were the smallest delay cells. The same
+  holds for release 1.6 (1,171 and 1,004).
 * The gates of the event counters and the dedup entries were left out,
   because gating each element of a register array made memories that
   sign-off's reading of the RTL refuses, and the testbench deposits into
