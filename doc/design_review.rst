@@ -522,7 +522,8 @@ that covers it.
      - Four groups in each channel, at the middle of each macro's
        write-data pins and beside each macro's control pins, numbered from
        the band outwards, and the address and enable registers placed
-       between the two control-pin sets, within reach of a group.
+       between the two control-pin sets, within reach of a group (22 of
+       the 40 stay in the channels after legalization, run x64-15).
      - ``make check-spares`` on run x64-15: 124 groups, four in each
        channel, farthest functional cell 10.56 um, and the spare faults
        caught by sign-off in that run. Removing one channel group left no

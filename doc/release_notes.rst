@@ -604,6 +604,10 @@ The following work is closed.
   macros broke the spacing that the kit asks beside wide metal (runs
   x64-8 and x64-9). Each stack is 84.096 um tall, and the band between
   the rows 0.192 um shorter than release 1.5's.
+* Only 22 of the 40 address and enable registers stay in their pin
+  channels; legalization moves the rest beside the columns. Room cut for
+  them in the channel blockage kept all 40 there, but that layout missed
+  the hold-cell and SLVT bounds (run x64-16).
 * The north banks' SRAM taps take the root buffer's net, which release
   1.5 left free. Their macros lead their registers by 43.2 to 48.9 ps at
   FF, more than the 31 ps aimed at, which costs the read paths setup.

@@ -1234,7 +1234,12 @@ macros, which lie at the joint of each stack and at its outer end. After
 global placement ``flow/x64/post_global_place.tcl`` moves them to the
 middle of the channel, halfway between the lowest and the highest of
 those pins, so that no macro is far from them and they lie within reach
-of a channel group. Legalization and repair follow.
+of a channel group. Legalization and repair follow, and they move some
+of them out again: in the layout of run x64-14, 22 of the 40 stay in
+their channels and the rest stand beside the columns at the height of
+the joints, all within reach of a spare group. Cutting the channel
+blockage around the registers' place kept all 40 in the channels, but
+that layout missed the hold-cell and SLVT bounds (run x64-16).
 
 The legalizer keeps clock buffers out of the channel's partial blockage.
 The inner macros' clock pins face each other at the joint of each stack,

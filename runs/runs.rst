@@ -54,8 +54,8 @@ layout. The release-6 row gives release 1.5, and the figures of releases
 release 1.6, release 1.5's RTL on sixteen 256x64 macros, whose netlist
 (49,506 cells) counts the sixteen macros. Runs x64-1 to x64-14 were
 judged by the flow's own timing, and their DRC column gives the router's
-markers; runs x64-9 to x64-11 and x64-13 were laid out in a checkout of
-their own. Run x64-8 also holds that layout's first sign-off, and run
+markers; runs x64-9 to x64-11, x64-13 and x64-16 were laid out in a
+checkout of their own. Run x64-8 also holds that layout's first sign-off, and run
 x64-15 is the sign-off of run x64-14's layout.
 
 ============  =======  ==========  ============  ========  ============  ========  =====  ============  =================
@@ -117,4 +117,5 @@ x64-12        49,506   GDS         +26.8         0.0       +9.0          59     
 x64-13        49,506   route       not run       not run   not run       not rec.  2      not recorded  not recorded
 x64-14        49,506   GDS         +41.2         0.0       +9.2          98        0      not recorded  not recorded
 x64-15        49,506   sign-off    +26.9         0.0       +9.1          98        0      19,555        150,762 / 58,159
+x64-16        49,506   GDS         +31.3         0.0       +7.6          57        0      not recorded  not recorded
 ============  =======  ==========  ============  ========  ============  ========  =====  ============  =================

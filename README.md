@@ -160,7 +160,8 @@ hold count that moves by hundreds of cells with small changes of the
 tree, and 518 lane and merge endpoints under 60 ps. Release 1.6 misses
 its standard-cell power and overflow targets, and its stacked macros
 stand 96 nm apart rather than abutting, since abutting macros broke the
-kit's spacing beside wide metal.
+kit's spacing beside wide metal, and 18 of its 40 address and enable
+registers stand beside the pin channels rather than in them.
 
 The [release notes](doc/release_notes.rst) give each release's status in
 detail, every open and weak point and the make targets.
