@@ -26,7 +26,9 @@ Key report lines::
     check_overflow: FAIL, 98 tracks over capacity on 95 edges after repair, above 97
 
 Twelve of the fourteen own checks pass; check-recovery fails on
-standard-cell power and check-overflow on the overflow.
+standard-cell power and check-overflow on the overflow. The signed-off
+DEF has the md5 da94c79c (sha256 5e7a88d0), and ``make x64`` rebuilt it
+byte for byte after a change of its hooks' dates.
 
 The first attempt
 -----------------
