@@ -360,7 +360,9 @@ macros and no other, the floorplan of the stacks, the spare reach
   to x64-14), most of it on M6 over the south macros near the joints of
   the stacks.
 
-``make handoff-x64`` wrote its views (run handoff-9). The release run of
+``make handoff-x64`` wrote its views (run handoff-9). Its configuration
+alone also gave SIGNOFF PASS at the release bars (31 checks, twelve
+faults, the record held; run x64-15, commit 421e3fb). The release run of
 all seven releases has not been made.
 
 4. Closed work

@@ -150,6 +150,19 @@ advanced. The advance that saves hold at the ports therefore comes back
 as hold on these one-stage paths: 531 cells in all, where release 1.5's
 largest group sat at the output drain's data registers (486).
 
+At the release bars
+-------------------
+
+``signoff run signoff/duplicate_removal_x64.toml --release`` at commit
+421e3fb gave SIGNOFF PASS in 23 minutes 28 seconds: 31 checks passed,
+all twelve faults caught and the record's 19 figures held::
+
+    SIGNOFF PASS duplicate_removal_x64: 31 passed; not applicable: antenna, rebuilt, levels
+
+A first attempt failed four faults with ``No space left on device``
+while the project was copied for them, on a disk that other builds had
+filled; with 58 GB free the run passed.
+
 Not checked
 -----------
 

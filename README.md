@@ -137,7 +137,8 @@ every bit of both macros, its RTL outside the wrapper and its wrapper on
 the macro models are proved equal to release 1.5's, and its netlist to
 its RTL. Its sign-off (run x64-15, commit 6c9af7d) passes every check
 that the sign-off command makes, with all twelve faults caught, and
-twelve of its fourteen own checks pass. Two targets are missed:
+twelve of its fourteen own checks pass. The configuration alone also
+passes at the release bars (commit 421e3fb). Two targets are missed:
 standard-cell power is 5.27 mW, 7.6% above release 1.5's 4.90 mW where
 5% is allowed, because the sixteen SRAM clock pins and their taps add
 about 0.28 mW of clock power, and global-route overflow after repair is
