@@ -99,8 +99,8 @@ The register port uses a four-phase handshake on ``reg_clk``:
 
 The host holds address, direction and data until ``csr_ack`` rises, and does
 not raise ``csr_req`` again until ``csr_ack`` has fallen. A transfer takes
-about four ``reg_clk`` cycles plus four ``clk`` cycles. ``csr_rdata`` reads
-zero after a write.
+about four ``reg_clk`` cycles plus four ``clk`` cycles. ``csr_rdata`` is zero
+from a write's acknowledge until the next read's acknowledge.
 
 3. Registers
 ============
@@ -174,6 +174,10 @@ address or resource.
    * - A counter update against a register read
      - A read returns the counter's value at one ``clk`` edge during the
        transfer. Which of the updates near that edge it includes is free.
+       A counter takes each update at most four ``clk`` edges after its
+       event: the admission, the stall cycle or the output transfer at the
+       ports, or a pass's decision or a merge's write into the store (block
+       specification 6.3 and 6.5).
    * - A counter update against a clearing write
      - The clear wins, and the counter reads zero after the write, losing an
        update in the same cycle. This holds also for a counter at
@@ -190,9 +194,11 @@ address or resource.
        not have taken effect. The core side is left with no pending
        acknowledge.
    * - The first cycle after a reset
-     - Ports open at the fourth edge of their clock after the reset rises or
-       later. A record offered from the first cycle on is taken when the
-       port opens.
+     - A port opens at the fourth edge of its clock after the reset rises,
+       or at the fifth where the rise falls within the setup and hold window
+       of the chain's first flip-flop: ``fwN_ready`` rises at that edge, and
+       ``out_valid`` and ``csr_ack`` can rise from it on. A record offered
+       from the first cycle on is taken when the port opens.
 
 5. Resets and their length
 ==========================

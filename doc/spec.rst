@@ -233,9 +233,11 @@ For a probe P and a stored record S, the residual of parameter i is
 
     r_i = sat(d_i >>> k_i, -2047, 2047)         (12-bit signed)
 
-with the fixed scales k = (2, 2, 3, 3) for q/pT, phi0, cot theta and z0. The
-range is symmetric, so that a positive and a negative residual of the same
-size weigh the same. It follows the rule of section 6.1 of "A Study on the
+with the fixed scales k = (2, 2, 3, 3) for q/pT, phi0, cot theta and z0.
+The saturation range is symmetric, so two residuals r_i of opposite sign and
+the same size weigh the same. The shift rounds toward minus infinity, so d_i
+and -d_i can give residuals that differ by one. The range follows the rule of
+section 6.1 of "A Study on the
 Effects of Decoder Quantization of Digital Video Broadcasting - Return
 Channel over Satellite (DVB-RCS) Turbo Codes": the largest magnitude that the
 reference model produces between duplicate candidates sets the range, and
@@ -501,6 +503,10 @@ Clock        Port         Functional        Shift         Domain
 ``reg_clk``  ``reg_clk``  10 ns             10 ns         ``csr_bridge`` front end
 ===========  ===========  ================  ============  ===================================
 
+In func mode ``clk`` may also run slower, at any period up to 10 ns.
+``reg_clk`` may stop while no register transfer is in progress and neither
+reset is low.
+
 8.2 Resets
 ----------
 
@@ -518,8 +524,11 @@ falls, while the logic behind the port still runs. Its record or request is
 then cleared by the reset. No port completes a transfer from the third edge
 on, which is the first edge at which the logic is in reset.
 
-When the reset input rises, the logic leaves reset at the third edge and the
-ports open at the fourth edge or later. The synchronizer flip-flops are kept
+When the reset input rises, the logic leaves reset at the third edge. A port
+opens at the fourth edge of its clock after the reset rises, or at the fifth
+where the rise falls within the setup and hold window of the chain's first
+flip-flop: ``fwN_ready`` rises at that edge, and ``out_valid`` and
+``csr_ack`` can rise from it on. The synchronizer flip-flops are kept
 out of the scan chains. In test mode the chain is bypassed and the reset input
 drives the logic directly.
 
@@ -556,7 +565,8 @@ two-flop synchronizer, holds address and write data stable while the core
 samples them, and takes the core's acknowledge level back through a two-flop
 synchronizer. Read data is captured into a ``reg_clk`` register when the
 synchronized acknowledge rises. A write takes effect at one ``clk`` edge
-during the transfer. ``csr_rdata`` reads zero after a write.
+during the transfer. ``csr_rdata`` is zero from a write's acknowledge until
+the next read's acknowledge.
 
 8.4 Modes
 ---------
