@@ -568,8 +568,13 @@ unit-bench:
 	    $(BENCH_RUN) $$simulator --unit $(UNIT_BENCHES) || verdict=1; \
 	done; exit $$verdict
 
-mutants:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/mutants
+# Coverage and mutants on release 1.6, the newest release. With no mutant
+# on, every run of the bench must pass, and releases 1.0 to 1.4 fail its
+# reset_transfer run (signoff/pending).
+MUTANTS_CONFIG ?= signoff/$(DESIGN)_x64.toml
+
+mutants: x64-source
+	$(SIGNOFF) run $(MUTANTS_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/mutants
 
 # ----------------------------------------------------------------
 # Release 1.1 sources
@@ -1022,6 +1027,7 @@ grade-study: $(ECO_RESULTS)/6_final.def
 
 ci:
 	$(MAKE) mutants
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/signoff/base_bench
 	$(MAKE) unit-bench
 	$(MAKE) place
 	$(MAKE) check-floorplan
@@ -1041,7 +1047,7 @@ ci:
 	$(MAKE) x64-source
 	$(SIGNOFF) run signoff/$(DESIGN)_x64.toml --only lock,design,bench --out $(BUILD)/signoff/x64_bench
 	$(MAKE) x64-unit-bench
-	@echo "ci: 20 steps passed"
+	@echo "ci: 21 steps passed"
 
 # Release 1.6's layout, which the hand-off and the checks below read
 X64_RESULTS := $(BUILD)/x64/flow_route/results/asap7/$(DESIGN)/x64
@@ -1239,11 +1245,25 @@ recovery-equivalence: $(REC_NETLIST)
 	$(EQUIV_RUN) DESIGN=$(DESIGN) RTL_FILES="$(REC_RTL)" NETLIST_FILE=$(abspath $(REC_NETLIST)) \
 	    STAGES=$(REC)/synth/stages WORK_NAME=$(REC_WORK_NAME)/equivalence
 
-# Release 1.5's netlist against release 1.4's RTL. The new clock gates
-# are read as the kit's cells, so each gated clock must load exactly where
-# release 1.4's enable did.
-recovery-rtl-equivalence: $(REC_NETLIST) $(TRUNC_DESIGN)
-	$(EQUIV_RUN) DESIGN=$(DESIGN) RTL_FILES="$(TRUNC_RTL)" NETLIST_FILE=$(abspath $(REC_NETLIST)) \
+# Release 1.5's netlist against release 1.4's RTL with the register
+# bridge's held-request mend, the one change of function between them.
+# The new clock gates are read as the kit's cells, so each gated clock
+# must load exactly where release 1.4's enable did.
+REC_MEND       := eco/recovery/rtl_held_request.patch
+REC_REF        := $(BUILD)/recovery_reference
+REC_REF_DESIGN := $(REC_REF)/design.json
+REC_REF_RTL     = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REC_REF_DESIGN)"))["files"]))' 2>/dev/null)
+
+$(REC_REF_DESIGN): $(REC_MEND) $(TRUNC_DESIGN)
+	rm -rf $(REC_REF)/rtl $(REC_REF)/model $(REC_REF)/tb $@
+	mkdir -p $(REC_REF)
+	python3 scripts/truncation_design.py copy $(TRUNC_DESIGN) $(REC_REF)
+	patch -d $(REC_REF) -p1 --no-backup-if-mismatch --quiet < $(REC_MEND)
+	python3 scripts/truncation_design.py design $(TRUNC_DESIGN) $(REC_REF) flow/recovery.mk > $@.new
+	mv $@.new $@
+
+recovery-rtl-equivalence: $(REC_NETLIST) $(REC_REF_DESIGN)
+	$(EQUIV_RUN) DESIGN=$(DESIGN) RTL_FILES="$(REC_REF_RTL)" NETLIST_FILE=$(abspath $(REC_NETLIST)) \
 	    STAGES=$(REC)/synth/stages WORK_NAME=$(REC_WORK_NAME)/rtl_equivalence
 
 # ----------------------------------------------------------------

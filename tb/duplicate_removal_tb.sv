@@ -2363,6 +2363,50 @@ module duplicate_removal_tb;
       $display("CASE review_b_core_reset_with_ack_high trial %0d PASS", trial);
     end
 
+    // a request whose csr_ack rose before a reset, held by the host past the
+    // reset, is acknowledged once: the core reset clears the write, and no
+    // acknowledge rises for it after either reset
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int trial = 0; trial < 10; trial++) begin
+        logic [31:0] value;
+        bit          stale;
+        stale = 1'b0;
+        csr_hold_extra = 8 + trial;
+        fork
+          csr_write(CHI2_CUT, (kind == 0) ? 32'h00AB_CDE1 : 32'h0001_0000);
+          begin
+            wait (csr_ack === 1'b1);
+            #(real'(stimulus::random_range(100, 19900)) / 1000.0);
+            if (kind == 0)
+              core_reset_pulse(RESET_MINIMUM);
+            else
+              reg_reset_pulse(RESET_MINIMUM);
+          end
+          begin
+            logic ack_before;
+            ack_before = csr_ack;
+            repeat (40) begin
+              @(posedge reg_clk);
+              #0.01;
+              if (ack_before === 1'b0 && csr_ack === 1'b1 && csr_req === 1'b0)
+                stale = 1'b1;
+              ack_before = csr_ack;
+            end
+          end
+        join
+        csr_hold_extra = 0;
+        csr_read(MERGE_LIMIT, value);
+        if (stale)
+          fail($sformatf("csr_ack rose while csr_req was low after a %s reset with a write held", kind ? "register" : "core"));
+        if (value !== 32'd3)
+          fail($sformatf("MERGE_LIMIT reads 0x%08h after a %s reset with a write held, expected 0x00000003",
+                         value, kind ? "register" : "core"));
+        wait_core_ports_open();
+        csr_expect(CHI2_CUT, 32'h0001_0000, $sformatf("after a %s reset with an acknowledged write held", kind ? "register" : "core"));
+        $display("CASE reset_with_write_held kind %0d trial %0d PASS", kind, trial);
+      end
+    end
+
     // test mode bypasses both reset chains
     begin
       logic [31:0] value;
