@@ -378,7 +378,7 @@ REC_OWN    := $(filter $(REC_CONFIG),$(OWN_CONFIG))
 REC_CHECKS := check-recovery check-overflow check-hold-cells check-sram-advance check-leaf-slew
 ifneq ($(REC_OWN),)
 BREAKDOWN_SIGNOFF = $(BUILD)/signoff/$(DESIGN)_recovery
-BREAKDOWN_DB      = $(BUILD)/recovery/flow_route/results/asap7/$(DESIGN)/recovery/6_final.odb
+BREAKDOWN_DB      = $(BUILD)/recovery/flow_route/results/asap7/$(DESIGN)/held/6_final.odb
 endif
 
 # Release 1.6 is held to release 1.5's clock and hold-repair targets and
@@ -388,7 +388,7 @@ X64_CONFIG := signoff/$(DESIGN)_x64.toml
 X64_OWN    := $(filter $(X64_CONFIG),$(OWN_CONFIG))
 ifneq ($(X64_OWN),)
 BREAKDOWN_SIGNOFF = $(BUILD)/signoff/$(DESIGN)_x64
-BREAKDOWN_DB      = $(BUILD)/x64/flow_route/results/asap7/$(DESIGN)/x64/6_final.odb
+BREAKDOWN_DB      = $(BUILD)/x64/flow_route/results/asap7/$(DESIGN)/held/6_final.odb
 endif
 
 OWN_CHECKS := check-scan check-reset check-vt check-layout check-reserved check-macros \
@@ -573,7 +573,7 @@ unit-bench:
 # reset_transfer run (signoff/pending).
 MUTANTS_CONFIG ?= signoff/$(DESIGN)_x64.toml
 
-mutants: x64-source
+mutants: x64-held-source
 	$(SIGNOFF) run $(MUTANTS_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/mutants
 
 # ----------------------------------------------------------------
@@ -919,6 +919,7 @@ truncation-frozen: $(TRUNC_RESULTS)/1_patch.def
 # the stages with RECOVERY=1.
 RECOVERY_RESULTS := $(BUILD)/recovery/flow_route/results/asap7/$(DESIGN)/recovery
 RECOVERY_REPORTS := $(BUILD)/recovery/flow_route/reports/asap7/$(DESIGN)/recovery
+RECOVERY_HELD_RESULTS := $(BUILD)/recovery/flow_route/results/asap7/$(DESIGN)/held
 
 # Release 1.4's standard cells draw 6.902 mW at TT on the workload
 # (power_mw 55.755 less macro_power_mw 48.853, run release-5); release
@@ -932,7 +933,7 @@ REC_BASE_POWER := 6.902
 # standard-cell power (power_mw 53.750 less macro_power_mw 48.850, run
 # release-6), 5% more at most.
 X64_BASE_POWER := 4.900
-CHECK_BASE      = $(if $(X64_OWN),$(RECOVERY_RESULTS),$(TRUNC_RESULTS))
+CHECK_BASE      = $(if $(X64_OWN),$(RECOVERY_HELD_RESULTS),$(TRUNC_RESULTS))
 CHECK_BOUNDS    = $(if $(X64_OWN),--base-power $(X64_BASE_POWER) --more-pct 1 --slvt-max 4300 --rise-pct 5,\
                       --base-power $(REC_BASE_POWER))
 
@@ -973,6 +974,7 @@ recovery: recovery-source
 	$(MAKE) RECOVERY=1 route
 	python3 scripts/spare_picture.py --def $(RECOVERY_RESULTS)/6_final.def $(RECOVERY_REPORTS)/6_final_spares.png \
 	    --lef $(filter-out %/asap7_tech_1x_201209.lef,$(CELL_LEFS))
+	$(MAKE) RECOVERY=1 held
 
 # ----------------------------------------------------------------
 # Setup slack by unit
@@ -1042,16 +1044,18 @@ ci:
 	$(SIGNOFF) run signoff/$(DESIGN)_spares.toml --only lock,design,bench --out $(BUILD)/signoff/spares_bench
 	$(MAKE) truncation-source
 	$(SIGNOFF) run signoff/$(DESIGN)_truncation.toml --only lock,design,bench --out $(BUILD)/signoff/truncation_bench
-	$(MAKE) recovery-source
+	$(MAKE) recovery-held-source
 	$(SIGNOFF) run signoff/$(DESIGN)_recovery.toml --only lock,design,bench --out $(BUILD)/signoff/recovery_bench
-	$(MAKE) x64-source
+	$(MAKE) x64-held-source
 	$(SIGNOFF) run signoff/$(DESIGN)_x64.toml --only lock,design,bench --out $(BUILD)/signoff/x64_bench
 	$(MAKE) x64-unit-bench
-	@echo "ci: 21 steps passed"
+	$(MAKE) held-unit-bench
+	@echo "ci: 22 steps passed"
 
 # Release 1.6's layout, which the hand-off and the checks below read
 X64_RESULTS := $(BUILD)/x64/flow_route/results/asap7/$(DESIGN)/x64
 X64_REPORTS := $(BUILD)/x64/flow_route/reports/asap7/$(DESIGN)/x64
+X64_HELD_RESULTS := $(BUILD)/x64/flow_route/results/asap7/$(DESIGN)/held
 
 # ----------------------------------------------------------------
 # Hand-off views
@@ -1156,14 +1160,14 @@ handoff-truncation: HANDOFF_SDC  := constraints/$(DESIGN)_900.sdc
 handoff-truncation: $(TRUNC_RESULTS)/6_final.gds $(HANDOFF_INPUTS) constraints/$(DESIGN)_900.sdc
 
 handoff-recovery: HANDOFF      := $(BUILD)/handoff_recovery
-handoff-recovery: HANDOFF_FROM := $(RECOVERY_RESULTS)
+handoff-recovery: HANDOFF_FROM := $(RECOVERY_HELD_RESULTS)
 handoff-recovery: HANDOFF_SDC  := constraints/$(DESIGN)_900.sdc
-handoff-recovery: $(RECOVERY_RESULTS)/6_final.gds $(HANDOFF_INPUTS) constraints/$(DESIGN)_900.sdc
+handoff-recovery: $(RECOVERY_HELD_RESULTS)/6_final.gds $(HANDOFF_INPUTS) constraints/$(DESIGN)_900.sdc
 
 handoff-x64: HANDOFF      := $(BUILD)/handoff_x64
-handoff-x64: HANDOFF_FROM := $(X64_RESULTS)
+handoff-x64: HANDOFF_FROM := $(X64_HELD_RESULTS)
 handoff-x64: HANDOFF_SDC  := constraints/$(DESIGN)_900.sdc
-handoff-x64: $(X64_RESULTS)/6_final.gds $(HANDOFF_INPUTS) constraints/$(DESIGN)_900.sdc
+handoff-x64: $(X64_HELD_RESULTS)/6_final.gds $(HANDOFF_INPUTS) constraints/$(DESIGN)_900.sdc
 	$(MAKE) X64=1 handoff-views HANDOFF=$(HANDOFF) HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_SDC=$(HANDOFF_SDC)
 
 .PHONY: handoff-views
@@ -1235,35 +1239,21 @@ $(REC_NETLIST): $(REC_DESIGN) $(BUILD)/stamps/synth_script.sum | $(PLATFORM)/.do
 endif
 
 # BENCH_RUNS=+test=workload makes one run alone
-recovery-bench: $(REC_DESIGN)
+recovery-bench: recovery-held-source
 	@verdict=0; for simulator in $(BENCH_SIMULATORS); do \
-	    BENCH_DESIGN=$(REC_DESIGN) BENCH_WORK=$(REC)/bench BENCH_START=$(BENCH_START) \
-	    BENCH_MONITORS="$(REC_MONITORS)" $(BENCH_RUN) $$simulator $(BENCH_RUNS) || verdict=1; \
+	    BENCH_DESIGN=$(REC_HELD)/design.json BENCH_WORK=$(REC_HELD)/bench BENCH_START=$(BENCH_START) \
+	    BENCH_MONITORS="$(REC_HELD)/tb/dr_latency_monitor.sv" $(BENCH_RUN) $$simulator $(BENCH_RUNS) || verdict=1; \
 	done; exit $$verdict
 
 recovery-equivalence: $(REC_NETLIST)
 	$(EQUIV_RUN) DESIGN=$(DESIGN) RTL_FILES="$(REC_RTL)" NETLIST_FILE=$(abspath $(REC_NETLIST)) \
 	    STAGES=$(REC)/synth/stages WORK_NAME=$(REC_WORK_NAME)/equivalence
 
-# Release 1.5's netlist against release 1.4's RTL with the register
-# bridge's held-request mend, the one change of function between them.
-# The new clock gates are read as the kit's cells, so each gated clock
-# must load exactly where release 1.4's enable did.
-REC_MEND       := eco/recovery/rtl_held_request.patch
-REC_REF        := $(BUILD)/recovery_reference
-REC_REF_DESIGN := $(REC_REF)/design.json
-REC_REF_RTL     = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REC_REF_DESIGN)"))["files"]))' 2>/dev/null)
-
-$(REC_REF_DESIGN): $(REC_MEND) $(TRUNC_DESIGN)
-	rm -rf $(REC_REF)/rtl $(REC_REF)/model $(REC_REF)/tb $@
-	mkdir -p $(REC_REF)
-	python3 scripts/truncation_design.py copy $(TRUNC_DESIGN) $(REC_REF)
-	patch -d $(REC_REF) -p1 --no-backup-if-mismatch --quiet < $(REC_MEND)
-	python3 scripts/truncation_design.py design $(TRUNC_DESIGN) $(REC_REF) flow/recovery.mk > $@.new
-	mv $@.new $@
-
-recovery-rtl-equivalence: $(REC_NETLIST) $(REC_REF_DESIGN)
-	$(EQUIV_RUN) DESIGN=$(DESIGN) RTL_FILES="$(REC_REF_RTL)" NETLIST_FILE=$(abspath $(REC_NETLIST)) \
+# Release 1.5's netlist against release 1.4's RTL. The new clock gates
+# are read as the kit's cells, so each gated clock must load exactly where
+# release 1.4's enable did.
+recovery-rtl-equivalence: $(REC_NETLIST) $(TRUNC_DESIGN)
+	$(EQUIV_RUN) DESIGN=$(DESIGN) RTL_FILES="$(TRUNC_RTL)" NETLIST_FILE=$(abspath $(REC_NETLIST)) \
 	    STAGES=$(REC)/synth/stages WORK_NAME=$(REC_WORK_NAME)/rtl_equivalence
 
 # ----------------------------------------------------------------
@@ -1373,10 +1363,10 @@ $(X64_DESIGN): $(BUILD)/stamps/x64_source.sum $(REC_DESIGN)
 	mv $@.new $@
 
 # BENCH_RUNS=+test=workload makes one run alone
-x64-bench: $(X64_DESIGN)
+x64-bench: x64-held-source
 	@verdict=0; for simulator in $(BENCH_SIMULATORS); do \
-	    BENCH_DESIGN=$(X64_DESIGN) BENCH_WORK=$(X64_DIR)/bench BENCH_START=$(BENCH_START) \
-	    BENCH_MONITORS="$(X64_MONITORS)" $(BENCH_RUN) $$simulator $(BENCH_RUNS) || verdict=1; \
+	    BENCH_DESIGN=$(X64_HELD)/design.json BENCH_WORK=$(X64_HELD)/bench BENCH_START=$(BENCH_START) \
+	    BENCH_MONITORS="$(X64_HELD)/tb/dr_latency_monitor.sv" $(BENCH_RUN) $$simulator $(BENCH_RUNS) || verdict=1; \
 	done; exit $$verdict
 
 # ----------------------------------------------------------------
@@ -1391,6 +1381,7 @@ x64-synth: x64-source
 
 x64: x64-source
 	$(MAKE) X64=1 route x64-picture
+	$(MAKE) X64=1 held
 
 # Release 1.5's slot, which release 1.6's sign-off holds it to: release
 # 1.5's layout without its 256x128 macros, which cannot be linked where
@@ -1447,6 +1438,170 @@ x64-netlist-equivalence:
 x64-rtl-equivalence: $(X64_DESIGN) $(REC_DESIGN) | $(PLATFORM)/.done
 	$(EQUIV_RUN) x64-rtl DESIGN=$(DESIGN) EQUIV_PLATFORM=$(PLATFORM) GOLDEN_RTL="$(REC_RTL)" CANDIDATE_RTL="$(X64_RTL)" \
 	    || { echo "x64-rtl-equivalence: FAIL, release 1.6's RTL outside the store wrapper is not proved equal to release 1.5's"; exit 1; }
+
+# ----------------------------------------------------------------
+# Held-request mend of releases 1.5 and 1.6
+# ----------------------------------------------------------------
+# The register bridge of releases 1.5 and 1.6 keeps a flag for a request
+# that the host has seen acknowledged (eco/held/). The mend is an ECO on
+# each release's routed layout, which make recovery and make x64 build
+# from the sources without it: flow/held/patch.tcl adds the flag's
+# flip-flop on the reg_clk scan chain and five gates, and release 1.1's
+# place, route and fill stages finish the layout as the flow variant
+# held. Every other cell and wire stays. The mended copy of each
+# release's sources (build/recovery_held, build/x64_held) gives its bench,
+# its synthesized netlist for sign-off and its equivalence checks.
+REC_HELD      := $(BUILD)/recovery_held
+X64_HELD      := $(BUILD)/x64_held
+HELD_PATCHES  := $(sort $(wildcard eco/held/*.patch))
+HELD_DIR       = $(VARIANT_DIR)_held
+HELD_DESIGN    = $(HELD_DIR)/design.json
+HELD_RTL       = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(HELD_DESIGN)"))["files"]))' 2>/dev/null)
+HELD_NETLIST   = $(HELD_DIR)/synth/$(DESIGN).v
+HELD_RESULTS   = $(ROUTE_WORK)/results/asap7/$(DESIGN)/held
+HELD_REPORTS   = $(ROUTE_WORK)/reports/asap7/$(DESIGN)/held
+HELD_LOGS      = $(ROUTE_WORK)/logs/asap7/$(DESIGN)/held
+HELD_RUN       = $(ROUTE_RUN) FLOW_VARIANT=held
+
+.PHONY: recovery-held-source x64-held-source held-source held-synth held held-equivalence \
+        recovery-held-equivalence x64-held-equivalence
+
+recovery-held-source: recovery-source
+	$(MAKE) RECOVERY=1 held-source
+
+x64-held-source: x64-source
+	$(MAKE) X64=1 held-source
+
+recovery-held-equivalence: recovery-held-source
+	$(MAKE) RECOVERY=1 held-equivalence
+
+x64-held-equivalence: x64-held-source
+	$(MAKE) X64=1 held-equivalence
+
+# The bridge's own bench on release 1.5's mended bridge. Its csr_rdata
+# check fails where a read's acknowledge returns while a reset has closed
+# the port (release notes, section 5.8), which every release does. That
+# listed miss must be the only failure, and the target fails once it
+# passes, so that the list is kept true.
+HELD_UNIT_BENCH := tb/unit/csr_bridge_held.f
+HELD_UNIT_MISS  := csr_rdata (is [0-9a-f]+ after a write's acknowledge|nonzero after a write in)
+
+.PHONY: held-unit-bench
+
+held-unit-bench: recovery-held-source
+	@verdict=0; for simulator in $(BENCH_SIMULATORS); do \
+	    log=$(REC_HELD)/unit_bench/logs/$${simulator}_unit_csr_bridge_held.log; \
+	    BENCH_WORK=$(REC_HELD)/unit_bench $(BENCH_RUN) $$simulator --unit $(HELD_UNIT_BENCH) > /dev/null; \
+	    if ! grep -q '^FAIL ' $$log; then \
+	        echo "FAIL  $$simulator unit csr_bridge_held: the listed csr_rdata miss no longer fails, take it off the list"; verdict=1; \
+	    elif grep '^FAIL ' $$log | grep -v -E "$(HELD_UNIT_MISS)"; then \
+	        echo "FAIL  $$simulator unit csr_bridge_held: failures beside the listed miss ($$log)"; verdict=1; \
+	    elif ! grep -q -E '^[0-9]+ passed, [0-9]+ failed' $$log; then \
+	        echo "FAIL  $$simulator unit csr_bridge_held: no result line ($$log)"; verdict=1; \
+	    else \
+	        echo "PASS  $$simulator unit csr_bridge_held with the listed miss ($$(grep -m 1 -E '^[0-9]+ passed' $$log))"; \
+	    fi; \
+	done; exit $$verdict
+
+# The rest runs with RECOVERY=1 or X64=1
+ifneq ($(RECOVERY)$(X64),)
+
+INPUTS_held_source = $(RTL_DESIGN) $(RTL_FILES) $(HELD_PATCHES) scripts/truncation_design.py
+INPUTS_held_start  = $(ROUTE_RESULTS)/6_final.odb $(ROUTE_RESULTS)/6_final.v $(SDC_FILES)
+INPUTS_held_patch  = $(HELD_RESULTS)/0_start.odb $(HELD_RESULTS)/0_start.sdc flow/held/patch.tcl
+INPUTS_held_place  = $(HELD_RESULTS)/1_patch.odb flow/eco/place.tcl
+INPUTS_held_route  = $(HELD_RESULTS)/2_place.odb flow/eco/route.tcl
+INPUTS_held_fill   = $(HELD_RESULTS)/3_route.odb flow/eco/fill.tcl
+
+$(STAMPS)/held_start.sum: | $(ROUTE_RESULTS)/6_final.def
+$(STAMPS)/held_patch.sum: | $(HELD_RESULTS)/0_start.odb
+$(STAMPS)/held_place.sum: | $(HELD_RESULTS)/1_patch.odb
+$(STAMPS)/held_route.sum: | $(HELD_RESULTS)/2_place.odb
+$(STAMPS)/held_fill.sum:  | $(HELD_RESULTS)/3_route.odb
+
+held-source: $(HELD_DESIGN)
+
+# The mend may change nothing but the RTL
+$(HELD_DESIGN): $(STAMPS)/held_source.sum
+	rm -rf $(HELD_DIR)/rtl $(HELD_DIR)/model $(HELD_DIR)/tb $@
+	mkdir -p $(HELD_DIR)
+	python3 scripts/truncation_design.py copy $(RTL_DESIGN) $(HELD_DIR)
+	for patch in $(HELD_PATCHES); do \
+	    patch -d $(HELD_DIR) -p1 --no-backup-if-mismatch --quiet < $$patch || { echo "held: $$patch does not apply"; exit 1; }; \
+	done
+	diff -r -q $(VARIANT_DIR)/tb $(HELD_DIR)/tb && diff -r -q $(VARIANT_DIR)/model $(HELD_DIR)/model \
+	    || { echo "held: FAIL, the mend changes the testbench or model"; exit 1; }
+	python3 scripts/truncation_design.py design $(RTL_DESIGN) $(HELD_DIR) $(FLOW_CONFIG) $(if $(X64),$(SRAM_MACRO)) > $@.new
+	mv $@.new $@
+
+held-synth: $(HELD_NETLIST)
+
+$(HELD_NETLIST): $(HELD_DESIGN) $(STAMPS)/synth.sum | $(PLATFORM)/.done
+	$(SYNTH_RUN) $(HELD_DIR)/synth $(PLATFORM) $(SDC) $(HELD_RTL) > $(HELD_DIR)/synth.log 2>&1 || { tail -20 $(HELD_DIR)/synth.log; exit 1; }
+	scripts/check_no_256x256.sh $@
+	cat $(HELD_DIR)/synth/unit_cells.txt
+
+held-equivalence: $(HELD_NETLIST)
+	$(EQUIV_RUN) DESIGN=$(DESIGN) RTL_FILES="$(HELD_RTL)" NETLIST_FILE=$(abspath $(HELD_NETLIST)) \
+	    $(if $(X64),EQUIV_PLATFORM=$(PLATFORM) MACRO_LIBERTY=$(SRAM_MACRO).lib) \
+	    STAGES=$(HELD_DIR)/synth/stages WORK_NAME=$(notdir $(HELD_DIR))/equivalence
+
+# A stage must write its database, or it has failed
+define held_stage
+	rm -f $(2)
+	$(HELD_RUN) RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=held_$(basename $(notdir $(1))) run > /dev/null
+	test -s $(2) || { tail -20 $(HELD_LOGS)/held_$(basename $(notdir $(1))).log; exit 1; }
+	grep -E '^(eco|held) [a-z]+:' $(HELD_LOGS)/held_$(basename $(notdir $(1))).log
+endef
+
+# The flow's written constraints list the registers of their day, so the
+# stages read the block's own, as after the tree, and time the new
+# flip-flop as every other one
+$(HELD_RESULTS)/0_start.odb: $(STAMPS)/held_start.sum
+	rm -rf $(HELD_RESULTS) $(HELD_REPORTS) $(HELD_LOGS)
+	mkdir -p $(HELD_RESULTS)
+	cp $(ROUTE_RESULTS)/6_final.odb $(HELD_RESULTS)/0_start.odb
+	printf 'set ::clock_tree_built 1\nsource %s\n' $(abspath $(SDC)) > $(HELD_RESULTS)/0_start.sdc
+	cp $(ROUTE_RESULTS)/6_final.v $(HELD_RESULTS)/0_start.v
+	cp $(ROUTE_RESULTS)/spare_groups.tsv $(HELD_RESULTS)/
+
+$(HELD_RESULTS)/1_patch.odb: $(STAMPS)/held_patch.sum
+	$(call held_stage,flow/held/patch.tcl,$@)
+
+$(HELD_RESULTS)/2_place.odb: $(STAMPS)/held_place.sum
+	$(call held_stage,flow/eco/place.tcl,$@)
+
+$(HELD_RESULTS)/3_route.odb: $(STAMPS)/held_route.sum
+	$(call held_stage,flow/eco/route.tcl,$@)
+	grep 'Number of violations' $(HELD_LOGS)/held_route.log | tail -1 | grep -q ' = 0\.' \
+	    || { echo "held: FAIL, the router left violations"; exit 1; }
+
+$(HELD_RESULTS)/6_1_fill.odb: $(STAMPS)/held_fill.sum
+	$(call held_stage,flow/eco/fill.tcl,$@)
+
+$(HELD_RESULTS)/6_final.def: $(HELD_RESULTS)/6_1_fill.odb $(FINAL_HOOKS)
+	rm -f $(HELD_REPORTS)/6_final_timing.rpt
+	cp $(HELD_RESULTS)/0_start.sdc $(HELD_RESULTS)/6_final.sdc
+	$(HELD_RUN) do-6_report
+	STAGE_DB=$(HELD_RESULTS)/6_final.odb \
+	    RESERVED_LAYER=$(call flow_value,RESERVED_LAYER) \
+	    RESERVED_TRACK_STRIDE=$(call flow_value,RESERVED_TRACK_STRIDE) \
+	    $(PNR_RUN) flow/check_reserved.tcl > $(HELD_REPORTS)/6_check_reserved.log 2>&1 \
+	    || { tail -5 $(HELD_REPORTS)/6_check_reserved.log; exit 1; }
+	grep check_reserved: $(HELD_REPORTS)/6_check_reserved.log
+	head -24 $(HELD_REPORTS)/6_final_timing.rpt
+
+$(HELD_RESULTS)/6_final.gds: $(HELD_RESULTS)/6_final.def
+	$(HELD_RUN) do-gds
+	STAGE_DEF=$(HELD_RESULTS)/6_final.def STAGE_PICTURE=$(HELD_REPORTS)/6_final.png \
+	    $(PICTURE_RUN) flow/final_picture.tcl
+	python3 scripts/eco_picture.py --start $(ROUTE_RESULTS)/6_final.def --final $(HELD_RESULTS)/6_final.def \
+	    --lef $(filter-out %/asap7_tech_1x_201209.lef,$(CELL_LEFS)) -- $(HELD_REPORTS)/6_final_held_cells.png
+	scripts/check_no_256x256.sh $(HELD_RESULTS)/6_final.def
+
+held: $(HELD_NETLIST) $(HELD_RESULTS)/6_final.gds
+
+endif
 
 # Release 1.6's store wrapper against release 1.5's, with the macros cut
 # at their pins and then on the macro models

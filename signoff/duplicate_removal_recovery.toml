@@ -5,13 +5,13 @@
 # slot, with release 1.3's spare groups. Limits, modes, macros, scan,
 # crossings and structure are release 1.4's.
 include = "signoff/duplicate_removal_900.limits.toml"
-design  = "build/recovery/design.json"
+design  = "build/recovery_held/design.json"
 name    = "duplicate_removal_recovery"
 
 [files]
-synth = "build/recovery/synth/duplicate_removal.v"
-def   = "build/recovery/flow_route/results/asap7/duplicate_removal/recovery/6_final.def"
-gds   = "build/recovery/flow_route/results/asap7/duplicate_removal/recovery/6_final.gds"
+synth = "build/recovery_held/synth/duplicate_removal.v"
+def   = "build/recovery/flow_route/results/asap7/duplicate_removal/held/6_final.def"
+gds   = "build/recovery/flow_route/results/asap7/duplicate_removal/held/6_final.gds"
 
 # ----------------------------------------------------------------
 # Modes
@@ -128,9 +128,9 @@ max = 55.20
 # ----------------------------------------------------------------
 [[extra_bench]]
 top      = "duplicate_removal_tb"
-files    = ["build/recovery/model/dr_arith_pkg.sv", "build/recovery/model/dr_model_pkg.sv",
-            "build/recovery/tb/dr_stimulus_pkg.sv", "build/recovery/tb/duplicate_removal_tb.sv",
-            "build/recovery/tb/dr_latency_monitor.sv"]
+files    = ["build/recovery_held/model/dr_arith_pkg.sv", "build/recovery_held/model/dr_model_pkg.sv",
+            "build/recovery_held/tb/dr_stimulus_pkg.sv", "build/recovery_held/tb/duplicate_removal_tb.sv",
+            "build/recovery_held/tb/dr_latency_monitor.sv"]
 plusargs = ["+test=directed"]
 
 # ----------------------------------------------------------------
@@ -141,61 +141,61 @@ plusargs = ["+test=directed"]
 
 [[fault]]
 name    = "recovery_wire_on_reserved_track"
-build   = "python3 tests/faults/wire_on_reserved_track.py build/recovery/flow_route/results/asap7/duplicate_removal/recovery/6_final.def"
+build   = "python3 tests/faults/wire_on_reserved_track.py build/recovery/flow_route/results/asap7/duplicate_removal/held/6_final.def"
 command = "make check-reserved OWN_CONFIG=signoff/duplicate_removal_recovery.toml RECOVERY=1"
 says    = "check_reserved_tracks: FAIL"
 
 [[fault]]
 name    = "recovery_bank_256x256_in_layout"
-build   = "sed -i '0,/ fakeram_256x128 + /s// fakeram7_256x256 + /' build/recovery/flow_route/results/asap7/duplicate_removal/recovery/6_final.def"
+build   = "sed -i '0,/ fakeram_256x128 + /s// fakeram7_256x256 + /' build/recovery/flow_route/results/asap7/duplicate_removal/held/6_final.def"
 command = "make check-macros OWN_CONFIG=signoff/duplicate_removal_recovery.toml RECOVERY=1"
 says    = "check_no_256x256: FAIL"
 needs   = ["build/recovery/synth/duplicate_removal.v"]
 
 [[fault]]
 name    = "recovery_cut_scan_input"
-build   = "python3 tests/faults/cut_scan_input.py build/recovery/flow_route/results/asap7/duplicate_removal/recovery/6_final.def"
+build   = "python3 tests/faults/cut_scan_input.py build/recovery/flow_route/results/asap7/duplicate_removal/held/6_final.def"
 command = "make check-scan OWN_CONFIG=signoff/duplicate_removal_recovery.toml RECOVERY=1"
 says    = "FAIL  scan chain"
 
 [[fault]]
 name    = "recovery_spare_output_joined"
-build   = "python3 tests/faults/spare_output_joined.py build/recovery/flow_route/results/asap7/duplicate_removal/recovery/6_final.def"
+build   = "python3 tests/faults/spare_output_joined.py build/recovery/flow_route/results/asap7/duplicate_removal/held/6_final.def"
 command = "make check-spares OWN_CONFIG=signoff/duplicate_removal_recovery.toml RECOVERY=1"
 says    = "FAIL  loaded output"
 
 # A spare output on a driven net gives that net two drivers
 [[fault]]
 name  = "recovery_spare_output_joined_structure"
-build = "python3 tests/faults/spare_output_joined.py build/recovery/flow_route/results/asap7/duplicate_removal/recovery/6_final.def"
+build = "python3 tests/faults/spare_output_joined.py build/recovery/flow_route/results/asap7/duplicate_removal/held/6_final.def"
 fails = "structure:drivers"
 
 [[fault]]
 name    = "recovery_spare_group_removed"
-build   = "python3 tests/faults/spare_group_removed.py build/recovery/flow_route/results/asap7/duplicate_removal/recovery/6_final.def"
+build   = "python3 tests/faults/spare_group_removed.py build/recovery/flow_route/results/asap7/duplicate_removal/held/6_final.def"
 command = "make check-spares OWN_CONFIG=signoff/duplicate_removal_recovery.toml RECOVERY=1"
 says    = "FAIL  missing group"
 
 [[fault]]
 name    = "recovery_spare_input_open"
-build   = "python3 tests/faults/spare_input_open.py build/recovery/flow_route/results/asap7/duplicate_removal/recovery/6_final.def"
+build   = "python3 tests/faults/spare_input_open.py build/recovery/flow_route/results/asap7/duplicate_removal/held/6_final.def"
 command = "make check-spares OWN_CONFIG=signoff/duplicate_removal_recovery.toml RECOVERY=1"
 says    = "FAIL  floating input"
 
 [[fault]]
 name    = "recovery_spare_in_chain"
-build   = "python3 tests/faults/spare_in_chain.py build/recovery/flow_route/results/asap7/duplicate_removal/recovery/6_final.def"
+build   = "python3 tests/faults/spare_in_chain.py build/recovery/flow_route/results/asap7/duplicate_removal/held/6_final.def"
 command = "make check-spares OWN_CONFIG=signoff/duplicate_removal_recovery.toml RECOVERY=1"
 says    = "FAIL  scan chain"
 
 [[fault]]
 name    = "recovery_spare_input_untied"
-build   = "python3 tests/faults/spare_input_untied.py build/recovery/flow_route/results/asap7/duplicate_removal/recovery/6_final.def"
+build   = "python3 tests/faults/spare_input_untied.py build/recovery/flow_route/results/asap7/duplicate_removal/held/6_final.def"
 command = "make check-spares OWN_CONFIG=signoff/duplicate_removal_recovery.toml RECOVERY=1"
 says    = "FAIL  untied input"
 
 [[fault]]
 name    = "recovery_spare_far_cell"
-build   = "python3 tests/faults/spare_far_cell.py build/recovery/flow_route/results/asap7/duplicate_removal/recovery/6_final.def"
+build   = "python3 tests/faults/spare_far_cell.py build/recovery/flow_route/results/asap7/duplicate_removal/held/6_final.def"
 command = "make check-spares OWN_CONFIG=signoff/duplicate_removal_recovery.toml RECOVERY=1"
 says    = "FAIL  beyond"

@@ -5,13 +5,13 @@
 # 256x64 macros, in release 1.5's slot. Modes, scan, crossings and
 # structure are release 1.5's.
 include = "signoff/duplicate_removal_x64.limits.toml"
-design  = "build/x64/design.json"
+design  = "build/x64_held/design.json"
 name    = "duplicate_removal_x64"
 
 [files]
-synth = "build/x64/synth/duplicate_removal.v"
-def   = "build/x64/flow_route/results/asap7/duplicate_removal/x64/6_final.def"
-gds   = "build/x64/flow_route/results/asap7/duplicate_removal/x64/6_final.gds"
+synth = "build/x64_held/synth/duplicate_removal.v"
+def   = "build/x64/flow_route/results/asap7/duplicate_removal/held/6_final.def"
+gds   = "build/x64/flow_route/results/asap7/duplicate_removal/held/6_final.gds"
 
 # ----------------------------------------------------------------
 # Modes
@@ -131,9 +131,9 @@ max = 13
 # ----------------------------------------------------------------
 [[extra_bench]]
 top      = "duplicate_removal_tb"
-files    = ["build/x64/model/dr_arith_pkg.sv", "build/x64/model/dr_model_pkg.sv",
-            "build/x64/tb/dr_stimulus_pkg.sv", "build/x64/tb/duplicate_removal_tb.sv",
-            "build/x64/tb/dr_latency_monitor.sv"]
+files    = ["build/x64_held/model/dr_arith_pkg.sv", "build/x64_held/model/dr_model_pkg.sv",
+            "build/x64_held/tb/dr_stimulus_pkg.sv", "build/x64_held/tb/duplicate_removal_tb.sv",
+            "build/x64_held/tb/dr_latency_monitor.sv"]
 plusargs = ["+test=directed"]
 
 # ----------------------------------------------------------------
@@ -143,62 +143,62 @@ plusargs = ["+test=directed"]
 # 1.6's layout. The own checks read it with OWN_CONFIG and X64.
 [[fault]]
 name    = "x64_wire_on_reserved_track"
-build   = "python3 tests/faults/wire_on_reserved_track.py build/x64/flow_route/results/asap7/duplicate_removal/x64/6_final.def"
+build   = "python3 tests/faults/wire_on_reserved_track.py build/x64/flow_route/results/asap7/duplicate_removal/held/6_final.def"
 command = "make check-reserved OWN_CONFIG=signoff/duplicate_removal_x64.toml X64=1"
 says    = "check_reserved_tracks: FAIL"
 
 [[fault]]
 name    = "x64_bank_256x256_in_layout"
-build   = "sed -i '0,/ fakeram_256x64 + /s// fakeram7_256x256 + /' build/x64/flow_route/results/asap7/duplicate_removal/x64/6_final.def"
+build   = "sed -i '0,/ fakeram_256x64 + /s// fakeram7_256x256 + /' build/x64/flow_route/results/asap7/duplicate_removal/held/6_final.def"
 command = "make check-macros OWN_CONFIG=signoff/duplicate_removal_x64.toml X64=1"
 says    = "check_no_256x256: FAIL"
 needs   = ["build/x64/synth/duplicate_removal.v"]
 
 [[fault]]
 name    = "x64_cut_scan_input"
-build   = "python3 tests/faults/cut_scan_input.py build/x64/flow_route/results/asap7/duplicate_removal/x64/6_final.def"
+build   = "python3 tests/faults/cut_scan_input.py build/x64/flow_route/results/asap7/duplicate_removal/held/6_final.def"
 command = "make check-scan OWN_CONFIG=signoff/duplicate_removal_x64.toml X64=1"
 says    = "FAIL  scan chain"
 
 [[fault]]
 name    = "x64_spare_output_joined"
-build   = "python3 tests/faults/spare_output_joined.py build/x64/flow_route/results/asap7/duplicate_removal/x64/6_final.def"
+build   = "python3 tests/faults/spare_output_joined.py build/x64/flow_route/results/asap7/duplicate_removal/held/6_final.def"
 command = "make check-spares OWN_CONFIG=signoff/duplicate_removal_x64.toml X64=1"
 says    = "FAIL  loaded output"
 
 # A spare output on a driven net gives that net two drivers
 [[fault]]
 name  = "x64_spare_output_joined_structure"
-build = "python3 tests/faults/spare_output_joined.py build/x64/flow_route/results/asap7/duplicate_removal/x64/6_final.def"
+build = "python3 tests/faults/spare_output_joined.py build/x64/flow_route/results/asap7/duplicate_removal/held/6_final.def"
 fails = "structure:drivers"
 
 [[fault]]
 name    = "x64_spare_group_removed"
-build   = "python3 tests/faults/spare_group_removed.py --group b2w0 build/x64/flow_route/results/asap7/duplicate_removal/x64/6_final.def"
+build   = "python3 tests/faults/spare_group_removed.py --group b2w0 build/x64/flow_route/results/asap7/duplicate_removal/held/6_final.def"
 command = "make check-spares OWN_CONFIG=signoff/duplicate_removal_x64.toml X64=1"
 says    = "FAIL  missing group"
 
 [[fault]]
 name    = "x64_spare_input_open"
-build   = "python3 tests/faults/spare_input_open.py build/x64/flow_route/results/asap7/duplicate_removal/x64/6_final.def"
+build   = "python3 tests/faults/spare_input_open.py build/x64/flow_route/results/asap7/duplicate_removal/held/6_final.def"
 command = "make check-spares OWN_CONFIG=signoff/duplicate_removal_x64.toml X64=1"
 says    = "FAIL  floating input"
 
 [[fault]]
 name    = "x64_spare_in_chain"
-build   = "python3 tests/faults/spare_in_chain.py build/x64/flow_route/results/asap7/duplicate_removal/x64/6_final.def"
+build   = "python3 tests/faults/spare_in_chain.py build/x64/flow_route/results/asap7/duplicate_removal/held/6_final.def"
 command = "make check-spares OWN_CONFIG=signoff/duplicate_removal_x64.toml X64=1"
 says    = "FAIL  scan chain"
 
 [[fault]]
 name    = "x64_spare_input_untied"
-build   = "python3 tests/faults/spare_input_untied.py build/x64/flow_route/results/asap7/duplicate_removal/x64/6_final.def"
+build   = "python3 tests/faults/spare_input_untied.py build/x64/flow_route/results/asap7/duplicate_removal/held/6_final.def"
 command = "make check-spares OWN_CONFIG=signoff/duplicate_removal_x64.toml X64=1"
 says    = "FAIL  untied input"
 
 [[fault]]
 name    = "x64_spare_far_cell"
-build   = "python3 tests/faults/spare_far_cell.py build/x64/flow_route/results/asap7/duplicate_removal/x64/6_final.def"
+build   = "python3 tests/faults/spare_far_cell.py build/x64/flow_route/results/asap7/duplicate_removal/held/6_final.def"
 command = "make check-spares OWN_CONFIG=signoff/duplicate_removal_x64.toml X64=1"
 says    = "FAIL  beyond"
 
@@ -206,16 +206,16 @@ says    = "FAIL  beyond"
 # withdrawn, so the census reads the DEF without linking it.
 [[fault]]
 name    = "x64_stack_256x128_in_layout"
-build   = "sed -i '0,/ fakeram_256x64 + /s// fakeram_256x128 + /' build/x64/flow_route/results/asap7/duplicate_removal/x64/6_final.def"
+build   = "sed -i '0,/ fakeram_256x64 + /s// fakeram_256x128 + /' build/x64/flow_route/results/asap7/duplicate_removal/held/6_final.def"
 command = "make check-census OWN_CONFIG=signoff/duplicate_removal_x64.toml X64=1"
 says    = "check_macro_census: FAIL"
 needs   = ["build/x64/synth/duplicate_removal.v", "build/x64/flow/results/asap7/duplicate_removal/x64/2_floorplan.def",
            "build/x64/flow/results/asap7/duplicate_removal/x64/3_place.def",
-           "build/x64/flow_route/results/asap7/duplicate_removal/x64/6_final.v"]
+           "build/x64/flow_route/results/asap7/duplicate_removal/held/6_final.v"]
 
 # The wrapper patch itself is patched to send each half of the write
 # data to the other macro, and the copy made again.
 [[fault]]
 patch   = "tests/faults/x64_write_bits_swapped.patch"
-build   = "make x64-source"
+build   = "make x64-held-source"
 fails   = "bench:run/test=workload"
