@@ -54,19 +54,19 @@ duplicate_removal_recovery,bench_admission_interval_cycles,4
 duplicate_removal_recovery,bench_cycles,52981
 duplicate_removal_recovery,bench_decision_latency_cycles,8
 duplicate_removal_recovery,bench_merge_latency_cycles,13
-duplicate_removal_recovery,cell_area_um2,8331.49
+duplicate_removal_recovery,cell_area_um2,8282.99
 duplicate_removal_recovery,core_area_um2,35719
 duplicate_removal_recovery,die_area_um2,37384.6
 duplicate_removal_recovery,excepted_endpoints,370
 duplicate_removal_recovery,exceptions,14
-duplicate_removal_recovery,hold_slack_ns,0.008704
+duplicate_removal_recovery,hold_slack_ns,0.008066
 duplicate_removal_recovery,max_delays_ns,1.111
 duplicate_removal_recovery,period_ns,1.111
-duplicate_removal_recovery,power_mw,53.8445
-duplicate_removal_recovery,setup_slack_ns,0.026968
+duplicate_removal_recovery,power_mw,53.7498
+duplicate_removal_recovery,setup_slack_ns,0.021665
 duplicate_removal_recovery,synth_cells,49902
 duplicate_removal_recovery,timed_endpoints,31972
-duplicate_removal_recovery,wire_length_um,726229
+duplicate_removal_recovery,wire_length_um,721728
 duplicate_removal_spares,bench_admission_interval_cycles,4
 duplicate_removal_spares,bench_cycles,52981
 duplicate_removal_spares,bench_decision_latency_cycles,8
@@ -105,16 +105,16 @@ duplicate_removal_x64,bench_admission_interval_cycles,4
 duplicate_removal_x64,bench_cycles,52981
 duplicate_removal_x64,bench_decision_latency_cycles,8
 duplicate_removal_x64,bench_merge_latency_cycles,13
-duplicate_removal_x64,cell_area_um2,8421.89
+duplicate_removal_x64,cell_area_um2,8319.84
 duplicate_removal_x64,core_area_um2,35719
 duplicate_removal_x64,die_area_um2,37384.6
 duplicate_removal_x64,excepted_endpoints,370
 duplicate_removal_x64,exceptions,14
-duplicate_removal_x64,hold_slack_ns,0.009074
+duplicate_removal_x64,hold_slack_ns,0.009069
 duplicate_removal_x64,max_delays_ns,1.111
 duplicate_removal_x64,period_ns,1.111
-duplicate_removal_x64,power_mw,102.568
-duplicate_removal_x64,setup_slack_ns,0.027324
+duplicate_removal_x64,power_mw,102.585
+duplicate_removal_x64,setup_slack_ns,0.026915
 duplicate_removal_x64,synth_cells,50932
 duplicate_removal_x64,timed_endpoints,32132
-duplicate_removal_x64,wire_length_um,744266
+duplicate_removal_x64,wire_length_um,737299
