@@ -553,9 +553,9 @@ that covers it.
        against 90 to 100 ps of setup on the SRAM read paths.
      - minor
      - SLVT cells at most 4,300, and standard cells at most 1% above
-       release 1.5's 56,443 (specification 18.7).
-     - ``make check-recovery`` and ``check-vt`` on run x64-15:
-       56,252 standard cells and 3,610 SLVT cells (6.4%).
+       release 1.5's (specification 18.7).
+     - ``make check-recovery`` and ``check-vt`` on run x64-18:
+       56,258 standard cells against 57,013 and 3,610 SLVT cells (6.4%).
    * - L4
      - A 2 um halo between the two macros of a stack makes it 86 um tall
        against 84 um, and with the corners fixed the band loses 4 um.

@@ -769,8 +769,8 @@ Register-port outputs           5682.0, 67.5     5676.8, 69.0
 ==============================  ===============  ===============
 
 The chains keep their ports, and their lengths and polarities change as
-the following table gives. The scan shift simulation of run recovery-6
-confirms them.
+the following table gives. The scan shift simulations of runs recovery-6
+and recovery-8 confirm them.
 
 =====  ==========================  ==========================
 Chain  Release 1.4                 Release 1.5
@@ -783,10 +783,11 @@ Chain  Release 1.4                 Release 1.5
 10     480, non-inverting          479, inverting
 11-13  479, inverting              479, inverting
 14     479, inverting              480, non-inverting
-15     83, inverting               83, inverting
+15     83, inverting               84, non-inverting
 =====  ==========================  ==========================
 
-The spares are those of release 1.3, placed again by the same step, and
+Chain 15 holds the flag of the register port's mend (section 18). The
+spares are those of release 1.3, placed again by the same step, and
 the top must keep them as section 14 says. ``make handoff`` writes release
 1.5's views into ``build/handoff_recovery/``; every model stands within
 1.75 ps of the block in func mode and 1.89 ps in shift mode (run
@@ -866,14 +867,14 @@ models), so a top that balances its tree to the block must take release
 
 The chains keep their ports, and each keeps release 1.5's length and
 polarity (section 16), as the following table gives. The scan shift
-simulation of run x64-15 confirms them.
+simulations of runs x64-15 and x64-18 confirm them.
 
 =====  ==========================  ==========================
 Chain  Release 1.5                 Release 1.6
 =====  ==========================  ==========================
 0-13   479, inverting              479, inverting
 14     480, non-inverting          480, non-inverting
-15     83, inverting               83, inverting
+15     84, non-inverting           84, non-inverting
 =====  ==========================  ==========================
 
 The spares are placed again by release 1.3's step with four groups in
@@ -885,3 +886,38 @@ M7, M8 and M9 obstructions, and differs below M7 and in the implant
 layers, as a new layout must. Every model stands within 0.97 ps of the
 block in func mode and 1.98 ps in shift mode, against the bound of
 2.0 ps.
+
+
+18. Register port of releases 1.5 and 1.6
+-----------------------------------------
+
+Releases 1.5 and 1.6 keep a record of a register request that the host
+has seen acknowledged and still holds, so that neither reset makes the
+block perform or acknowledge it again (block specification, section
+8.2). A host that holds ``csr_req`` across a reset after ``csr_ack`` rose
+sees ``csr_ack`` stay low until it drops ``csr_req``. Releases 1.0 to 1.4
+perform such a request again, and a top that runs them must drop
+``csr_req`` before it resets the block (release notes, section 5.8).
+
+The mend is an ECO on each release's signed-off layout: the flag's scan
+flip-flop and five gates, placed beside the bridge, and the nets that
+they touch routed again. Every other cell, wire and via stays, and the
+outline, pins, pin order and M8 and M9 grid are those of the layouts
+before. The new cells change the base layers where they stand, so a
+sector that takes the mended release takes a full mask set. The
+following table gives what changes for a top.
+
+==========================  ==========================  ==========================
+Item                        Release 1.5                 Release 1.6
+==========================  ==========================  ==========================
+Layout before the ECO       run recovery-6              run x64-14
+Cells added                 six                         six
+Nets routed again           13                          14
+Chain 15 (``reg_clk``)      84, non-inverting           84, non-inverting
+==========================  ==========================  ==========================
+
+The flag's flip-flop follows ``request_level`` on the ``reg_clk`` chain,
+which therefore holds 84 flip-flops and no longer inverts. A test program
+for the chains must take the new length and polarity. The other chains
+keep release 1.5's and release 1.6's lengths and polarities (sections 16
+and 17). ``make handoff`` writes the views of both mended layouts.

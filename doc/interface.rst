@@ -100,7 +100,8 @@ The register port uses a four-phase handshake on ``reg_clk``:
 The host holds address, direction and data until ``csr_ack`` rises, and does
 not raise ``csr_req`` again until ``csr_ack`` has fallen. A transfer takes
 about four ``reg_clk`` cycles plus four ``clk`` cycles. ``csr_rdata`` is zero
-from a write's acknowledge until the next read's acknowledge.
+from a write's acknowledge until the next read's acknowledge, but for a
+read whose acknowledge returns during a reset (block specification 8.3).
 
 3. Registers
 ============
@@ -185,14 +186,21 @@ address or resource.
    * - A transfer overlapping ``rst_n``
      - A fit-worker or output transfer can complete at the first or second
        ``clk`` edge after ``rst_n`` falls, and its record is then lost to the
-       reset. None completes from the third edge on. A register transfer in
-       progress completes after the core reset ends, against the reset
-       values. ``csr_ack`` falls, if high, at the second ``reg_clk`` edge.
+       reset. None completes from the third edge on. ``csr_ack`` falls, if
+       high, at the second ``reg_clk`` edge. A register transfer not
+       acknowledged by then completes after the core reset ends, against the
+       reset values. One acknowledged before it is not performed again: if
+       the host still holds ``csr_req``, ``csr_ack`` stays low until the host
+       drops it (block specification 8.2).
    * - A transfer overlapping ``reg_rst_n``
-     - The register transfer is abandoned. ``csr_ack`` falls at the second
-       ``reg_clk`` edge and stays low until the reset ends. A write may or may
-       not have taken effect. The core side is left with no pending
-       acknowledge.
+     - ``csr_ack`` falls at the second ``reg_clk`` edge and stays low until
+       the reset ends. A transfer that the host drops during the reset is
+       abandoned, and its write may or may not have taken effect. One that it
+       holds through the reset and that was not acknowledged before it is
+       taken again after the reset and acknowledged once; its write may take
+       effect twice. One acknowledged before the reset is not taken again,
+       and ``csr_ack`` stays low until the host drops ``csr_req``. The core
+       side is left with no pending acknowledge.
    * - The first cycle after a reset
      - A port opens at the fourth edge of its clock after the reset rises,
        or at the fifth where the rise falls within the setup and hold window

@@ -32,11 +32,13 @@ Release  Content                                     Commit   Sign-off
          truncated by an overflow drop, as a                  release bars
          metal-only fix of release 1.3 from 16
          spares
-1.5      release 1.4's function with clock gates     47e3235  release-6: SIGNOFF PASS at the
-         on rarely loaded registers, laid out anew            release bars
-         in release 1.4's slot for power and area
-1.6      release 1.5 with a store of sixteen         6c9af7d  x64-15: not signed off, two own
-         256x64 macros, in release 1.5's slot                 targets missed (section 3.7)
+1.5      release 1.4's function with clock gates     f3b7dd4  recovery-8: SIGNOFF PASS; the
+         on rarely loaded registers, laid out anew            layout before the mend passed
+         in release 1.4's slot for power and area,            at the release bars (release-6)
+         and the held-request mend by ECO
+1.6      release 1.5 with a store of sixteen         f3b7dd4  x64-18: SIGNOFF PASS, two own
+         256x64 macros, in release 1.5's slot, and            targets missed (section 3.7)
+         the held-request mend by ECO
 =======  ==========================================  =======  ==================================
 
 Release 1.1 keeps release 1.0's placement, clock tree, scan chains, power
@@ -95,9 +97,10 @@ without its macros (``make x64-slot``; block specification, section 18).
 The targets and each release's measured figures are tabulated in the
 overview, section Targets and results. The following table gives the run
 and commit that each release's figures come from. Each of these runs gave
-SIGNOFF PASS with the project's own checks passing, but x64-15, where two
+SIGNOFF PASS with the project's own checks passing, but x64-18, where two
 own checks fail (section 3.7), and the release runs in the last column
-gave the same figures at the release bars.
+gave the same figures at the release bars. With the current testbench,
+releases 1.0 to 1.4 fail its ``reset_transfer`` run (section 5.8).
 
 =======  ================================  ===========  ================================
 Release  Figures from                      At commit    Same figures at the release bars
@@ -112,10 +115,10 @@ Release  Figures from                      At commit    Same figures at the rele
          release 1.3
 1.4      truncation-4, the sign-off of     2aea186      release-5 (948c366)
          release 1.4
-1.5      recovery-6, the sign-off of       900d9ee      release-6 (47e3235)
-         release 1.5
-1.6      x64-15, the sign-off of run       6c9af7d      no release run yet
-         x64-14's layout
+1.5      recovery-8, the sign-off of the   f3b7dd4      release-6 (47e3235) before the
+         mend on recovery-6's layout                    mend
+1.6      x64-18, the sign-off of the mend  f3b7dd4      none
+         on x64-14's layout
 =======  ================================  ===========  ================================
 
 2.1 Cells and instances
@@ -290,8 +293,10 @@ minutes 59 seconds.
 3.6 Release 1.5
 ---------------
 
-Release 1.5 is signed off by its own configuration on commit 900d9ee (run
-recovery-6) and at the release bars on commit 47e3235 (run release-6).
+Release 1.5 is signed off with the held-request mend on commit f3b7dd4
+(run recovery-8). The layout that the mend went into was signed off by
+its own configuration on commit 900d9ee (run recovery-6) and at the
+release bars on commit 47e3235 (run release-6).
 ``make recovery`` applied
 the clock gates of ``eco/recovery/rtl.patch`` (20 gates on 1,201
 registers), synthesized the copy afresh (49,490 cells) and laid it out in
@@ -320,10 +325,25 @@ passing on all six layouts (run release-6). The whole target took 251
 minutes, 112 of them for release 1.2. ``make handoff`` wrote and compared
 the views of all six releases in 15 minutes 15 seconds.
 
+The held-request mend (``eco/held/rtl.patch``, block specification 8.2)
+went into that layout as an ECO: ``make recovery`` builds the layout of
+run recovery-6 byte for byte from the sources without the mend, and
+``flow/held/patch.tcl`` adds the flag's scan flip-flop and five gates,
+which release 1.1's place, route and fill stages finish. No cell moved,
+13 nets were routed again, and route repair added nothing. ``signoff run
+signoff/duplicate_removal_recovery.toml --record`` gave SIGNOFF PASS with
+all ten faults caught, with setup, hold, power and every own figure as
+in run recovery-6 but six more cells and chain 15 one flip-flop longer,
+and all thirteen own checks pass (run recovery-8). The locked bench
+passes in RTL and gate-level runs, its ``reset_transfer`` run included,
+the mended netlist is proved equal to the mended RTL, and sign-off proves
+the routed netlist equal to it. The views stand within 1.75 ps of the
+block in func mode and 1.89 ps in shift mode (run handoff-10).
+
 3.7 Release 1.6
 ---------------
 
-Release 1.6 is not signed off. ``make x64`` applied the wrapper patch of
+Release 1.6 is not released. ``make x64`` applied the wrapper patch of
 ``eco/x64/rtl.patch``, synthesized the copy afresh from its own platform
 copy and laid it out in release 1.5's slot with release 1.5's flow, two
 256x64 macros in each of release 1.5's columns (block specification,
@@ -362,8 +382,21 @@ macros and no other, the floorplan of the stacks, the spare reach
 
 ``make handoff-x64`` wrote its views (run handoff-9). Its configuration
 alone also gave SIGNOFF PASS at the release bars (31 checks, twelve
-faults, the record held; run x64-15, commit 421e3fb). The release run of
-all seven releases has not been made.
+faults, the record held; run x64-15, commit 421e3fb).
+
+The held-request mend went into the layout of run x64-14 as in release
+1.5, with the take condition gated where it leaves its gate, since this
+release's synthesis makes it from ``request_level``'s next value. Six
+cells were added and 14 nets routed again. ``signoff run
+signoff/duplicate_removal_x64.toml --record`` gave SIGNOFF PASS with all
+twelve faults caught and every figure of run x64-15 but six more cells and
+chain 15 one flip-flop longer, and the same two own checks fail (run
+x64-18). The views stand within 0.97 ps of the block in func mode and
+1.98 ps in shift mode (run handoff-10).
+
+The release run of all seven releases was not made. Releases 1.0 to 1.4
+fail the current testbench's ``reset_transfer`` run, which stands as
+pending for them, so none of them can pass at the release bars.
 
 4. Closed work
 ==============
@@ -425,6 +458,10 @@ The following work is closed.
   channel, the macro census, and a sign-off that passes every check of
   the sign-off command (runs x64-14 and x64-15). Two of its targets are
   still open (section 5.7).
+* The register port's held-request mend in releases 1.5 and 1.6, by ECO
+  on their signed-off layouts, with the register bridge's own bench
+  (runs bench-2, recovery-8, x64-18, handoff-10). The integration note,
+  section 18, says what changes for a top.
 
 5. Open and weak points
 =======================
@@ -622,6 +659,36 @@ The following work is closed.
   and reads the models' unknown-value branches as never taken
   (``tools/eqcheck/x64.rst``).
 
+5.8 Register port, every release
+--------------------------------
+
+* Releases 1.0 to 1.4 perform and acknowledge again a request that the
+  host has seen acknowledged and still holds across a core or register
+  reset. After a core reset a write held so is written again, and a host
+  that drops ``csr_req`` near the end of the reset can take the second
+  acknowledge for its next transfer, with the wrong data. The locked
+  bench's ``reset_transfer`` run fails on them (run bench-2) and stands in
+  ``signoff/pending`` for their five configurations. Since every run of
+  the bench must pass for gate-level simulation, coverage and mutants,
+  those checks fail too, and none of the five passes sign-off with the
+  current bench. Their layouts and views are unchanged. Releases 1.5 and
+  1.6 carry the mend (block specification, section 8.2).
+* On every release the bridge loads ``csr_rdata`` when a read's
+  acknowledge reaches the ``reg_clk`` side after a reset has closed the
+  port, while ``csr_ack`` stays low. The read is acknowledged once after
+  the reset, with the value read then, but ``csr_rdata`` is not zero in
+  between, for one or two cycles after a register reset and through a
+  core reset. The bridge's own bench fails on it, and ``make
+  held-unit-bench`` lists it as its one miss (run bench-2). The RTL is not
+  changed for it.
+* The mend of releases 1.5 and 1.6 is an ECO on their signed-off
+  layouts. The flow of ``make recovery`` and ``make x64`` still lays out
+  the RTL without it, and laid out anew with it, release 1.5 missed the
+  SRAM advance target and release 1.6 five targets (runs recovery-7 and
+  x64-17), from a synthesis that moved by 400 to 1,400 cells for a change
+  of four cells. A later change of either release's function needs the
+  same care.
+
 6. Make targets
 ===============
 
@@ -631,17 +698,19 @@ the releases.
 =========================  ======================================================
 Target                     Action
 =========================  ======================================================
-``make ci``                The test command, which CI runs. It runs the
-                           testbench with coverage and mutants, the unit
-                           benches, the flow through placement with its stage
-                           checks, the equivalence check of the placed netlist
-                           against the RTL and the early sign-off run. It then
-                           runs release 1.1's patched bench under its sign-off
+``make ci``                The test command, which CI runs. It runs release
+                           1.6's testbench with coverage and mutants, release
+                           1.0's testbench, the unit benches, the flow
+                           through placement with its stage checks, the
+                           equivalence check of the placed netlist against
+                           the RTL and the early sign-off run. It then runs
+                           release 1.1's patched bench under its sign-off
                            configuration and the equivalence check of its
-                           synthesized netlist against its RTL, the
-                           benches of releases 1.2 to 1.6 under their
-                           sign-off configurations, and release 1.6's
-                           wrapper bench.
+                           synthesized netlist against its RTL, the benches
+                           of releases 1.2 to 1.6 under their sign-off
+                           configurations, release 1.6's wrapper bench and
+                           the register bridge's bench with its listed
+                           miss.
 ``make route``             Builds release 1.0's layout to GDS.
 ``make eco``               Builds release 1.1 from release 1.0's layout.
 ``make grade``             Builds release 1.2.
@@ -650,16 +719,25 @@ Target                     Action
                            the digest check of the rebuilt release 1.3.
 ``make truncation-bench``  Runs release 1.4's testbench in both simulators.
 ``make recovery``          Builds release 1.5 from release 1.4's sources with
-                           its clock gates, and draws its spare groups.
-``make recovery-bench``    Runs release 1.5's testbench in both simulators;
-                           ``recovery-equivalence`` and
-                           ``recovery-rtl-equivalence`` prove its netlist
-                           against its own RTL and release 1.4's.
+                           its clock gates, draws its spare groups, and
+                           carries the held-request mend into the routed
+                           layout by ECO (flow variant ``held``).
+``make recovery-bench``    Runs release 1.5's testbench, with the mend, in
+                           both simulators; ``recovery-equivalence`` and
+                           ``recovery-rtl-equivalence`` prove the laid-out
+                           netlist without the mend against its own RTL and
+                           release 1.4's, and ``recovery-held-equivalence``
+                           the mended netlist against the mended RTL.
 ``make x64``               Builds release 1.6 from release 1.5's sources
                            with the 256x64 store, from its own platform
-                           copy, and draws its spare groups.
-``make x64-bench``         Runs release 1.6's testbench in both simulators;
-                           ``x64-unit-bench`` runs its wrapper's bench.
+                           copy, draws its spare groups, and carries the
+                           held-request mend into the routed layout by ECO.
+``make x64-bench``         Runs release 1.6's testbench, with the mend, in
+                           both simulators; ``x64-unit-bench`` runs its
+                           wrapper's bench and ``x64-held-equivalence``
+                           proves the mended netlist against the mended RTL.
+``make held-unit-bench``   Runs the register bridge's bench on the mended
+                           bridge, which passes with its one listed miss.
 ``make x64-equivalence``   Proves release 1.6's netlist against its RTL;
                            ``x64-rtl-equivalence`` and
                            ``x64-wrapper-equivalence`` prove its RTL
@@ -728,7 +806,8 @@ Folder                  Content
 ``constraints/``        SDC of the func and shift modes and of the flow
 ``flow/``               flow settings and hooks for floorplan, pins, grid, scan,
                         clock tree, repair and hand-off, the ECO stages in
-                        ``flow/eco/``, the grade's settings (``flow/grade.mk``)
+                        ``flow/eco/`` and the held-request patch of releases
+                        1.5 and 1.6 in ``flow/held/``, the grade's settings (``flow/grade.mk``)
                         and steps in ``flow/grade/``, release 1.3's in
                         ``flow/spares/``, release 1.4's fix in
                         ``flow/truncation/``, release 1.5's settings
@@ -740,8 +819,9 @@ Folder                  Content
                         faults, locked limits and open items
 ``eco/``                release 1.1's patches to the RTL, model and testbench, and
                         release 1.4's in ``eco/truncation/``, release 1.5's
-                        RTL patch in ``eco/recovery/`` and release 1.6's in
-                        ``eco/x64/``
+                        RTL patch in ``eco/recovery/``, release 1.6's in
+                        ``eco/x64/`` and the held-request mend of both in
+                        ``eco/held/``
 ``tests/faults/``       the planted faults of the sign-off configuration
 ``tests/equivalence/``  the split 256x128 macro that release 1.6's wrapper
                         proof reads

@@ -536,15 +536,35 @@ drives the logic directly.
 counters, monitors and configuration. ``rst_n`` is also taken into the
 ``reg_clk`` domain by its own three-flop chain. While that copy is active,
 ``csr_ack`` is held low and the acknowledge synchronizer is cleared, but the
-rest of the bridge keeps its state. A register transfer that overlaps a core
-reset completes after the reset, against the reset state of the register
-file. A transfer whose ``csr_ack`` is already high at the second ``reg_clk``
-edge after ``rst_n`` falls completed before the reset: a read returns the
-value before the reset, and a write is then cleared by the reset.
+rest of the bridge keeps its state. A transfer whose ``csr_ack`` is already
+high at the second ``reg_clk`` edge after ``rst_n`` falls completed before
+the reset: a read returns the value before the reset, and a write is then
+cleared by the reset. A register transfer that overlaps a core reset and has
+not been acknowledged by then completes after the reset, against the reset
+state of the register file: the core performs it once it leaves reset, and
+``csr_ack`` rises when the port has opened.
+
+The bridge records that the host has seen ``csr_ack`` for the request that
+it still holds. Only ``csr_req`` falling clears that record; neither reset
+does. A host that holds ``csr_req`` across a reset therefore gets:
+
+* for a request acknowledged before the reset, nothing more. A core reset
+  drops the bridge's request to the core, so the core does not perform it
+  again, and ``csr_ack`` stays low after either reset until the host drops
+  ``csr_req``. The host's next request is then taken as usual;
+* for a request not yet acknowledged, one acknowledge after the reset. Across
+  a core reset the request stays raised and is performed once the core
+  leaves reset. Across ``reg_rst_n`` it is taken again when the front end
+  leaves reset, and a write in it may then take effect twice, with the same
+  data.
 
 ``reg_rst_n`` alone clears only the bridge front end in the ``reg_clk``
-domain. The request level that it drops makes the core side drop its
-acknowledge, so no stale acknowledge is left behind.
+domain, but not the record above. The request level that it drops makes the
+core side drop its acknowledge, so no stale acknowledge is left behind.
+
+Releases 1.0 to 1.4 keep no such record: they perform and acknowledge a held
+request again after either reset, acknowledged before it or not (release
+notes, section 5).
 
 Each reset must be held low for at least 64 ns. This covers three ``reg_clk``
 edges (the ``reg_clk`` copy of ``rst_n``), the four-phase handshake that a
@@ -566,7 +586,10 @@ samples them, and takes the core's acknowledge level back through a two-flop
 synchronizer. Read data is captured into a ``reg_clk`` register when the
 synchronized acknowledge rises. A write takes effect at one ``clk`` edge
 during the transfer. ``csr_rdata`` is zero from a write's acknowledge until
-the next read's acknowledge.
+the next read's acknowledge. The one exception is a read whose acknowledge
+returns to the ``reg_clk`` side after a reset has closed the port: the
+bridge loads ``csr_rdata`` with it while ``csr_ack`` stays low, and the
+read is acknowledged again after the reset (release notes, section 5.8).
 
 8.4 Modes
 ---------
@@ -990,7 +1013,9 @@ run record.
 17. Release 1.5 and power recovery
 ==================================
 
-Release 1.5 is release 1.4's function laid out anew in release 1.4's slot:
+Release 1.5 is release 1.4's function, with the register bridge's record
+of an acknowledged request (section 8.2), laid out anew in release 1.4's
+slot:
 the same ports, pin places and order, outline, macro places and
 orientations, M8 and M9 grid and reserved M7 tracks. Cells, placement,
 clock tree and scan chains are its own, so every mask is new. The spare
@@ -1089,10 +1114,11 @@ and sign-off's. Spares, clock cells and cells under dont_touch stay.
 ------------
 
 Release 1.5's standard cells draw 4.90 mW at TT on the workload against
-6.90 mW in release 1.4, with 992 hold repair cells against 3,453, 56,443
+6.90 mW in release 1.4, with 992 hold repair cells against 3,453, 56,449
 standard cells against 58,798 (spares aside) and 3,829 SLVT cells against
-14,821. Setup, hold, the fix sites and the pins are given in run
-recovery-6, and the figures by class in the integration note.
+14,821. Setup, hold, the fix sites and the pins are given in runs
+recovery-6 and recovery-8, and the figures by class in the integration
+note.
 
 
 18. Release 1.6 and the 256x64 store
@@ -1312,14 +1338,14 @@ held to release 1.5's layout by the targets in the following table,
 which sign-off's configuration ``duplicate_removal_x64`` and the own
 checks (``make own-checks OWN_CONFIG=signoff/duplicate_removal_x64.toml
 X64=1``) apply. Each is taken against release 1.5's figure from the same
-kind of run (run recovery-6).
+kind of run (run recovery-8).
 
 =======================================  ==========================================
 Target                                   Bound
 =======================================  ==========================================
 Setup at SS, both modes, 1.111 ns        at least 0
 Hold at FF, both modes                   at least +6 ps
-Standard cells, spares excluded          at most 57,007 (1% above 56,443)
+Standard cells, spares excluded          at most 57,013 (1% above 56,449)
 SLVT cells                               at most 4,300, and at most 32%
 Standard-cell power, TT, workload        at most 5.145 mW (5% above 4.90 mW)
 Hold repair cells                        at most 1,200
@@ -1361,9 +1387,9 @@ typical-only model (section 18.6).
 18.8 Figures
 ------------
 
-Run x64-15 signed off the layout of run x64-14 with SIGNOFF PASS. The
-following table gives its figures against release 1.5's (run
-recovery-6).
+Run x64-18 signed off the layout of run x64-14 with the held-request
+mend with SIGNOFF PASS. The following table gives its figures against
+release 1.5's (run recovery-8).
 
 ========================================  ===============  ================
 Figure                                    Release 1.5      Release 1.6
@@ -1371,8 +1397,8 @@ Figure                                    Release 1.5      Release 1.6
 Setup at SS, func mode                    +21.7 ps         +26.9 ps
 Setup at SS, shift mode                   +871.5 ps        +882.9 ps
 Hold at FF, both modes                    +8.1 ps          +9.1 ps
-Standard cells, spares excluded           56,443           56,252
-Standard-cell area                        8,046.3 um2      8,066.8 um2
+Standard cells, spares excluded           56,449           56,258
+Standard-cell area                        8,047.1 um2      8,067.6 um2
 SLVT cells                                3,829            3,610
 Standard-cell power, TT, workload         4.90 mW          5.27 mW
 Macro power in sign-off                   48.85 mW         97.31 mW

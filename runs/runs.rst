@@ -56,7 +56,12 @@ release 1.6, release 1.5's RTL on sixteen 256x64 macros, whose netlist
 judged by the flow's own timing, and their DRC column gives the router's
 markers; runs x64-9 to x64-11, x64-13 and x64-16 were laid out in a
 checkout of their own. Run x64-8 also holds that layout's first sign-off, and run
-x64-15 is the sign-off of run x64-14's layout.
+x64-15 is the sign-off of run x64-14's layout. Runs recovery-7 and x64-17
+laid out the RTL with the held-request mend anew; their netlist is the
+mended synthesis, and their area and instances were not kept. Runs
+recovery-8 and x64-18 are the mend made by ECO on the layouts of runs
+recovery-6 and x64-14, whose netlist column gives the mended synthesis
+that sign-off holds them to. Runs bench-2 and handoff-10 built no layout.
 
 ============  =======  ==========  ============  ========  ============  ========  =====  ============  =================
 Run           Netlist  Stage       Setup (ps)    TNS (ps)  Hold (ps)     Overflow  DRC    Area (um2)    Instances
@@ -118,4 +123,8 @@ x64-13        49,506   route       not run       not run   not run       not rec
 x64-14        49,506   GDS         +41.2         0.0       +9.2          98        0      not recorded  not recorded
 x64-15        49,506   sign-off    +26.9         0.0       +9.1          98        0      19,555        150,762 / 58,159
 x64-16        49,506   GDS         +31.3         0.0       +7.6          57        0      not recorded  not recorded
+recovery-7    49,902   sign-off    +27.0         0.0       +8.7          92        0      not recorded  not recorded
+x64-17        50,932   sign-off    +27.3         0.0       +9.1          128       0      not recorded  not recorded
+recovery-8    49,902   sign-off    +21.7         0.0       +8.1          64        0      19,746        149,781 / 58,226
+x64-18        50,932   sign-off    +26.9         0.0       +9.1          98        0      19,783        150,766 / 58,165
 ============  =======  ==========  ============  ========  ============  ========  =====  ============  =================

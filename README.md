@@ -21,14 +21,18 @@ function out anew in the same slot, with clock gates on rarely loaded
 registers and its own clock tree, for less power, fewer cells and fewer
 hold repair cells. Release 1.6 is release 1.5 with a store of sixteen
 `fakeram_256x64` macros, two in each of release 1.5's columns, for a
-memory set without the 256x128 macro.
+memory set without the 256x128 macro. In releases 1.5 and 1.6 the
+register port performs a request once even when the host holds it across
+a reset after its acknowledge, a mend made by ECO on their signed-off
+layouts.
 
 ![Release 1.6's layout with its spare groups](runs/x64-14.png)
 
 The bank pairs stand in the corners, each column a stack of two 256x64
 macros, with the logic in grey and release 1.6's 124 spare groups in red,
 yellow where a group holds a spare clock gate, four in each pin channel
-(run x64-14). Run recovery-6 shows release 1.5's layout
+(run x64-14, to which the mend added six cells beside the register
+bridge, run x64-18). Run recovery-6 shows release 1.5's layout
 ([picture](runs/recovery-6.png)), and run truncation-4 the 16 spares that
 release 1.4 puts to use in release 1.3's layout
 ([picture](runs/truncation-4-spares.png)).
@@ -40,9 +44,9 @@ figure measured for each release. Release 1.0's figures come from run
 signoff-5 (commit 2088e07), release 1.1's from run eco-2 (commit ff8851d)
 release 1.2's from run grade-4 (commit ed4b75b), release 1.3's from
 run spares-4 (commit 59979d2), release 1.4's from run truncation-4
-(commit 2aea186), release 1.5's from run recovery-6 (commit
-900d9ee) and release 1.6's from run x64-15 (commit 6c9af7d), the
-sign-off of run x64-14's layout. Runs release-2 (commit ba9e588), release-3 (commit
+(commit 2aea186), and release 1.5's and 1.6's from runs recovery-8 and
+x64-18 (commit f3b7dd4), the sign-off of the register port's mend made
+by ECO on the layouts of runs recovery-6 and x64-14. Runs release-2 (commit ba9e588), release-3 (commit
 bad46a1), release-4 (commit 59979d2), release-5 (commit 948c366) and
 release-6 (commit 47e3235) gave the same figures at the release bars.
 
@@ -65,7 +69,8 @@ release-6 (commit 47e3235) gave the same figures at the release bars.
 | Merge latency | at most 14 cycles | 13 | 13 | 13 | 13 | 13 | 13 | 13 |
 | Admission interval, no merge pending | at most 4 cycles | 4 | 4 | 4 | 4 | 4 | 4 | 4 |
 | Router and DRC markers | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
-| Scan chains | 16, one on reg_clk | 16, shift simulation passes | the same chains, shift simulation passes | 16 of its own, shift simulation passes | 16 of its own, spares off the chains, shift simulation passes | release 1.3's with chains 7, 9 and 10 one flip-flop longer, shift simulation passes | 16 of its own, ordered by clock branch, shift simulation passes | 16 of its own, ordered by clock branch, shift simulation passes |
+| Scan chains | 16, one on reg_clk | 16, shift simulation passes | the same chains, shift simulation passes | 16 of its own, shift simulation passes | 16 of its own, spares off the chains, shift simulation passes | release 1.3's with chains 7, 9 and 10 one flip-flop longer, shift simulation passes | 16 of its own, ordered by clock branch, chain 15 one flip-flop longer with the mend, shift simulation passes | 16 of its own, ordered by clock branch, chain 15 one flip-flop longer with the mend, shift simulation passes |
+| Register request held by the host across a reset after its acknowledge | performed once, acknowledged once (block specification 8.2) | performed and acknowledged again: bench's reset_transfer run fails (pending) | the same | the same | the same | the same | once; reset_transfer passes in RTL and gate-level runs | once; reset_transfer passes in RTL and gate-level runs |
 | Event counters | hold at all ones (release 1.1 on) | wrap | hold; directed saturation case passes | hold; directed saturation case passes | hold; directed saturation case passes | hold; directed saturation case passes | hold; directed saturation case passes | hold; directed saturation case passes |
 | Spare cells | about 100 groups of about 15 cells; every functional cell within 11 um | none | none | none | 1,769 in 116 groups; farthest cell 10.71 um | 16 used, 1,753 left | 1,769 in 116 groups, placed again; farthest cell 10.73 um | 1,891 in 124 groups, four in each channel; farthest cell 10.56 um |
 | Setup at SS at the fix sites (control, slot table, arbiter, drain, register bank) | at least 60 ps, release 1.3 | n/a | n/a | +83.6 ps | +85.0 ps | +84.8 ps | +84.4 ps | +70.0 ps |
@@ -75,7 +80,7 @@ release-6 (commit 47e3235) gave the same figures at the release bars.
 | ECO nets rerouted | at most 2,500 for release 1.1; 60 for release 1.4 | n/a | 2,165 | n/a | n/a | 39 | n/a | n/a |
 | Standard-cell power at TT (release 1.5 against 1.4, release 1.6 against 1.5) | at least 8% below 6.90 mW; at most 5% above 4.90 mW | n/a | n/a | n/a | 6.90 mW | 6.90 mW | 4.90 mW (-29.0%) | 5.27 mW (+7.6% against release 1.5's 4.90 mW, where 5% is allowed): missed |
 | Hold repair cells, not counting the 1,004 fit-worker port buffers of releases 1.5 and 1.6, HB4xp67 delay cells that carry the port-input hold | at most 1,200 for releases 1.5 and 1.6 | 3,837 | 3,834 | 4,094 | 3,453 | 3,453 | 992 | 1,171 |
-| Standard cells without spares, their area | 1,500 fewer than release 1.4, area not above; release 1.6 at most 1% above release 1.5 | n/a | n/a | n/a | 58,798, 8,279.9 um2 | 58,798, 8,279.9 um2 | 56,443, 8,046.3 um2 | 56,252, 8,066.8 um2 (at most 57,007) |
+| Standard cells without spares, their area | 1,500 fewer than release 1.4, area not above; release 1.6 at most 1% above release 1.5 | n/a | n/a | n/a | 58,798, 8,279.9 um2 | 58,798, 8,279.9 um2 | 56,449, 8,047.1 um2 | 56,258, 8,067.6 um2 (at most 57,013) |
 | SLVT cells without spares | not above release 1.4's; release 1.6 at most 4,300 | n/a | n/a | n/a | 14,821 | 14,821 | 3,829 | 3,610 (at most 4,300) |
 | SRAM clock advance at FF | at least 23 ps a bank, release 1.5; a macro, release 1.6 | n/a | n/a | n/a | 14.5 to 27.5 ps | 14.5 to 27.5 ps | 29.8 to 37.2 ps | 29.8 to 48.9 ps, each of sixteen macros |
 | Leaf clock slew at TT with one more SDFHx1 and 11 um | at most 60 ps, releases 1.5 and 1.6 | n/a | n/a | n/a | 67.2 ps | 67.2 ps | 57.0 ps (registers alone 35.0 ps) | 54.5 ps (registers alone 37.4 ps) |
@@ -118,38 +123,49 @@ metal layers alone: no cell added, removed, resized or moved, 39 nets
 rerouted, only M1 to M7 and V1 to V6 changed, every existing clock sink
 within 1.39 ps of release 1.3's, and setup and hold as in release 1.3.
 
-**Release 1.5 is signed off** by its own configuration on commit 900d9ee
-(run recovery-6), and at the release bars on commit 47e3235: in a clean
-checkout of that commit, `make signoff SIGNOFF_FLAGS=--release` rebuilt
-all six releases byte for byte and gave SIGNOFF PASS at the release bars
-for each, with every fault caught and the own checks passing, and `make
-handoff` wrote every release's views (run release-6). `make signoff` took
-251 minutes, 112 of them for release 1.2 and 27 for release 1.5. Release
-1.5 has standard-cell power of 4.90 mW against release 1.4's 6.90 mW, 992
-hold repair cells against 3,453, 56,443 standard cells against 58,798
-with less area, and 3,829 SLVT cells against 14,821, at the same
-function, period and slot, with all thirteen own checks passing.
+**Releases 1.0 to 1.4 fail the current locked testbench.** Its
+`reset_transfer` run holds a register request across a reset after its
+acknowledge, and these releases perform and acknowledge it again. The
+run stands as pending for their five configurations, and since gate-level
+simulation, coverage and mutants need every run to pass, none of them
+passes sign-off with this bench. They are not mended, and their layouts
+and views are unchanged (run bench-2; release notes, section 5.8).
 
-**Release 1.6 is not signed off.** Its layout (run x64-14, commit
-f8457fb) and its sign-off configuration are built: the locked testbench
-passes on its RTL in both simulators, its wrapper's own bench checks
-every bit of both macros, its RTL outside the wrapper and its wrapper on
-the macro models are proved equal to release 1.5's, and its netlist to
-its RTL. Its sign-off (run x64-15, commit 6c9af7d) passes every check
-that the sign-off command makes, with all twelve faults caught, and
-twelve of its fourteen own checks pass. The configuration alone also
-passes at the release bars (commit 421e3fb). Two targets are missed:
+**Release 1.5 is signed off** with the register port's mend on commit
+f3b7dd4 (run recovery-8). The mend is an ECO on the layout of run
+recovery-6, which was signed off on commit 900d9ee and at the release
+bars on commit 47e3235 (run release-6): six cells, 13 nets routed again,
+nothing else moved. Sign-off gave SIGNOFF PASS with all ten faults
+caught, and all thirteen own checks pass with release 1.5's figures:
+standard-cell power of 4.90 mW against release 1.4's 6.90 mW, 992 hold
+repair cells against 3,453, 56,449 standard cells against 58,798 with
+less area, and 3,829 SLVT cells against 14,821, at the same period and
+slot. Release 1.5 laid out anew with the mend passed sign-off but missed
+its SRAM advance target, and was not kept (run recovery-7).
+
+**Release 1.6 is not released.** Its layout is that of run x64-14 with
+the register port's mend added by ECO (run x64-18, commit f3b7dd4): the
+locked testbench passes on its RTL in both simulators, its wrapper's own
+bench checks every bit of both macros, its RTL outside the wrapper and
+its wrapper on the macro models are proved equal to release 1.5's, and
+its netlists to its RTL. Sign-off passes every check that the sign-off
+command makes, with all twelve faults caught, and twelve of its fourteen
+own checks pass. Two targets are missed, as before the mend:
 standard-cell power is 5.27 mW, 7.6% above release 1.5's 4.90 mW where
 5% is allowed, because the sixteen SRAM clock pins and their taps add
 about 0.28 mW of clock power, and global-route overflow after repair is
-98 tracks against 97. The release run of all seven releases has not been
-made.
+98 tracks against 97. Laid out anew with the mend, it missed five
+targets and was not kept (run x64-17).
+
+The release run of all seven releases was not made: releases 1.0 to 1.4
+cannot pass at the release bars with the current testbench.
 
 Closed are the RTL, reference model and testbench, the layout of every
 release with timing met in both modes at every corner, the project's own
 checks and the hand-off views, release 1.3's spare groups with 60 ps
-of setup at every fix site, and release 1.5's cuts in power, cells, hold
-repair and SLVT against release 1.4. Open are thin hold margins in shift mode, SRAM
+of setup at every fix site, release 1.5's cuts in power, cells, hold
+repair and SLVT against release 1.4, and the held-request mend of the
+register port in releases 1.5 and 1.6. Open are thin hold margins in shift mode, SRAM
 clock advances short of the 60 ps aimed at, power and SRAM timing that
 rest on an estimated SRAM model, a sign-off RTL comparison that is not a
 full proof, a DRC deck that reads part of the die, counter saturation
@@ -158,8 +174,11 @@ under the fix-site margin, abstracts that no top-level route has read
 yet, for release 1.4 drain and slot-table margins reduced by loading
 two register outputs directly, and for release 1.5 a
 hold count that moves by hundreds of cells with small changes of the
-tree, and 518 lane and merge endpoints under 60 ps. Release 1.6 misses
-its standard-cell power and overflow targets, and its stacked macros
+tree, and 518 lane and merge endpoints under 60 ps. Releases 1.0 to 1.4
+perform a register request again that the host holds across a reset
+after its acknowledge, and every release loads `csr_rdata` when a read's
+acknowledge returns during a reset, while `csr_ack` stays low. Release
+1.6 misses its standard-cell power and overflow targets, and its stacked macros
 stand 96 nm apart rather than abutting, since abutting macros broke the
 kit's spacing beside wide metal, and 18 of its 40 address and enable
 registers stand beside the pin channels rather than in them.
