@@ -912,7 +912,7 @@ Item                        Release 1.5                 Release 1.6
 ==========================  ==========================  ==========================
 Layout before the ECO       run recovery-6              run x64-14
 Cells added                 six                         six
-Nets routed again           13                          14
+New or changed nets routed  13                          14
 Chain 15 (``reg_clk``)      84, non-inverting           84, non-inverting
 ==========================  ==========================  ==========================
 

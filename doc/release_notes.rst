@@ -330,7 +330,7 @@ went into that layout as an ECO: ``make recovery`` builds the layout of
 run recovery-6 byte for byte from the sources without the mend, and
 ``flow/held/patch.tcl`` adds the flag's scan flip-flop and five gates,
 which release 1.1's place, route and fill stages finish. No cell moved,
-13 nets were routed again, and route repair added nothing. ``signoff run
+13 new or changed nets were routed, and route repair added nothing. ``signoff run
 signoff/duplicate_removal_recovery.toml --record`` gave SIGNOFF PASS with
 all ten faults caught, with setup, hold, power and every own figure as
 in run recovery-6 but six more cells and chain 15 one flip-flop longer,
@@ -387,7 +387,7 @@ faults, the record held; run x64-15, commit 421e3fb).
 The held-request mend went into the layout of run x64-14 as in release
 1.5, with the take condition gated where it leaves its gate, since this
 release's synthesis makes it from ``request_level``'s next value. Six
-cells were added and 14 nets routed again. ``signoff run
+cells were added and 14 new or changed nets routed. ``signoff run
 signoff/duplicate_removal_x64.toml --record`` gave SIGNOFF PASS with all
 twelve faults caught and every figure of run x64-15 but six more cells and
 chain 15 one flip-flop longer, and the same two own checks fail (run

@@ -564,7 +564,7 @@ core side drop its acknowledge, so no stale acknowledge is left behind.
 
 Releases 1.0 to 1.4 keep no such record: they perform and acknowledge a held
 request again after either reset, acknowledged before it or not (release
-notes, section 5).
+notes, section 5.8).
 
 Each reset must be held low for at least 64 ns. This covers three ``reg_clk``
 edges (the ``reg_clk`` copy of ``rst_n``), the four-phase handshake that a

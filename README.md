@@ -134,7 +134,7 @@ and views are unchanged (run bench-2; release notes, section 5.8).
 **Release 1.5 is signed off** with the register port's mend on commit
 f3b7dd4 (run recovery-8). The mend is an ECO on the layout of run
 recovery-6, which was signed off on commit 900d9ee and at the release
-bars on commit 47e3235 (run release-6): six cells, 13 nets routed again,
+bars on commit 47e3235 (run release-6): six cells, 13 new or changed nets routed,
 nothing else moved. Sign-off gave SIGNOFF PASS with all ten faults
 caught, and all thirteen own checks pass with release 1.5's figures:
 standard-cell power of 4.90 mW against release 1.4's 6.90 mW, 992 hold
