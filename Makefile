@@ -1599,7 +1599,15 @@ $(HELD_RESULTS)/6_final.gds: $(HELD_RESULTS)/6_final.def
 	    --lef $(filter-out %/asap7_tech_1x_201209.lef,$(CELL_LEFS)) -- $(HELD_REPORTS)/6_final_held_cells.png
 	scripts/check_no_256x256.sh $(HELD_RESULTS)/6_final.def
 
+# Every cell but fill keeps its place and master, the patch's cells are
+# the only new ones, and only the nets that the route stage lists changed
+# their connections. The router may move the wires of a few neighbours.
 held: $(HELD_NETLIST) $(HELD_RESULTS)/6_final.gds
+	python3 scripts/compare_routing.py --start $(ROUTE_RESULTS)/6_final.def --final $(HELD_RESULTS)/6_final.def \
+	    --changed $(HELD_RESULTS)/3_route_nets.txt --added $(HELD_RESULTS)/1_patch_cells.txt \
+	    --fill '^(FILLER|DECAP)' --lef $(CELL_LEFS) --max-rerouted 20 --neighbours 4 > $(HELD_REPORTS)/held_compare.log \
+	    || { grep FAIL $(HELD_REPORTS)/held_compare.log; exit 1; }
+	tail -1 $(HELD_REPORTS)/held_compare.log
 
 endif
 

@@ -238,14 +238,30 @@ def report(kind, messages, failures):
         failures.extend([kind] * (len(messages) - REPORTED))
 
 
-def compare_sections(start, final, failures):
+def compare_sections(start, final, failures, fill=None, added=None):
     if start.units != final.units or start.die != final.die:
         report("outline", [f"{final.die} at {final.units} units, was {start.die} at {start.units}"], failures)
 
+    # Fill cells placed again are left out, and listed new cells may be added
+    before_cells, after_cells = start.components, final.components
+    if fill is not None:
+        before_cells = {n: c for n, c in before_cells.items() if not fill.match(master_of(c))}
+        after_cells = {n: c for n, c in after_cells.items() if not fill.match(master_of(c))}
+        print(f"note  fill cells left out: {len(start.components) - len(before_cells)} before, "
+              f"{len(final.components) - len(after_cells)} after")
+    allowed = set()
+    if added is not None:
+        allowed = {n for n in after_cells if plain(n) in added}
+        missing = sorted(added - {plain(n) for n in after_cells})
+        report("component", [f"{n} is listed as added but not in {final.path}" for n in missing], failures)
+        for name in sorted(allowed):
+            print(f"ok    {plain(name)} added as listed ({master_of(after_cells[name])})")
+
     # Components and pins, statement by statement
-    for kind, before, after in (("component", start.components, final.components), ("pin", start.pins, final.pins)):
+    for kind, before, after in (("component", before_cells, after_cells), ("pin", start.pins, final.pins)):
         messages = [f"{plain(n)} removed ({before[n]})" for n in sorted(set(before) - set(after))]
-        messages += [f"{plain(n)} added ({after[n]})" for n in sorted(set(after) - set(before))]
+        messages += [f"{plain(n)} added ({after[n]})" for n in sorted(set(after) - set(before))
+                     if kind != "component" or n not in allowed]
         messages += [f"{plain(n)}: {before[n]} -> {after[n]}" for n in sorted(set(before) & set(after))
                      if before[n] != after[n]]
         report(kind, messages, failures)
@@ -266,7 +282,7 @@ def compare_sections(start, final, failures):
         print(f"ok    SPECIALNETS equal ({sum(len(lines) for lines in final.special.values())} lines)")
 
 
-def compare_nets(start, final, flip_flop, changed_list, limit, failures):
+def compare_nets(start, final, flip_flop, changed_list, limit, failures, neighbours=0):
     names = set(start.nets) | set(final.nets)
     empty = Net()
     connected = []
@@ -308,8 +324,11 @@ def compare_nets(start, final, flip_flop, changed_list, limit, failures):
 
     # Rerouted nets must be nets that the fix changed
     kept_pins = [n for n in rerouted if n not in connected_set]
+    unlisted = [n for n in kept_pins if changed_list is None or n not in changed_list]
+    for name in unlisted[:neighbours]:
+        print(f"note  {plain(name)} was rerouted with its connections kept, a neighbour of the fix's wires")
     report("rerouted", [f"{plain(n)} was rerouted but its connections did not change"
-                        for n in kept_pins if changed_list is None or n not in changed_list], failures)
+                        for n in unlisted[neighbours:]], failures)
     for name in kept_pins:
         if changed_list is not None and name in changed_list:
             print(f"note  {plain(name)} was rerouted with its connections kept; the fix lists it as changed")
@@ -356,6 +375,10 @@ def main():
     parser.add_argument("--changed", help="nets that the fix changed, one a line")
     parser.add_argument("--lef", nargs="*", default=[], help="cell LEFs, which tell the flip-flops apart")
     parser.add_argument("--max-rerouted", type=int, default=60)
+    parser.add_argument("--fill", help="pattern of the fill cells' masters, which are left out")
+    parser.add_argument("--added", help="cells that the fix added, as 'added NAME' lines")
+    parser.add_argument("--neighbours", type=int, default=0,
+                        help="nets that the router may reroute with their connections kept")
     arguments = parser.parse_args()
 
     try:
@@ -363,7 +386,13 @@ def main():
         start = Layout(arguments.start)
         final = Layout(arguments.final)
         masters = read_flip_flops(arguments.lef) if arguments.lef else None
-    except (OSError, ValueError, IndexError) as error:
+        fill = re.compile(arguments.fill) if arguments.fill else None
+        added = None
+        if arguments.added:
+            added = {line.split()[1] for line in open(arguments.added) if line.startswith("added ")}
+            if not added:
+                raise ValueError(f"{arguments.added} lists no added cell")
+    except (OSError, ValueError, IndexError, re.error) as error:
         print(f"FAIL  input: {error}")
         print("compare_routing: FAIL, inputs unreadable")
         return 1
@@ -386,8 +415,9 @@ def main():
         return master in masters if masters is not None else bool(FLIP_FLOP.match(master))
 
     failures = []
-    compare_sections(start, final, failures)
-    connected, rerouted = compare_nets(start, final, flip_flop, changed_list, arguments.max_rerouted, failures)
+    compare_sections(start, final, failures, fill, added)
+    connected, rerouted = compare_nets(start, final, flip_flop, changed_list, arguments.max_rerouted, failures,
+                                       arguments.neighbours)
 
     print()
     if failures:
