@@ -901,8 +901,8 @@ perform such a request again, and a top that runs them must drop
 
 The mend is an ECO on each release's signed-off layout: the flag's scan
 flip-flop and five gates, placed beside the bridge, and the nets that
-they touch routed again. Every other cell, wire and via stays, and the
-outline, pins, pin order and M8 and M9 grid are those of the layouts
+they touch routed again. Every other cell stays, every other wire too
+but one neighbouring net's in release 1.6, and the outline, pins, pin order and M8 and M9 grid are those of the layouts
 before. The new cells change the base layers where they stand, so a
 sector that takes the mended release takes a full mask set. The
 following table gives what changes for a top.
@@ -912,7 +912,8 @@ Item                        Release 1.5                 Release 1.6
 ==========================  ==========================  ==========================
 Layout before the ECO       run recovery-6              run x64-14
 Cells added                 six                         six
-New or changed nets routed  13                          14
+New or changed nets routed  13                          14, and the wires of one
+                                                        neighbouring net
 Chain 15 (``reg_clk``)      84, non-inverting           84, non-inverting
 ==========================  ==========================  ==========================
 

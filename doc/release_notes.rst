@@ -387,7 +387,8 @@ faults, the record held; run x64-15, commit 421e3fb).
 The held-request mend went into the layout of run x64-14 as in release
 1.5, with the take condition gated where it leaves its gate, since this
 release's synthesis makes it from ``request_level``'s next value. Six
-cells were added and 14 new or changed nets routed. ``signoff run
+cells were added and 14 new or changed nets routed, and the router moved
+the wires of one neighbouring net. ``signoff run
 signoff/duplicate_removal_x64.toml --record`` gave SIGNOFF PASS with all
 twelve faults caught and every figure of run x64-15 but six more cells and
 chain 15 one flip-flop longer, and the same two own checks fail (run

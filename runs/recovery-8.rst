@@ -48,7 +48,12 @@ NOR2x1, OA21x2                  ``request_level``'s next value, held low by a
 
 No cell moved, and route repair added none. The seven nets that changed
 pins lost their wires and were routed again with the six new ones, without
-a router marker.
+a router marker. ``make recovery`` compares the two DEFs with
+``scripts/compare_routing.py`` (commit 3fa1bed): leaving fill out, the
+other 66,004 cell statements, the pins and the special nets are equal,
+only the 13 nets of the patch have new wires, and the one clock leaf that
+changed gained only the flag's flip-flop. A copy with one cell moved by a
+site fails the comparison.
 
 A first attempt
 ---------------

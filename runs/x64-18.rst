@@ -36,7 +36,12 @@ complement and three buffers), with an AND2x4. The rest is as in run
 recovery-8: the flag's flip-flop after ``request_level`` on the
 ``reg_clk`` chain, two gates for its next value and two for
 ``request_level``'s. No cell moved, route repair added none, and the
-router left no marker.
+router left no marker. Besides the 14 nets of the patch, the router moved
+the wires of one neighbouring net, ``u_csr_file._0932_`` (24.5 to
+24.8 um), whose pins did not change. ``make x64`` compares the two DEFs
+with ``scripts/compare_routing.py`` (commit 3fa1bed): the other 65,955
+cell statements, the pins and the special nets are equal, and the one
+clock leaf that changed gained only the flag's flip-flop.
 
 Results
 -------
