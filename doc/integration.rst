@@ -902,10 +902,11 @@ perform such a request again, and a top that runs them must drop
 The mend is an ECO on each release's signed-off layout: the flag's scan
 flip-flop and five gates, placed beside the bridge, and the nets that
 they touch routed again. Every other cell stays, every other wire too
-but one neighbouring net's in release 1.6, and the outline, pins, pin order and M8 and M9 grid are those of the layouts
-before. The new cells change the base layers where they stand, so a
-sector that takes the mended release takes a full mask set. The
-following table gives what changes for a top.
+but one neighbouring net's in release 1.6, and the outline, pins, pin
+order and M8 and M9 grid are those of the layouts before. The new cells
+change the base layers where they stand, so a sector that takes the
+mended release takes a full mask set. The following table gives what
+changes for a top.
 
 ==========================  ==========================  ==========================
 Item                        Release 1.5                 Release 1.6
