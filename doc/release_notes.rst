@@ -115,10 +115,10 @@ Release  Figures from                      At commit    Same figures at the rele
          release 1.3
 1.4      truncation-4, the sign-off of     2aea186      release-5 (948c366)
          release 1.4
-1.5      recovery-8, the sign-off of the   f3b7dd4      release-6 (47e3235) before the
-         mend on recovery-6's layout                    mend
-1.6      x64-18, the sign-off of the mend  f3b7dd4      none
-         on x64-14's layout
+1.5      recovery-8, the sign-off of the   f3b7dd4      release-7 (6080262); release-6
+         mend on recovery-6's layout                    (47e3235) before the mend
+1.6      x64-18, the sign-off of the mend  f3b7dd4      release-7 (6080262), own
+         on x64-14's layout                             checks stopped at the power
 =======  ================================  ===========  ================================
 
 2.1 Cells and instances
@@ -338,7 +338,11 @@ and all thirteen own checks pass (run recovery-8). The locked bench
 passes in RTL and gate-level runs, its ``reset_transfer`` run included,
 the mended netlist is proved equal to the mended RTL, and sign-off proves
 the routed netlist equal to it. The views stand within 1.75 ps of the
-block in func mode and 1.89 ps in shift mode (run handoff-10).
+block in func mode and 1.89 ps in shift mode (run handoff-10). In a
+clean checkout of commit 6080262, ``make signoff SIGNOFF_FLAGS=--release``
+for releases 1.5 and 1.6 rebuilt the layout byte for byte and gave
+SIGNOFF PASS at the release bars, with all ten faults caught, the record
+held and the own checks passing (run release-7).
 
 3.7 Release 1.6
 ---------------
@@ -393,7 +397,12 @@ signoff/duplicate_removal_x64.toml --record`` gave SIGNOFF PASS with all
 twelve faults caught and every figure of run x64-15 but six more cells and
 chain 15 one flip-flop longer, and the same two own checks fail (run
 x64-18). The views stand within 0.97 ps of the block in func mode and
-1.98 ps in shift mode (run handoff-10).
+1.98 ps in shift mode (run handoff-10). At the release bars, in the clean
+checkout of run release-7, its sign-off passes with all twelve faults
+caught and the record held. Its own checks there passed up to the fix
+sites and stopped at the standard-cell power target, so the overflow,
+hold-cell, SRAM advance, leaf slew and census checks ran only in run
+x64-18.
 
 The release run of all seven releases was not made. Releases 1.0 to 1.4
 fail the current testbench's ``reset_transfer`` run, which stands as

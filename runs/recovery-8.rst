@@ -94,4 +94,6 @@ Instances, all and without fill             149,771 / 58,220    149,781 / 58,226
 
 Overflow is that of the layout's own global route, which the ECO's
 incremental route does not report anew. The gate-level runs of sign-off
-pass the locked bench's ``reset_transfer`` run on the routed netlist.
+pass the locked bench's ``reset_transfer`` run on the routed netlist. The
+signed-off DEF has the md5 3a8c3655, and a clean checkout of commit
+6080262 rebuilt it byte for byte (run release-7).

@@ -62,6 +62,8 @@ mended synthesis, and their area and instances were not kept. Runs
 recovery-8 and x64-18 are the mend made by ECO on the layouts of runs
 recovery-6 and x64-14, whose netlist column gives the mended synthesis
 that sign-off holds them to. Runs bench-2 and handoff-10 built no layout.
+The release-7 row gives release 1.6, and release 1.5's figures in that run
+are those of run recovery-8.
 
 ============  =======  ==========  ============  ========  ============  ========  =====  ============  =================
 Run           Netlist  Stage       Setup (ps)    TNS (ps)  Hold (ps)     Overflow  DRC    Area (um2)    Instances
@@ -127,4 +129,5 @@ recovery-7    49,902   sign-off    +27.0         0.0       +8.7          92     
 x64-17        50,932   sign-off    +27.3         0.0       +9.1          128       0      not recorded  not recorded
 recovery-8    49,902   sign-off    +21.7         0.0       +8.1          64        0      19,746        149,781 / 58,226
 x64-18        50,932   sign-off    +26.9         0.0       +9.1          98        0      19,783        150,766 / 58,165
+release-7     50,932   sign-off    +26.9         0.0       +9.1          98        0      19,783        150,766 / 58,165
 ============  =======  ==========  ============  ========  ============  ========  =====  ============  =================

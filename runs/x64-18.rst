@@ -67,4 +67,6 @@ Instances, all and without fill             150,762 / 58,159    150,766 / 58,165
 
 Twelve of the fourteen own checks pass, and the same two fail as in run
 x64-15: standard-cell power and overflow. The cell bound is now 57,013,
-1% above release 1.5's 56,449 with the mend.
+1% above release 1.5's 56,449 with the mend. The signed-off DEF has the
+md5 e68421ea, and a clean checkout of commit 6080262 rebuilt it byte for
+byte (run release-7).
