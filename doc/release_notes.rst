@@ -342,7 +342,9 @@ block in func mode and 1.89 ps in shift mode (run handoff-10). In a
 clean checkout of commit 6080262, ``make signoff SIGNOFF_FLAGS=--release``
 for releases 1.5 and 1.6 rebuilt the layout byte for byte and gave
 SIGNOFF PASS at the release bars, with all ten faults caught, the record
-held and the own checks passing (run release-7).
+held and the own checks passing, and ``make handoff`` wrote and compared
+the views of all seven releases in 17 minutes 25 seconds (run
+release-7).
 
 3.7 Release 1.6
 ---------------

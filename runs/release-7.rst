@@ -57,3 +57,10 @@ stopped at check-recovery on the standard-cell power (5.274 mW against
 at most 5.145 mW). The overflow, hold-cell, SRAM advance, leaf-slew and
 census checks after it did not run here and stand as in run x64-18. The
 target therefore exits with status 2.
+
+``make handoff`` then wrote and compared the views of all seven releases
+in the same checkout in 17 minutes 25 seconds, with exit status 0. Each
+abstract keeps the outline, the pins and M7 to M9 of the release before
+it, and every model stands within the 2.0 ps bound of its block. The
+views of releases 1.5 and 1.6 are those of the mended layouts (run
+handoff-10).
