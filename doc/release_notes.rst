@@ -408,7 +408,10 @@ x64-18.
 
 The release run of all seven releases was not made. Releases 1.0 to 1.4
 fail the current testbench's ``reset_transfer`` run, which stands as
-pending for them, so none of them can pass at the release bars.
+pending for them with coverage, gate-level runs and mutants, so none of
+them can pass at the release bars (section 5.8). Without the release
+bars, ``make signoff`` gives SIGNOFF OPEN for them, and it exits non-zero
+while release 1.6 misses its two own targets.
 
 4. Closed work
 ==============
@@ -676,13 +679,17 @@ The following work is closed.
 
 * Releases 1.0 to 1.4 perform and acknowledge again a request that the
   host has seen acknowledged and still holds across a core or register
-  reset. After a core reset a write held so is written again, and a host
+  reset. After a core reset a write held so is written again (in the
+  bench, CHI2_CUT reads 0x00ABCDE1 against its reset value 0x0001_0000),
+  and a host
   that drops ``csr_req`` near the end of the reset can take the second
   acknowledge for its next transfer, with the wrong data. The locked
-  bench's ``reset_transfer`` run fails on them (run bench-2) and stands in
-  ``signoff/pending`` for their five configurations. Since every run of
-  the bench must pass for gate-level simulation, coverage and mutants,
-  those checks fail too, and none of the five passes sign-off with the
+  bench's ``reset_transfer`` run fails on them in the RTL and on the
+  synthesized and final netlists from all four starts (runs bench-2 and
+  bench-3). Coverage and mutants need every run of the bench to pass, so
+  neither is measured on these releases. The four items stand in
+  ``signoff/pending`` for each of their five configurations, where sign-off
+  gives SIGNOFF OPEN, and none of the five passes sign-off with the
   current bench. Their layouts and views are unchanged. Releases 1.5 and
   1.6 carry the mend (block specification, section 8.2).
 * On every release the bridge loads ``csr_rdata`` when a read's

@@ -127,11 +127,17 @@ within 1.39 ps of release 1.3's, and setup and hold as in release 1.3.
 
 **Releases 1.0 to 1.4 fail the current locked testbench.** Its
 `reset_transfer` run holds a register request across a reset after its
-acknowledge, and these releases perform and acknowledge it again. The
-run stands as pending for their five configurations, and since gate-level
-simulation, coverage and mutants need every run to pass, none of them
-passes sign-off with this bench. They are not mended, and their layouts
-and views are unchanged (run bench-2; release notes, section 5.8).
+acknowledge, and these releases perform and acknowledge it again: after a
+core reset with a write of 0x00ABCDE1 held, CHI2_CUT reads 0x00ABCDE1
+against its reset value 0x0001_0000. The run fails on the RTL and on the
+synthesized and final netlists from all four starts, and coverage and
+mutants, which need every run to pass, are not measured on these
+releases. The four items (the bench run, coverage, gate-level runs and
+mutants) stand in `signoff/pending` for each of their five
+configurations, so their sign-off gives SIGNOFF OPEN, not PASS, and none
+of them can pass at the release bars. They are not mended, and their
+layouts and views are unchanged (runs bench-2 and bench-3; release notes,
+section 5.8).
 
 **Release 1.5 is signed off** with the register port's mend on commit
 f3b7dd4 (run recovery-8). The mend is an ECO on the layout of run
@@ -163,7 +169,10 @@ release-7). Its own checks there passed up to the fix sites and stopped
 at the standard-cell power, and the checks after it ran in run x64-18.
 
 The release run of all seven releases was not made: releases 1.0 to 1.4
-cannot pass at the release bars with the current testbench.
+cannot pass at the release bars with the current testbench. Without the
+release bars, `make signoff` gives SIGNOFF OPEN for releases 1.0 to 1.4
+and SIGNOFF PASS for releases 1.5 and 1.6, and it exits non-zero while
+release 1.6 misses its two own targets.
 
 Closed are the RTL, reference model and testbench, the layout of every
 release with timing met in both modes at every corner, the project's own
