@@ -61,7 +61,8 @@ laid out the RTL with the held-request mend anew; their netlist is the
 mended synthesis, and their area and instances were not kept. Runs
 recovery-8 and x64-18 are the mend made by ECO on the layouts of runs
 recovery-6 and x64-14, whose netlist column gives the mended synthesis
-that sign-off holds them to. Runs bench-2 and handoff-10 built no layout.
+that sign-off holds them to. Runs bench-2, handoff-10 and bench-3 built
+no layout.
 The release-7 row gives release 1.6, and release 1.5's figures in that run
 are those of run recovery-8.
 
